@@ -1,0 +1,230 @@
+Dioptase-CHEST interface
+========================
+
+The block has three interfaces. Tones enter on the west edge as a valid/ready
+stream, estimates leave on the east edge as a valid/ready stream, and software
+reaches the settings and weights through a request/acknowledge register port on
+the south edge, on its own clock. The algorithm and the formats of the values
+that cross these ports are given in the specification (``doc/plan.rst``).
+
+Ports
+-----
+
+``LANES`` is 2, so ``est_data`` is 48 bits wide.
+
+======================  ====  =====  ========  ===========================================
+port                    dir   bits   clock     use
+======================  ====  =====  ========  ===========================================
+``clk``                 in    1                core clock, 941 ps
+``rst_n``               in    1                ``clk`` domain reset, active low
+``reg_clk``             in    1                register port clock, 4 ns
+``reg_rst_n``           in    1                ``reg_clk`` domain reset, active low
+``tone_valid``          in    1      clk       a tone beat is offered
+``tone_ready``          out   1      clk       the block takes the beat
+``tone_data``           in    64     clk       chain 0 I, chain 0 Q, chain 1 I, chain 1 Q,
+                                               16 bits each, I lowest
+``tone_last``           in    1      clk       last beat of a slot
+``est_valid``           out   1      clk       an estimate beat is offered
+``est_ready``           in    1      clk       the receiver takes the beat
+``est_data``            out   48     clk       lane ``i``: I in bits ``24i+11:24i``, Q in
+                                               bits ``24i+23:24i+12``
+``est_last``            out   1      clk       last beat of a slot's estimates
+``reg_req``             in    1      reg_clk   request level
+``reg_write``           in    1      reg_clk   1 for a write
+``reg_addr``            in    12     reg_clk   register address
+``reg_wdata``           in    32     reg_clk   write data
+``reg_ack``             out   1      reg_clk   acknowledge level
+``reg_rdata``           out   32     reg_clk   read data, valid while ``reg_ack`` is high
+``trace_product_last``  out   1      clk       pulse, last product of a symbol and chain
+                                               entered the phase sum
+``trace_rotation_load`` out   1      clk       pulse, that chain's rotation registers
+                                               were written
+``test_mode``           in    1                0 in functional operation
+``scan_en``             in    1                scan shift enable
+``scan_in``             in    8                scan chain inputs
+``scan_out``            out   8                scan chain outputs
+======================  ====  =====  ========  ===========================================
+
+Every output that switches comes straight from a flop. A beat is transferred at
+a rising edge of ``clk`` where valid and ready are both high.
+
+Tone stream
+-----------
+
+The tone order of a slot is given in the specification (3,960 beats per slot).
+The block raises ``tone_ready`` when it can take the next beat.
+
+* Between slots, ``tone_ready`` is low until a commit is pending (see
+  `Settings and commit`_). The slot's first beat copies the committed settings,
+  clears the commit and increments ``SLOT_COUNT``.
+* During a slot's intake ``tone_ready`` stays high, so a source that offers a
+  beat every cycle delivers the slot in 3,960 cycles.
+* After the slot's last beat, ``tone_ready`` is low until the slot's last
+  estimate has been accepted on the estimate stream.
+
+``tone_last`` must be set on the 3,960th beat and only there. A ``tone_last`` on
+an earlier beat ends the slot at that beat, and a 3,960th beat without
+``tone_last`` ends it there too. Either way ``FRAMING_ERROR`` is set, the slot
+is dropped without any estimate, and in the second case the intake discards the
+following beats up to and including the next ``tone_last``. The next slot then
+needs a new commit.
+
+Demapper hold obligation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs hold one slot. When tones arrive at the air interface's pace, the last
+beat of a slot arrives at the end of that slot's 125 us, and the block then needs
+about 46,100 more cycles (43.4 us) for the filter pass, both joint passes and the
+output pass. During that time ``tone_ready`` is low, and the demapper must hold
+the next slot's tones. That is up to five symbols of 8.9 us, or 3,366 beats when
+both DM-RS symbols are among them (2 x 1,584 + 3 x 66). The demapper must buffer
+at least 3,366 beats, and it must accept that ``tone_ready`` stays low for up to
+46,200 cycles while ``est_ready`` is high. Each stalled cycle of ``est_ready``
+lengthens that time by one cycle.
+
+Estimate stream
+---------------
+
+Estimates leave in the order symbol, chain, subcarrier, 44,352 beats per slot,
+and ``est_last`` marks the last. ``est_valid`` stays high while the block has a
+beat and ``est_data`` and ``est_last`` hold until the beat is taken. The receiver
+may hold ``est_ready`` low for any time. With ``est_ready`` high throughout, a
+slot's last estimate is accepted at most 51,000 cycles after its first tone.
+
+Phase monitor
+-------------
+
+``trace_product_last`` pulses for one cycle when the last conjugate product of a
+symbol and chain enters the phase sum, and ``trace_rotation_load`` pulses when
+that chain's rotation registers are written with the result. Both pass the same
+number of registers on their way to the pins, so the distance between the pulses
+is the phase turn-around. It is at most 16 cycles.
+
+Register port
+-------------
+
+A transfer is a four-phase handshake on ``reg_clk``. The master raises
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, the block
+raises ``reg_ack`` when the access is done (with ``reg_rdata`` valid for a read),
+the master lowers ``reg_req``, and the block lowers ``reg_ack``. The master must
+not raise ``reg_req`` again before ``reg_ack`` is low. ``reg_rdata`` is zero
+after a write.
+
+The port crosses into ``clk`` as a level handshake through two-flop
+synchronizers. A transfer takes about 4 ``reg_clk`` cycles plus 6 ``clk``
+cycles. Registers marked ``reg_clk`` below are served on the port's own side and
+need nothing from the ``clk`` domain.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are word addresses. Reads of an unlisted address return zero and
+writes to it are ignored. Both are acknowledged.
+
+=======  =================  ======  ========  =====================================================
+address  name               access  domain    contents
+=======  =================  ======  ========  =====================================================
+0x000    ``ID``             RO      reg_clk   0x43480001
+0x001    ``PORT_STATUS``    RO      reg_clk   bit 0 ``CORE_RESET``: the ``clk`` domain is in
+                                              reset, as seen through a synchronizer
+0x010    ``CONTROL``        RW      clk       bit 0 ``ALIGNED``: the tone stream restarts at a
+                                              slot boundary
+0x011    ``STATUS``         RO/W1C  clk       bit 0 ``FRAMING_ERROR``, bit 1 ``WEIGHT_ERROR``,
+                                              bit 2 ``COMMIT_ERROR`` (sticky, write 1 to clear);
+                                              bit 3 ``LOCKED``, bit 4 ``COMMIT_PENDING``,
+                                              bit 5 ``SLOT_BUSY`` (read only)
+0x012    ``SLOT_COUNT``     RO      clk       bits 15:0, slots started since reset
+0x013    ``UNLOCK``         WO      clk       any write clears ``LOCKED``
+0x014    ``COMMIT``         WO      clk       any write commits the next-slot settings
+0x020    ``NEXT_DMRS``      RW      clk       bits 3:0 ``d0``, bits 11:8 ``d1``
+0x021    ``NEXT_PTRS``      RW      clk       bits 2:0 PT-RS offset ``o``
+0x022    ``NEXT_SCRAMBLE``  RW      clk       bits 15:0 ``nid``, bits 22:16 slot number ``ns``
+0x023    ``NEXT_WEIGHTS``   RW      clk       bits 2:0 weight set
+0x040    ``WEIGHT_ADDR``    RW      clk       bits 7:0 weight SRAM word
+0x041    ``WEIGHT_LOW``     RW      clk       bits 31:0 of the next weight word
+0x042    ``WEIGHT_HIGH``    RW      clk       bits 63:32; a write stores the word
+                                              ``{WEIGHT_HIGH, WEIGHT_LOW}`` at ``WEIGHT_ADDR``
+=======  =================  ======  ========  =====================================================
+
+All ``clk`` domain registers reset to zero, except that ``LOCKED`` is set by
+every ``clk`` reset. Register fields that are not listed read as zero.
+
+Settings and commit
+~~~~~~~~~~~~~~~~~~~
+
+Settings for a slot are written into the ``NEXT_`` registers, which the running
+slot does not use. A write to ``COMMIT`` checks them and copies them into a
+committed set, and the next slot's first beat copies the committed set into the
+active one. Writes to ``NEXT_`` registers after a commit therefore change only a
+later commit.
+
+* A commit while ``LOCKED`` is set is acknowledged, sets ``COMMIT_ERROR`` and
+  leaves nothing pending.
+* A commit with settings out of range (``d0 >= d1``, ``d1 > 13``, ``o > 5`` or
+  ``ns > 79``) does the same.
+* A commit while another is pending replaces it.
+* A commit in the cycle where a slot's first beat is taken does not reach that
+  slot. The slot takes the earlier commit, and the new one stays pending.
+
+A ``clk`` reset clears all settings and the commit, and sets ``LOCKED``. Software
+must write ``UNLOCK`` and then reload every ``NEXT_`` register before the next
+commit. That way a commit that was in flight across the reset, or issued again
+after it, can never start a slot with reset values.
+
+Weights
+~~~~~~~
+
+A weight word is written by ``WEIGHT_ADDR``, ``WEIGHT_LOW`` and a write to
+``WEIGHT_HIGH``. Software writes weights into a set that the running slot does
+not use. A ``WEIGHT_HIGH`` write whose address lies in the running slot's set
+(``WEIGHT_ADDR >> 5`` equal to the active set while ``SLOT_BUSY``) is
+acknowledged, sets ``WEIGHT_ERROR`` and stores nothing. At a slot's start the
+weight bank reads the slot's set during about 32 cycles. A weight write that
+meets the load waits for it to end, and is then checked against the new slot's
+set. Weights cannot be read back.
+
+Resets
+------
+
+Each domain has its own reset. The logic enters reset two edges of its clock
+after the pin falls and leaves it four edges after the pin rises. Each pin must
+stay low for at least 8 cycles of its clock. No port accepts a transfer while
+the logic behind it is in reset.
+
+``clk`` reset alone
+  ``tone_ready`` and ``est_valid`` go low and stay low during reset. A slot in
+  progress is abandoned, and its estimate stream stops without ``est_last``.
+  After reset the intake discards beats, with ``tone_ready`` high, up to and
+  including the next ``tone_last``. Writing ``CONTROL.ALIGNED`` to 1 ends that,
+  and the next beat is then taken as a slot's first beat once a commit is
+  pending. A register transfer that was in flight is not acknowledged. It is
+  carried out once the domain is out of reset, and requests wait while it is in
+  reset (``PORT_STATUS.CORE_RESET`` shows it).
+
+``reg_clk`` reset alone
+  ``reg_ack`` goes low and stays low during reset. The ``clk`` domain keeps
+  running and the slot continues. A write that was in flight is either carried
+  out in full or not at all, and the master must issue it again after reset.
+  The address, data and read-data hold registers have no reset and change only
+  while both handshake levels are low, so a reset never turns a pending write
+  into one with other data. Every register write is idempotent, so issuing one
+  twice is harmless.
+
+Ordering
+--------
+
+Where requests meet on one resource, the outcome is as follows.
+
+=========================================  ==========================================
+case                                       outcome
+=========================================  ==========================================
+settings write and slot start              the slot uses the committed set, never
+                                           a ``NEXT_`` register directly
+commit and slot start in one cycle         the slot takes the earlier commit
+weight write and weight-bank load          the load goes first, the write waits
+weight write into the running slot's set   dropped, ``WEIGHT_ERROR``
+register request during ``clk`` reset      waits, carried out after reset
+register request during ``reg_clk`` reset  not seen (``reg_ack`` stays low)
+two writes to one register                 the later one wins (the port carries
+                                           one transfer at a time)
+=========================================  ==========================================

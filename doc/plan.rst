@@ -1,0 +1,383 @@
+Dioptase-CHEST specification
+============================
+
+Dioptase-CHEST estimates the downlink channel of one 200 MHz component carrier at
+120 kHz subcarrier spacing. Each slot it takes the DM-RS and PT-RS tones of 132
+resource blocks for two receive chains and two layers (four links), tracks the
+common phase error of every symbol and chain, and returns a channel estimate for
+every subcarrier, symbol and link. The modem carries four copies, one per
+component carrier. The block is one flat ASAP7 macro with ten SRAMs, closed at
+1.0625 GHz (941 ps) at SS, 0.63 V, 100 C.
+
+This document is the specification. It fixes the algorithm bit for bit, so the
+Python reference model in ``model/`` and the RTL give identical estimates. The
+ports and registers are specified in the interface description
+(``doc/interface.rst``), and the findings of the plan's review are in
+``doc/design_review.rst``.
+
+Slot format
+-----------
+
+A slot has 1,584 subcarriers (132 resource blocks of 12) and 14 symbols,
+numbered 0 to 13. Two symbols carry DM-RS, at positions ``d0 < d1`` that
+software sets for each slot. The other 12 symbols carry PT-RS. We call them the
+PT-RS symbols and number them ``p = 0 .. 11`` in time order when we need an
+index.
+
+The DM-RS is type 1. Layer 0 occupies the even subcarriers and layer 1 the odd
+ones, so each layer has a comb of 792 points. Comb point ``n`` of layer ``l``
+sits at subcarrier ``k = 2n + l``.
+
+PT-RS occupies every fourth resource block, one tone per block and layer. PT-RS
+tone ``m = 0 .. 32`` of layer ``l`` sits on comb point ``n = 24m + o`` of that
+layer, that is at subcarrier ``k = 48m + 2o + l``, where the offset ``o = 0 .. 5``
+is set per slot.
+
+Tone order
+~~~~~~~~~~
+
+The demapper sends the slot's symbols in time order. A tone beat carries one
+subcarrier for both receive chains (64 bits, chain 0 I, chain 0 Q, chain 1 I,
+chain 1 Q, 16 bits each, I lowest).
+
+* A DM-RS symbol takes 1,584 beats, beat ``k`` holding subcarrier ``k``.
+* A PT-RS symbol takes 66 beats. Beat ``t`` holds tone ``m = t >> 1`` of layer
+  ``l = t & 1``.
+
+A slot is therefore exactly 2 x 1,584 + 12 x 66 = 3,960 beats, and ``tone_last``
+marks the 3,960th.
+
+Number formats and rounding
+---------------------------
+
+Every value is a two's complement integer. The table gives the formats that
+cross unit boundaries.
+
+=============================  =======  =====================================
+value                          bits     scale
+=============================  =======  =====================================
+received sample, I or Q        16       as delivered
+raw estimate, I or Q           16       see below
+weight (filter or time)        10       256 is 1.0
+filtered value, I or Q         16       as raw estimates
+rotation, cos or sin           16       16,384 is 1.0
+conjugate product, I or Q      23       see below
+phase sum, I or Q              30       sum of 66 products
+angle                          16       65,536 is one full turn
+estimate, I or Q               12       raw estimate / 16
+=============================  =======  =====================================
+
+Two operators define every truncation. ``rnd(v, s)`` divides ``v`` by ``2^s``
+and rounds half to even. ``rs(v, s, w)`` is ``rnd(v, s)`` saturated to a
+``w``-bit signed range. A complex ``rs`` applies to I and Q separately. The RTL
+takes both from ``chest_pkg`` and the model from ``model/fixed.py``.
+
+Complex multiplications are written ``cmul(a, b) = (aI bI - aQ bQ, aI bQ + aQ bI)``
+and are exact before their ``rs``. Angles add and subtract modulo 65,536, which
+is wrap-around by definition and not an overflow.
+
+Pilot sequences and raw estimates
+---------------------------------
+
+The pilots come from the length-31 Gold sequence ``c(i)`` of 3GPP TS 38.211,
+section 5.2.1, with ``Nc = 1600``. The descrambler starts ``x2`` from
+
+``c_init(s) = (2^17 (14 ns + s + 1)(2 nid + 1) + 2 nid) mod 2^31``
+
+at each symbol ``s``, where ``nid`` (16 bits) and the slot number ``ns``
+(0 to 79) are slot settings. It reaches ``c(0)`` by a jump of 1,600 steps,
+computed as a fixed linear map of the starting state.
+
+The pilot of index ``j`` is ``p(j) = (1 - 2c(2j)) + i(1 - 2c(2j+1))``. In a
+DM-RS symbol, beat ``k`` uses ``p(k >> 1)``, so both layers of one comb index
+share a pilot. In a PT-RS symbol, beat ``t`` uses ``p(t)``.
+
+The raw least-squares estimate of a received sample ``y`` with pilot ``p`` is
+``e = rs(y conj(p), 1, 16)``. With pilot parts of plus or minus one the product
+is a sum of two samples, and only ``-2 x (-32768)`` pairs can reach the
+saturation.
+
+Storage
+-------
+
+Eight SRAMs of 256 words by 128 bits hold the raw DM-RS estimates, one for each
+chain ``r``, layer ``l`` and DM-RS symbol ``d``. Comb point ``n`` goes to word
+``n >> 2`` at slot ``n & 3``, slot ``j`` holding I in bits ``32j+15:32j`` and Q
+above it. A symbol fills words 0 to 197.
+
+The 256 x 256 SRAM holds two regions of 32-bit values (I low, Q high), eight to
+a word.
+
+* Raw PT-RS: the group of PT-RS symbol ``p`` and chain ``r`` starts at word
+  ``9(2p + r)``. Tone ``m`` of layer ``l`` goes to word ``9(2p + r) + (m >> 2)``,
+  slot ``2(m & 3) + l``. Words 0 to 215 are used, and the unused slots of each
+  group's last word are zero.
+* Filtered values: the value ``G(r, l, d, m)`` goes to word
+  ``216 + 17r + (m >> 1)``, slot ``4(m & 1) + 2l + d``. Words 216 to 249 are used.
+
+A joint pass then needs, per four tones, one raw word and two filtered words, so
+its single port is never asked for two words in one cycle.
+
+The 256 x 64 SRAM holds eight weight sets of 32 words. Set ``w`` starts at word
+``32w``.
+
+==============  =====================================================
+word in set     contents
+==============  =====================================================
+0 to 8          frequency row ``q``: taps 0 to 3 in bits 9:0, 19:10,
+                29:20 and 39:30
+16 to 29        time row of symbol ``s = word - 16``: ``wt0(s)`` in bits
+                9:0 and ``wt1(s)`` in bits 19:10
+others          not read
+==============  =====================================================
+
+The weight bank copies the 23 rows of the slot's set into registers while the
+slot's tones arrive.
+
+Wiener filter
+-------------
+
+The filter is a real four-tap filter along one layer's comb. The output for
+layer ``l`` at subcarrier ``k`` is computed from position ``x = k - l`` (from -1
+to 1,583). With ``n0 = floor(x / 2)``, the window starts at
+``b = min(max(n0 - 1, 0), 788)`` and the frequency row is ``q = x - 2b + 1``,
+from 0 to 8. In the interior ``q`` is 3 on the comb and 4 between comb points.
+Rows 0 to 2 and 5 to 8 serve the two band edges. With raw estimates ``R(n)`` of
+the link and DM-RS symbol,
+
+``F = rs(sum over i = 0 .. 3 of Wf(q, i) R(b + i), 8, 16)``.
+
+Filter pass
+~~~~~~~~~~~
+
+After the last beat of the slot, the filter pass computes the filter output at
+every PT-RS tone, ``G(r, l, d, m) = F`` at ``x = 2(24m + o)``, for all four links
+and both DM-RS symbols (264 values), and writes them into the filtered region of
+the PT-RS SRAM. These values do not depend on phase, so both joint passes read
+them instead of the DM-RS SRAMs.
+
+Estimate chain
+--------------
+
+An estimate of lane ``l`` (layer ``l``) for chain ``r`` passes the same chain in
+every pass.
+
+1. Derotate each DM-RS symbol's filtered value,
+   ``D(d) = rs(cmul(F(d), Rd(r, d)), 14, 16)``, where ``Rd(r, d)`` is the
+   rotation register of chain ``r`` and DM-RS symbol ``d``.
+2. Interpolate in time, ``T = rs(w0 D(0) + w1 D(1), 8, 16)``.
+3. Reapply the symbol's phase, ``V = rs(cmul(T, P), 14, 16)``, where ``P`` is a
+   rotation.
+
+Because the filter is real and the rotation is common to its four taps,
+filtering before derotating gives the same estimate, and it lets the joint
+passes reuse the filtered values.
+
+CORDIC
+------
+
+The phase estimator turns a sum into an angle by CORDIC vectoring, and the
+rotation unit turns angles into rotations by CORDIC rotation. Both run 12 steps
+with the arctangent table ``A(i) = round(atan(2^-i) 65536 / 2pi)``, which is
+8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10 and 5. The rotation
+vector starts at ``C0 = 39797``, which is ``2^16`` divided by the gain of 12
+steps, rounded. All updates in one step use the old values.
+
+**Vectoring with lockstep rotation.** The input is a 16-bit pair ``(X, Y)``.
+Set ``x = 8X``, ``y = 8Y`` (20 bits), ``z = 0``, ``c = C0``, ``s = 0``
+(19 bits). If ``x < 0``, negate ``x`` and ``y``, set ``z = 32768`` and
+``c = -C0``. Then for ``i = 0 .. 11``:
+
+* if ``y >= 0``: ``x += rnd(y, i)``, ``y -= rnd(x, i)``, ``z += A(i)``,
+  ``c -= rnd(s, i)``, ``s += rnd(c, i)``;
+* else: ``x -= rnd(y, i)``, ``y += rnd(x, i)``, ``z -= A(i)``,
+  ``c += rnd(s, i)``, ``s -= rnd(c, i)``.
+
+The angle is ``z`` and the rotation is ``E = (rs(c, 2, 16), rs(s, 2, 16))``.
+The rotation follows the vectoring's direction bits, so no second CORDIC runs
+after the angle is known.
+
+**Rotation of an angle.** ``cs(a)`` starts with ``z = a``, ``c = C0``,
+``s = 0``. If bits 15 and 14 of ``a`` differ, it sets ``z = a - 32768`` and
+``c = -C0``. Then for ``i = 0 .. 11``, with ``z`` read as signed:
+
+* if ``z >= 0``: ``c -= rnd(s, i)``, ``s += rnd(c, i)``, ``z -= A(i)``;
+* else: ``c += rnd(s, i)``, ``s -= rnd(c, i)``, ``z += A(i)``.
+
+The result is ``(rs(c, 2, 16), rs(s, 2, 16))``. Note that ``cs(0)`` is
+(16,384, -4), not exactly one.
+
+Joint passes
+------------
+
+A joint pass visits the 12 PT-RS symbols in time order and, within a symbol,
+chain 0 and then chain 1. For symbol ``s`` and chain ``r`` it forms, for every
+tone ``m`` and layer ``l``, the estimate ``V(s, r, l, m)`` from the filtered
+values ``G(r, l, d, m)`` with ``P = (16384, 0)``, and the conjugate product with
+the raw PT-RS estimate ``Q(s, r, l, m)``,
+
+``U = rs(Q conj(V), 9, 23)``.
+
+The accumulator adds the 66 products of the group,
+``S = sum over m, l of U``. Because ``66 x 2^22 < 2^29``, ``S`` fits 30 bits and
+needs no saturation. The sum is cleared at the first product of every symbol
+and chain.
+
+The sum is normalized to 16 bits. With ``L`` the bit length of
+``max(|SI|, |SQ|)`` and ``h = max(0, L - 14)``, ``X = rnd(SI, h)`` and
+``Y = rnd(SQ, h)``. Vectoring gives the change of phase ``z`` and its rotation
+``E``. Then
+
+* the tracked angle of the chain moves, ``theta(r) = theta(r) + z``, and the
+  angle table keeps ``A(s, r) = theta(r)``;
+* both rotation registers of the chain take the change,
+  ``Rd(r, d) = rs(cmul(Rd(r, d), E), 14, 16)`` for ``d = 0, 1``.
+
+The next symbol of the same chain is therefore estimated with the phase found so
+far, and its sum measures only the change.
+
+**Pass 1** starts with ``theta(r) = 0`` and ``Rd(r, d) = cs(0)``, and uses the
+time weights ``w0 = 256`` and ``w1 = 0`` for every symbol. Every angle of pass 1
+is thus measured against the first DM-RS symbol, whatever phase the second one
+carries.
+
+**DM-RS phases.** The phase of the first DM-RS symbol is 0 by definition. The
+phase ``phi(r)`` of the second is taken from its neighbours in the angle table.
+Let ``lo = d1 - 1`` count if it is not ``d0``, and ``hi = d1 + 1`` count if it
+is at most 13.
+
+* With both, ``phi = A(lo) + rnd(wrap(A(hi) - A(lo)), 1)``, where ``wrap``
+  reads the 16-bit difference as signed.
+* With one of them, ``phi`` is that neighbour's angle.
+* With neither, ``phi = 0``.
+
+**Pass 2** starts with ``theta(r) = 0``, ``Rd(r, 0) = cs(0)`` and
+``Rd(r, 1) = cs(-phi(r))``, with ``phi`` from pass 1, and uses the slot's time
+weights.
+
+Output pass
+-----------
+
+After pass 2 the DM-RS entries of the angle table are set, ``A(d0, r) = 0`` and
+``A(d1, r) = phi(r)`` from pass 2's angles by the same neighbour rule. The
+output pass loads ``Rd(r, 0) = cs(0)`` and ``Rd(r, 1) = cs(-A(d1, r))`` and
+visits symbols 0 to 13, then chains 0 and 1, then subcarriers 0 to 1,583. At each
+beat, lane ``l`` computes the filter at ``x = k - l`` for both DM-RS symbols,
+derotates, interpolates with the slot's ``w0(s)`` and ``w1(s)``, and reapplies
+``P = cs(A(s, r))``. The estimate is ``rs(V, 4, 12)``.
+
+An estimate beat carries the two lanes' estimates for one symbol, chain and
+subcarrier, and ``est_last`` marks the 44,352nd.
+
+Schedule and throughput
+-----------------------
+
+At two lanes the sequencer runs these phases back to back.
+
+=================================================  ==========================
+phase                                              cycles
+=================================================  ==========================
+intake, one beat a cycle                           3,960
+filter pass                                        about 90
+joint pass 1, 24 groups of 33 cycles and pipeline  about 820
+joint pass 2                                       about 820
+output pass, one beat a cycle                      44,352
+slot, first tone accepted to last estimate         about 50,100
+=================================================  ==========================
+
+The SRAMs hold one slot, so the next slot's first tone is accepted only after
+this slot's last estimate. The locked goal is 51,000 cycles (48 us of the
+125 us slot). The demapper's hold obligation that follows is stated in the
+interface description.
+
+Phase turn-around
+~~~~~~~~~~~~~~~~~
+
+The sequencer does not wait for the phase. Between the last product of symbol
+``s``, chain ``r`` and the first product of symbol ``s+1``, chain ``r`` lie the
+other chain's 33 cycles, and the pipeline from the derotator's input to the
+accumulator's input is at most 17 cycles. The rotation of symbol ``s`` must
+therefore reach the derotator within 16 cycles of its last product.
+
+=======================================  ======
+step                                     cycles
+=======================================  ======
+last product into the sum                1
+normalize the sum to 16 bits             2
+CORDIC vectoring, two steps a cycle      6
+lockstep rotation, one stage behind      1
+multiply into the rotation registers     2
+rotation registers in the derotator      1
+total (limit 16)                         13
+=======================================  ======
+
+The monitor outputs ``trace_product_last`` and ``trace_rotation_load`` show the
+two ends through equal register delays. The testbench measures the distance in
+every run.
+
+The accumulator loop is the block's critical loop. It holds a carry-save stage,
+a 30-bit carry-propagate adder and the clear multiplexer, which selects
+``U0 + U1`` in place of ``S + U0 + U1`` at the first cycle of a group. Each
+lane's product is registered before the loop. The loop is single-cycle at
+941 ps without SLVT cells.
+
+Units
+-----
+
+================================  ===========================================  =======
+module                            job                                          cells
+================================  ===========================================  =======
+``chest``                         instances and wiring                         0
+``chest_descrambler``,            tone intake, slot framing, pilots, raw       4,000
+``chest_gold``                    estimates, writes to the DM-RS and PT-RS
+                                  SRAMs
+``chest_phase_estimator``         conjugate products, accumulator,             8,000
+                                  normalization, CORDIC vectoring, tracked
+                                  angles and the angle table
+``chest_rotation``                lockstep rotation, rotation updates,         2,500
+                                  ``cs()`` of table angles
+``chest_wiener``                  four-tap filter per lane and DM-RS symbol    13,000
+``chest_derotator``               complex multiplier and rotation registers    10,000
+                                  per lane and DM-RS symbol
+``chest_time_interp``             time weights and phase reapplication         8,500
+``chest_weight_bank``             weight registers and their broadcast         2,500
+``chest_sequencer``               passes, SRAM addresses and enables, clock    2,000
+                                  gate enables
+``chest_output``                  rounding to 12 bits, lane packing, skid      1,000
+                                  buffer
+``chest_reg_port``                register port handshake, crossing, settings  1,500
+wrappers                          SRAMs, clock gates, synchronizers            500
+total                                                                          53,500
+================================  ===========================================  =======
+
+The cell figures are the plan's. Measured counts per unit are recorded in the
+runs table after each synthesis.
+
+``LANES`` sets the size. A lane serves one layer, so two lanes are planned and
+the RTL is written for two.
+
+Clocks and resets
+-----------------
+
+``clk`` (941 ps) runs everything but the register port's own side, which runs on
+``reg_clk`` (4 ns, asynchronous). Each domain has its own reset pin, ``rst_n``
+and ``reg_rst_n``. A reset synchronizer asserts asynchronously and releases
+after two clock edges. Its output then passes two plain flops of the domain, and
+only the second drives the synchronous resets and the clock-gate overrides, so
+the assertion reaches no data input or gate enable at an arbitrary point of the
+cycle. ASAP7 scan flops have no asynchronous reset, so every other flop resets
+synchronously. Every clock gate is forced open while its domain's reset is
+asserted, and port handshake flops are on the ungated clock. In test mode the
+synchronizer's output follows the reset pin.
+
+Reset must be held for at least 8 cycles of its domain's clock. The logic enters
+reset two edges after the pin falls and leaves it four edges after the pin
+rises.
+
+Test
+----
+
+Every flop is a scan flop except the reset synchronizers' asynchronous stages.
+Eight chains never mix domains: seven equal ``clk`` chains and one ``reg_clk``
+chain, stitched by location after global placement. Clock gates are
+``chest_clock_gate`` around the kit's ICG, with the test enable on ``scan_en``.
