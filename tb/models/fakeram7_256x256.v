@@ -1,0 +1,24 @@
+// Simulation model of the 256x256 SRAM macro: a plain write, read data one edge later
+module fakeram7_256x256 (
+  input  wire clk,
+  input  wire ce_in,
+  input  wire we_in,
+  input  wire [7:0] addr_in,
+  input  wire [256-1:0] wd_in,
+  output reg  [256-1:0] rd_out
+);
+
+  reg [256-1:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {256{1'bx}};
+    end
+  end
+
+endmodule
