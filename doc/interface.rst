@@ -159,12 +159,17 @@ active one. Writes to ``NEXT_`` registers after a commit therefore change only a
 later commit.
 
 * A commit while ``LOCKED`` is set is acknowledged, sets ``COMMIT_ERROR`` and
-  leaves nothing pending.
+  leaves nothing pending. A commit that was already pending is withdrawn too,
+  and the committed set keeps its old contents.
 * A commit with settings out of range (``d0 >= d1``, ``d1 > 13``, ``o > 5`` or
   ``ns > 79``) does the same.
 * A commit while another is pending replaces it.
-* A commit in the cycle where a slot's first beat is taken does not reach that
-  slot. The slot takes the earlier commit, and the new one stays pending.
+* The slot starts internally one cycle after its first beat is taken. A commit
+  served in that cycle does not reach the slot and stays pending for the next
+  one. A commit served earlier, up to the edge that takes the first beat,
+  reaches the slot. Software cannot tell these apart across the asynchronous
+  port, so it commits only between slots (``SLOT_BUSY`` low) when the choice
+  matters.
 
 A ``clk`` reset clears all settings and the commit, and sets ``LOCKED``. Software
 must write ``UNLOCK`` and then reload every ``NEXT_`` register before the next
@@ -181,7 +186,8 @@ not use. A ``WEIGHT_HIGH`` write whose address lies in the running slot's set
 acknowledged, sets ``WEIGHT_ERROR`` and stores nothing. At a slot's start the
 weight bank reads the slot's set during about 32 cycles. A weight write that
 meets the load waits for it to end, and is then checked against the new slot's
-set. Weights cannot be read back.
+set. ``WEIGHT_HIGH`` itself takes the written value even when the store is
+refused. Weights cannot be read back.
 
 Resets
 ------
@@ -197,17 +203,25 @@ the logic behind it is in reset.
   After reset the intake discards beats, with ``tone_ready`` high, up to and
   including the next ``tone_last``. Writing ``CONTROL.ALIGNED`` to 1 ends that,
   and the next beat is then taken as a slot's first beat once a commit is
-  pending. A register transfer that was in flight is not acknowledged. It is
+  pending. ``ALIGNED`` ends only this discard after reset. The discard after a
+  3,960th beat without ``tone_last`` always runs to the next ``tone_last``. A register transfer that was in flight is not acknowledged. It is
   carried out once the domain is out of reset, and requests wait while it is in
-  reset (``PORT_STATUS.CORE_RESET`` shows it).
+  reset (``PORT_STATUS.CORE_RESET`` shows it). A transfer that was acknowledged
+  before the reset stays done, and the reset then clears its effect. One that
+  was not yet acknowledged may therefore be carried out twice, which is
+  harmless because register writes are idempotent. ``ID``, ``PORT_STATUS`` and
+  unlisted addresses are answered on the ``reg_clk`` side, also during a
+  ``clk`` reset.
 
 ``reg_clk`` reset alone
   ``reg_ack`` goes low and stays low during reset. The ``clk`` domain keeps
-  running and the slot continues. A write that was in flight is either carried
-  out in full or not at all, and the master must issue it again after reset.
-  The address, data and read-data hold registers have no reset and change only
-  while both handshake levels are low, so a reset never turns a pending write
-  into one with other data. Every register write is idempotent, so issuing one
+  running and the slot continues. The ``clk`` side sees the reset as the
+  request level falling. A write that was in flight is either carried out in
+  full or not at all, and the master must issue it again after reset.
+  The address and data hold registers change only while both handshake levels
+  are low, and the read-data register loads only while the acknowledge level is
+  low. None of them has a reset, so a reset never turns a pending write into
+  one with other data. Every register write is idempotent, so issuing one
   twice is harmless.
 
 Ordering
