@@ -1,0 +1,108 @@
+// Wiener filter, a real four-tap filter along the comb, one per lane and DM-RS
+// symbol. The taps come from an eight-point window made of one stored SRAM word
+// and the SRAM's read register, so a sliding window needs one read per word. In
+// the filter pass the outputs at the PT-RS tones are paired, two tones to a word,
+// for the PT-RS SRAM.
+module chest_wiener
+  import chest_pkg::*;
+#(
+  parameter int LANES = 2
+) (
+  input  logic clk,
+  input  logic filter_pass,
+
+  // DM-RS SRAM read data, index layer * 4 + chain * 2 + DM-RS symbol
+  input  logic [7:0][127:0] dmrs_read_data,
+  input  logic [359:0] frequency_weights,
+
+  // window and taps
+  input  logic [LANES-1:0][1:0] select_offset,
+  input  logic [LANES-1:0][3:0] select_row,
+  input  logic [LANES-1:0] select_from_read,
+  input  logic [LANES-1:0] window_load,
+  input  logic select_chain,
+  input  logic window_chain,
+
+  output logic [LANES-1:0][1:0][31:0] filtered,
+  output logic [255:0] filter_write_data
+);
+
+  // rows past the ninth read as zero
+  logic [15:0][3:0][9:0] frequency_rows;
+
+  assign frequency_rows = 640'(frequency_weights);
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic signed [9:0] tap_weight [4];
+
+    always_ff @(posedge clk) begin
+      for (int tap = 0; tap < 4; tap++) begin
+        tap_weight[tap] <= frequency_rows[select_row[lane]][tap];
+      end
+    end
+
+    for (genvar dmrs = 0; dmrs < 2; dmrs++) begin : g_dmrs
+      localparam int SOURCE = 4 * lane + dmrs;
+      logic [127:0] read_select;
+      logic [127:0] read_window;
+      logic [127:0] window;
+      logic [255:0] points;
+      logic signed [15:0] tap_value [4][2];
+      logic signed [26:0] pair_sum [2][2];
+
+      // window
+      assign read_select = dmrs_read_data[SOURCE + 2 * int'(select_chain)];
+      assign read_window = dmrs_read_data[SOURCE + 2 * int'(window_chain)];
+
+      always_ff @(posedge clk) begin
+        if (window_load[lane]) begin
+          window <= read_window;
+        end
+      end
+
+      assign points = {read_select, select_from_read[lane] ? read_select : window};
+
+      // taps, [tap][part]
+      always_ff @(posedge clk) begin
+        for (int tap = 0; tap < 4; tap++) begin
+          for (int part = 0; part < 2; part++) begin
+            tap_value[tap][part] <= points[32 * (int'(select_offset[lane]) + tap) + 16 * part +: 16];
+          end
+        end
+      end
+
+      // taps 0 and 1, taps 2 and 3, [pair][part]
+      always_ff @(posedge clk) begin
+        for (int pair = 0; pair < 2; pair++) begin
+          for (int part = 0; part < 2; part++) begin
+            pair_sum[pair][part] <= 27'(tap_value[2 * pair][part] * tap_weight[2 * pair])
+                                  + 27'(tap_value[2 * pair + 1][part] * tap_weight[2 * pair + 1]);
+          end
+        end
+      end
+
+      // both pairs and rounding
+      always_ff @(posedge clk) begin
+        for (int part = 0; part < 2; part++) begin
+          filtered[lane][dmrs][16 * part +: 16] <= 16'(round_saturate(64'(28'(pair_sum[0][part]) + 28'(pair_sum[1][part])), 8, 16));
+        end
+      end
+    end
+  end
+
+  // filter-pass words
+  // A chain's even tone leaves the filter two cycles before its odd tone,
+  // because the chains take turns, so it waits two cycles to be paired.
+  logic [LANES*64-1:0] held_first;
+  logic [LANES*64-1:0] held_second;
+
+  always_ff @(posedge clk) begin
+    if (filter_pass) begin
+      held_first <= filtered;
+      held_second <= held_first;
+    end
+  end
+
+  assign filter_write_data = {filtered, held_second};
+
+endmodule
