@@ -1,0 +1,129 @@
+# Project checks beside sign-off, included by the Makefile
+
+CHECKS := build/verif
+CHECKS_FLOW ?= $(or $(BUILD),build/flow)
+SYNTH_NETLIST ?= $(CHECKS_FLOW)/synth/chest.v
+LAYOUT_NETLIST ?= $(CHECKS_FLOW)/2_place.v
+SCAN_NETLIST ?= $(LAYOUT_NETLIST)
+TURNAROUND_NETLIST ?= $(LAYOUT_NETLIST)
+VT_NETLIST ?= $(LAYOUT_NETLIST)
+STITCH_LOG ?= $(CHECKS_FLOW)/place.log
+TURNAROUND_LIMIT := 16
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SRAM_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram7_256x256.v tb/models/fakeram_256x64.v
+KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_CELLS := $(sort $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_TT_*.v)) $(KIT_MODELS)/empty.v
+
+.PHONY: own-checks reset-sim reset-sim-bad reset-sim-layout scan-sim scan-sim-bad turnaround-netlist \
+	vt-mix vt-mix-bad
+
+own-checks: reset-sim reset-sim-bad scan-sim scan-sim-bad turnaround-netlist vt-mix vt-mix-bad reset-sim-layout
+
+# netlists written beside their layout database
+$(CHECKS_FLOW)/2_place.v: $(CHECKS_FLOW)/2_place.odb ;
+$(CHECKS_FLOW)/6_final.v: $(CHECKS_FLOW)/6_final.gds ;
+
+# bench run that must pass: source list, top, log, plusargs, verdict line
+define bench_passes
+	@$(call run_simulation,$(1),$(2),$(3),$(4)) \
+		|| { tail -n 10 $(3); echo "$(3): the run failed"; exit 1; }
+	@grep -q "$(5)" $(3) || { tail -5 $(3); echo "$(3): no '$(5)' line"; exit 1; }
+	@grep -H "$(5)" $(3)
+endef
+
+# bench run on a bad input that must fail: source list, top, log, plusargs, verdict line
+define bench_fails
+	@if $(call run_simulation,$(1),$(2),$(3),$(4)); then echo "$(3): the check passed a bad input"; exit 1; fi
+	@grep -q "$(5)" $(3) || { tail -5 $(3); echo "$(3): the run stopped without a verdict"; exit 1; }
+	@grep -m4 "$(subst FAIL,,$(5))" $(3) || true
+	@echo "$(3): failed as expected"
+endef
+
+# kit cell models
+# The kit models its RVT cells only. LVT cells have the same functions, so
+# their models are RVT copies renamed at run time in the build folder.
+$(CHECKS)/cells.f: $(KIT_CELLS) scripts/checks.mk
+	@test "$(words $(wildcard $(KIT_CELLS)))" -eq 6 \
+		|| { echo "cell models: five kit files and empty.v expected in $(KIT_MODELS)"; exit 1; }
+	@mkdir -p $(CHECKS)/cells
+	@for model in $(KIT_CELLS); do \
+		sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(CHECKS)/cells/lvt_$$(basename $$model); \
+	done
+	@for model in $(KIT_CELLS) $(addprefix $(CHECKS)/cells/lvt_,$(notdir $(KIT_CELLS))); do \
+		echo "$(call simulation_library,$$model)"; \
+	done > $@
+	@echo "$(simulation_netlist_options)" >> $@
+
+# reset
+# The bench's clock-gate model starts closed, in RTL and in the netlist, where
+# it replaces the kit's cell.
+RESET_SOURCES := $(SRAM_MODELS) tb/reset/ICGx1_ASAP7_75t_R.v tb/chest_reset_tb.sv
+
+reset-sim: $(SYNTH_NETLIST) $(CHECKS)/cells.f
+	@mkdir -p $(CHECKS)/reset
+	@printf '%s\n' $(RTL_FILES) $(RESET_SOURCES) > $(CHECKS)/reset/rtl.f
+	$(call bench_passes,$(CHECKS)/reset/rtl.f,chest_reset_tb,$(CHECKS)/reset/rtl.log,,reset check: PASS)
+	@{ cat $(CHECKS)/cells.f; printf '%s\n' $(SYNTH_NETLIST) $(RESET_SOURCES); } > $(CHECKS)/reset/synth.f
+	$(call bench_passes,$(CHECKS)/reset/synth.f,chest_reset_tb,$(CHECKS)/reset/synth.log,,reset check: PASS)
+
+# Only the stitched netlist drives the scan outputs, from the last flop of
+# each chain.
+reset-sim-layout: $(LAYOUT_NETLIST) $(CHECKS)/cells.f
+	@mkdir -p $(CHECKS)/reset
+	@{ cat $(CHECKS)/cells.f; printf '%s\n' $(LAYOUT_NETLIST) $(RESET_SOURCES); } > $(CHECKS)/reset/layout.f
+	$(call bench_passes,$(CHECKS)/reset/layout.f,chest_reset_tb,$(CHECKS)/reset/layout.log,,reset check: PASS)
+
+# An RTL copy whose rotation clock gate is not opened by reset must fail.
+reset-sim-bad:
+	@mkdir -p $(CHECKS)/reset_bad
+	@python3 tests/cases/reset_override_cut.py $(CHECKS)/reset_bad/rtl
+	@{ cat $(CHECKS)/reset_bad/rtl/rtl.f; printf '%s\n' $(RESET_SOURCES); } > $(CHECKS)/reset_bad/sources.f
+	$(call bench_fails,$(CHECKS)/reset_bad/sources.f,chest_reset_tb,$(CHECKS)/reset_bad/run.log,,reset check: FAIL)
+
+# scan
+# Lengths and polarity of each chain are read from the netlist and held to the
+# stitch report.
+SCAN_SOURCES := $(SRAM_MODELS) tb/chest_scan_tb.sv
+
+$(CHECKS)/scan/chains.args: $(SCAN_NETLIST) $(STITCH_LOG) scripts/scan_chains.py
+	@mkdir -p $(@D)
+	@python3 scripts/scan_chains.py $(SCAN_NETLIST) --stitch-log $(STITCH_LOG) --plusargs $@ > $(@D)/chains.txt \
+		|| { cat $(@D)/chains.txt; rm -f $@; exit 1; }
+	@cat $(@D)/chains.txt
+
+scan-sim: $(CHECKS)/scan/chains.args $(CHECKS)/cells.f
+	@{ cat $(CHECKS)/cells.f; printf '%s\n' $(SCAN_NETLIST) $(SCAN_SOURCES); } > $(CHECKS)/scan/sources.f
+	$(call bench_passes,$(CHECKS)/scan/sources.f,chest_scan_tb,$(CHECKS)/scan/run.log,$$(cat $<),scan check: PASS)
+
+# The same shift through a copy with one link cut must fail.
+scan-sim-bad: $(CHECKS)/scan/chains.args $(CHECKS)/cells.f
+	@mkdir -p $(CHECKS)/scan_bad
+	@python3 tests/cases/scan_cut_link.py $(SCAN_NETLIST) $(CHECKS)/scan_bad/chest.v
+	@{ cat $(CHECKS)/cells.f; printf '%s\n' $(CHECKS)/scan_bad/chest.v $(SCAN_SOURCES); } > $(CHECKS)/scan_bad/sources.f
+	$(call bench_fails,$(CHECKS)/scan_bad/sources.f,chest_scan_tb,$(CHECKS)/scan_bad/run.log,$$(cat $<),scan check: FAIL)
+
+# turn-around
+# The workload run on a layout netlist with the kit's clock gate.
+turnaround-netlist: $(TURNAROUND_NETLIST) $(CHECKS)/cells.f
+	@mkdir -p $(CHECKS)/turnaround
+	@{ cat $(CHECKS)/cells.f; printf '%s\n' $(TURNAROUND_NETLIST) $(SRAM_MODELS) tb/chest_tb.sv; } > $(CHECKS)/turnaround/sources.f
+	$(call bench_passes,$(CHECKS)/turnaround/sources.f,chest_tb,$(CHECKS)/turnaround/workload.log,+test=workload +period_ns=0.941,^BENCH PASS)
+	@figure=$$(awk '$$1 == "FIGURE" && $$2 == "turnaround_cycles" { print $$3 }' $(CHECKS)/turnaround/workload.log); \
+		test -n "$$figure" || { echo "turnaround-netlist: no turn-around figure in the run"; exit 1; }; \
+		echo "turnaround-netlist: FIGURE turnaround_cycles $$figure (limit $(TURNAROUND_LIMIT)) on $(TURNAROUND_NETLIST)"; \
+		test "$$figure" -le $(TURNAROUND_LIMIT) || { echo "turnaround-netlist: above the limit"; exit 1; }
+
+# Vt mix
+vt-mix: $(VT_NETLIST)
+	python3 scripts/check_vt_mix.py $(VT_NETLIST)
+
+vt-mix-bad:
+	@mkdir -p $(CHECKS)
+	@if python3 scripts/check_vt_mix.py tests/cases/vt_mix/too_much_slvt.v > $(CHECKS)/vt_mix_bad.log; then \
+		cat $(CHECKS)/vt_mix_bad.log; echo "vt-mix-bad: the check passed three SLVT cells in four"; exit 1; \
+	fi
+	@grep -q "SLVT share above the limit" $(CHECKS)/vt_mix_bad.log \
+		|| { cat $(CHECKS)/vt_mix_bad.log; echo "vt-mix-bad: the check stopped without a verdict"; exit 1; }
+	@cat $(CHECKS)/vt_mix_bad.log
+	@echo "vt-mix-bad: failed as expected"
