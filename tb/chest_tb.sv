@@ -105,13 +105,17 @@ module chest_tb;
 
   // Clocks
   real clk_period_ns = 0.941;
+  logic clk_stopped = 1'b0;
 
+  // clk can be held low, to stand for a core clock that stops
   initial begin
     real high_ns;
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     high_ns = $floor(clk_period_ns * 500.0) / 1000.0;
     forever begin
-      #(clk_period_ns - high_ns) clk = 1'b1;
+      #(clk_period_ns - high_ns);
+      wait (!clk_stopped);
+      clk = 1'b1;
       #(high_ns) clk = 1'b0;
     end
   end
@@ -1252,6 +1256,51 @@ module chest_tb;
     reg_expect(AddrPortStatus, '1, 32'h0, "PORT_STATUS in the first cycle after reg_clk reset");
   endtask
 
+  // A reg_clk reset while clk stands still with the acknowledge level high. The
+  // reset must clear the port's copy of that level, so an ID read raised as the
+  // reset ends is answered on the reg_clk side before clk runs again. The read
+  // is raised before the port leaves reset, because once the port has synchronized
+  // the stale level again every access waits for clk.
+  task automatic cut_stopped_acknowledge(input int slots);
+    logic [31:0] data;
+    logic completed;
+    int waited;
+
+    fork
+      begin
+        @(posedge reg_ack);
+        clk_stopped = 1'b1;
+      end
+    join_none
+    reg_read_word(AddrSlotCount, data);
+    if (!clk_stopped || data[15:0] !== 16'(slots)) begin
+      fail($sformatf("SLOT_COUNT read before the clk stop returned %h", data));
+    end
+    pulse_reg_reset(10);
+
+    fork
+      begin
+        reg_access(1'b0, AddrId, '0, data, completed);
+      end
+      begin
+        waited = 0;
+        while (reg_ack !== 1'b1 && waited < 12) begin
+          @(negedge reg_clk);
+          waited++;
+        end
+        if (reg_ack !== 1'b1) begin
+          fail("ID read after a reg_clk reset waits for the stopped clk");
+        end
+        clk_stopped = 1'b0;
+      end
+    join
+    if (!completed || data !== IdValue) begin
+      fail($sformatf("ID read after a reg_clk reset with clk stopped returned %h", data));
+    end
+    reg_expect(AddrPortStatus, '1, 32'h0, "PORT_STATUS after the clk stop");
+    expect_slot_count(slots);
+  endtask
+
   task automatic run_reset_reg();
     int source;
     int target;
@@ -1290,6 +1339,7 @@ module chest_tb;
     cut_transfer(1'b0, AddrNextDmrs, '0, 1);
     cut_transfer(1'b1, AddrNextScramble, scramble_word(1), 3);
     cut_transfer(1'b0, AddrStatus, '0, 5);
+    cut_stopped_acknowledge(1);
     reg_write_word(AddrNextScramble, scramble_word(1));
     reg_expect(AddrNextDmrs, '1, dmrs_word(1), "NEXT_DMRS after reg_clk resets");
     reg_expect(AddrNextScramble, '1, scramble_word(1), "NEXT_SCRAMBLE after reg_clk resets");
