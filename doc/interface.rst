@@ -113,7 +113,10 @@ after a write.
 The port crosses into ``clk`` as a level handshake through two-flop
 synchronizers. A transfer takes about 4 ``reg_clk`` cycles plus 6 ``clk``
 cycles. Registers marked ``reg_clk`` below are served on the port's own side and
-need nothing from the ``clk`` domain.
+need nothing from the ``clk`` domain, as long as no transfer to the ``clk``
+side is still open. A transfer whose acknowledge level is still high waits for
+``clk`` to lower it, so with ``clk`` stopped at that point no further access is
+served.
 
 Register map
 ~~~~~~~~~~~~
