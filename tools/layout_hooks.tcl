@@ -1,0 +1,11 @@
+# Settings of laypnr's own, sourced by flow/setup.tcl when tools.mk names this file
+
+# Repair trades period for area at its own price, which left the placed design
+# 65 ps short with two thirds of the rows free. Area counts for little here.
+set_opt_config -area_per_period 20 -close_reachable 1
+
+# Repair on the routed design. laypnr repairs on extracted wires, routes the
+# changed nets and extracts again, and keeps a round only if it gained.
+proc eco_repair {} {
+    repair_routed_timing -hold_margin 0 -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
+}

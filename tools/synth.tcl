@@ -1,0 +1,70 @@
+# Synthesis of chest with gatesyn at the ASAP7 slow corner
+# Words: output folder, SDC files (a list), RTL files.
+
+lassign $argv out_dir sdc_files
+set rtl_files [lrange $argv 2 end]
+file mkdir $out_dir
+set_thread_count 8
+
+# libraries
+# LVT and RVT only. The accumulator loop closes at 941 ps without SLVT, and
+# SLVT would spend the specification's 25% share on leakage for no need.
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {L R} {
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+}
+foreach sram {fakeram_256x128 fakeram7_256x256 fakeram_256x64} {
+    read_liberty $lib_dir/$sram.lib
+}
+read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+
+# barred cells
+# The flow swaps every flop for its scan twin after the floorplan, so flops
+# without one (DFFHQx4, DFFLQx4, the latches) stay out. Scan flops come later,
+# and ICGx1 is the only clock gate so that the swap finds every gate alike.
+set_dont_use {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    DFFHQx4_* DFFLQx4_* DHLx* DLLx* SDF*
+    ICGx2_* ICGx2p67DC_* ICGx3_* ICGx4_* ICGx4DC_* ICGx5_* ICGx5p33DC_* ICGx6p67DC_* ICGx8DC_*
+}
+
+# design
+read_rtl -top chest {*}$rtl_files
+
+# registers
+# Registers keep their names and are never merged or inverted, so that the
+# equivalence check and the scan swap pair them one to one.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# clock gating
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
+
+# constraints
+# Synthesis times the functional mode. It aims 5% later than the layout's
+# derate and with 20 ps more setup margin, which the scan flops' longer setup
+# time and placement take back.
+read_sdc -read_dir /opt/signoff [lindex $sdc_files 0]
+set_timing_derate -late 1.10 -cell_delay
+set_clock_uncertainty -setup 48 [all_clocks]
+
+# build
+# High effort builds the datapath for the clock instead of relaxing every
+# path to the worst one, which medium effort did here.
+synthesize -effort high -stages $out_dir/stages
+
+# results
+report_results > $out_dir/results.txt
+report_estimate -path_count 4 > $out_dir/estimate.txt
+report_cell_usage > $out_dir/cells.txt
+report_checks -path_count 10 > $out_dir/paths.txt
+write_netlist $out_dir/chest.v
+write_register_record $out_dir/registers.tsv
+write_hints $out_dir/hints
