@@ -50,6 +50,11 @@ def is_inverter(cell):
     return re.match(r"(CK)?INV\w*_ASAP7", cell) is not None
 
 
+def is_output_gate(name, cell):
+    """The AND gate that blocks a scan output outside test mode (see the flow's scan stitch)."""
+    return cell.startswith("AND2") and name.lstrip("\\").startswith("scan_out_gate_")
+
+
 def next_stage(net, instances, loads, aliases, chain):
     """Scan inputs and the scan port reached from a net through buffers and inverters."""
     found = []
@@ -72,6 +77,9 @@ def next_stage(net, instances, loads, aliases, chain):
                 pending.append((pins.get("Y", ""), inverted))
             elif is_inverter(cell) and pin == "A":
                 pending.append((pins.get("Y", ""), inverted ^ 1))
+            elif is_output_gate(name, cell) and pin == "A":
+                # in shift mode test_mode is 1, so the gate passes the chain's end
+                pending.append((pins.get("Y", ""), inverted))
     return found
 
 

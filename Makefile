@@ -1,0 +1,154 @@
+# Dioptase-CHEST: synthesis, layout, checks and hand-off views
+
+include tools/tools.mk
+
+BUILD ?= build/flow
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+export CHEST_BUILD := $(BUILD)
+export CHEST_NETLIST := $(BUILD)/synth/chest.v
+
+STAMPS := $(BUILD)/stamps
+SDC_FLOW := constraints/chest_flow.sdc constraints/chest_timing.sdc constraints/chest_ports.sdc
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/reports.tcl $(SDC_FLOW) $(CHEST_LAYOUT_HOOKS)
+
+.PHONY: all synth floorplan place cts route eco final views ci-flow ci-checks \
+	check-floorplan check-floorplan-bad equivalence early clean FORCE
+.DELETE_ON_ERROR:
+
+all: final
+
+# Content stamps
+# A stage runs again when the content of one of its inputs changes, not its
+# date: each stamp holds the inputs' checksums and is rewritten only when they
+# differ.
+define content_stamp
+	@mkdir -p $(STAMPS)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+synth: $(BUILD)/synth/chest.v
+
+$(STAMPS)/synth.sum: tools/synth.tcl constraints/chest_func.sdc constraints/chest_timing.sdc constraints/chest_ports.sdc $(RTL_FILES) FORCE
+	$(content_stamp)
+
+$(BUILD)/synth/chest.v: $(STAMPS)/synth.sum
+	@mkdir -p $(@D)
+	$(call run_synthesis,$(BUILD)/synth,constraints/chest_func.sdc,$(RTL_FILES)) > $(BUILD)/synth/synth.log 2>&1 \
+		|| { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	@grep -h "cells\|area\|slack" $(BUILD)/synth/results.txt
+
+# layout stages
+floorplan: $(BUILD)/1_floorplan.odb
+place: $(BUILD)/2_place.odb
+cts: $(BUILD)/3_cts.odb
+route: $(BUILD)/4_route.odb
+eco: $(BUILD)/5_eco.odb
+final: $(BUILD)/6_final.gds
+
+$(STAMPS)/floorplan.sum: $(BUILD)/synth/chest.v flow/floorplan.tcl flow/power_grid.tcl flow/scan_swap.tcl $(FLOW_COMMON) FORCE
+	$(content_stamp)
+$(STAMPS)/place.sum: $(BUILD)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
+	$(content_stamp)
+$(STAMPS)/cts.sum: $(BUILD)/2_place.odb flow/cts.tcl $(FLOW_COMMON) FORCE
+	$(content_stamp)
+$(STAMPS)/route.sum: $(BUILD)/3_cts.odb flow/route.tcl $(FLOW_COMMON) FORCE
+	$(content_stamp)
+$(STAMPS)/eco.sum: $(BUILD)/4_route.odb flow/eco.tcl $(FLOW_COMMON) FORCE
+	$(content_stamp)
+$(STAMPS)/final.sum: $(BUILD)/5_eco.odb flow/final.tcl flow/merge_gds.py $(FLOW_COMMON) FORCE
+	$(content_stamp)
+
+$(BUILD)/1_floorplan.odb: $(STAMPS)/floorplan.sum
+	$(call run_layout,flow/floorplan.tcl,$(BUILD)/floorplan.log)
+$(BUILD)/2_place.odb: $(STAMPS)/place.sum
+	$(call run_layout,flow/place.tcl,$(BUILD)/place.log)
+	@cat $(BUILD)/reports/place_summary.txt
+$(BUILD)/3_cts.odb: $(STAMPS)/cts.sum
+	$(call run_layout,flow/cts.tcl,$(BUILD)/cts.log)
+$(BUILD)/4_route.odb: $(STAMPS)/route.sum
+	$(call run_layout,flow/route.tcl,$(BUILD)/route.log)
+$(BUILD)/5_eco.odb: $(STAMPS)/eco.sum
+	$(call run_layout,flow/eco.tcl,$(BUILD)/eco.log)
+
+LEF_FILES := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x128.lef \
+	$(PLATFORM)/lef/fakeram7_256x256.lef $(PLATFORM)/lef/fakeram_256x64.lef
+CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
+
+$(BUILD)/6_final.gds: $(STAMPS)/final.sum
+	$(call run_layout,flow/final.tcl,$(BUILD)/final.log)
+	$(call run_gds_merge,$(BUILD)/6_final.def,$@,$(PLATFORM)/KLayout/asap7.lyt,$(LEF_FILES),$(CELL_GDS)) > $(BUILD)/gds.log 2>&1 \
+		|| { tail -5 $(BUILD)/gds.log; exit 1; }
+
+# hand-off views
+VIEWS := $(BUILD)/views
+views: $(VIEWS)/chest.gds $(VIEWS)/chest.lef $(VIEWS)/chest_ss.lib $(VIEWS)/chest_tt.lib $(VIEWS)/chest_ff.lib
+
+$(VIEWS)/chest.gds: $(BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS)/chest.lef: $(BUILD)/6_final.gds flow/views.tcl
+	$(call run_layout,flow/views.tcl,$(BUILD)/views.log)
+$(VIEWS)/chest_%.lib: $(BUILD)/6_final.gds flow/timing_view.tcl
+	CHEST_CORNER=$* $(call run_layout,flow/timing_view.tcl,$(BUILD)/timing_view_$*.log)
+
+# CI: the flow through global placement and its checks
+ci-flow: place ci-checks check-floorplan check-floorplan-bad equivalence early
+
+ci-checks: $(BUILD)/2_place.odb
+	$(call run_layout,flow/ci_checks.tcl,$(BUILD)/ci_checks.log)
+	@grep "ci checks" $(BUILD)/ci_checks.log
+	@$(call check_layout_log,$(BUILD)/ci_checks.log)
+
+# The floorplan's DEF is held to the starting utilization, the placed one to
+# the scan chains, and both to the rest.
+check-floorplan: $(BUILD)/2_place.odb
+	CHEST_CHECK_DEF=$(BUILD)/1_floorplan.def $(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan_1.log)
+	@grep "check_floorplan" $(BUILD)/check_floorplan_1.log
+	CHEST_CHECK_DEF=$(BUILD)/2_place.def $(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan_2.log)
+	@grep "check_floorplan" $(BUILD)/check_floorplan_2.log
+
+# The same check on a copy with one SRAM turned the wrong way must fail.
+check-floorplan-bad: $(BUILD)/1_floorplan.odb
+	@if CHEST_CHECK_DEF=$(BUILD)/1_floorplan.def CHEST_CHECK_EDIT=tests/cases/floorplan_turned_sram.tcl \
+		$(call layout_session,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan_bad.log); then \
+		echo "check-floorplan-bad: the check passed a turned SRAM"; exit 1; \
+	fi
+	@grep -q "check_floorplan: FAIL" $(BUILD)/check_floorplan_bad.log \
+		|| { echo "check-floorplan-bad: the check stopped without a verdict"; tail -5 $(BUILD)/check_floorplan_bad.log; exit 1; }
+	@grep -A3 "check_floorplan: FAIL" $(BUILD)/check_floorplan_bad.log
+	@echo "check-floorplan-bad: failed as expected"
+
+equivalence: $(BUILD)/2_place.odb
+	$(call run_equivalence,$(BUILD)/equivalence,$(BUILD)/2_place.v,$(BUILD)/synth/stages,$(RTL_FILES)) > $(BUILD)/equivalence.log 2>&1 \
+		|| { tail -5 $(BUILD)/equivalence.log; exit 1; }
+	@grep "Verdict" $(BUILD)/equivalence.log
+
+early: $(BUILD)/2_place.odb
+	signoff run signoff/chest.toml --early $(BUILD)/2_place.def
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
+
+# continuous integration
+# Sign-off's source checks, the model's self-test, the flow through global
+# placement with its checks, and the project's own netlist checks.
+SIGNOFF_CI := build/signoff/ci
+
+.PHONY: ci ci-signoff ci-model
+
+ci: ci-signoff ci-model ci-flow own-checks
+
+ci-signoff:
+	signoff run signoff/chest.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)
+
+ci-model:
+	python3 model/test_model.py
+
+include scripts/checks.mk

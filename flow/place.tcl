@@ -1,0 +1,44 @@
+# Placement of chest: global placement, scan chains, repair, legal placement
+
+set design_db $::env(CHEST_BUILD)/1_floorplan.odb
+source flow/setup.tcl
+source flow/reports.tcl
+
+# centre of the logic strip
+# The weight bank's broadcast meets both lanes under the middle SRAM pair, so
+# global placement holds the cells there below the average density. The
+# blockage goes again before legalization, which refuses taps under it.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set middle [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set strip_top [expr {[$core yMax] / double($dbu) - 84.0}]
+set centre [create_blockage -region [list [expr {$middle - 30}] [expr {[$core yMin] / double($dbu)}] \
+    [expr {$middle + 30}] $strip_top] -max_density $place(centre_density)]
+
+# first placement
+global_placement -density $place(density)
+
+# scan chains
+source flow/scan_stitch.tcl
+
+# timing-driven placement
+global_placement -incremental -timing_driven -routability_driven -density $place(density)
+
+odb::dbBlockage_destroy $centre
+
+# repair
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_remap
+detailed_placement
+check_placement
+global_connect
+
+# reports
+estimate_parasitics -placement
+report_stage place
+
+write_db $build/2_place.odb
+write_def $build/2_place.def
+write_verilog $build/2_place.v

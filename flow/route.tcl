@@ -1,0 +1,32 @@
+# Routing of chest: signals and clocks on M2 to M7
+
+set design_db $::env(CHEST_BUILD)/3_cts.odb
+set ::clock_tree_built 1
+source flow/setup.tcl
+source flow/reports.tcl
+set reports $build/reports
+
+# layers
+set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
+set_global_routing_layer_adjustment M2 $route(m2_adjustment)
+set_global_routing_layer_adjustment M3-M7 $route(adjustment)
+
+# global routing
+global_route -congestion_report_file $reports/congestion.rpt
+estimate_parasitics -global_routing
+report_stage global_route
+
+# repair on global routes
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $cts(hold_margin)
+detailed_placement
+check_placement
+global_connect
+global_route -congestion_report_file $reports/congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_stage global_route_repaired
+
+# detailed routing
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 0
+
+write_db $build/4_route.odb

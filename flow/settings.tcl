@@ -1,0 +1,39 @@
+# Flow settings for chest, by stage
+
+# floorplan
+set floorplan(utilization) 0.54
+set floorplan(aspect) 2.0
+set floorplan(core_margin) 2.16
+set floorplan(keepout) 20.0
+set floorplan(channel) 10.0
+set floorplan(macro_halo) 1.08
+set floorplan(sram_order) {
+    u_sram_dmrs_l0_c0_d0 u_sram_dmrs_l0_c0_d1 u_sram_dmrs_l0_c1_d0 u_sram_dmrs_l0_c1_d1
+    u_sram_ptrs u_sram_weight
+    u_sram_dmrs_l1_c0_d0 u_sram_dmrs_l1_c0_d1 u_sram_dmrs_l1_c1_d0 u_sram_dmrs_l1_c1_d1
+}
+set floorplan(pin_sides) {
+    left {tone_valid tone_ready tone_data* tone_last}
+    right {est_valid est_ready est_data* est_last}
+    bottom {reg_* clk rst_n reg_clk reg_rst_n test_mode scan_en scan_in* scan_out* trace_*}
+}
+
+# scan
+set scan(chains) 8
+set scan(core_chains) 7
+
+# placement
+set place(density) 0.45
+set place(centre_density) 30
+
+# clock tree
+set cts(wire_layer) M5
+set cts(max_skew) 40
+set cts(hold_margin) 5
+
+# routing
+set route(signal_layers) M2-M7
+set route(clock_layers) M4-M7
+set route(supply_layers) {M8 M9}
+set route(m2_adjustment) 0.5
+set route(adjustment) 0.3
