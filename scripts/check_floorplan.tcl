@@ -166,7 +166,8 @@ foreach {west east} $srams {
 # Each chain runs from scan_in[i] through scan inputs and outputs to
 # scan_out[i]; the core chains are equal to within one flop.
 # Repair may have put buffers or inverters into the scan paths, so the trace
-# passes through any cell of one input and one output.
+# passes through any cell of one input and one output, and through the AND
+# gate that holds each scan output low outside test mode.
 proc next_in_chain {net port} {
     set queue [list $net 0]
     while {[llength $queue]} {
@@ -179,6 +180,10 @@ proc next_in_chain {net port} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {![$iterm isInputSignal] || [[$inst getMaster] isSequential]} continue
+            if {[string match scan_out_gate_* [$inst getName]]} {
+                lappend queue [[$inst findITerm Y] getNet] [expr {$depth + 1}]
+                continue
+            }
             set inputs [lmap pin [$inst getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
             set outputs [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] && [$pin getNet] ne "NULL" ? $pin : [continue]} }]
             if {[llength $inputs] != 1 || [llength $outputs] != 1} continue
