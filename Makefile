@@ -86,7 +86,20 @@ $(BUILD)/6_final.gds: $(STAMPS)/final.sum
 
 # hand-off views
 VIEWS := $(BUILD)/views
-views: $(VIEWS)/chest.gds $(VIEWS)/chest.lef $(VIEWS)/chest_ss.lib $(VIEWS)/chest_tt.lib $(VIEWS)/chest_ff.lib
+views: $(VIEWS)/chest.gds $(VIEWS)/chest.lef $(VIEWS)/chest_ss.lib $(VIEWS)/chest_tt.lib $(VIEWS)/chest_ff.lib \
+	$(VIEWS)/chest.v $(VIEWS)/chest.spef $(VIEWS)/chest_func.sdc $(VIEWS)/chest_shift.sdc
+
+# The SDCs are handed over as sign-off reads them, with the port and timing
+# files they source placed inline.
+$(VIEWS)/chest.v: $(BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $(BUILD)/6_final.v $@
+$(VIEWS)/chest.spef: $(BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $(BUILD)/6_final.spef $@
+$(VIEWS)/chest_%.sdc: constraints/chest_%.sdc constraints/chest_timing.sdc constraints/chest_ports.sdc
+	@mkdir -p $(@D)
+	python3 scripts/flatten_sdc.py $< > $@
 
 $(VIEWS)/chest.gds: $(BUILD)/6_final.gds
 	@mkdir -p $(@D)
@@ -150,5 +163,18 @@ ci-signoff:
 
 ci-model:
 	python3 model/test_model.py
+
+# whole sign-off
+# Every result is rebuilt from the checkout, then sign-off and the own checks
+# run on it. This is the release run, outside CI.
+.PHONY: signoff model
+
+signoff: final views
+	$(MAKE) own-checks LAYOUT_NETLIST=$(BUILD)/6_final.v
+	signoff run signoff/chest.toml --out build/signoff/chest
+
+# model cases
+model:
+	python3 model/gen_cases.py
 
 include scripts/checks.mk

@@ -15,10 +15,12 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 
-# final timing on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_stage final
-
+# Written before extraction, which drops the router's patches.
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog -remove_cells {FILLER*} $build/6_final.v
+
+# final timing on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+report_stage final

@@ -16,6 +16,25 @@ set strip_top [expr {[$core yMax] / double($dbu) - 84.0}]
 set centre [create_blockage -region [list [expr {$middle - 30}] [expr {[$core yMin] / double($dbu)}] \
     [expr {$middle + 30}] $strip_top] -max_density $place(centre_density)]
 
+# port buffers
+# Every input that switches must reach the logic through a buffer beside its
+# pin. Synthesis buffers most inputs. Those that feed flops or synchronizers
+# directly (the resets, reg_req, est_ready) get their buffer here.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] eq "CLOCK"} continue
+    set port [$bterm getName]
+    if {$port in {clk reg_clk}} continue
+    set net [$bterm getNet]
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {!$bare} continue
+    regsub -all {[\[\]]} $port _ base
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R \
+        -buffer_name port_buffer_$base -net_name port_net_$base
+}
+
 # first placement
 global_placement -density $place(density)
 

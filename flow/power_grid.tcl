@@ -13,7 +13,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # M8 runs parallel to the rails, so its straps are narrow and sit between two
 # rails, clear of the rails' via stacks (V8 needs 57 nm between cuts).
 add_pdn_stripe -grid core -layer M8 -width 0.08 -spacing 5.32 -pitch 10.8 -offset 2.805
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.35
+# The rails' via stacks leave an M7 landing as wide as the M9 strap above, and
+# M7 allows at most 640 nm across, so M9 runs as 0.6 um straps at half the pitch.
+add_pdn_stripe -grid core -layer M9 -width 0.6 -spacing 0.75 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid core -layers {M1 M2}
 # The rails reach M9 through via stacks two cuts wide, so that each stack
 # closes only a few tracks of M3 to M7.
