@@ -381,3 +381,96 @@ Every flop is a scan flop except the reset synchronizers' asynchronous stages.
 Eight chains never mix domains: seven equal ``clk`` chains and one ``reg_clk``
 chain, stitched by location after global placement. Clock gates are
 ``chest_clock_gate`` around the kit's ICG, with the test enable on ``scan_en``.
+
+Floorplan
+---------
+
+The outline is sized from the first synthesis of the full RTL (runs table,
+run 1). Standard cells take 11,617 um2 with every flop counted at the size of
+its scan twin, and the ten SRAMs take 14,731 um2. At the starting utilization of
+54% they need 48,793 um2 of core. The keep-out's part inside the core,
+(20 - 2.16)^2 = 318 um2, comes on top, so the core must offer about 49,111 um2.
+
+A 2:1 die with a 2.16 um core margin on each side gives that at a die height of
+about 159 um. The SRAMs' pins sit on the M4 track grid only when the row count
+is a multiple of eight, so the height is rounded to 576 rows of 0.27 um. The die
+is 319.68 x 159.84 um (51,098 um2) and the core 315.36 x 155.52 um. The
+measured utilization at the floorplan is 54.1%.
+
+The SRAMs stand in one row along the north edge, their tops flush with the core,
+in data-flow order from west to east.
+
+==========================  ===========  =====================================
+position                    macro        instance
+==========================  ===========  =====================================
+1 to 4                      256 x 128    lane 0: chain 0 d0, d1, chain 1 d0, d1
+5                           256 x 256    raw PT-RS and filtered values
+6                           256 x 64     weights
+7 to 10                     256 x 128    lane 1: chain 0 d0, d1, chain 1 d0, d1
+==========================  ===========  =====================================
+
+The SRAMs are mirrored in pairs so that each pair's pin edges face a shared
+channel of 10 um, which holds their port registers and hold buffers. The row is
+8 x 16.72 + 33.25 + 16.72 + 5 x 10 = 233.7 um wide and is centred in the
+297.5 um of core west of the keep-out. The 84 um tall SRAMs leave a logic strip
+of 71.5 um below them. The placer keeps the centre of that strip, where the
+weight bank's broadcast meets both lanes, at 30% density while it spreads the
+cells.
+
+The 20 x 20 um keep-out at the die's northeast corner holds a placement blockage
+and an obstruction on every routing and cut layer. Tones enter on the west edge
+and estimates leave on the east edge. Everything else is on the south edge,
+with the register port in its middle third. Pins are on M4 and M5.
+
+Power
+~~~~~
+
+The rails are M1 and M2 follow-pins. Straps on M8 and M9 carry the supply, with
+via stacks down to the rails and onto the SRAMs' M4 supply pins, and the block's
+supply pins are the M9 straps. Signals and clocks route on M2 to M7. Static IR
+drop is held under 3% per rail with 1.5 mW for each 256 x 128, 2.5 mW for the
+256 x 256 and 1 mW for the 256 x 64 added to the cells' power.
+
+Clock tree
+----------
+
+Each clock gets its own register tree, built with the clock wires estimated on
+M5 and a skew bound of 40 ps, which is 4% of the period and keeps the port
+registers near the mean arrival that the port budgets count from. The SRAMs'
+clock pins are taken off the clock net before the tree is built, since the tree
+builder would otherwise put them on a tree of their own, clocked well before
+their port registers. Each SRAM then gets its own buffer, fed from the net that
+drives the nearest register leaf.
+
+There is one clock gate for each datapath unit (Wiener filter, derotator, time
+interpolator, phase estimator and rotation), enabled by the sequencer in the
+passes that use the unit, and synthesis infers more for register banks with a
+common enable. The sequencer, the intake, the register port and the output run
+on the ungated clock.
+
+Timing budget
+~~~~~~~~~~~~~
+
+The slow corner leaves 941 - 28 = 913 ps for a path, less the 5% derate. The
+longest paths by design are two CORDIC steps (about 340 ps each), the accumulator
+loop (carry-save stage, 30-bit adder and clear multiplexer) and the Wiener
+filter's sum of tap pairs. Each was given a cycle of its own.
+
+Verification
+------------
+
+The self-checking bench compares every estimate with the model's cases, and
+measures the slot time and the phase turn-around in every run. Sign-off's mutant
+check draws its mutants over the RTL. Four control-logic survivors remain, and
+each was found to have no effect at the ports.
+
+* The half-to-even tie term of the rotation's step 10 rounding never meets a
+  tie. All 1,024 direction histories through step 9 were enumerated, and none
+  gives a remainder of one half.
+* The first-DM-RS entry of the angle table is written at two setup steps. A
+  mutant that moves the earlier write to the other chain ends with the same
+  table, because the later step writes it again before the output pass reads it.
+* A mutant in the reg_clk side's view of the core reset changes that view one
+  ``reg_clk`` cycle earlier, which the interface leaves open.
+* The reset value of the derotator's gate enable is invisible, because the gate
+  is forced open during reset and the unit's state is reloaded before use.
