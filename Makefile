@@ -89,14 +89,10 @@ VIEWS := $(BUILD)/views
 views: $(VIEWS)/chest.gds $(VIEWS)/chest.lef $(VIEWS)/chest_ss.lib $(VIEWS)/chest_tt.lib $(VIEWS)/chest_ff.lib \
 	$(VIEWS)/chest.v $(VIEWS)/chest.spef $(VIEWS)/chest_func.sdc $(VIEWS)/chest_shift.sdc
 
-# The SDCs are handed over as sign-off reads them, with the port and timing
-# files they source placed inline.
-$(VIEWS)/chest.v: $(BUILD)/6_final.gds
-	@mkdir -p $(@D)
-	cp $(BUILD)/6_final.v $@
-$(VIEWS)/chest.spef: $(BUILD)/6_final.gds
-	@mkdir -p $(@D)
-	cp $(BUILD)/6_final.spef $@
+# The abstract's session also writes the netlist and the parasitics. The SDCs
+# are handed over as sign-off reads them, with the port and timing files they
+# source placed inline.
+$(VIEWS)/chest.v $(VIEWS)/chest.spef: $(VIEWS)/chest.lef ;
 $(VIEWS)/chest_%.sdc: constraints/chest_%.sdc constraints/chest_timing.sdc constraints/chest_ports.sdc
 	@mkdir -p $(@D)
 	python3 scripts/flatten_sdc.py $< > $@

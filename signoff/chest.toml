@@ -174,3 +174,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement; the RTL ties scan_out low"
+
+# outline at RTL freeze
+# The 2:1 die that 54% starting utilization gives for the frozen RTL
+# (319.68 x 159.84 um).
+[[goal]]
+figure = "die_area_um2"
+max = 51098
