@@ -19,27 +19,34 @@ set centre [create_blockage -region [list [expr {$middle - 30}] [expr {[$core yM
 # port buffers
 # Every input that switches must reach the logic through a buffer beside its
 # pin. Synthesis buffers most inputs. Those that feed flops or synchronizers
-# directly (the resets, reg_req, est_ready) get their buffer here.
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] eq "CLOCK"} continue
-    set port [$bterm getName]
-    if {$port in {clk reg_clk}} continue
-    set net [$bterm getNet]
-    set bare 0
-    foreach iterm [$net getITerms] {
-        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+# directly (the resets, reg_req, est_ready, and the scan inputs once the chains
+# are stitched) get their buffer here, marked dont-touch so that later repair
+# keeps it.
+proc buffer_bare_inputs {block} {
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] eq "CLOCK"} continue
+        set port [$bterm getName]
+        if {$port in {clk reg_clk}} continue
+        set net [$bterm getNet]
+        set bare 0
+        foreach iterm [$net getITerms] {
+            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+        }
+        if {!$bare} continue
+        regsub -all {[][]} $port _ base
+        set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R \
+            -buffer_name port_buffer_$base -net_name port_net_$base]
+        set_dont_touch $buffer
     }
-    if {!$bare} continue
-    regsub -all {[\[\]]} $port _ base
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R \
-        -buffer_name port_buffer_$base -net_name port_net_$base
 }
+buffer_bare_inputs $block
 
 # first placement
 global_placement -density $place(density)
 
 # scan chains
 source flow/scan_stitch.tcl
+buffer_bare_inputs $block
 
 # timing-driven placement
 global_placement -incremental -timing_driven -routability_driven -density $place(density)

@@ -24,8 +24,10 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.11
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM grids
-# Each SRAM's M4 supply stripes reach the M9 straps that cross it.
+# Each SRAM's M4 supply stripes reach the M9 straps that cross it. Two cuts a
+# stack keep the M5 landing at 138 nm, since M5 must be under 480 nm across and
+# no even multiple of its 24 nm width.
 define_pdn_grid -name sram -macro -cells {fakeram.*} -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid sram -layers {M4 M9} -max_columns 2 -cut_pitch {0.114 0.114}
 
 pdngen
