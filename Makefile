@@ -165,9 +165,21 @@ ci-model:
 # run on it. This is the release run, outside CI.
 .PHONY: signoff model
 
-signoff: final views
+signoff: final views accumulator-slack accumulator-slack-bad
 	$(MAKE) own-checks LAYOUT_NETLIST=$(BUILD)/6_final.v
 	signoff run signoff/chest.toml --out build/signoff/chest
+
+# The accumulator loop's worst slack, from the final stage's report of the
+# routed database, and the same check on a report that misses.
+.PHONY: accumulator-slack accumulator-slack-bad
+accumulator-slack: $(BUILD)/6_final.gds
+	python3 scripts/check_accumulator.py $(BUILD)/reports/final_summary.txt
+
+accumulator-slack-bad:
+	@if python3 scripts/check_accumulator.py tests/cases/accumulator/negative_slack.txt; then \
+		echo "accumulator-slack-bad: the check passed a negative slack"; exit 1; \
+	fi
+	@echo "accumulator-slack-bad: failed as expected"
 
 # model cases
 model:

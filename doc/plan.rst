@@ -382,6 +382,18 @@ Eight chains never mix domains: seven equal ``clk`` chains and one ``reg_clk``
 chain, stitched by location after global placement. Clock gates are
 ``chest_clock_gate`` around the kit's ICG, with the test enable on ``scan_en``.
 
+RTL freeze
+----------
+
+The RTL is frozen at the state that the runs table's run 5 signed off in every
+functional check (bench, coverage, mutants, gate-level simulation and
+equivalence). The outline that 54% starting utilization gives for it is
+319.68 x 159.84 um, 51,098 um2, and the project's floorplan check measured a
+utilization of 54.1% at the floorplan. The die area joins the sign-off
+configuration as a goal. From here on an RTL change needs a reason from a
+report, a review or a failing test, and it goes through the same review as the
+plan.
+
 Floorplan
 ---------
 

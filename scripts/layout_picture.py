@@ -14,10 +14,15 @@ view.load_layer_props(layer_properties)
 view.max_hier()
 view.zoom_fit()
 
-# Only the signal layers M3 to M7 and the outlines are drawn: the rails, the
-# cells' own layers and the M8 and M9 straps would hide the wiring.
-shown = {30, 40, 50, 60, 70, 100, 235}
+# Only M4 (blue), M5 (red), M6 (green), M7 (yellow) and the die outline are
+# drawn. The rails, the cells' own layers and the M8 and M9 straps would hide
+# the wiring.
+colours = {40: 0x3060ff, 50: 0xff4040, 60: 0x40c040, 70: 0xffd020, 235: 0xffffff}
 for node in view.each_layer():
-    node.visible = node.source_layer in shown
+    node.visible = node.source_layer in colours
+    if node.visible:
+        node.fill_color = colours[node.source_layer]
+        node.frame_color = colours[node.source_layer]
+        node.dither_pattern = 1
 
 view.save_image(picture, 1200, 620)
