@@ -1,11 +1,12 @@
 Runs
 ====
 
-One row for each run that decided something. Slacks are at SS in ps, from the
-flow's own reports unless the row says sign-off. Hold is the worst hold slack
-over SS and FF. Overflow counts the global router's congested gcells, and DRC
-counts the detailed router's violations. Area is the standard-cell area
-reported by the flow, without the SRAMs.
+One row for each run that decided something. Slacks are at SS in ps and hold
+is the worst over SS and FF. Rows marked sign-off come from ``signoff run``,
+the others from the flow's own reports. Overflow counts the global router's
+congested gcells, and DRC counts the markers that the sign-off deck judges, or
+the detailed router's violations where no deck ran. Area is the standard-cell
+area without the SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +22,7 @@ reported by the flow, without the SRAMs.
      - record
    * - 1
      - synthesis
-     - -206 (estimate, before repair)
+     - -206 (estimate before repair)
      - -94,574
      - not run
      - not run
@@ -39,11 +40,11 @@ reported by the flow, without the SRAMs.
      - `placement timing <02_placement_timing.rst>`_
    * - 3
      - detailed routing, GDS
-     - +95 (flow), +47 (sign-off)
+     - +95, sign-off +47
      - 0
-     - -38 (flow), +7.7 (sign-off)
+     - -38, sign-off +7.7
      - 227
-     - 0
+     - 0 (router)
      - 13,710
      - `first route <03_first_route.rst>`_
    * - 4
@@ -55,3 +56,30 @@ reported by the flow, without the SRAMs.
      - not run
      - 12,170
      - `scan output gating <04_scan_output_gating.rst>`_
+   * - 5
+     - whole sign-off, FAIL
+     - sign-off +47.0
+     - 0
+     - sign-off +7.7
+     - 227
+     - 484
+     - 13,514
+     - `first sign-off <05_first_signoff.rst>`_
+   * - 6
+     - sign-off groups, FAIL
+     - sign-off +45.3
+     - 0
+     - sign-off -4.0
+     - 3,334
+     - 1,886
+     - not read
+     - `grid and port buffers <06_grid_and_port_buffers.rst>`_
+   * - 7
+     - whole sign-off, PASS
+     - sign-off +46.0
+     - 0
+     - sign-off +7.2
+     - 4,012
+     - 0
+     - 13,172
+     - `sign-off pass <07_signoff_pass.rst>`_
