@@ -12,38 +12,38 @@ Ports
 
 ``LANES`` is 2, so ``est_data`` is 48 bits wide.
 
-======================  ====  =====  ========  ===========================================
-port                    dir   bits   clock     use
-======================  ====  =====  ========  ===========================================
-``clk``                 in    1                core clock, 941 ps
-``rst_n``               in    1                ``clk`` domain reset, active low
-``reg_clk``             in    1                register port clock, 4 ns
-``reg_rst_n``           in    1                ``reg_clk`` domain reset, active low
-``tone_valid``          in    1      clk       a tone beat is offered
-``tone_ready``          out   1      clk       the block takes the beat
-``tone_data``           in    64     clk       chain 0 I, chain 0 Q, chain 1 I, chain 1 Q,
-                                               16 bits each, I lowest
-``tone_last``           in    1      clk       last beat of a slot
-``est_valid``           out   1      clk       an estimate beat is offered
-``est_ready``           in    1      clk       the receiver takes the beat
-``est_data``            out   48     clk       lane ``i``: I in bits ``24i+11:24i``, Q in
-                                               bits ``24i+23:24i+12``
-``est_last``            out   1      clk       last beat of a slot's estimates
-``reg_req``             in    1      reg_clk   request level
-``reg_write``           in    1      reg_clk   1 for a write
-``reg_addr``            in    12     reg_clk   register address
-``reg_wdata``           in    32     reg_clk   write data
-``reg_ack``             out   1      reg_clk   acknowledge level
-``reg_rdata``           out   32     reg_clk   read data, valid while ``reg_ack`` is high
-``trace_product_last``  out   1      clk       pulse, last product of a symbol and chain
-                                               entered the phase sum
-``trace_rotation_load`` out   1      clk       pulse, that chain's rotation registers
-                                               were written
-``test_mode``           in    1                0 in functional operation
-``scan_en``             in    1                scan shift enable
-``scan_in``             in    8                scan chain inputs
-``scan_out``            out   8                scan chain outputs
-======================  ====  =====  ========  ===========================================
+=========================  ====  =====  ========  ===========================================
+port                       dir   bits   clock     use
+=========================  ====  =====  ========  ===========================================
+``clk``                    in    1                core clock, 941 ps
+``rst_n``                  in    1                ``clk`` domain reset, active low
+``reg_clk``                in    1                register port clock, 4 ns
+``reg_rst_n``              in    1                ``reg_clk`` domain reset, active low
+``tone_valid``             in    1      clk       a tone beat is offered
+``tone_ready``             out   1      clk       the block takes the beat
+``tone_data``              in    64     clk       chain 0 I, chain 0 Q, chain 1 I, chain 1 Q,
+                                                  16 bits each, I lowest
+``tone_last``              in    1      clk       last beat of a slot
+``est_valid``              out   1      clk       an estimate beat is offered
+``est_ready``              in    1      clk       the receiver takes the beat
+``est_data``               out   48     clk       lane ``i``: I in bits ``24i+11:24i``, Q in
+                                                  bits ``24i+23:24i+12``
+``est_last``               out   1      clk       last beat of a slot's estimates
+``reg_req``                in    1      reg_clk   request level
+``reg_write``              in    1      reg_clk   1 for a write
+``reg_addr``               in    12     reg_clk   register address
+``reg_wdata``              in    32     reg_clk   write data
+``reg_ack``                out   1      reg_clk   acknowledge level
+``reg_rdata``              out   32     reg_clk   read data, valid while ``reg_ack`` is high
+``trace_product_last``     out   1      clk       pulse, last product of a symbol and chain
+                                                  entered the phase sum
+``trace_rotation_load``    out   1      clk       pulse, that chain's rotation registers
+                                                  were written
+``test_mode``              in    1                0 in functional operation
+``scan_en``                in    1                scan shift enable
+``scan_in``                in    8                scan chain inputs
+``scan_out``               out   8                scan chain outputs
+=========================  ====  =====  ========  ===========================================
 
 Every output that switches comes straight from a flop. A beat is transferred at
 a rising edge of ``clk`` where valid and ready are both high.

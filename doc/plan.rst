@@ -324,34 +324,38 @@ lane's product is registered before the loop. The loop is single-cycle at
 Units
 -----
 
-================================  ===========================================  =======
-module                            job                                          cells
-================================  ===========================================  =======
-``chest``                         instances and wiring                         0
-``chest_descrambler``,            tone intake, slot framing, pilots, raw       4,000
+================================  ===========================================  ======  ======
+module                            job                                          plan    run 1
+================================  ===========================================  ======  ======
+``chest``                         instances and wiring                         0       2,449
+``chest_descrambler``,            tone intake, slot framing, pilots, raw       4,000   2,594
 ``chest_gold``                    estimates, writes to the DM-RS and PT-RS
                                   SRAMs
-``chest_phase_estimator``         conjugate products, accumulator,             8,000
+``chest_phase_estimator``         conjugate products, accumulator,             8,000   7,347
                                   normalization, CORDIC vectoring, tracked
                                   angles and the angle table
-``chest_rotation``                lockstep rotation, rotation updates,         2,500
+``chest_rotation``                lockstep rotation, rotation updates,         2,500   6,323
                                   ``cs()`` of table angles
-``chest_wiener``                  four-tap filter per lane and DM-RS symbol    13,000
-``chest_derotator``               complex multiplier and rotation registers    10,000
+``chest_wiener``                  four-tap filter per lane and DM-RS symbol    13,000  17,526
+``chest_derotator``               complex multiplier and rotation registers    10,000  11,577
                                   per lane and DM-RS symbol
-``chest_time_interp``             time weights and phase reapplication         8,500
-``chest_weight_bank``             weight registers and their broadcast         2,500
-``chest_sequencer``               passes, SRAM addresses and enables, clock    2,000
+``chest_time_interp``             time weights and phase reapplication         8,500   8,724
+``chest_weight_bank``             weight registers and their broadcast         2,500   1,459
+``chest_sequencer``               passes, SRAM addresses and enables, clock    2,000   997
                                   gate enables
-``chest_output``                  rounding to 12 bits, lane packing, skid      1,000
+``chest_output``                  rounding to 12 bits, lane packing, skid      1,000   3,091
                                   buffer
-``chest_reg_port``                register port handshake, crossing, settings  1,500
-wrappers                          SRAMs, clock gates, synchronizers            500
-total                                                                          53,500
-================================  ===========================================  =======
+``chest_reg_port``                register port handshake, crossing, settings  1,500   1,037
+wrappers                          SRAMs, clock gates, synchronizers            500     5,411
+total                                                                          53,500  68,535
+================================  ===========================================  ======  ======
 
-The cell figures are the plan's. Measured counts per unit are recorded in the
-runs table after each synthesis.
+The plan column is the planned budget. The run 1 column counts the first
+synthesis of the full RTL, run hierarchically so that each unit can be counted
+(68,535 cells). The flat synthesis that the flow uses gives 72,931. The
+wrappers hold every SRAM's port registers, which the plan counted inside the
+units, and the output unit's 32-beat buffer is larger than the plan's skid
+buffer. The top's cells are the inferred clock gates and buffers.
 
 ``LANES`` sets the size. A lane serves one layer, so two lanes are planned and
 the RTL is written for two.
