@@ -165,9 +165,16 @@ ci-model:
 # run on it. This is the release run, outside CI.
 .PHONY: signoff model
 
-signoff: final views accumulator-slack accumulator-slack-bad
+signoff: final views accumulator-slack accumulator-slack-bad clock-report
 	$(MAKE) own-checks LAYOUT_NETLIST=$(BUILD)/6_final.v
 	signoff run signoff/chest.toml --out build/signoff/chest
+
+# Insertion delay and skew of each clock at the registers, with the SDC's
+# derates, on the routed block and its parasitics.
+.PHONY: clock-report
+clock-report: $(BUILD)/6_final.gds
+	$(call run_layout,scripts/clock_report.tcl,$(BUILD)/clock_report.log)
+	@grep -A10 "^Clock " $(BUILD)/clock_report.log | grep -E "^Clock|latency$$|skew$$"
 
 # The accumulator loop's worst slack, from the final stage's report of the
 # routed database, and the same check on a report that misses.
