@@ -56,8 +56,12 @@ Open:
 - The block holds 72,931 cells after synthesis against about 53,500 in the
   plan (run 1). The count is within the limits' ceiling, and the lane count,
   which is the only sizing parameter, cannot move it.
+- The RTL is written for two lanes. `LANES` = 1, which the architecture allows
+  but which misses the 51,000-cycle goal, is not built.
 - SRAM-bound slacks are estimates, since the SRAMs have a typical timing view
   only.
+- Four mutants survive, each without an effect at the ports (specification,
+  Verification).
 - The release run, `make signoff` from a clean checkout, is recorded in run 8
   once it has finished.
 
