@@ -83,3 +83,12 @@ area without the SRAMs.
      - 0
      - 13,172
      - `sign-off pass <07_signoff_pass.rst>`_
+   * - 8
+     - release run from a clean checkout, PASS
+     - sign-off +46.0
+     - 0
+     - sign-off +7.2
+     - 4,012
+     - 0
+     - 13,172
+     - `release run <08_release_run.rst>`_

@@ -36,9 +36,11 @@ fills the northern half, and the keep-out is the empty northeast corner.
 
 ## Status
 
-The figures below come from commit 0bbd4ec, whose layout gave **SIGNOFF PASS**
+The figures above come from commit 0bbd4ec, whose layout gave **SIGNOFF PASS**
 in a whole `signoff run` (runs table, run 7), with the project's own checks
-passing on the same netlist. The RTL is frozen, with the outline
+passing on the same netlist. The release run, `make signoff` on a clean
+checkout of commit 1f447fd, rebuilt the same layout and passed again with every
+recorded figure unchanged (run 8). The RTL is frozen, with the outline
 319.68 x 159.84 um (51,098 um2) at 54.1% starting utilization, as the
 specification states. The block has one level, so its flat timing is the
 sign-off timing.
@@ -56,14 +58,12 @@ Open:
 - The block holds 72,931 cells after synthesis against about 53,500 in the
   plan (run 1). The count is within the limits' ceiling, and the lane count,
   which is the only sizing parameter, cannot move it.
-- The RTL is written for two lanes. `LANES` = 1, which the architecture allows
-  but which misses the 51,000-cycle goal, is not built.
+- The RTL is written for two lanes. One lane, which would miss the
+  51,000-cycle goal, is not built.
 - SRAM-bound slacks are estimates, since the SRAMs have a typical timing view
   only.
 - Four mutants survive, each without an effect at the ports (specification,
   Verification).
-- The release run, `make signoff` from a clean checkout, is recorded in run 8
-  once it has finished.
 
 ## Running
 
