@@ -2,7 +2,7 @@
 module chest
   import chest_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = DEFAULT_LANES
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -18,7 +18,7 @@ module chest
   // estimate stream
   output logic est_valid,
   input  logic est_ready,
-  output logic [24*LANES-1:0] est_data,
+  output logic [47:0] est_data,
   output logic est_last,
 
   // register port
@@ -135,15 +135,18 @@ module chest
   logic [LANES-1:0] window_load;
   logic select_chain;
   logic window_chain;
+  logic select_layer;
   logic joint;
   logic tone_odd;
   logic hold_load;
   logic derotate_chain;
+  logic derotate_layer;
   logic [3:0] weight_symbol;
   logic fixed_weights;
   logic phase_load;
   logic raw_load;
   logic [1:0] pilot_tone;
+  logic pilot_layer;
   logic product_valid;
   logic product_first;
   logic product_last;
@@ -165,6 +168,7 @@ module chest
   logic credit_return;
   logic estimate_valid;
   logic estimate_last;
+  logic estimate_layer;
 
   // datapath values
   logic [LANES-1:0][1:0][31:0] filtered;
@@ -302,15 +306,18 @@ module chest
     .window_load(window_load),
     .select_chain(select_chain),
     .window_chain(window_chain),
+    .select_layer(select_layer),
     .joint(joint),
     .tone_odd(tone_odd),
     .hold_load(hold_load),
     .derotate_chain(derotate_chain),
+    .derotate_layer(derotate_layer),
     .weight_symbol(weight_symbol),
     .fixed_weights(fixed_weights),
     .phase_load(phase_load),
     .raw_load(raw_load),
     .pilot_tone(pilot_tone),
+    .pilot_layer(pilot_layer),
     .product_valid(product_valid),
     .product_first(product_first),
     .product_last(product_last),
@@ -332,6 +339,7 @@ module chest
     .credit_return(credit_return),
     .estimate_valid(estimate_valid),
     .estimate_last(estimate_last),
+    .estimate_layer(estimate_layer),
     .trace_product_last(trace_product_last),
     .trace_rotation_load(trace_rotation_load)
   );
@@ -390,6 +398,7 @@ module chest
     .window_load(window_load),
     .select_chain(select_chain),
     .window_chain(window_chain),
+    .select_layer(select_layer),
     .filtered(filtered),
     .filter_write_data(filter_write_data)
   );
@@ -404,6 +413,7 @@ module chest
     .tone_odd(tone_odd),
     .hold_load(hold_load),
     .chain(derotate_chain),
+    .layer(derotate_layer),
     .rotation_load(rotation_load),
     .rotation_value(rotation_value),
     .rotation(rotation),
@@ -434,6 +444,7 @@ module chest
     .ptrs_read_data(ptrs_read_data),
     .raw_load(raw_load),
     .pilot_tone(pilot_tone),
+    .pilot_layer(pilot_layer),
     .pilot(pilot),
     .product_sum(product_sum),
     .product_valid(product_valid),
@@ -487,6 +498,7 @@ module chest
     .estimate_valid(estimate_valid),
     .estimate_data(estimate_data),
     .estimate_last(estimate_last),
+    .estimate_layer(estimate_layer),
     .est_valid(est_valid),
     .est_ready(est_ready),
     .est_data(est_data),

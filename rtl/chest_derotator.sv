@@ -2,7 +2,8 @@
 // the tracked phase of the chain out of the filtered value. The rotation
 // registers, one per chain and DM-RS symbol, are shared by the lanes and written
 // by chest_rotation. In the joint passes the values come from the filtered region
-// of the PT-RS SRAM instead of the filter, two tones to a word.
+// of the PT-RS SRAM instead of the filter, two tones to a word. At one lane the
+// lane takes the slots of each item's layer.
 module chest_derotator
   import chest_pkg::*;
 #(
@@ -17,6 +18,7 @@ module chest_derotator
   input  logic tone_odd,
   input  logic hold_load,
   input  logic chain,
+  input  logic layer,
 
   // rotation registers, index chain * 2 + DM-RS symbol
   input  logic [3:0] rotation_load,
@@ -52,7 +54,7 @@ module chest_derotator
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     for (genvar dmrs = 0; dmrs < 2; dmrs++) begin : g_dmrs
-      localparam int SLOT = 2 * lane + dmrs;
+      logic [1:0] slot;
       logic [31:0] stored;
       logic [31:0] operand;
       logic signed [15:0] operand_i;
@@ -67,7 +69,8 @@ module chest_derotator
       logic signed [32:0] joined_q;
 
       // value to derotate
-      assign stored = tone_odd ? held_half[32 * SLOT +: 32] : ptrs_read_data[32 * SLOT +: 32];
+      assign slot = LANES == 2 ? 2'(2 * lane + dmrs) : {layer, 1'(dmrs)};
+      assign stored = tone_odd ? held_half[32 * int'(slot) +: 32] : ptrs_read_data[32 * int'(slot) +: 32];
 
       always_ff @(posedge clk) begin
         operand <= joint ? stored : filtered[lane][dmrs];

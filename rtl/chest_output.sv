@@ -1,4 +1,6 @@
-// Estimate output: rounding to 12 bits, lane packing and the credit buffer.
+// Estimate output: rounding to 12 bits, layer packing and the credit buffer.
+// At one lane the layer-0 item waits for its layer-1 item, and the pair enters
+// the buffer as one beat.
 // Rounded beats are written into an OUTPUT_DEPTH-entry buffer, and the port
 // registers load its head whenever they are empty or their beat is taken.
 // est_ready drives only those registers' enables and one flop that records a
@@ -14,10 +16,11 @@ module chest_output
   input  logic estimate_valid,
   input  logic [LANES*32-1:0] estimate_data,
   input  logic estimate_last,
+  input  logic estimate_layer,
 
   output logic est_valid,
   input  logic est_ready,
-  output logic [LANES*24-1:0] est_data,
+  output logic [47:0] est_data,
   output logic est_last,
 
   output logic credit_return,
@@ -33,10 +36,12 @@ module chest_output
     return width;
   endfunction
 
-  localparam int WIDTH = LANES * 24;
+  localparam int WIDTH = 48;
   localparam int POINTER_WIDTH = index_width(OUTPUT_DEPTH);
 
-  logic [WIDTH-1:0] rounded;
+  logic [LANES*24-1:0] rounded;
+  logic [WIDTH-1:0] beat;
+  logic beat_complete;
   logic stage_valid;
   logic stage_last;
   logic [WIDTH-1:0] stage_data;
@@ -64,17 +69,33 @@ module chest_output
     end
   end
 
+  if (LANES == 2) begin : g_pack
+    assign beat = rounded;
+    assign beat_complete = 1'b1;
+  end else begin : g_pack
+    logic [23:0] layer_0;
+
+    always_ff @(posedge clk) begin
+      if (estimate_valid && !estimate_layer) begin
+        layer_0 <= rounded;
+      end
+    end
+
+    assign beat = {rounded, layer_0};
+    assign beat_complete = estimate_layer;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       stage_valid <= 1'b0;
     end else begin
-      stage_valid <= estimate_valid;
+      stage_valid <= estimate_valid & beat_complete;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (estimate_valid) begin
-      stage_data <= rounded;
+    if (estimate_valid && beat_complete) begin
+      stage_data <= beat;
       stage_last <= estimate_last;
     end
   end

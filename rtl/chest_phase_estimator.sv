@@ -1,7 +1,7 @@
 // Common-phase estimator. The conjugate products come from the time
-// interpolator's multiplier, are rounded to 23 bits and registered here, and two a
-// cycle enter a 30-bit complex sum that clears at the first tone of every symbol
-// and chain. A finished sum is normalized to 16 bits in two cycles and vectored by
+// interpolator's multiplier, are rounded to 23 bits and registered here, and one
+// per lane each cycle enters a 30-bit complex sum that clears at the first tone
+// of every symbol and chain. A finished sum is normalized to 16 bits in two cycles and vectored by
 // 12 CORDIC steps, two a cycle, whose direction bits also steer the lockstep
 // rotation in chest_rotation. Between groups the same stages turn angles from the
 // table into rotations.
@@ -17,6 +17,7 @@ module chest_phase_estimator
   input  logic [255:0] ptrs_read_data,
   input  logic raw_load,
   input  logic [1:0] pilot_tone,
+  input  logic pilot_layer,
   output logic [LANES-1:0][31:0] pilot,
 
   // conjugate products
@@ -60,7 +61,10 @@ module chest_phase_estimator
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_pilot
-    assign pilot[lane] = raw_word[32 * (2 * int'(pilot_tone) + lane) +: 32];
+    logic layer;
+
+    assign layer = LANES == 2 ? 1'(lane) : pilot_layer;
+    assign pilot[lane] = raw_word[32 * (2 * int'(pilot_tone) + int'(layer)) +: 32];
   end
 
   // products rounded to 23 bits
@@ -92,9 +96,15 @@ module chest_phase_estimator
   assign acc_base_i = product_first ? '0 : acc_i;
   assign acc_base_q = product_first ? '0 : acc_q;
 
+  // At one lane the second operand of the sum is zero.
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane_sum
-    assign lane_i[lane] = 30'(signed'(product[lane][0]));
-    assign lane_q[lane] = 30'(signed'(product[lane][1]));
+    if (lane < LANES) begin : g_used
+      assign lane_i[lane] = 30'(signed'(product[lane][0]));
+      assign lane_q[lane] = 30'(signed'(product[lane][1]));
+    end else begin : g_unused
+      assign lane_i[lane] = '0;
+      assign lane_q[lane] = '0;
+    end
   end
 
   assign save_i = acc_base_i ^ lane_i[0] ^ lane_i[1];

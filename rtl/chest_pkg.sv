@@ -1,6 +1,9 @@
 // Shared sizes, constants and the rounding rule of the estimator
 package chest_pkg;
 
+  // datapath lanes of the build, one or two
+  localparam int DEFAULT_LANES = 2;
+
   // slot format
   localparam int SUBCARRIERS = 1584;
   localparam int COMB_POINTS = 792;

@@ -3,7 +3,9 @@
 // registers from the angle table. It shares the SRAM ports with the intake writes
 // and runs a tag pipeline, from the SRAM request in stage 0 to the estimate in
 // stage 13, that tells each unit what its stage holds. Output beats are issued
-// only against credits for the output buffer.
+// only against credits for the output buffer. At one lane every step of the
+// schedule takes two cycles, one item for each layer, and the layer travels
+// with the item through the tag pipeline.
 module chest_sequencer
   import chest_pkg::*;
 #(
@@ -49,12 +51,14 @@ module chest_sequencer
   output logic [LANES-1:0] window_load,
   output logic select_chain,
   output logic window_chain,
+  output logic select_layer,
 
   // derotator, stage 6, and time interpolator, stages 8 and 10
   output logic joint,
   output logic tone_odd,
   output logic hold_load,
   output logic derotate_chain,
+  output logic derotate_layer,
   output logic [3:0] weight_symbol,
   output logic fixed_weights,
   output logic phase_load,
@@ -62,6 +66,7 @@ module chest_sequencer
   // phase estimator
   output logic raw_load,
   output logic [1:0] pilot_tone,
+  output logic pilot_layer,
   output logic product_valid,
   output logic product_first,
   output logic product_last,
@@ -87,6 +92,7 @@ module chest_sequencer
   input  logic credit_return,
   output logic estimate_valid,
   output logic estimate_last,
+  output logic estimate_layer,
 
   // phase monitor
   output logic trace_product_last,
@@ -107,6 +113,9 @@ module chest_sequencer
   localparam int JOINT_DRAIN_STEPS = 26;
   localparam int SETUP_STEPS = 17;
   localparam int OUTPUT_DRAIN_STEPS = 14;
+
+  // tag of the same layer one step back
+  localparam int STEP_BACK = LANES == 2 ? 0 : 1;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -151,6 +160,8 @@ module chest_sequencer
   logic draining;
   logic [6:0] step;
   logic step_end;
+  logic layer;
+  logic step_done;
 
   // joint pass
   logic [3:0] group_symbol;
@@ -172,12 +183,18 @@ module chest_sequencer
   logic phase_job;
   logic [5:0] credits;
   logic issue;
+  logic beat_issue;
   logic last_sweep;
   logic tag_last_issue;
 
   // stage 0 requests and tags
-  logic [LANES-1:0][1:0] read_next;
-  logic [LANES-1:0][1:0][7:0] read_address_next;
+  // Reads are planned per layer for the step and issued in the layer's cycle.
+  logic [1:0][1:0] read_step;
+  logic [1:0][1:0][7:0] read_address_step;
+  logic [1:0][1:0] read_next;
+  logic [1:0][1:0][7:0] read_address_next;
+  logic [1:0] previous_read;
+  logic [1:0][7:0] previous_address;
   logic ptrs_read_next;
   logic [7:0] ptrs_read_address_next;
   logic raw_read_next;
@@ -191,6 +208,7 @@ module chest_sequencer
   logic [LANES-1:0][1:0] offset_next;
   logic [LANES-1:0][3:0] row_next;
   logic [LANES-1:0] cross_next;
+  logic [1:0] cross_step;
   logic filter_load_next;
   logic window_chain_next;
 
@@ -201,8 +219,8 @@ module chest_sequencer
   logic [1:0] insert_tone;
 
   // tag pipeline
-  logic [LANES-1:0][1:0] dmrs_read;
-  logic [LANES-1:0][1:0][7:0] dmrs_read_address;
+  logic [1:0][1:0] dmrs_read;
+  logic [1:0][1:0][7:0] dmrs_read_address;
   logic ptrs_read;
   logic [7:0] ptrs_read_address;
   logic [3:0] raw_pipe;
@@ -211,6 +229,7 @@ module chest_sequencer
   logic [13:0] tag_first;
   logic [13:0] tag_last;
   logic [13:0][3:0] tag_symbol;
+  logic [13:0] tag_layer;
   logic [10:0][1:0] tag_tone;
   logic [3:0][LANES-1:0][1:0] tag_offset;
   logic [3:0][LANES-1:0][3:0] tag_row;
@@ -239,13 +258,17 @@ module chest_sequencer
 
   always_comb begin
     case (phase)
-      FILTER: step_end = step == 7'(FILTER_STEPS - 1);
-      JOINT: step_end = step == 7'(draining ? JOINT_DRAIN_STEPS - 1 : GROUP_STEPS - 1);
+      FILTER: step_end = step_done && step == 7'(FILTER_STEPS - 1);
+      JOINT: step_end = step_done && step == 7'(draining ? JOINT_DRAIN_STEPS - 1 : GROUP_STEPS - 1);
       SETUP: step_end = step == 7'(SETUP_STEPS - 1);
       OUTPUT: step_end = draining && step == 7'(OUTPUT_DRAIN_STEPS - 1);
       default: step_end = 1'b0;
     endcase
   end
+
+  // A step of the filter and joint passes, and a beat of the output pass, ends
+  // with its layer-1 item at one lane.
+  assign step_done = LANES == 2 || layer;
 
   // phase transitions
   always_comb begin
@@ -304,15 +327,24 @@ module chest_sequencer
         draining <= 1'b0;
       end else if (phase == JOINT && step_end && group_symbol_next >= 4'(SYMBOLS) && group_chain) begin
         draining <= 1'b1;
-      end else if (phase == OUTPUT && issue && tag_last_issue) begin
+      end else if (phase == OUTPUT && issue && step_done && tag_last_issue) begin
         draining <= 1'b1;
       end
 
       if (phase == IDLE || phase != phase_next || step_end || (phase == OUTPUT && !draining)) begin
         step <= '0;
-      end else begin
+      end else if (step_done || !(phase inside {FILTER, JOINT})) begin
         step <= step + 7'd1;
       end
+    end
+  end
+
+  // layer of the next item
+  always_ff @(posedge clk) begin
+    if (reset || LANES == 2 || phase != phase_next) begin
+      layer <= 1'b0;
+    end else if (phase inside {FILTER, JOINT} || issue) begin
+      layer <= ~layer;
     end
   end
 
@@ -345,7 +377,7 @@ module chest_sequencer
       tone_position <= 10'(ptrs_offset);
       write_word <= '0;
     end else begin
-      if (step[0]) begin
+      if (step[0] && step_done) begin
         tone_position <= tone_position + 10'd24;
       end
       if (filter_write && tag_chain[6]) begin
@@ -357,14 +389,15 @@ module chest_sequencer
   // output-pass beats and rotation jobs
   assign last_sweep = beat_symbol == 4'(LAST_SYMBOL) && beat_chain;
   assign tag_last_issue = last_sweep && beat_index == 11'(LAST_SUBCARRIER);
-  assign issue = phase == OUTPUT && !draining && credits != '0;
+  assign issue = phase == OUTPUT && !draining && (layer || credits != '0);
+  assign beat_issue = issue && !layer;
 
   always_ff @(posedge clk) begin
     if (phase != OUTPUT) begin
       beat_symbol <= '0;
       beat_chain <= 1'b0;
       beat_index <= '0;
-    end else if (issue) begin
+    end else if (issue && step_done) begin
       if (beat_index == 11'(LAST_SUBCARRIER)) begin
         beat_index <= '0;
         beat_chain <= ~beat_chain;
@@ -381,7 +414,7 @@ module chest_sequencer
     if (reset) begin
       credits <= 6'(OUTPUT_DEPTH);
     end else begin
-      credits <= credits + 6'(credit_return) - 6'(issue);
+      credits <= credits + 6'(credit_return) - 6'(beat_issue);
     end
   end
 
@@ -412,14 +445,14 @@ module chest_sequencer
 
   assign filter_base = tone_position == '0 ? '0 : tone_position - 10'd1;
 
-  // output-pass window of each lane, at filter position x = k - lane
-  logic [LANES-1:0][1:0] beat_offset;
-  logic [LANES-1:0][3:0] beat_row;
-  logic [LANES-1:0] beat_cross;
-  logic [LANES-1:0] beat_read;
-  logic [LANES-1:0][7:0] beat_word;
+  // output-pass window of each layer, at filter position x = k - layer
+  logic [1:0][1:0] beat_offset;
+  logic [1:0][3:0] beat_row;
+  logic [1:0] beat_cross;
+  logic [1:0] beat_read;
+  logic [1:0][7:0] beat_word;
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_beat
+  for (genvar lane = 0; lane < 2; lane++) begin : g_beat
     logic signed [11:0] position;
     logic signed [11:0] previous;
     logic [3:0] row;
@@ -443,8 +476,8 @@ module chest_sequencer
 
   // stage 0 requests of each phase
   always_comb begin
-    read_next = '0;
-    read_address_next = '0;
+    read_step = '0;
+    read_address_step = '0;
     ptrs_read_next = 1'b0;
     ptrs_read_address_next = '0;
     raw_read_next = 1'b0;
@@ -457,7 +490,7 @@ module chest_sequencer
     tone_next = '0;
     offset_next = '0;
     row_next = '0;
-    cross_next = '0;
+    cross_step = '0;
     filter_load_next = 1'b0;
     window_chain_next = 1'b0;
     insert_valid = 1'b0;
@@ -467,15 +500,15 @@ module chest_sequencer
 
     case (phase)
       FILTER: begin
-        // chain 0 reads words A and A + 1 of a tone, chain 1 a cycle later
-        for (int lane = 0; lane < LANES; lane++) begin
-          read_next[lane][0] = step <= 7'd65;
-          read_address_next[lane][0] = 8'(filter_base >> 2) + 8'(step[0]);
-          read_next[lane][1] = dmrs_read[lane][0];
-          read_address_next[lane][1] = dmrs_read_address[lane][0];
+        // chain 0 reads words A and A + 1 of a tone, chain 1 a step later
+        for (int lane = 0; lane < 2; lane++) begin
+          read_step[lane][0] = step <= 7'd65;
+          read_address_step[lane][0] = 8'(filter_base >> 2) + 8'(step[0]);
+          read_step[lane][1] = previous_read[lane];
+          read_address_step[lane][1] = previous_address[lane];
         end
 
-        // Chain 0 tags on odd steps and chain 1 repeats them a cycle later.
+        // Chain 0 tags on odd steps and chain 1 repeats them a step later.
         // Tone 33 only completes the word of tone 32.
         if (step[0] && step <= 7'd67) begin
           valid_next = 1'b1;
@@ -488,9 +521,9 @@ module chest_sequencer
         end else if (!step[0] && step >= 7'd2 && step <= 7'd68) begin
           valid_next = 1'b1;
           chain_next = 1'b1;
-          tone_next = tag_tone[0];
-          offset_next = tag_offset[0];
-          row_next = tag_row[0];
+          tone_next = tag_tone[STEP_BACK];
+          offset_next = tag_offset[STEP_BACK];
+          row_next = tag_row[STEP_BACK];
         end
 
         filter_load_next = step <= 7'd65;
@@ -498,18 +531,24 @@ module chest_sequencer
       end
 
       JOINT: begin
-        // filtered words on even steps, raw words every fourth odd step, the
-        // last raw word of a group in the next group's step 1
-        filtered_read_next = !draining && !step[0] && step <= 7'd32;
-        raw_read_next = (!draining && step[1:0] == 2'b11) || (step == 7'd1 && !group_first);
+        // Filtered words on even steps. At two lanes raw words come every
+        // fourth odd step and the last raw word of a group in the next group's
+        // step 1. At one lane a raw word is read in the second cycle of steps
+        // 1, 5 .. 33, so that it lands as the first of its eight items needs it.
+        filtered_read_next = !draining && !step[0] && step <= 7'd32 && !layer;
+        if (LANES == 2) begin
+          raw_read_next = (!draining && step[1:0] == 2'b11) || (step == 7'd1 && !group_first);
+        end else begin
+          raw_read_next = !draining && step[1:0] == 2'b01 && layer;
+        end
         ptrs_read_next = filtered_read_next | raw_read_next;
         ptrs_read_address_next = raw_read_next ? raw_address
                                                : 8'(FILTERED_BASE) + (group_chain ? 8'(FILTERED_WORDS_PER_CHAIN) : 8'd0)
                                                  + 8'(step >> 1);
 
         insert_valid = !draining && step <= 7'd32;
-        insert_first = step == 7'd0;
-        insert_last = step == 7'd32;
+        insert_first = step == 7'd0 && !layer;
+        insert_last = step == 7'd32 && step_done;
         insert_tone = step[1:0];
         chain_next = group_chain;
         symbol_next = group_symbol;
@@ -518,8 +557,8 @@ module chest_sequencer
       SETUP: begin
         // DM-RS word 0 of chain 0 for the first output sweep
         if (second_pass && step_end) begin
-          for (int lane = 0; lane < LANES; lane++) begin
-            read_next[lane][0] = 1'b1;
+          for (int lane = 0; lane < 2; lane++) begin
+            read_step[lane][0] = 1'b1;
           end
         end
       end
@@ -527,20 +566,22 @@ module chest_sequencer
       OUTPUT: begin
         valid_next = issue;
         chain_next = beat_chain;
-        first_next = beat_index == '0;
-        last_next = tag_last_issue;
+        first_next = beat_index == '0 && !layer;
+        last_next = tag_last_issue && step_done;
         symbol_next = beat_symbol;
         window_chain_next = beat_chain;
-        offset_next = beat_offset;
-        row_next = beat_row;
         for (int lane = 0; lane < LANES; lane++) begin
-          cross_next[lane] = issue && beat_cross[lane];
-          read_next[lane][beat_chain] = issue && beat_read[lane];
-          read_address_next[lane][beat_chain] = beat_word[lane];
+          offset_next[lane] = beat_offset[LANES == 2 ? lane : int'(layer)];
+          row_next[lane] = beat_row[LANES == 2 ? lane : int'(layer)];
+        end
+        for (int lane = 0; lane < 2; lane++) begin
+          cross_step[lane] = issue && beat_cross[lane];
+          read_step[lane][beat_chain] = issue && beat_read[lane];
+          read_address_step[lane][beat_chain] = beat_word[lane];
 
           // word 0 of the next sweep's chain
           if (beat_index == '0 && !last_sweep) begin
-            read_next[lane][~beat_chain] = issue;
+            read_step[lane][~beat_chain] = issue;
           end
         end
       end
@@ -548,6 +589,30 @@ module chest_sequencer
       default: begin
       end
     endcase
+  end
+
+  // At one lane a layer's SRAMs are read in that layer's cycle, and only the
+  // setup reads both layers at once.
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      read_next[lane] = (LANES == 2 || phase == SETUP || lane == int'(layer)) ? read_step[lane] : 2'b00;
+      read_address_next[lane] = read_address_step[lane];
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      cross_next[lane] = cross_step[LANES == 2 ? lane : int'(layer)];
+    end
+  end
+
+  // chain 0's filter-pass reads of the step before
+  always_ff @(posedge clk) begin
+    if (phase != FILTER) begin
+      previous_read <= '0;
+    end else if (step_done) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        previous_read[lane] <= read_step[lane][0];
+        previous_address[lane] <= read_address_step[lane][0];
+      end
+    end
   end
 
   // the PT-RS SRAM is never asked for two words in one cycle
@@ -579,6 +644,7 @@ module chest_sequencer
     tag_first <= {tag_first[12:3], joint ? insert_first : tag_first[2], tag_first[1:0], first_next};
     tag_last <= {tag_last[12:3], joint ? insert_last : tag_last[2], tag_last[1:0], last_next};
     tag_symbol <= {tag_symbol[12:3], joint ? symbol_next : tag_symbol[2], tag_symbol[1:0], symbol_next};
+    tag_layer <= {tag_layer[12:3], joint ? layer : tag_layer[2], tag_layer[1:0], layer};
     tag_tone <= {tag_tone[9:3], joint ? insert_tone : tag_tone[2], tag_tone[1:0], tone_next};
     tag_offset <= {tag_offset[2:0], offset_next};
     tag_row <= {tag_row[2:0], row_next};
@@ -586,7 +652,7 @@ module chest_sequencer
   end
 
   // SRAM ports
-  assign filter_write = phase == FILTER && tag_valid[6] && tag_tone[6][0];
+  assign filter_write = phase == FILTER && tag_valid[6] && tag_tone[6][0] && (LANES == 2 || tag_layer[6]);
   assign filter_address = 8'(FILTERED_BASE) + (tag_chain[6] ? 8'(FILTERED_WORDS_PER_CHAIN) : 8'd0) + 8'(write_word);
 
   for (genvar index = 0; index < 8; index++) begin : g_dmrs
@@ -616,16 +682,19 @@ module chest_sequencer
   assign window_load = tag_cross[3] | {LANES{tag_filter_load[3]}};
   assign select_chain = tag_chain[3];
   assign window_chain = tag_window_chain[3];
+  assign select_layer = tag_layer[3];
 
   assign tone_odd = tag_tone[6][0];
   assign hold_load = joint && tag_valid[6] && !tag_tone[6][0];
   assign derotate_chain = tag_chain[6];
+  assign derotate_layer = tag_layer[6];
   assign weight_symbol = tag_symbol[8];
   assign fixed_weights = joint && !second_pass;
   assign phase_load = phase == OUTPUT && tag_valid[10] && tag_first[10];
 
   assign raw_load = raw_pipe[3];
   assign pilot_tone = tag_tone[10];
+  assign pilot_layer = tag_layer[10];
   assign product_valid = joint && tag_valid[13];
   assign product_first = tag_first[13];
   assign product_last = tag_last[13];
@@ -634,6 +703,7 @@ module chest_sequencer
 
   assign estimate_valid = phase == OUTPUT && tag_valid[13];
   assign estimate_last = phase == OUTPUT && tag_valid[13] && tag_last[13];
+  assign estimate_layer = tag_layer[13];
 
   // setup between passes, chain 0 in steps 0 to 3 and chain 1 in steps 4 to 7
   logic setup;

@@ -2,7 +2,8 @@
 // symbol. The taps come from an eight-point window made of one stored SRAM word
 // and the SRAM's read register, so a sliding window needs one read per word. In
 // the filter pass the outputs at the PT-RS tones are paired, two tones to a word,
-// for the PT-RS SRAM.
+// for the PT-RS SRAM. At one lane the lane serves the layer of each item and
+// keeps a window for each layer.
 module chest_wiener
   import chest_pkg::*;
 #(
@@ -22,6 +23,7 @@ module chest_wiener
   input  logic [LANES-1:0] window_load,
   input  logic select_chain,
   input  logic window_chain,
+  input  logic select_layer,
 
   output logic [LANES-1:0][1:0][31:0] filtered,
   output logic [255:0] filter_write_data
@@ -32,8 +34,15 @@ module chest_wiener
 
   assign frequency_rows = 640'(frequency_weights);
 
+  localparam int WINDOWS = 2 / LANES;
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic signed [9:0] tap_weight [4];
+    logic layer;
+    logic window_index;
+
+    assign layer = LANES == 2 ? 1'(lane) : select_layer;
+    assign window_index = LANES == 2 ? 1'b0 : select_layer;
 
     always_ff @(posedge clk) begin
       for (int tap = 0; tap < 4; tap++) begin
@@ -42,25 +51,24 @@ module chest_wiener
     end
 
     for (genvar dmrs = 0; dmrs < 2; dmrs++) begin : g_dmrs
-      localparam int SOURCE = 4 * lane + dmrs;
       logic [127:0] read_select;
       logic [127:0] read_window;
-      logic [127:0] window;
+      logic [127:0] window [WINDOWS];
       logic [255:0] points;
       logic signed [15:0] tap_value [4][2];
       logic signed [26:0] pair_sum [2][2];
 
       // window
-      assign read_select = dmrs_read_data[SOURCE + 2 * int'(select_chain)];
-      assign read_window = dmrs_read_data[SOURCE + 2 * int'(window_chain)];
+      assign read_select = dmrs_read_data[4 * int'(layer) + 2 * int'(select_chain) + dmrs];
+      assign read_window = dmrs_read_data[4 * int'(layer) + 2 * int'(window_chain) + dmrs];
 
       always_ff @(posedge clk) begin
         if (window_load[lane]) begin
-          window <= read_window;
+          window[window_index] <= read_window;
         end
       end
 
-      assign points = {read_select, select_from_read[lane] ? read_select : window};
+      assign points = {read_select, select_from_read[lane] ? read_select : window[window_index]};
 
       // taps, [tap][part]
       always_ff @(posedge clk) begin
@@ -91,18 +99,32 @@ module chest_wiener
   end
 
   // filter-pass words
-  // A chain's even tone leaves the filter two cycles before its odd tone,
-  // because the chains take turns, so it waits two cycles to be paired.
-  logic [LANES*64-1:0] held_first;
-  logic [LANES*64-1:0] held_second;
+  // A chain's even tone leaves the filter two steps before its odd tone,
+  // because the chains take turns, so it waits to be paired. At one lane the
+  // word is complete with the odd tone's layer-1 item, five items after the even
+  // tone's layer-0 item.
+  if (LANES == 2) begin : g_pair
+    logic [127:0] held_first;
+    logic [127:0] held_second;
 
-  always_ff @(posedge clk) begin
-    if (filter_pass) begin
-      held_first <= filtered;
-      held_second <= held_first;
+    always_ff @(posedge clk) begin
+      if (filter_pass) begin
+        held_first <= filtered;
+        held_second <= held_first;
+      end
     end
-  end
 
-  assign filter_write_data = {filtered, held_second};
+    assign filter_write_data = {filtered, held_second};
+  end else begin : g_pair
+    logic [4:0][63:0] history;
+
+    always_ff @(posedge clk) begin
+      if (filter_pass) begin
+        history <= {history[3:0], filtered};
+      end
+    end
+
+    assign filter_write_data = {filtered, history[0], history[3], history[4]};
+  end
 
 endmodule
