@@ -4,7 +4,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 cells at two lanes; this ceiling is twice that,
+# Planned size is about 50,000 cells, with the lane count (one to three) set
+# from the first synthesis to come nearest it. This ceiling is twice that,
 # because synthesis settings alone move the count by half.
 cells = 100000
 
@@ -124,9 +125,12 @@ load_ff = 10
 # Throughput: one slot, from its first tone accepted to its last estimate
 # accepted, with tones offered every cycle and the estimate stream never
 # stalled. The bench prints 'FIGURE slot_cycles N' in its workload run.
+# A slot must finish within the 125 us slot period, which is 132,812 cycles
+# at 1.0625 GHz. Two lanes take about 51,000 cycles and one lane about
+# 96,000; the lane count follows from the size.
 [[goal]]
 figure = "bench_slot_cycles"
-max = 51000
+max = 132812
 
 # Phase turn-around: from a symbol's last PT-RS product to its rotation
 # reaching the derotator. Every bench run prints 'FIGURE turnaround_cycles N'
