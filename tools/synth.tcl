@@ -37,6 +37,12 @@ set_dont_use {
 # design
 read_rtl -top chest {*}$rtl_files
 
+# unit counts
+# A run made only to count cells per unit keeps every chest_* module whole.
+if {[info exists ::env(CHEST_KEEP_UNITS)]} {
+    set_keep_hierarchy {chest_*}
+}
+
 # registers
 # Registers keep their names and are never merged or inverted, so that the
 # equivalence check and the scan swap pair them one to one.

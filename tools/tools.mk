@@ -38,3 +38,6 @@ simulation_netlist_options = -nospecify
 
 # source list, top module, log, plusargs
 run_simulation = $(SIMULATOR) sim -f $(1) --top $(2) --seed 1 --threads 4 $(4) > $(3) 2>&1
+
+# parameter of the bench's top: name, value
+simulation_parameter = -G$(1)=$(2)
