@@ -16,9 +16,10 @@ KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_CELLS := $(sort $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_TT_*.v)) $(KIT_MODELS)/empty.v
 
 .PHONY: own-checks reset-sim reset-sim-bad reset-sim-layout scan-sim scan-sim-bad turnaround-netlist \
-	vt-mix vt-mix-bad
+	vt-mix vt-mix-bad bench-other-lanes bench-other-lanes-bad
 
-own-checks: reset-sim reset-sim-bad scan-sim scan-sim-bad turnaround-netlist vt-mix vt-mix-bad reset-sim-layout
+own-checks: reset-sim reset-sim-bad scan-sim scan-sim-bad turnaround-netlist vt-mix vt-mix-bad reset-sim-layout \
+	bench-other-lanes bench-other-lanes-bad
 
 # netlists written beside their layout database
 $(CHECKS_FLOW)/2_place.v: $(CHECKS_FLOW)/2_place.odb ;
@@ -104,15 +105,64 @@ scan-sim-bad: $(CHECKS)/scan/chains.args $(CHECKS)/cells.f
 	$(call bench_fails,$(CHECKS)/scan_bad/sources.f,chest_scan_tb,$(CHECKS)/scan_bad/run.log,$$(cat $<),scan check: FAIL)
 
 # turn-around
-# The workload run on a layout netlist with the kit's clock gate.
+# The workload run on a layout netlist with the kit's clock gate. The bench
+# takes its lane count from chest_pkg, so the package is read beside the
+# netlist.
 turnaround-netlist: $(TURNAROUND_NETLIST) $(CHECKS)/cells.f
 	@mkdir -p $(CHECKS)/turnaround
-	@{ cat $(CHECKS)/cells.f; printf '%s\n' $(TURNAROUND_NETLIST) $(SRAM_MODELS) tb/chest_tb.sv; } > $(CHECKS)/turnaround/sources.f
+	@{ cat $(CHECKS)/cells.f; printf '%s\n' rtl/chest_pkg.sv $(TURNAROUND_NETLIST) $(SRAM_MODELS) tb/chest_tb.sv; } > $(CHECKS)/turnaround/sources.f
 	$(call bench_passes,$(CHECKS)/turnaround/sources.f,chest_tb,$(CHECKS)/turnaround/workload.log,+test=workload +period_ns=0.941,^BENCH PASS)
 	@figure=$$(awk '$$1 == "FIGURE" && $$2 == "turnaround_cycles" { print $$3 }' $(CHECKS)/turnaround/workload.log); \
 		test -n "$$figure" || { echo "turnaround-netlist: no turn-around figure in the run"; exit 1; }; \
 		echo "turnaround-netlist: FIGURE turnaround_cycles $$figure (limit $(TURNAROUND_LIMIT)) on $(TURNAROUND_NETLIST)"; \
 		test "$$figure" -le $(TURNAROUND_LIMIT) || { echo "turnaround-netlist: above the limit"; exit 1; }
+
+# other lane count
+# The design takes its lane count from chest_pkg, and the bench may not pass
+# one to it, so the workload run at the count that is not the default builds a
+# copy of the package with that count and gives the bench the same count at
+# its top.
+PACKAGE_LANES = $(shell sed -n 's/^ *localparam int DEFAULT_LANES = \([0-9]\+\);.*/\1/p' rtl/chest_pkg.sv)
+OTHER_LANES ?= $(if $(filter 2,$(PACKAGE_LANES)),1,2)
+WRONG_LANES = $(if $(filter 1,$(OTHER_LANES)),2,1)
+BENCH_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+LANES_WORKLOAD = +test=workload +period_ns=$(BENCH_PERIOD_NS)
+LANES_RUN := $(CHECKS)/lanes_$(OTHER_LANES)
+
+define lanes_override_present
+	@test -n '$(call simulation_parameter,LANES,1)' \
+		|| { echo "$@: tools/tools.mk gives no parameter override for the simulator"; exit 1; }
+endef
+
+$(LANES_RUN)/sources.f: rtl/chest_pkg.sv $(RTL_FILES) $(SRAM_MODELS) tb/chest_tb.sv $(CHECKS)/cells.f scripts/checks.mk
+	@test -n "$(PACKAGE_LANES)" || { echo "$@: no DEFAULT_LANES in rtl/chest_pkg.sv"; exit 1; }
+	@mkdir -p $(@D)
+	@sed 's/DEFAULT_LANES = [0-9]\+;/DEFAULT_LANES = $(OTHER_LANES);/' rtl/chest_pkg.sv > $(@D)/chest_pkg.sv
+	@grep -q "DEFAULT_LANES = $(OTHER_LANES);" $(@D)/chest_pkg.sv || { echo "$@: package copy not set to $(OTHER_LANES) lanes"; exit 1; }
+	@{ cat $(CHECKS)/cells.f; printf '%s\n' $(@D)/chest_pkg.sv $(filter-out rtl/chest_pkg.sv,$(RTL_FILES)) \
+		$(SRAM_MODELS) tb/chest_tb.sv; } > $@
+
+bench-other-lanes: $(LANES_RUN)/sources.f
+	$(lanes_override_present)
+	$(call bench_passes,$<,chest_tb,$(LANES_RUN)/workload.log,$(LANES_WORKLOAD) $(call simulation_parameter,LANES,$(OTHER_LANES)),^BENCH PASS)
+	@for figure in slot_cycles turnaround_cycles; do \
+		grep -q "^FIGURE $$figure [0-9]" $(LANES_RUN)/workload.log \
+			|| { echo "$@: no FIGURE $$figure line with LANES = $(OTHER_LANES)"; exit 1; }; \
+	done
+	@grep "^FIGURE" $(LANES_RUN)/workload.log | sed 's/^/$@: LANES = $(OTHER_LANES), /'
+
+# The same run with the bench set to the other count must fail on the spacing
+# of the estimate beats. The bench reports a failure in its log and exits as
+# after a pass, so only the log is read.
+bench-other-lanes-bad: $(LANES_RUN)/sources.f
+	$(lanes_override_present)
+	@$(call run_simulation,$<,chest_tb,$(LANES_RUN)/wrong_lanes.log,$(LANES_WORKLOAD) $(call simulation_parameter,LANES,$(WRONG_LANES))) || true
+	@! grep -q "^BENCH PASS" $(LANES_RUN)/wrong_lanes.log \
+		|| { echo "$@: the bench passed with LANES = $(WRONG_LANES) on a $(OTHER_LANES)-lane design"; exit 1; }
+	@grep -q "^BENCH FAIL" $(LANES_RUN)/wrong_lanes.log && grep -q "^ERROR.*with LANES = $(WRONG_LANES)$$" $(LANES_RUN)/wrong_lanes.log \
+		|| { tail -5 $(LANES_RUN)/wrong_lanes.log; echo "$@: the run stopped without a verdict on the lane count"; exit 1; }
+	@grep -m3 "^ERROR" $(LANES_RUN)/wrong_lanes.log
+	@echo "$@: failed as expected"
 
 # Vt mix
 vt-mix: $(VT_NETLIST)

@@ -1,7 +1,9 @@
 // Top-level testbench of the channel estimator, checked against tests/cases
 `timescale 1ns/1ps
 
-module chest_tb;
+module chest_tb #(
+  parameter int LANES = chest_pkg::DEFAULT_LANES
+);
 
   // Slot sizes and limits
   localparam int SlotBeats = 3960;
@@ -10,14 +12,20 @@ module chest_tb;
   localparam int MaxSlots = 16;
   localparam int MaxTones = 32768;
   localparam int MaxEstimates = 6 * SlotEstimates;
-  localparam int SlotCycleLimit = 51000;
-  localparam int HoldBeatLimit = 3366;
-  localparam int HoldCycleLimit = 46200;
+  localparam int SlotCycleLimit = 132812;
   localparam int ResetHold = 12;
   localparam int RegTimeout = 3000;
   localparam real SymbolNs = 125000.0 / 14.0;
   localparam real RegPeriodNs = 4.0;
   localparam real RegSkewNs = 0.5;
+
+  // Lane count
+  // The planned slot sets the paced run's hold limits, rounded up to a hundred
+  // cycles, and the watchdog. With est_ready held high a beat leaves every
+  // cycle at two lanes and every other cycle at one.
+  localparam int SlotCyclesPlanned = (LANES == 1) ? 96300 : 50100;
+  localparam int HoldCycleLimit = (SlotCyclesPlanned - SlotBeats + 99) / 100 * 100;
+  localparam int BeatCycles = (LANES == 1) ? 2 : 1;
 
   // Register map
   localparam logic [11:0] AddrId = 12'h000;
@@ -76,6 +84,10 @@ module chest_tb;
   logic [7:0] scan_in = '0;
   wire [7:0] scan_out;
 
+  // The design is placed without a parameter override, which sign-off forbids,
+  // so it runs at chest_pkg's lane count. A run at another count builds a copy
+  // of the package and sets LANES to match, and the beat spacing check catches
+  // a bench and design that disagree.
   chest dut (
     .clk                 (clk),
     .rst_n               (rst_n),
@@ -146,6 +158,7 @@ module chest_tb;
   int tone_total = 0;
   int estimate_total = 0;
   int turnaround_limit = 16;
+  int hold_beat_limit = 0;
   int slot_first [0:MaxSlots];
   int slot_base [0:MaxSlots-1];
 
@@ -197,6 +210,8 @@ module chest_tb;
   logic est_valid_seen = 1'b0;
   logic est_ready_seen = 1'b0;
   logic [48:0] est_beat_seen = '0;
+  longint est_cycle_last = 0;
+  int est_spacing_least = 0;
 
   real pace_start_ns = 0.0;
   int paced_available = 0;
@@ -393,11 +408,25 @@ module chest_tb;
     int chain;
     int carrier;
     longint span;
+    int spacing;
     est_accepted++;
     if (expect_count == 0) begin
       fail($sformatf("estimate beat %h with no slot in progress", beat));
       return;
     end
+
+    // Beat spacing of the output pass
+    if (!est_random && est_index > 0) begin
+      spacing = int'(cycle - est_cycle_last);
+      if (spacing < BeatCycles) begin
+        fail($sformatf("estimate beats %0d cycle apart, at least %0d with LANES = %0d", spacing, BeatCycles, LANES));
+      end
+      if (est_spacing_least == 0 || spacing < est_spacing_least) begin
+        est_spacing_least = spacing;
+      end
+    end
+    est_cycle_last = cycle;
+
     slot = expect_queue[0];
     if (!slot_intake_done[slot]) begin
       fail($sformatf("estimate beat of slot %0d before its last tone", slot));
@@ -407,7 +436,7 @@ module chest_tb;
       symbol = est_index / SymbolEstimates;
       chain = (est_index / 1584) % 2;
       carrier = est_index % 1584;
-      fail($sformatf("slot %0d estimate %0d (symbol %0d chain %0d subcarrier %0d, estimates.hex line %0d): got last %b lane1 %h lane0 %h, expected last %b lane1 %h lane0 %h",
+      fail($sformatf("slot %0d estimate %0d (symbol %0d chain %0d subcarrier %0d, estimates.hex line %0d): got last %b layer1 %h layer0 %h, expected last %b layer1 %h layer0 %h",
                      slot, est_index, symbol, chain, carrier, line + 1,
                      beat[48], beat[47:24], beat[23:0],
                      estimate_table[line][48], estimate_table[line][47:24], estimate_table[line][23:0]));
@@ -974,9 +1003,9 @@ module chest_tb;
     end
     if (tone_mode == TonePaced) begin
       $display("paced source: largest backlog %0d beats (limit %0d), tone_ready low for at most %0d cycles (limit %0d)",
-               backlog_worst, HoldBeatLimit, ready_low_worst, HoldCycleLimit);
-      if (backlog_worst > HoldBeatLimit) begin
-        fail($sformatf("demapper had to hold %0d beats, limit %0d", backlog_worst, HoldBeatLimit));
+               backlog_worst, hold_beat_limit, ready_low_worst, HoldCycleLimit);
+      if (backlog_worst > hold_beat_limit) begin
+        fail($sformatf("demapper had to hold %0d beats, limit %0d", backlog_worst, hold_beat_limit));
       end
       if (ready_low_worst > HoldCycleLimit) begin
         fail($sformatf("tone_ready low for %0d cycles, limit %0d", ready_low_worst, HoldCycleLimit));
@@ -1358,7 +1387,7 @@ module chest_tb;
   initial begin
     int limit;
     wait (case_loaded);
-    limit = (tone_mode == TonePaced) ? 150000 * slot_total + 150000 : 90000 * slot_total + 120000;
+    limit = (tone_mode == TonePaced) ? 150000 * slot_total + 150000 : 2 * SlotCyclesPlanned * slot_total + 120000;
     repeat (limit) @(negedge clk);
     fail($sformatf("watchdog: run still going after %0d cycles", limit));
     finish_run();
@@ -1367,6 +1396,7 @@ module chest_tb;
   // Sequence
   initial begin
     int unsigned seed;
+    int hold_symbols;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_dir));
@@ -1395,7 +1425,17 @@ module chest_tb;
       tone_mode = TonePaced;
       full_rate = 1'b0;
     end
-    $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns);
+    $display("run %s, seed %0d, clk period %0.3f ns, LANES = %0d", test_name, seed, clk_period_ns, LANES);
+    if (LANES != 1 && LANES != 2) begin
+      fail($sformatf("LANES is %0d, the design builds at one or two", LANES));
+      finish_run();
+    end
+
+    // Every symbol that starts while tone_ready is low may have to be held,
+    // both DM-RS symbols among them.
+    hold_symbols = int'($ceil(HoldCycleLimit * clk_period_ns / SymbolNs));
+    hold_beat_limit = 2 * 1584 + (hold_symbols - 2) * 66;
+
     load_case();
     if (case_loaded) begin
       case (test_name)
@@ -1409,6 +1449,10 @@ module chest_tb;
       endcase
       if (turnaround_count == 0) begin
         fail("no phase turn-around measured");
+      end
+      if (!est_random && slots_done > 0 && est_spacing_least != BeatCycles) begin
+        fail($sformatf("estimate beats at least %0d cycles apart, expected %0d with LANES = %0d",
+                       est_spacing_least, BeatCycles, LANES));
       end
     end
     finish_run();
