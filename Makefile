@@ -41,6 +41,16 @@ $(BUILD)/synth/chest.v: $(STAMPS)/synth.sum
 		|| { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	@grep -h "cells\|area\|slack" $(BUILD)/synth/results.txt
 
+# cells per unit, from a synthesis that keeps each unit whole
+.PHONY: synth-units
+synth-units: $(BUILD)/units/cells.txt
+
+$(BUILD)/units/cells.txt: $(STAMPS)/synth.sum
+	@mkdir -p $(@D)
+	CHEST_KEEP_UNITS=1 $(call run_synthesis,$(BUILD)/units,constraints/chest_func.sdc,$(RTL_FILES)) > $(BUILD)/units/synth.log 2>&1 \
+		|| { tail -20 $(BUILD)/units/synth.log; exit 1; }
+	@grep -h "cells" $(BUILD)/units/results.txt
+
 # layout stages
 floorplan: $(BUILD)/1_floorplan.odb
 place: $(BUILD)/2_place.odb
@@ -86,24 +96,63 @@ $(BUILD)/6_final.gds: $(STAMPS)/final.sum
 
 # hand-off views
 VIEWS := $(BUILD)/views
+LATENCY := $(BUILD)/reports/views_clock_latency.txt
 views: $(VIEWS)/chest.gds $(VIEWS)/chest.lef $(VIEWS)/chest_ss.lib $(VIEWS)/chest_tt.lib $(VIEWS)/chest_ff.lib \
 	$(VIEWS)/chest.v $(VIEWS)/chest.spef $(VIEWS)/chest_func.sdc $(VIEWS)/chest_shift.sdc
 
-# The abstract's session also writes the netlist and the parasitics. The SDCs
-# are handed over as sign-off reads them, with the port and timing files they
-# source placed inline.
-$(VIEWS)/chest.v $(VIEWS)/chest.spef: $(VIEWS)/chest.lef ;
-$(VIEWS)/chest_%.sdc: constraints/chest_%.sdc constraints/chest_timing.sdc constraints/chest_ports.sdc
+# The abstract's session also writes the netlist, the parasitics and the
+# clock latency that the hand-off SDCs count their port budgets from. The SDCs
+# are sign-off's with the sourced files inline and the budgets as numbers.
+$(VIEWS)/chest.v $(VIEWS)/chest.spef $(LATENCY): $(VIEWS)/chest.lef ;
+$(VIEWS)/chest_%.sdc: constraints/chest_%.sdc constraints/chest_timing.sdc constraints/chest_ports.sdc \
+		scripts/flatten_sdc.py $(LATENCY)
 	@mkdir -p $(@D)
-	python3 scripts/flatten_sdc.py $< > $@
+	python3 scripts/flatten_sdc.py $< $(LATENCY) > $@
 
 $(VIEWS)/chest.gds: $(BUILD)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 $(VIEWS)/chest.lef: $(BUILD)/6_final.gds flow/views.tcl
 	$(call run_layout,flow/views.tcl,$(BUILD)/views.log)
+	@grep "^views:" $(BUILD)/views.log
 $(VIEWS)/chest_%.lib: $(BUILD)/6_final.gds flow/timing_view.tcl
 	CHEST_CORNER=$* $(call run_layout,flow/timing_view.tcl,$(BUILD)/timing_view_$*.log)
+	@grep "^timing view:" $(BUILD)/timing_view_$*.log
+
+# Each view is read back once by the tool that consumes it: the abstract and
+# the models by the layout tool around a small top, the netlist with its
+# parasitics and each mode's SDC by the timer. A constraint that names nothing
+# fails the read-back, and an SDC with a port the block lacks must fail it.
+READBACK := $(BUILD)/readback
+TIMER := sta -no_init -no_splash -threads 4 -exit
+timing_readback = CHEST_VIEWS=$(VIEWS) CHEST_SDC=$(1) CHEST_MODE=$(2) CHEST_READBACK=$(READBACK) \
+	CHEST_UNMATCHED='$(unmatched_constraints)' $(TIMER) scripts/readback_timing.tcl > $(READBACK)/timing_$(2).log 2>&1
+
+.PHONY: readback readback-layout readback-timing-func readback-timing-shift readback-timing-bad
+readback: readback-layout readback-timing-func readback-timing-shift readback-timing-bad
+
+readback-layout: $(VIEWS)/chest.lef $(VIEWS)/chest_ss.lib $(VIEWS)/chest_tt.lib $(VIEWS)/chest_ff.lib flow/readback_layout.tcl
+	@mkdir -p $(READBACK)
+	$(call run_layout,flow/readback_layout.tcl,$(READBACK)/layout.log)
+	@grep "^readback layout:" $(READBACK)/layout.log
+
+readback-timing-func readback-timing-shift: readback-timing-%: $(VIEWS)/chest.v $(VIEWS)/chest.spef $(VIEWS)/chest_%.sdc \
+		scripts/readback_timing.tcl
+	@mkdir -p $(READBACK)
+	$(call timing_readback,$(VIEWS)/chest_$*.sdc,$*) || { tail -5 $(READBACK)/timing_$*.log; exit 1; }
+	@grep "^readback timing" $(READBACK)/timing_$*.log
+
+readback-timing-bad: $(VIEWS)/chest.v $(VIEWS)/chest.spef $(VIEWS)/chest_func.sdc scripts/readback_timing.tcl \
+		tests/cases/handoff/unknown_port.sdc
+	@mkdir -p $(READBACK)
+	cat $(VIEWS)/chest_func.sdc tests/cases/handoff/unknown_port.sdc > $(READBACK)/unknown_port.sdc
+	@if $(call timing_readback,$(READBACK)/unknown_port.sdc,bad); then \
+		echo "readback-timing-bad: the read-back passed an SDC with an unknown port"; exit 1; \
+	fi
+	@grep -q "readback timing bad: FAIL .* name nothing" $(READBACK)/timing_bad.log \
+		|| { echo "readback-timing-bad: the read-back stopped without a verdict"; tail -5 $(READBACK)/timing_bad.log; exit 1; }
+	@grep -E "not found|readback timing bad" $(READBACK)/timing_bad.log
+	@echo "readback-timing-bad: failed as expected"
 
 # CI: the flow through global placement and its checks
 ci-flow: place ci-checks check-floorplan check-floorplan-bad equivalence early

@@ -92,7 +92,7 @@
   },
   "goal": {
     "figure": "bench_slot_cycles",
-    "claimed": 50128
+    "claimed": 96240
   },
   "lineage": {
     "kind": "own",

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. Every fault below was shown with a failing
 case, and the specification carries the fix. A second reading of the plan later
-added S1 to S3. Each row names the test or run that covers it. The bench runs
+added S1 to S3, and the one-lane schedule was read the same way before its RTL
+was written, which added L1a to L1e. Each row names the test or run that covers it. The bench runs
 are those of ``tb/chest_tb.sv`` (``+test=NAME``), and the cases are in
 ``tests/cases/``.
 
@@ -129,3 +130,45 @@ are those of ``tb/chest_tb.sv`` (``+test=NAME``), and the cases are in
      - Two plain flops after each reset synchronizer drive the synchronous
        resets and gate overrides
      - Structure of ``chest_reset_sync``; sign-off crossings check; reset runs
+   * - L1a
+     - Filter pass at one lane, offset 0: tone 1's window starts at comb point
+       23 and needs words 5 and 6 of each SRAM, but a rule of one read in the
+       item's own cycle gives it one word
+     - high
+     - The plan states the read order at both counts: chain 0 reads words A and
+       A + 1 in consecutive steps and chain 1 repeats them a step later, each
+       read in its layer's cycle
+     - ``pilots`` run (every PT-RS offset) at one lane; workload run at two
+       lanes (``make bench-other-lanes``)
+   * - L1b
+     - Tone 32 has no odd partner, so each chain's last filtered word never
+       gets four items and is either not written or pairs every chain-1 word
+       one tone off
+     - high
+     - A 34th tone, read from nothing, completes the word of tone 32, and
+       every word is written with its odd tone's layer-1 item
+     - Every bench run compares all estimates with the model, and tone 32
+       enters every group's products
+   * - L1c
+     - The joint-pass rows of the schedule did not add up (about 844 and 1,659
+       cycles, not 820 and 1,690), and the setup before the output pass was
+       missing
+     - low
+     - Schedule table rebuilt from the sequencer's step counts and the bench's
+       measured slot, 50,128 and 96,240 cycles
+     - Workload run, ``FIGURE slot_cycles`` at both counts
+   * - L1d
+     - The Units section said the RTL is written for two lanes only, so the
+       one-lane synthesis that sets the count could not be run
+     - low
+     - Units rewritten with the counts at both lanes; the RTL builds at both
+     - Synthesis at both counts, runs table run 9
+   * - L1e
+     - At one lane a beat leaves at most every other cycle and the demapper
+       waits about 92,300 cycles for the next slot, against 46,200 at two
+     - low
+     - The interface description gives the estimate rate and the hold
+       obligation for each count, and the bench takes its limits from the
+       count
+     - ``paced`` run (hold limits by count) and the bench's beat-spacing check;
+       ``bench-other-lanes-bad``

@@ -26,8 +26,8 @@ port                       dir   bits   clock     use
 ``tone_last``              in    1      clk       last beat of a slot
 ``est_valid``              out   1      clk       an estimate beat is offered
 ``est_ready``              in    1      clk       the receiver takes the beat
-``est_data``               out   48     clk       lane ``i``: I in bits ``24i+11:24i``, Q in
-                                                  bits ``24i+23:24i+12``
+``est_data``               out   48     clk       layer ``l``: I in bits ``24l+11:24l``, Q in
+                                                  bits ``24l+23:24l+12``
 ``est_last``               out   1      clk       last beat of a slot's estimates
 ``reg_req``                in    1      reg_clk   request level
 ``reg_write``              in    1      reg_clk   1 for a write
@@ -73,14 +73,26 @@ Demapper hold obligation
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The SRAMs hold one slot. When tones arrive at the air interface's pace, the last
-beat of a slot arrives at the end of that slot's 125 us, and the block then needs
-about 46,100 more cycles (43.4 us) for the filter pass, both joint passes and the
-output pass. During that time ``tone_ready`` is low, and the demapper must hold
-the next slot's tones. That is up to five symbols of 8.9 us, or 3,366 beats when
-both DM-RS symbols are among them (2 x 1,584 + 3 x 66). The demapper must buffer
-at least 3,366 beats, and it must accept that ``tone_ready`` stays low for up to
-46,200 cycles while ``est_ready`` is high. Each stalled cycle of ``est_ready``
-lengthens that time by one cycle.
+beat of a slot arrives at the end of that slot's 125 us, and the block then
+needs the filter pass, both joint passes and the output pass before it takes
+the next slot's first tone. During that time ``tone_ready`` is low, and the
+demapper must hold the next slot's tones. A symbol lasts 8.9 us, and the
+figures below count the symbols that start within that time, with both DM-RS
+symbols (1,584 beats each) among them and the rest PT-RS symbols (66 beats).
+
+===============================================  ============  ============
+figure                                           two lanes     one lane
+===============================================  ============  ============
+cycles from the last tone to the next first one  46,168        92,280
+time                                             43.5 us       86.9 us
+symbols of the next slot held                    5             10
+beats the demapper must hold                     3,366         3,696
+``tone_ready`` low with ``est_ready`` high, at   46,200        92,400
+most (cycles)
+===============================================  ============  ============
+
+The block is built with one lane, so the right-hand column applies. Each
+stalled cycle of ``est_ready`` lengthens the time by up to one cycle.
 
 Estimate stream
 ---------------
@@ -89,7 +101,10 @@ Estimates leave in the order symbol, chain, subcarrier, 44,352 beats per slot,
 and ``est_last`` marks the last. ``est_valid`` stays high while the block has a
 beat and ``est_data`` and ``est_last`` hold until the beat is taken. The receiver
 may hold ``est_ready`` low for any time. With ``est_ready`` high throughout, a
-slot's last estimate is accepted at most 51,000 cycles after its first tone.
+beat leaves every cycle at two lanes and every other cycle at one lane, and a
+slot's last estimate is accepted 50,128 cycles (two lanes) or 96,240 cycles (one
+lane) after its first tone. The limit is the 125 us slot, 132,812 cycles. After
+a stall the buffered beats may leave in consecutive cycles at either count.
 
 Phase monitor
 -------------

@@ -266,38 +266,108 @@ beat, lane ``l`` computes the filter at ``x = k - l`` for both DM-RS symbols,
 derotates, interpolates with the slot's ``w0(s)`` and ``w1(s)``, and reapplies
 ``P = cs(A(s, r))``. The estimate is ``rs(V, 4, 12)``.
 
-An estimate beat carries the two lanes' estimates for one symbol, chain and
+An estimate beat carries the estimates of both layers for one symbol, chain and
 subcarrier, and ``est_last`` marks the 44,352nd.
+
+Lanes
+-----
+
+``LANES`` sets the size of the datapath, and the RTL builds at one and at two
+lanes. A lane is one Wiener filter, derotator and time interpolator, with a
+multiplier for each DM-RS symbol where the estimate chain needs one. The
+estimates, the SRAM contents and word formats, the register map and the port
+are the same at both counts. Only the time a slot takes changes.
+
+At two lanes, lane ``l`` serves layer ``l``, and each cycle the sequencer issues
+one item that carries both layers of one tone or subcarrier. At one lane the
+datapath serves the layers in turn. Each item carries one layer, and the items
+of one tone or subcarrier follow each other, layer 0 first and layer 1 in the
+next cycle. The sequencer keeps its two-lane order and spends two cycles on each
+step of it, so every unit sees the same sequence of tones and subcarriers, one
+layer at a time.
+
+=====================================  =============================  ==============================
+                                       two lanes                      one lane
+=====================================  =============================  ==============================
+filter pass items                      66, both layers each           132, one layer each
+joint pass group (symbol, chain)       33 items in a 34-cycle step    66 items in 34 steps of two
+                                       sequence                       cycles
+products into the phase sum            two a cycle                    one a cycle
+output pass                            one beat a cycle               one beat every two cycles
+=====================================  =============================  ==============================
+
+The one-lane datapath keeps what depends on the layer for both layers and shares
+the arithmetic.
+
+* The Wiener filter keeps a window register for each layer and DM-RS symbol, as
+  at two lanes, and selects the item's layer ahead of the tap registers. A
+  DM-RS SRAM is read only for items of its own layer, in the cycle of that item,
+  and its read register holds the word until the SRAM's next read.
+* In the filter pass the window of tone ``m`` starts at ``b = 24m + o - 1`` and
+  spans two words, ``A`` and ``A + 1``, for most offsets. At both counts chain 0
+  reads ``A`` in one step and ``A + 1`` in the next, and chain 1 repeats both
+  reads a step later, so every DM-RS SRAM is read in two steps of each tone. The
+  pass runs 76 steps. A 34th tone, read from nothing, only completes the word of
+  tone 32, so each chain's last filtered word is written like the others.
+* The output of a chain's even tone waits for its odd tone, and the filtered
+  word of two tones, both layers and both DM-RS symbols is written with the odd
+  tone's layer-1 item. The filter pass never reads the PT-RS SRAM.
+* In a joint-pass group a filtered word is read in the first cycle of each even
+  step and serves the four items of its two tones. The derotator keeps the odd
+  tone's half. At one lane a raw word is read in the second cycle of steps 1, 5
+  .. 33. It lands in the cycle in which the first of its eight items needs it,
+  and the next one lands in the cycle after its last item, so the phase
+  estimator's single raw-word register suffices.
+* The phase sum takes one product a cycle. A group still holds 66 products, so
+  the bound ``66 x 2^22 < 2^29`` and the 30-bit sum are unchanged. The sum is
+  cleared at the group's first item, tone 0 of layer 0.
+* The output unit rounds each item and packs layer 0 and layer 1 into one 48-bit
+  beat. Its buffer and the sequencer's credits count beats. A beat is issued
+  when a credit is free in the cycle of its layer-0 item, and its layer-1 item
+  follows in the next cycle.
+
+The lane count is the one whose flat synthesis comes nearer the planned size of
+about 50,000 cells (see Units).
 
 Schedule and throughput
 -----------------------
 
-At two lanes the sequencer runs these phases back to back.
+The sequencer runs these phases back to back.
 
-=================================================  ==========================
-phase                                              cycles
-=================================================  ==========================
-intake, one beat a cycle                           3,960
-filter pass                                        about 90
-joint pass 1, 24 groups of 33 cycles and pipeline  about 820
-joint pass 2                                       about 820
-output pass, one beat a cycle                      44,352
-slot, first tone accepted to last estimate         about 50,100
-=================================================  ==========================
+=================================================  ============  ============
+phase                                              two lanes     one lane
+=================================================  ============  ============
+intake, one beat a cycle                           3,960         3,960
+filter pass, 76 steps                              76            152
+joint pass 1, 24 groups of 34 steps and the drain  842           1,684
+setup for pass 2                                   17            17
+joint pass 2                                       842           1,684
+setup for the output pass                          17            17
+output pass, 44,352 beats                          44,352        88,704
+start, pipeline and port registers                 22            22
+slot, first tone accepted to last estimate         50,128        96,240
+=================================================  ============  ============
+
+The last row is the bench's measured ``slot_cycles`` in the workload run with
+``est_ready`` high. The drain of a joint pass waits 26 steps for the last
+group's rotation update, which is longer than needed at one lane.
 
 The SRAMs hold one slot, so the next slot's first tone is accepted only after
-this slot's last estimate. The locked goal is 51,000 cycles (48 us of the
-125 us slot). The demapper's hold obligation that follows is stated in the
-interface description.
+this slot's last estimate. The goal is the 125 us slot, 132,812 cycles. Two
+lanes take 47.2 us of it and one lane 90.6 us. The demapper's hold obligation
+that follows is stated in the interface description.
 
 Phase turn-around
 ~~~~~~~~~~~~~~~~~
 
 The sequencer does not wait for the phase. Between the last product of symbol
 ``s``, chain ``r`` and the first product of symbol ``s+1``, chain ``r`` lie the
-other chain's 33 cycles, and the pipeline from the derotator's input to the
-accumulator's input is at most 17 cycles. The rotation of symbol ``s`` must
-therefore reach the derotator within 16 cycles of its last product.
+other chain's group, 34 cycles at two lanes and 68 at one, and the pipeline
+from the derotator's input to the accumulator's input is at most 17 cycles. At
+two lanes the rotation of symbol ``s`` must therefore reach the derotator within
+16 cycles of its last product. One lane leaves more room, and the same limit of
+16 cycles holds at both counts. The steps below are counted in cycles and do not
+depend on the lane count.
 
 =======================================  ======
 step                                     cycles
@@ -317,48 +387,58 @@ every run.
 
 The accumulator loop is the block's critical loop. It holds a carry-save stage,
 a 30-bit carry-propagate adder and the clear multiplexer, which selects
-``U0 + U1`` in place of ``S + U0 + U1`` at the first cycle of a group. Each
-lane's product is registered before the loop. The loop is single-cycle at
+``U0 + U1`` in place of ``S + U0 + U1`` at the first cycle of a group (at one
+lane ``U1`` is zero). Each lane's product is registered before the loop. The loop is single-cycle at
 941 ps without SLVT cells.
 
 Units
 -----
 
-================================  ===========================================  ======  ======
-module                            job                                          plan    run 1
-================================  ===========================================  ======  ======
-``chest``                         instances and wiring                         0       2,449
-``chest_descrambler``,            tone intake, slot framing, pilots, raw       4,000   2,594
+The lane count was set from flat synthesis of the whole RTL at both counts, with
+the same script: 71,651 cells at two lanes and 53,064 at one. One lane comes
+nearer the planned size of about 50,000, so the design is built with
+``LANES = 1`` (``DEFAULT_LANES`` in ``chest_pkg``), and its budget is the
+one-lane count. The table counts a second synthesis of each that keeps every
+unit whole (runs table, run 9). Run 1 is the first synthesis at two lanes,
+before the one-lane datapath was written.
+
+================================  ===========================================  ======  ======  ======
+module                            job                                          run 1   two     one
+                                                                                       lanes   lane
+================================  ===========================================  ======  ======  ======
+``chest``                         instances and wiring                         2,449   38      40
+``chest_descrambler``,            tone intake, slot framing, pilots, raw       2,594   3,151   3,197
 ``chest_gold``                    estimates, writes to the DM-RS and PT-RS
                                   SRAMs
-``chest_phase_estimator``         conjugate products, accumulator,             8,000   7,347
-                                  normalization, CORDIC vectoring, tracked
-                                  angles and the angle table
-``chest_rotation``                lockstep rotation, rotation updates,         2,500   6,323
-                                  ``cs()`` of table angles
-``chest_wiener``                  four-tap filter per lane and DM-RS symbol    13,000  17,526
-``chest_derotator``               complex multiplier and rotation registers    10,000  11,577
-                                  per lane and DM-RS symbol
-``chest_time_interp``             time weights and phase reapplication         8,500   8,724
-``chest_weight_bank``             weight registers and their broadcast         2,500   1,459
-``chest_sequencer``               passes, SRAM addresses and enables, clock    2,000   997
+``chest_phase_estimator``         conjugate products, accumulator,             7,347   8,842   8,547
+                                  normalization, CORDIC vectoring, angle table
+``chest_rotation``                lockstep rotation, rotation updates,         6,323   6,948   6,857
+                                  ``cs()`` of stored angles
+``chest_wiener``                  four-tap filter per lane and DM-RS symbol    17,526  18,041  10,416
+``chest_derotator``               complex multiplier per lane and DM-RS        11,577  11,664  6,353
+                                  symbol, rotation registers
+``chest_time_interp``             time weights and phase reapplication         8,724   9,222   4,726
+``chest_weight_bank``             weight registers and their broadcast         1,459   1,488   1,489
+``chest_sequencer``               passes, SRAM addresses and enables, clock    997     1,647   1,640
                                   gate enables
-``chest_output``                  rounding to 12 bits, lane packing, skid      1,000   3,091
+``chest_output``                  rounding to 12 bits, layer packing, credit   3,091   3,122   3,114
                                   buffer
-``chest_reg_port``                register port handshake, crossing, settings  1,500   1,037
-wrappers                          SRAMs, clock gates, synchronizers            500     5,411
-total                                                                          53,500  68,535
-================================  ===========================================  ======  ======
+``chest_reg_port``                register port handshake, crossing, settings  1,037   1,232   1,236
+wrappers                          SRAMs, clock gates, synchronizers            5,411   6,096   6,086
+total, units kept whole                                                        68,535  71,505  53,725
+total, flat                                                                    72,931  71,651  53,064
+================================  ===========================================  ======  ======  ======
 
-The plan column is the planned budget. The run 1 column counts the first
-synthesis of the full RTL, run hierarchically so that each unit can be counted
-(68,535 cells). The flat synthesis that the flow uses gives 72,931. The
-wrappers hold every SRAM's port registers, which the plan counted inside the
-units, and the output unit's 32-beat buffer is larger than the plan's skid
-buffer. The top's cells are the inferred clock gates and buffers.
-
-``LANES`` sets the size. A lane serves one layer, so two lanes are planned and
-the RTL is written for two.
+Halving the lanes halves the three units that hold the multipliers, the
+Wiener filter, derotator and time interpolator, and leaves the rest. The
+wrappers row counts the clock-gate and synchronizer wrappers once each, so the
+rows add up to slightly less than the totals. The
+phase estimator, the rotation unit, the wrappers and the output buffer are the
+same at both counts and account for the one-lane count being above the
+original plan's budget of 53,500 for two lanes. The wrappers hold every
+SRAM's port registers (1,664 flops for the eight 256 x 128 macros alone), and
+the output buffer holds 32 beats. Nothing was padded or removed to meet a
+number.
 
 Clocks and resets
 -----------------

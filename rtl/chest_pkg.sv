@@ -2,7 +2,7 @@
 package chest_pkg;
 
   // datapath lanes of the build, one or two
-  localparam int DEFAULT_LANES = 2;
+  localparam int DEFAULT_LANES = 1;
 
   // slot format
   localparam int SUBCARRIERS = 1584;
