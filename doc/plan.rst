@@ -481,37 +481,46 @@ plan.
 Floorplan
 ---------
 
-The outline is sized from the first synthesis of the full RTL (runs table,
-run 1). Standard cells take 11,617 um2 with every flop counted at the size of
-its scan twin, and the ten SRAMs take 14,731 um2. At the starting utilization of
-54% they need 48,793 um2 of core. The keep-out's part inside the core,
-(20 - 2.16)^2 = 318 um2, comes on top, so the core must offer about 49,111 um2.
+The outline is sized from the flat synthesis at one lane (runs table, run 9).
+Standard cells take 8,878 um2 with every flop counted at the size of its scan
+twin, and the ten SRAMs take 14,731 um2. At the starting utilization of 54%
+they need 43,720 um2 of core. The keep-out's part inside the core,
+(20 - 2.16)^2 = 318 um2, comes on top, so the core must offer about 44,040 um2.
 
 A 2:1 die with a 2.16 um core margin on each side gives that at a die height of
-about 159 um. The SRAMs' pins sit on the M4 track grid only when the row count
-is a multiple of eight, so the height is rounded to 576 rows of 0.27 um. The die
-is 319.68 x 159.84 um (51,098 um2) and the core 315.36 x 155.52 um. The
-measured utilization at the floorplan is 54.1%.
+about 151 um. The SRAMs' pins sit on the M4 track grid only when the row count
+is a multiple of eight, so the height is rounded to 544 rows of 0.27 um. The die
+is 302.40 x 151.20 um (45,723 um2) and the core 298.08 x 146.88 um.
 
-The SRAMs stand in one row along the north edge, their tops flush with the core,
-in data-flow order from west to east.
+The SRAMs stand in one row along the north edge, their tops flush with the core.
+Their order follows the one-lane datapath's reads. The Wiener filter, derotator
+and time interpolator each have one half for DM-RS symbol 0 and one for DM-RS
+symbol 1, and in every cycle the half of symbol ``d`` reads one of the four
+SRAMs of that symbol, the one of the item's layer and the sweep's chain. The
+four SRAMs of symbol 0 therefore stand at the west end and those of symbol 1 at
+the east end, each above its half of the datapath. The PT-RS SRAM, which the
+joint passes read into the derotator and the phase estimator, and the weight
+SRAM, whose registers feed both halves, stand in the middle.
 
-==========================  ===========  =====================================
-position                    macro        instance
-==========================  ===========  =====================================
-1 to 4                      256 x 128    lane 0: chain 0 d0, d1, chain 1 d0, d1
+==========================  ===========  ===========================================
+position, west to east      macro        contents
+==========================  ===========  ===========================================
+1, 2                        256 x 128    DM-RS symbol 0, chain 0, layers 0 and 1
+3, 4                        256 x 128    DM-RS symbol 0, chain 1, layers 0 and 1
 5                           256 x 256    raw PT-RS and filtered values
 6                           256 x 64     weights
-7 to 10                     256 x 128    lane 1: chain 0 d0, d1, chain 1 d0, d1
-==========================  ===========  =====================================
+7, 8                        256 x 128    DM-RS symbol 1, chain 0, layers 0 and 1
+9, 10                       256 x 128    DM-RS symbol 1, chain 1, layers 0 and 1
+==========================  ===========  ===========================================
 
 The SRAMs are mirrored in pairs so that each pair's pin edges face a shared
-channel of 10 um, which holds their port registers and hold buffers. The row is
-8 x 16.72 + 33.25 + 16.72 + 5 x 10 = 233.7 um wide and is centred in the
-297.5 um of core west of the keep-out. The 84 um tall SRAMs leave a logic strip
-of 71.5 um below them. The placer keeps the centre of that strip, where the
-weight bank's broadcast meets both lanes, at 30% density while it spreads the
-cells.
+channel of 10 um, which holds their port registers and hold buffers. A pair
+holds the two layers of one chain and DM-RS symbol, which the datapath reads
+in alternate cycles. The row is 8 x 16.72 + 33.25 + 16.72 + 5 x 10 = 233.7 um
+wide and is centred in the 280.2 um of core west of the keep-out. The 84 um
+tall SRAMs leave a logic strip of 62.9 um below them. The placer keeps the
+centre of that strip, where the weight bank's broadcast meets both halves of
+the datapath, at 30% density while it spreads the cells.
 
 The 20 x 20 um keep-out at the die's northeast corner holds a placement blockage
 and an obstruction on every routing and cut layer. Tones enter on the west edge

@@ -8,9 +8,9 @@ set floorplan(keepout) 20.0
 set floorplan(channel) 10.0
 set floorplan(macro_halo) 1.08
 set floorplan(sram_order) {
-    u_sram_dmrs_l0_c0_d0 u_sram_dmrs_l0_c0_d1 u_sram_dmrs_l0_c1_d0 u_sram_dmrs_l0_c1_d1
+    u_sram_dmrs_l0_c0_d0 u_sram_dmrs_l1_c0_d0 u_sram_dmrs_l0_c1_d0 u_sram_dmrs_l1_c1_d0
     u_sram_ptrs u_sram_weight
-    u_sram_dmrs_l1_c0_d0 u_sram_dmrs_l1_c0_d1 u_sram_dmrs_l1_c1_d0 u_sram_dmrs_l1_c1_d1
+    u_sram_dmrs_l0_c0_d1 u_sram_dmrs_l1_c0_d1 u_sram_dmrs_l0_c1_d1 u_sram_dmrs_l1_c1_d1
 }
 set floorplan(pin_sides) {
     left {tone_valid tone_ready tone_data* tone_last}
