@@ -151,7 +151,7 @@ readback-timing-bad: $(VIEWS)/chest.v $(VIEWS)/chest.spef $(VIEWS)/chest_func.sd
 	fi
 	@grep -q "readback timing bad: FAIL .* name nothing" $(READBACK)/timing_bad.log \
 		|| { echo "readback-timing-bad: the read-back stopped without a verdict"; tail -5 $(READBACK)/timing_bad.log; exit 1; }
-	@grep -E "not found|readback timing bad" $(READBACK)/timing_bad.log
+	@grep "^readback timing bad" $(READBACK)/timing_bad.log
 	@echo "readback-timing-bad: failed as expected"
 
 # CI: the flow through global placement and its checks
