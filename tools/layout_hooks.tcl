@@ -5,7 +5,9 @@
 set_opt_config -area_per_period 20 -close_reachable 1
 
 # Repair on the routed design. laypnr repairs on extracted wires, routes the
-# changed nets and extracts again, and keeps a round only if it gained.
+# changed nets and extracts again, and keeps a round only if it gained. Hold is
+# repaired to 8 ps, since hold inside a block reads 4 to 6 ps worse in flat
+# timing at the top.
 proc eco_repair {} {
-    repair_routed_timing -hold_margin 0 -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
+    repair_routed_timing -hold_margin 8 -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
 }
