@@ -237,6 +237,12 @@ accumulator-slack-bad:
 	fi
 	@echo "accumulator-slack-bad: failed as expected"
 
+# layout picture of the README, generated from the final layout
+.PHONY: picture
+picture: $(BUILD)/6_final.gds
+	CHEST_PICTURE_GDS=$(BUILD)/6_final.gds CHEST_PICTURE_DEF=$(BUILD)/6_final.def CHEST_PICTURE=doc/images/layout.png \
+		$(PYTHON_EXE) scripts/layout_picture.py
+
 # model cases
 model:
 	python3 model/gen_cases.py
