@@ -18,8 +18,10 @@ foreach inst [$block getInsts] {
 }
 
 # tree
-# Estimates take the clock wires as M5, which the tree mostly uses, and the
-# skew bound keeps port registers near the mean arrival.
+# Estimates take the clock wires as M6. Above M4 the router lays most clock
+# wire on M6 and M7, and a tree built for M5 wires came out a level deeper and
+# 18 ps later once routed. The skew bound keeps port registers near the mean
+# arrival.
 set_wire_rc -clock -layer $cts(wire_layer)
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \

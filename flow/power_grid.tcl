@@ -1,4 +1,4 @@
-# Power grid of chest: M1/M2 rails, M8/M9 straps, supply pins on M9
+# Power grid of chest: M1/M2 rails, M8/M9 straps, M5 straps on the SRAMs, supply pins on M9
 
 # supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -12,10 +12,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # M8 runs parallel to the rails, so its straps are narrow and sit between two
 # rails, clear of the rails' via stacks (V8 needs 57 nm between cuts).
-add_pdn_stripe -grid core -layer M8 -width 0.08 -spacing 5.32 -pitch 10.8 -offset 2.805
-# The rails' via stacks leave an M7 landing as wide as the M9 strap above, and
-# M7 allows at most 640 nm across, so M9 runs as 0.6 um straps at half the pitch.
-add_pdn_stripe -grid core -layer M9 -width 0.6 -spacing 0.75 -pitch 2.7 -offset 1.35
+add_pdn_stripe -grid core -layer M8 -width 0.08 -spacing 2.62 -pitch 5.4 -offset 2.805
+add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 0.55 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid core -layers {M1 M2}
 # The rails reach M9 through via stacks two cuts wide, so that each stack
 # closes only a few tracks of M3 to M7.
@@ -24,10 +22,27 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.11
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM grids
-# Each SRAM's M4 supply stripes reach the M9 straps that cross it. Two cuts a
-# stack keep the M5 landing at 138 nm, since M5 must be under 480 nm across and
-# no even multiple of its 24 nm width.
-define_pdn_grid -name sram -macro -cells {fakeram.*} -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid sram -layers {M4 M9} -max_columns 2 -cut_pitch {0.114 0.114}
+# Over an SRAM only M6 runs east-west, and a stack from every M4 supply stripe
+# up to every M9 strap closed it at each crossing. The stripes end on M5 straps
+# instead, and only these stack up to M8. Four cuts a stack keep M7 at 374 nm,
+# under its 640 nm limit, and 0.408 um is the widest M5 under 480 nm that is an
+# odd multiple of its 24 nm width.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set sram_masters [lsort -unique [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue]}
+}]]
+foreach master_name $sram_masters {
+    # As many strap pairs as fit 2.8 um clear of the edges, where the router
+    # brings the SRAM's pins in.
+    set width [expr {[[[ord::get_db] findMaster $master_name] getWidth] / double($dbu)}]
+    set pairs [expr {int(floor(($width - 8.1) / 4.18)) + 1}]
+    define_pdn_grid -name sram_$master_name -macro -cells [list "^$master_name\$"] -voltage_domains CORE \
+        -halo {1.08 1.08 1.08 1.08}
+    add_pdn_stripe -grid sram_$master_name -layer M5 -width 0.408 -spacing 1.682 -pitch 4.18 -offset 3.0 \
+        -number_of_straps $pairs
+    add_pdn_connect -grid sram_$master_name -layers {M4 M5} -max_columns 4 -cut_pitch {0.114 0.114}
+    add_pdn_connect -grid sram_$master_name -layers {M5 M8} -max_columns 4 -cut_pitch {0.114 0.114}
+}
 
 pdngen

@@ -27,7 +27,7 @@ set place(density) 0.45
 set place(centre_density) 30
 
 # clock tree
-set cts(wire_layer) M5
+set cts(wire_layer) M6
 set cts(max_skew) 40
 set cts(hold_margin) 5
 

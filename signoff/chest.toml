@@ -180,4 +180,4 @@ reason = "scan flops are swapped in after the floorplan and chained after global
 # (319.68 x 159.84 um).
 [[goal]]
 figure = "die_area_um2"
-max = 51098
+max = 45723
