@@ -65,9 +65,9 @@ $(STAMPS)/place.sum: $(BUILD)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tc
 	$(content_stamp)
 $(STAMPS)/cts.sum: $(BUILD)/2_place.odb flow/cts.tcl $(FLOW_COMMON) FORCE
 	$(content_stamp)
-$(STAMPS)/route.sum: $(BUILD)/3_cts.odb flow/route.tcl $(FLOW_COMMON) FORCE
+$(STAMPS)/route.sum: $(BUILD)/3_cts.odb flow/route.tcl flow/route_layers.tcl $(FLOW_COMMON) FORCE
 	$(content_stamp)
-$(STAMPS)/eco.sum: $(BUILD)/4_route.odb flow/eco.tcl $(FLOW_COMMON) FORCE
+$(STAMPS)/eco.sum: $(BUILD)/4_route.odb flow/eco.tcl flow/route_layers.tcl $(FLOW_COMMON) FORCE
 	$(content_stamp)
 $(STAMPS)/final.sum: $(BUILD)/5_eco.odb flow/final.tcl flow/merge_gds.py $(FLOW_COMMON) FORCE
 	$(content_stamp)

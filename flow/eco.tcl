@@ -6,6 +6,9 @@ source flow/setup.tcl
 source flow/reports.tcl
 set reports $build/reports
 
+# layers
+source flow/route_layers.tcl
+
 # extracted timing
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_stage route

@@ -7,9 +7,7 @@ source flow/reports.tcl
 set reports $build/reports
 
 # layers
-set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
-set_global_routing_layer_adjustment M2 $route(m2_adjustment)
-set_global_routing_layer_adjustment M3-M7 $route(adjustment)
+source flow/route_layers.tcl
 
 # global routing
 global_route -congestion_report_file $reports/congestion.rpt

@@ -37,3 +37,4 @@ set route(clock_layers) M4-M7
 set route(supply_layers) {M8 M9}
 set route(m2_adjustment) 0.5
 set route(adjustment) 0.3
+set route(m6_adjustment) 0.2
