@@ -214,7 +214,7 @@ ci-model:
 # run on it. This is the release run, outside CI.
 .PHONY: signoff model
 
-signoff: final views accumulator-slack accumulator-slack-bad clock-report
+signoff: final views readback accumulator-slack accumulator-slack-bad clock-report
 	$(MAKE) own-checks LAYOUT_NETLIST=$(BUILD)/6_final.v
 	signoff run signoff/chest.toml --out build/signoff/chest
 

@@ -1,98 +1,280 @@
 Integration notes
 =================
 
-Dioptase-CHEST is handed to the modem top as one hard macro. The modem places
-four copies, one per component carrier. This page lists what the top needs to
-know to place, connect, time and test a copy. The ports and registers are
-specified in the interface description, and the algorithm in the
-specification.
+Dioptase-CHEST is handed to the modem top as one hard macro, and the modem
+places four copies, one for each component carrier. This page gives what the
+top needs to place, connect, power, time and test a copy. The ports and
+registers are specified in the interface description (``doc/interface.rst``),
+and the algorithm in the specification.
+
+The physical and timing figures below come from the routed one-lane block of
+the runs table's run 13 and from the read-back of its views.
 
 Views
 -----
 
-``make views`` builds the hand-off set in ``build/flow/views/``.
+``make views`` writes the hand-off set into ``build/flow/views/`` from the
+routed database, and ``make readback`` reads each view once more in the tool
+that uses it.
 
-===========================  ==============================================
-view                         contents
-===========================  ==============================================
-``chest.gds``                merged layout, kit cells and SRAM abstracts
-``chest.lef``                abstract with pins, obstructions and the
-                             keep-out
-``chest_ss.lib``             timing model at SS, 0.63 V, 100 C
-``chest_tt.lib``             timing model at TT
-``chest_ff.lib``             timing model at FF
-``chest.v``                  scan-inserted, routed netlist
-``chest.spef``               parasitics of the routed block
-``chest_func.sdc``,          constraints of the functional and scan shift
-``chest_shift.sdc``          modes
-===========================  ==============================================
+=======================  ==========================================================
+view                     contents
+=======================  ==========================================================
+``chest.gds``            merged layout, with the kit's cells and the SRAM abstracts
+``chest.lef``            abstract: pins, supply pins on M9, obstructions on M1 to
+                         M8 that leave the keep-out free
+``chest_ss.lib``         timing model at SS, 0.63 V, 100 C
+``chest_tt.lib``         timing model at TT
+``chest_ff.lib``         timing model at FF
+``chest.v``              routed netlist with scan, without fill and tap cells
+``chest.spef``           parasitics of the routed block
+``chest_func.sdc``       constraints of the functional mode
+``chest_shift.sdc``      constraints of the scan shift mode
+=======================  ==========================================================
 
-The SDCs count the port budgets from the mean clock arrival through the
-sign-off command's helper ``at_mean_arrival``, which they source from its
-installed place. A top that times the block without that helper must replace
-those lines with its own clock arrival at the block's registers.
+Each timing model is written in a session that loads only its own corner, so
+the fast model carries the fast clock-to-output delays. The models are written
+without input drivers, so the top's own drivers count once. The kit's
+extraction rules have a single process corner, so one SPEF serves SS, TT and
+FF.
 
-Each timing model is written in a session with only its own corner loaded, so
-the fast model carries the fast clock-to-output delays. The SRAMs have a
-typical timing view only, which sign-off derates by 10%. Figures that depend
-on SRAM timing are therefore estimates.
+The SDCs stand alone. They hold the clocks, uncertainties, derates, the case
+analysis of their mode and every exception with its reason, and they need no
+file outside themselves.
 
-Placement
----------
+Outline and placement
+---------------------
 
-The block is a 2:1 rectangle with its long side east-west, and it must be
-placed unrotated or mirrored about the vertical axis only, so that tones stay on
-the west edge and estimates on the east. Its northeast corner holds a
-20 x 20 um keep-out on every layer. The modem's thermal and process monitor
-goes there, and the top may route through that square.
+The block is a 2:1 rectangle with its long side east-west. It must be placed
+unrotated, or mirrored about the vertical axis only, so that tones stay on the
+west edge and estimates on the east.
 
-Pins are on M4 and M5 at the block edge.
+====================  =================================================
+item                  value
+====================  =================================================
+outline               302.40 x 151.20 um (45,723 um2)
+keep-out              20 x 20 um, from (282.40, 131.20) to (302.40, 151.20)
+obstructions          M1 to M8 over the whole outline but the keep-out
+free for the top      M9 between the supply pins, and every layer in the
+                      keep-out
+====================  =================================================
 
-* West edge: the tone stream.
-* East edge: the estimate stream.
-* South edge: the register port (centred), clocks, resets, test and the two
-  monitor outputs.
+The keep-out holds nothing of the block on any layer. The modem's thermal and
+process monitor is placed there, and the top may route through that square.
+M8 is obstructed as well as M1 to M7, because the block's own supply straps
+run on it.
 
-Power
------
+Pins
+~~~~
 
-The supply pins ``VDD`` and ``VSS`` are straps on M9. The top connects them
-from its own grid above M9 or by abutting straps on M9. The block's static IR
-drop was computed with feed points on its M9 straps. The requirement's 3% per
-rail is shared between the levels, so the top must hold its own drop to the
-block's M9 pins to 3% less the block's figure in the runs table.
+Every signal pin is a 24 nm wide shape at the outline, on M4 on the east and
+west edges and on M5 on the south edge. The north edge has no pins.
+
+=======  =====  ====  ==================================================
+edge     layer  pins  ports
+=======  =====  ====  ==================================================
+west     M4     67    tone stream: ``tone_valid``, ``tone_ready``,
+                      ``tone_data[63:0]``, ``tone_last``
+east     M4     51    estimate stream: ``est_valid``, ``est_ready``,
+                      ``est_data[47:0]``, ``est_last``
+south    M5     103   register port (middle third of the edge), clocks,
+                      resets, test pins, scan ports, phase monitor
+=======  =====  ====  ==================================================
+
+The exact position of each pin is in ``chest.lef``.
+
+Power pins
+~~~~~~~~~~
+
+==========  =====  ======  ===================================================
+pin         layer  shapes  shape
+==========  =====  ======  ===================================================
+``VDD``     M9     110     north-south straps, 0.8 um wide, one every 2.7 um
+``VSS``     M9     110     as ``VDD``, offset by 1.35 um
+==========  =====  ======  ===================================================
+
+The straps run from 2.1 um above the south edge to 2.1 um below the north
+edge, and those under the keep-out stop 0.5 um short of it. The top connects
+them from its own grid above M9 or by straps on M9 that abut them, and it must
+feed every strap at least every 50 um along its length (see below).
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The block takes 65.7 mW at TT in the workload (the bench's slot traffic),
+45.4 mW of it in the SRAMs. The SRAMs' power is an estimate, since their
+model gives none of its own, and the specification's figures per SRAM are used.
+
+The 3% budget per rail covers the block and the top together, since their
+drops add. The block's grid was sized for 1% and the top keeps 2%.
+
+=============================================  =========================
+drop                                           per rail
+=============================================  =========================
+inside the block, M9 pins held at the supply   0.45% (3.15 mV, VSS)
+block's share of the 3%                        1%
+left to the top's grid, at the block's pins    2%
+=============================================  =========================
+
+A strap over the weight SRAM carries about 22 uA per um of its length. Fed
+only at its two ends it would drop 13 mV, nearly all of the top's share, but
+fed at least every 50 um it drops at most 3.5 mV (0.5%), which leaves the top
+1.5% for its own grid.
 
 Clocks and timing
 -----------------
 
-``clk`` runs at 941 ps and ``reg_clk`` at 4 ns, asynchronous to each other.
-The port budgets outside the block are 380 ps on the tone stream, 425 ps on the
-estimate stream and the monitor outputs, and 2.0 ns each way on the register
-port. They count from the mean clock arrival at the block's registers, so the
-top's clock must reach ``clk`` and ``reg_clk`` with the latency that the
-Liberty models state.
+``clk`` and ``reg_clk`` are asynchronous to each other. The register port
+crosses into ``clk`` inside the block through two-flop synchronizers, so the
+top needs no synchronizer of its own.
+
+=============  =======  ================  =========  =========  =========
+clock          period   use               SS         TT         FF
+=============  =======  ================  =========  =========  =========
+``clk``        941 ps   core              282.7 ps   209.3 ps   167.4 ps
+``reg_clk``    4 ns     register port     104.7 ps   77.5 ps    62.0 ps
+=============  =======  ================  =========  =========  =========
+
+The three right-hand columns give the insertion delay, the mean clock arrival
+at the block's registers counted from the clock pin, as the Liberty headers
+state it. At the port registers ``clk`` arrives within 19 ps of its mean at SS
+(sign-off's port skew check).
+
+Port budgets
+~~~~~~~~~~~~
 
 Every output comes straight from a flop, and every input goes into a flop or,
-for ``est_ready``, into the output registers' enables. The register port
-crosses into ``clk`` inside the block, so the top needs no synchronizer of its
-own. The reset pins are synchronized inside, and each must stay low for at
-least 8 cycles of its clock.
+for ``est_ready``, into the output registers' enables. Each port has a budget
+outside the block, counted from the mean clock arrival at the block's
+registers.
+
+=====================================  ========  ==========  ===========
+ports                                  clock     input       output
+=====================================  ========  ==========  ===========
+tone stream                            clk       380 ps      380 ps
+estimate stream                        clk       425 ps      425 ps
+phase monitor                          clk                   425 ps
+register port                          reg_clk   2.0 ns      2.0 ns
+scan ports, chains 0 to 6 (func mode)  clk       188 ps      188 ps
+scan port, chain 7 (func mode)         reg_clk   800 ps      800 ps
+scan ports, every chain (shift mode)   both      2.0 ns      2.0 ns
+=====================================  ========  ==========  ===========
+
+In the hand-off SDCs the budgets are written against the clock pins, shifted
+by the mean register arrival of the routed block. That arrival was measured
+with the SDC's driver model (``BUFx2``) on the clock pin, and it is 291.8 ps
+(SS) and 171.6 ps (FF) for ``clk``, and 114.3 ps (SS) and 66.4 ps (FF) for
+``reg_clk``. The SS figure sets every ``-max`` delay and the FF figure every
+``-min`` delay. For example, the tone inputs get
+``-max 671.8`` (380 + 291.8) and ``-min 171.6``, and the estimate outputs
+``-max 133.2`` (425 - 291.8) and ``-min -171.6``. The budgets in the table
+above hold for a top whose clocks reach the block's registers with these
+latencies after the clock edge at its own driver. A top whose clocks arrive
+later or earlier must shift the SDC's numbers by the difference.
+
+Resets
+------
+
+Each domain has its own active-low reset pin, synchronized inside the block.
+The logic enters reset two edges of its clock after the pin falls and leaves
+it four edges after the pin rises. No port accepts a transfer while the logic
+behind it is in reset.
+
+===============  ========  ==================  ================================
+pin              domain    minimum low time    during reset
+===============  ========  ==================  ================================
+``rst_n``        clk       8 ``clk`` cycles    ``tone_ready`` and ``est_valid``
+                                               low, the slot is abandoned
+``reg_rst_n``    reg_clk   8 ``reg_clk``       ``reg_ack`` low, the ``clk``
+                           cycles              domain keeps running
+===============  ========  ==================  ================================
+
+A ``clk`` reset alone abandons the slot in progress, and its estimate stream
+stops without ``est_last``. After the reset the intake discards beats up to
+and including the next ``tone_last``, unless software writes
+``CONTROL.ALIGNED``. Register requests wait during the reset and are carried
+out after it, and ``PORT_STATUS.CORE_RESET`` shows the state on the
+``reg_clk`` side.
+
+Every ``clk`` reset sets ``STATUS.LOCKED`` and clears the settings and any
+commit. Until software writes ``UNLOCK`` and then reloads every ``NEXT_``
+register, each ``COMMIT`` is refused with ``COMMIT_ERROR``. That way a commit
+from before the reset can never start a slot with reset values.
+
+A ``reg_clk`` reset alone leaves the ``clk`` domain and the slot running. A
+write that was in flight is carried out in full or not at all, so the master
+issues it again after the reset.
+
+Demapper and estimate receiver
+------------------------------
+
+The block is built with one lane, as the interface description states, and
+the figures in this section are for that count. ``est_data`` stays 48 bits
+wide, one estimate for each layer.
+
+The SRAMs hold one slot. After a slot's last tone the block runs the filter
+pass, both joint passes and the output pass before it takes the next slot's
+first tone, and ``tone_ready`` stays low meanwhile.
+
+============================================================  =============
+demapper obligation                                           one lane
+============================================================  =============
+cycles from the last tone to the next slot's first tone       92,280
+time                                                          86.9 us
+symbols of the next slot that arrive meanwhile                10
+beats the demapper must buffer                                3,696
+``tone_ready`` low with ``est_ready`` high, at most (cycles)  92,400
+============================================================  =============
+
+Each cycle that ``est_ready`` is held low lengthens that time by up to one
+cycle.
+
+A slot gives 44,352 estimate beats of 48 bits. With ``est_ready`` high
+throughout, a beat leaves every other cycle of ``clk``, and the slot's last
+estimate is accepted 96,240 cycles after its first tone, within the 125 us
+slot of 132,812 cycles. Over the slot the mean rate is 354.8 million beats a
+second. After a stall the buffered beats may leave in consecutive cycles, so
+the receiver must take one beat a cycle at its peak. It may stall at any time.
 
 Test
 ----
 
-Every flop is a scan flop except the reset synchronizers' asynchronous stages.
-There are eight chains. ``scan_in[6:0]`` and ``scan_out[6:0]`` are seven
-``clk`` chains of equal length, and chain 7 is the ``reg_clk`` chain. ASAP7's
-scan flop has only an inverted output, so a chain may invert its data, and the
-test program must take each chain's polarity from the scan netlist. In shift
-mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at 10 ns, and the
-reset synchronizers pass the reset pins through. Outside test mode every
+Every flop is a scan flop except the reset synchronizers' asynchronous
+stages. ASAP7's scan flop has only an inverted output, so a chain may invert
+its data, and the test program takes each chain's polarity from the scan
+netlist.
+
+=========  ==========  ==========  =====================================
+chain      clock       flops       ports
+=========  ==========  ==========  =====================================
+0 to 6     clk         1,520 or    ``scan_in[6:0]``, ``scan_out[6:0]``
+                       1,521
+7          reg_clk     89          ``scan_in[7]``, ``scan_out[7]``
+=========  ==========  ==========  =====================================
+
+=============  ===============  ===========
+pin            functional mode  shift mode
+=============  ===============  ===========
+``test_mode``  0                1
+``scan_en``    0                1
+=============  ===============  ===========
+
+In shift mode both clocks run at 10 ns, every clock gate is open through its
+test enable, and the reset synchronizers pass the reset pins through. A load
+of the longest chain takes 1,521 cycles (15.2 us). Outside test mode every
 ``scan_out`` is held at 0 by a gate at its chain's end.
 
-Demapper and receiver
----------------------
+What was not checked
+--------------------
 
-The interface description states the demapper's hold obligation, which is up
-to 3,366 beats and 46,200 cycles per slot. The estimate receiver may stall at
-any time, and each stalled cycle lengthens the slot by one cycle.
+* SRAM timing beyond the typical view. The SRAMs have a typical timing view
+  only, which sign-off derates by 10%, so every slack of a path through an
+  SRAM, and the models' minimum period, is an estimate. No arc of the Liberty
+  models ends or starts at an SRAM.
+* The read-back of the netlist, SPEF and SDCs in the timer gave a worst setup
+  slack of +37.0 ps at SS and a worst hold slack of +10.2 ps at FF in the
+  functional mode (+11.9 ps hold in shift mode). Sign-off, with its own
+  extraction, gave +42.1 ps and +10.3 ps. The read-back was not run at TT, and
+  crosstalk was not analysed.
+* The GDS was not compared with the abstract, and the abstract carries no
+  antenna data.

@@ -411,7 +411,8 @@ module                            job                                          r
 ``chest_gold``                    estimates, writes to the DM-RS and PT-RS
                                   SRAMs
 ``chest_phase_estimator``         conjugate products, accumulator,             7,347   8,842   8,547
-                                  normalization, CORDIC vectoring, angle table
+                                  normalization, CORDIC vectoring, angle
+                                  table
 ``chest_rotation``                lockstep rotation, rotation updates,         6,323   6,948   6,857
                                   ``cs()`` of stored angles
 ``chest_wiener``                  four-tap filter per lane and DM-RS symbol    17,526  18,041  10,416
@@ -432,10 +433,9 @@ total, flat                                                                    7
 Halving the lanes halves the three units that hold the multipliers, the
 Wiener filter, derotator and time interpolator, and leaves the rest. The
 wrappers row counts the clock-gate and synchronizer wrappers once each, so the
-rows add up to slightly less than the totals. The
-phase estimator, the rotation unit, the wrappers and the output buffer are the
-same at both counts and account for the one-lane count being above the
-original plan's budget of 53,500 for two lanes. The wrappers hold every
+rows add up to slightly less than the totals. The phase estimator, the rotation
+unit, the wrappers and the output buffer are the same at both counts and keep
+the one-lane count above the planned 50,000. The wrappers hold every
 SRAM's port registers (1,664 flops for the eight 256 x 128 macros alone), and
 the output buffer holds 32 beats. Nothing was padded or removed to meet a
 number.
@@ -469,14 +469,15 @@ chain, stitched by location after global placement. Clock gates are
 RTL freeze
 ----------
 
-The RTL is frozen at the state that the runs table's run 5 signed off in every
-functional check (bench, coverage, mutants, gate-level simulation and
-equivalence). The outline that 54% starting utilization gives for it is
-319.68 x 159.84 um, 51,098 um2, and the project's floorplan check measured a
-utilization of 54.1% at the floorplan. The die area joins the sign-off
-configuration as a goal. From here on an RTL change needs a reason from a
+The RTL is frozen at one lane, at the state that the runs table's run 12
+signed off in every functional check (bench, coverage, mutants, gate-level
+simulation and equivalence). The outline that 54% starting utilization gives
+for it is 302.40 x 151.20 um, 45,723 um2, and the project's floorplan check
+measured a utilization of 54.3% at the floorplan. The die area is a goal in the
+sign-off configuration. From here on an RTL change needs a reason from a
 report, a review or a failing test, and it goes through the same review as the
-plan.
+plan. The freeze at two lanes (run 7, 319.68 x 159.84 um) was lifted for the
+lane count.
 
 Floorplan
 ---------
@@ -513,6 +514,8 @@ position, west to east      macro        contents
 9, 10                       256 x 128    DM-RS symbol 1, chain 1, layers 0 and 1
 ==========================  ===========  ===========================================
 
+The measured utilization at the floorplan is 54.3%.
+
 The SRAMs are mirrored in pairs so that each pair's pin edges face a shared
 channel of 10 um, which holds their port registers and hold buffers. A pair
 holds the two layers of one chain and DM-RS symbol, which the datapath reads
@@ -530,28 +533,121 @@ with the register port in its middle third. Pins are on M4 and M5.
 Power
 ~~~~~
 
-The rails are M1 and M2 follow-pins. Straps on M8 and M9 carry the supply, with
-via stacks down to the rails and onto the SRAMs' M4 supply pins, and the block's
-supply pins are the M9 straps. Signals and clocks route on M2 to M7. Static IR
-drop is held under 3% per rail with 1.5 mW for each 256 x 128, 2.5 mW for the
-256 x 256 and 1 mW for the 256 x 64 added to the cells' power.
+The rails are M1 and M2 follow-pins. Straps on M8 and M9 carry the supply, and
+the block's supply pins are the M9 straps. Signals and clocks route on M2 to
+M7. Static IR drop must stay under 3% per rail, with 1.5 mW for each 256 x 128,
+2.5 mW for the 256 x 256 and 1 mW for the 256 x 64 added to the cells' power.
+
+**Budget.** The limit of 3% at 0.7 V is 21 mV. In the modem the drop in the
+top's grid adds to the drop in ours, so the block takes at most 1% (7 mV) and
+leaves 2% (14 mV) to the top. Sign-off holds the block's pins, the whole M9
+straps, at the supply, so our 1% covers the rails, the via stacks and the SRAMs'
+supply straps, and the top's 2% covers its own grid and the drop along our M9
+straps between the points where it feeds them. The grid is sized for the
+workload's power at TT, about 70 mW or 100 mA a net, of which the SRAMs take
+45.5 mW and the cells the rest, about 1 uA per um2 of logic.
+
+**Rails and stacks.** An M1 and an M2 rail of 18 nm in parallel make 28 ohm per
+um, and a via stack of two cuts a via from M2 to M9 is about 40 ohm. A load I
+halfway between two stacks P apart drops I r P / 4 along the rail and I R / 2
+in a stack. For a leaf clock buffer of about 43 uA that is 1.7 mV at P =
+2.7 um, 2.5 mV at 5.4 um and 4.1 mV at 10.8 um. The channels between the SRAMs
+bind, because their rails are short and carry the SRAMs' port registers and
+clock buffers, so every rail gets a stack at each crossing with an M9 strap of
+its net, every 2.7 um.
+
+**SRAMs.** Over an SRAM, M2 and M4 lie inside its obstruction, and M6 is the only
+signal layer that runs east-west. Stacks from each of an SRAM's M4 supply
+stripes (one a net every 0.768 um) up to every M9 strap that crossed it put
+about 13,000 stacks through M6 there, and the global router found over 2,000
+gcell edges above their reserve over the SRAM row (runs table, run 10). The
+stripes now end on M5 straps 0.408 um wide, the widest M5 under its 480 nm
+limit that is an odd multiple of its 24 nm width, 4.18 um apart and 2.8 um
+clear of the SRAM's pin edge. Only these stack up to M8, with four cuts a via,
+which keeps the M7 landing at 374 nm under its 640 nm limit, and M8 carries the
+current to the nearest M9 strap of its net. The 256 x 64 binds, with 4 mW in
+42 um of height: its 23 stacks of about 7 ohm a net carry 250 uA each and drop
+1.8 mV, M8 adds up to 1.7 mV and the rest 0.5 mV, about 3.8 mV or 0.54%. With
+M8 at 10.8 um a net the stacks carry twice the current, so M8 runs every 5.4 um
+a net.
+
+**Straps.** An M8 strap sits between two rails 0.27 um apart at 0.08 um wide,
+clear of the rails' stacks. The M9 pitch of 2.7 um a net is set by the rails,
+and two straps of 0.8 um with gaps of 0.55 um fit in it (0.50 ohm per um). A
+strap over a 256 x 64 carries 22 uA per um of its length. Fed only at its two
+ends it would drop 13 mV, nearly all of the top's share, but fed at least every
+50 um it drops at most 3.5 mV (0.5%), so the integration notes ask the top to
+feed the straps at that spacing.
+
+====================  ==================================================
+part                  size
+====================  ==================================================
+rails                 M1 and M2, 18 nm, each net every 0.54 um
+M9 straps, the pins   0.8 um wide, 0.55 um apart, each net every 2.7 um
+M8 straps             0.08 um wide, each net every 5.4 um
+rail stacks           M2 to M9, two cuts a via, every 2.7 um along a rail
+SRAM straps           M5, 0.408 um wide, each net every 4.18 um
+SRAM stacks           M4 to M5 at every stripe, M5 to M8 at every M8
+                      strap, four cuts a via
+====================  ==================================================
+
+Sign-off measured 0.45% on the one-lane layout (runs table, run 11), which
+leaves 0.55% of the block's 1% as margin.
 
 Clock tree
 ----------
 
-Each clock gets its own register tree, built with the clock wires estimated on
-M5 and a skew bound of 40 ps, which is 4% of the period and keeps the port
-registers near the mean arrival that the port budgets count from. The SRAMs'
-clock pins are taken off the clock net before the tree is built, since the tree
-builder would otherwise put them on a tree of their own, clocked well before
-their port registers. Each SRAM then gets its own buffer, fed from the net that
-drives the nearest register leaf.
+Each clock gets its own register tree with a skew bound of 40 ps, which is 4%
+of the period and keeps the port registers near the mean arrival that the port
+budgets count from. The SRAMs' clock pins are taken off the clock net before
+the tree is built, since the tree builder would otherwise put them on a tree of
+their own, clocked well before their port registers. Each SRAM then gets its
+own buffer, fed from the net that drives the nearest register leaf.
 
 There is one clock gate for each datapath unit (Wiener filter, derotator, time
 interpolator, phase estimator and rotation), enabled by the sequencer in the
 passes that use the unit, and synthesis infers more for register banks with a
 common enable. The sequencer, the intake, the register port and the output run
 on the ungated clock.
+
+The tree of ``clk`` is deep because of its clock gates, not its register count.
+About nine in ten registers sit behind a gate: the five unit gates and about
+1,500 gates that synthesis infers for banks of four or more registers, all of
+them ICGx1, since the larger gates are barred. The tree builder builds a tree
+below every gate, so a datapath register waits for the trunk, a unit gate, a
+branch across its unit, its bank gate and a buffer behind it. On the two-lane
+layout of run 8 this took, at SS, about 130 ps to the unit gates, 21 ps in
+them, 160 ps across the unit to the bank gates and 45 ps in the bank gate and
+its buffer. The ungated registers are padded to the same arrival, because the
+builder's own reserve for routing takes up the skew bound and the tree aims at
+no skew at all.
+
+The clock wires are estimated on M6 (11.9 ohm/um) rather than M5
+(19.3 ohm/um). The router lays most clock wire on M6 and M7 and only 8% on M5,
+so a tree built for M5 wires got more stages than the routed wires need. Built
+for M6, the same two-lane placement gave a tree one level shallower that
+arrived 18 ps earlier once routed, with 5 ps less skew and 870 fewer hold
+buffers. Setup slack did not improve. The table compares the two on that
+placement, routed and extracted, with the flow's own timing.
+
+=====================================  ===================  ===================
+figure (two-lane layout, run 8)        clock wires on M5    clock wires on M6
+=====================================  ===================  ===================
+insertion delay at SS, min/mean/max    295 / 316 / 332 ps   280 / 298 / 312 ps
+skew at SS                             36.8 ps              31.6 ps
+setup WNS at SS                        +34.1 ps             +30.6 ps
+hold WNS at FF                         +6.9 ps              +7.1 ps
+clock buffers                          1,775                2,101
+hold buffers                           7,507                6,639
+tree levels                            8 to 10              7 to 9
+=====================================  ===================  ===================
+
+Larger trunk buffers (BUFx16f), a slower slew target at the leaves (50 ps) and
+copies of the clock gates were also tried on that placement. Each gave more
+skew and more hold buffers. On the one-lane layout, 17 um narrower, the mean
+register arrival of ``clk`` at SS is 292 ps against 317 ps at two lanes, and
+the port registers lie within 19 ps of it (sign-off's clock check, runs table,
+run 13).
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -561,13 +657,20 @@ longest paths by design are two CORDIC steps (about 340 ps each), the accumulato
 loop (carry-save stage, 30-bit adder and clear multiplexer) and the Wiener
 filter's sum of tap pairs. Each was given a cycle of its own.
 
+Hold is repaired with a margin of 5 ps after the tree and of 8 ps on the routed
+block. A block's hold reads 4 to 6 ps worse in flat timing at the top than
+alone, so the routed margin covers that with 2 ps to spare. The tightest hold
+paths end at the SRAMs' inputs, which need 50 ps of hold at every corner.
+
 Verification
 ------------
 
 The self-checking bench compares every estimate with the model's cases, and
-measures the slot time and the phase turn-around in every run. Sign-off's mutant
-check draws its mutants over the RTL. Four control-logic survivors remain, and
-each was found to have no effect at the ports.
+measures the slot time and the phase turn-around in every run. It runs whole at
+the built lane count, and CI runs its workload run at the other count as well
+(``make bench-other-lanes``). Sign-off's mutant check draws its mutants over
+the RTL. At one lane four survive (runs table, run 12), and each was found to
+have no effect at the ports.
 
 * The half-to-even tie term of the rotation's step 10 rounding never meets a
   tie. All 1,024 direction histories through step 9 were enumerated, and none
@@ -577,5 +680,8 @@ each was found to have no effect at the ports.
   table, because the later step writes it again before the output pass reads it.
 * A mutant in the reg_clk side's view of the core reset changes that view one
   ``reg_clk`` cycle earlier, which the interface leaves open.
-* The reset value of the derotator's gate enable is invisible, because the gate
-  is forced open during reset and the unit's state is reloaded before use.
+* The register that names the chain and symbol of the sum being vectored loads
+  on every ``product_last``, valid or not, under a mutant. The only other
+  ``product_last`` is the output pass's last estimate, after which no sum is
+  vectored, and every group loads the register again before its own sum is
+  vectored.

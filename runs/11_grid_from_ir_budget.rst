@@ -1,5 +1,5 @@
 Run 11: grid sized from its IR budget, clock wires on M6, routed hold margin
-==========================================================================
+============================================================================
 
 Run 10's global route left 2,302 gcell edges above the router's reserve, nearly
 all over the SRAM row. Each SRAM's M4 supply stripes stacked up to every M9

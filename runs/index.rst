@@ -3,10 +3,12 @@ Runs
 
 One row for each run that decided something. Slacks are at SS in ps and hold
 is the worst over SS and FF. Rows marked sign-off come from ``signoff run``,
-the others from the flow's own reports. Overflow counts the global router's
-congested gcells, and DRC counts the markers that the sign-off deck judges, or
-the detailed router's violations where no deck ran. Area is the standard-cell
-area without the SRAMs.
+the others from the flow's own reports. Overflow counts the gcell edges that
+the global router reports above its adjusted capacity, that is into the share
+of tracks that the layer adjustment holds back; from run 10 on none is over its
+physical tracks. DRC counts the markers that the sign-off deck judges, or the
+detailed router's violations where no deck ran. Area is the standard-cell area
+without the SRAMs. Runs 1 to 8 are at two lanes, runs 9 on at one.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +94,48 @@ area without the SRAMs.
      - 0
      - 13,172
      - `release run <08_release_run.rst>`_
+   * - 9
+     - synthesis at both lane counts
+     - -242 (one lane, estimate before repair)
+     - -92,008
+     - not run
+     - not run
+     - not run
+     - 7,812
+     - `one lane <09_one_lane.rst>`_
+   * - 10
+     - detailed routing, sign-off timing groups
+     - sign-off +42.4
+     - 0
+     - sign-off +1.6
+     - 2,302
+     - 0 (router)
+     - 10,509
+     - `first one-lane layout <10_first_one_lane_layout.rst>`_
+   * - 11
+     - sign-off layout, deck and timing groups
+     - sign-off +41.7
+     - 0
+     - sign-off +9.7
+     - 21
+     - 0
+     - 10,386
+     - `grid from its IR budget <11_grid_from_ir_budget.rst>`_
+   * - 12
+     - whole sign-off, PASS
+     - sign-off +41.7
+     - 0
+     - sign-off +9.7
+     - 21
+     - 0
+     - 10,386
+     - `one-lane sign-off <12_one_lane_signoff.rst>`_
+   * - 13
+     - whole sign-off, PASS
+     - sign-off +42.1
+     - 0
+     - sign-off +10.3
+     - 1
+     - 0
+     - 10,387
+     - `smaller M6 reserve <13_m6_reserve_signoff.rst>`_
