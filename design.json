@@ -73,7 +73,7 @@
       "+test=framing",
       "+test=pilots",
       "+test=phase_ramps",
-      "+test=stalls +seed=2"
+      "+test=sweep_stalls +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

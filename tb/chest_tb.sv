@@ -9,6 +9,8 @@ module chest_tb #(
   localparam int SlotBeats = 3960;
   localparam int SlotEstimates = 44352;
   localparam int SymbolEstimates = 3168;
+  localparam int SweepBeats = 1584;
+  localparam int SlotSweeps = 28;
   localparam int MaxSlots = 16;
   localparam int MaxTones = 32768;
   localparam int MaxEstimates = 6 * SlotEstimates;
@@ -18,6 +20,15 @@ module chest_tb #(
   localparam real SymbolNs = 125000.0 / 14.0;
   localparam real RegPeriodNs = 4.0;
   localparam real RegSkewNs = 0.5;
+
+  // Holds ahead of sweep boundaries
+  // The sweep_stalls run keeps the stalls run's random sources and adds a hold
+  // of est_ready once the receiver has taken D beats fewer than a sweep's first
+  // beat, for every sweep after the first. Leads near the output buffer's 32
+  // beats leave the block waiting for room exactly at that first beat, and leads
+  // of 0 and 1 hold the receiver at the boundary itself.
+  localparam int SweepHoldCycles = 200;
+  localparam int SweepLeads [9] = '{30, 31, 32, 33, 34, 35, 36, 0, 1};
 
   // Lane count
   // The planned slot sets the paced run's hold limits, rounded up to a hundred
@@ -175,6 +186,7 @@ module chest_tb #(
   logic case_loaded = 1'b0;
   int tone_mode = ToneFull;
   logic est_random = 1'b0;
+  logic est_sweeps = 1'b0;
   logic full_rate = 1'b1;
 
   int clk_low_edges = 0;
@@ -195,6 +207,9 @@ module chest_tb #(
   logic tone_offer = 1'b0;
   int tone_stall_left = 0;
   int est_stall_left = 0;
+  int sweep_next = 1;
+  int sweep_hold_left = 0;
+  int sweep_holds = 0;
   logic intake_open = 1'b0;
   int slots_started = 0;
   longint slot_start_cycle [0:MaxSlots-1];
@@ -453,6 +468,7 @@ module chest_tb #(
       void'(expect_queue.pop_front());
       expect_count = expect_queue.size();
       est_index = 0;
+      sweep_next = 1;
       slots_done++;
     end else begin
       est_index++;
@@ -469,6 +485,7 @@ module chest_tb #(
     expect_queue.delete();
     expect_count = 0;
     est_index = 0;
+    sweep_next = 1;
     intake_open = 1'b0;
     product_queue.delete();
   endtask
@@ -638,6 +655,20 @@ module chest_tb #(
       end
     end else begin
       ready_next = 1'b1;
+    end
+
+    // Holds ahead of sweep boundaries
+    if (est_sweeps && clk_checks_on) begin
+      if (sweep_hold_left > 0) begin
+        sweep_hold_left--;
+        ready_next = 1'b0;
+      end else if (expect_count > 0 && sweep_next < SlotSweeps
+                   && est_index == SweepBeats * sweep_next - SweepLeads[(sweep_next - 1) % $size(SweepLeads)]) begin
+        sweep_hold_left = SweepHoldCycles - 1;
+        sweep_next++;
+        sweep_holds++;
+        ready_next = 1'b0;
+      end
     end
     est_ready <= ready_next;
     if (running && est_valid === 1'b1 && ready_next) begin
@@ -1000,6 +1031,12 @@ module chest_tb #(
     expect_done(normal);
     if (test_name == "workload") begin
       $display("FIGURE slot_cycles %0d", slot_cycles_worst);
+    end
+    if (est_sweeps) begin
+      $display("receiver held %0d times for %0d cycles ahead of a sweep boundary", sweep_holds, SweepHoldCycles);
+      if (sweep_holds != (SlotSweeps - 1) * normal) begin
+        fail($sformatf("%0d holds ahead of sweep boundaries, expected %0d", sweep_holds, (SlotSweeps - 1) * normal));
+      end
     end
     if (tone_mode == TonePaced) begin
       $display("paced source: largest backlog %0d beats (limit %0d), tone_ready low for at most %0d cycles (limit %0d)",
@@ -1412,15 +1449,16 @@ module chest_tb #(
     foreach (slot_start_cycle[index]) slot_start_cycle[index] = 0;
 
     case (test_name)
-      "workload", "stalls", "paced": case_name = "workload";
+      "workload", "stalls", "sweep_stalls", "paced": case_name = "workload";
       "reset_intake", "reset_output", "reset_reg": case_name = "resets";
       default: case_name = test_name;
     endcase
-    if (test_name == "stalls") begin
+    if (test_name == "stalls" || test_name == "sweep_stalls") begin
       tone_mode = ToneStalls;
       est_random = 1'b1;
       full_rate = 1'b0;
     end
+    est_sweeps = test_name == "sweep_stalls";
     if (test_name == "paced") begin
       tone_mode = TonePaced;
       full_rate = 1'b0;
@@ -1439,7 +1477,7 @@ module chest_tb #(
     load_case();
     if (case_loaded) begin
       case (test_name)
-        "workload", "stalls", "paced", "fullscale", "pilots", "phase_ramps": run_plain();
+        "workload", "stalls", "sweep_stalls", "paced", "fullscale", "pilots", "phase_ramps": run_plain();
         "framing": run_framing();
         "settings": run_settings();
         "reset_intake": run_reset_intake();
