@@ -669,8 +669,11 @@ The self-checking bench compares every estimate with the model's cases, and
 measures the slot time and the phase turn-around in every run. It runs whole at
 the built lane count, and CI runs its workload run at the other count as well
 (``make bench-other-lanes``). Sign-off's mutant check draws its mutants over
-the RTL. At one lane four survive (runs table, run 12), and each was found to
-have no effect at the ports.
+the RTL. At one lane six survived in runs 12 and 13. One of them held
+``phase_load`` on while the sequencer waits for a credit at a sweep's first
+beat, which no run had made it do, so the ``sweep_stalls`` run now holds
+``est_ready`` low from 30 to 36 beats before sweep boundaries, and it catches
+that mutant. The other five were found to have no effect at the ports.
 
 * The half-to-even tie term of the rotation's step 10 rounding never meets a
   tie. All 1,024 direction histories through step 9 were enumerated, and none
@@ -680,6 +683,8 @@ have no effect at the ports.
   table, because the later step writes it again before the output pass reads it.
 * A mutant in the reg_clk side's view of the core reset changes that view one
   ``reg_clk`` cycle earlier, which the interface leaves open.
+* The reset value of the derotator's gate enable is invisible, because the gate
+  is forced open during reset and the unit's state is reloaded before use.
 * The register that names the chain and symbol of the sum being vectored loads
   on every ``product_last``, valid or not, under a mutant. The only other
   ``product_last`` is the output pass's last estimate, after which no sum is

@@ -139,3 +139,12 @@ without the SRAMs. Runs 1 to 8 are at two lanes, runs 9 on at one.
      - 0
      - 10,387
      - `smaller M6 reserve <13_m6_reserve_signoff.rst>`_
+   * - 14
+     - sign-off bench, coverage and mutants
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `sweep-boundary stalls <14_sweep_stalls.rst>`_

@@ -36,8 +36,8 @@ which share the RTL.
 | outline | 2:1, keep-out 20 x 20 um northeast | 302.40 x 151.20 um, keep-out empty | floorplan check, run 13 |
 | global routing | no overflow | none over its tracks; 1 gcell edge one track into the reserve | router, run 13 |
 | DRC, LVS | no class beyond a stock block's | 0 judged markers, LVS clean | sign-off, run 13 |
-| coverage | 90% lines and branches | 99.5%, 99.2% | sign-off, run 13 |
-| mutants | 85% of 30, 70% of 20 in control | 90%, 85% | sign-off, run 13 |
+| coverage | 90% lines and branches | 99.5%, 99.2% | sign-off, runs 13 and 14 |
+| mutants | 85% of 30, 70% of 20 in control | 90%, 90% | sign-off, run 14 |
 | cells | ceiling 100,000, planned about 50,000 | 53,064 at one lane (71,651 at two) | synthesis, run 9 |
 | power | recorded | 65.7 mW (45.4 mW in the SRAMs) at TT in the workload | sign-off, run 13 |
 
@@ -67,8 +67,9 @@ Open:
   specification's budget is corrected to it, and nothing was padded or cut.
 - SRAM-bound slacks and the SRAMs' power are estimates, since the SRAMs have a
   typical timing view only and no power model.
-- Four mutants survive, each without an effect at the ports (specification,
-  Verification).
+- Five mutants survive, each without an effect at the ports (specification,
+  Verification). A sixth is caught by the `sweep_stalls` run added for it
+  (run 14).
 - One gcell edge of the global route uses a track of the router's reserve (no
   edge is over its tracks), in the logic strip (run 13).
 - The DRC deck runs on a sample of 100 of the die's 496 windows.
