@@ -148,3 +148,12 @@ without the SRAMs. Runs 1 to 8 are at two lanes, runs 9 on at one.
      - not run
      - not run
      - `sweep-boundary stalls <14_sweep_stalls.rst>`_
+   * - 15
+     - release run from a clean checkout, PASS
+     - sign-off +42.1
+     - 0
+     - sign-off +10.3
+     - 1
+     - 0
+     - 10,387
+     - `release 1.0 <15_release_run.rst>`_

@@ -49,7 +49,10 @@ synthesis at both counts: 53,064 cells at one lane against 71,651 at two, so
 one lane comes nearer the planned 50,000 (run 9). The whole sign-off runs 12
 and 13 gave **SIGNOFF PASS**, and the project's own checks passed on the same
 routed netlists. The block has one level, so its flat timing is the sign-off
-timing. The release run on a clean checkout is recorded in the runs table.
+timing. This is **release 1.0**, commit 3601369: `make signoff` on a clean
+checkout of it rebuilt every result to GDS, the views and the own checks, and
+gave SIGNOFF PASS with every figure above unchanged (run 15). No item is
+pending, so there is no `signoff/pending`.
 
 Closed:
 - timing at SS and hold at FF in both modes, with extracted parasitics and 5%
