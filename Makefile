@@ -187,7 +187,7 @@ equivalence: $(BUILD)/2_place.odb
 	@grep "Verdict" $(BUILD)/equivalence.log
 
 early: $(BUILD)/2_place.odb
-	signoff run signoff/chest.toml --early $(BUILD)/2_place.def
+	signoff run signoff/chest.toml -D layout=$(BUILD) --early $(BUILD)/2_place.def
 
 clean:
 	rm -rf $(BUILD)
@@ -198,6 +198,7 @@ FORCE:
 # Sign-off's source checks, the model's self-test, the flow through global
 # placement with its checks, and the project's own netlist checks.
 SIGNOFF_CI := build/signoff/ci
+SIGNOFF_OUT ?= build/signoff/chest
 
 .PHONY: ci ci-signoff ci-model
 
@@ -216,7 +217,7 @@ ci-model:
 
 signoff: final views readback accumulator-slack accumulator-slack-bad clock-report
 	$(MAKE) own-checks LAYOUT_NETLIST=$(BUILD)/6_final.v
-	signoff run signoff/chest.toml --out build/signoff/chest
+	signoff run signoff/chest.toml -D layout=$(BUILD) --out $(SIGNOFF_OUT)
 
 # Insertion delay and skew of each clock at the registers, with the SDC's
 # derates, on the routed block and its parasitics.

@@ -138,3 +138,10 @@ max = 132812
 [[goal]]
 figure = "bench_max_turnaround_cycles"
 max = 16
+
+# Outline at the RTL freeze: the 2:1 die that 54% starting utilization gives
+# for the frozen one-lane RTL, 302.40 x 151.20 um, with the 20 x 20 um keep-out
+# at its northeast corner inside it.
+[[goal]]
+figure = "die_area_um2"
+max = 45723

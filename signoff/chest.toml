@@ -3,10 +3,15 @@
 include = "signoff/chest.limits.toml"
 design = "design.json"
 
+# The layout folder is build/flow; a trial layout in another folder is judged
+# with -D layout=FOLDER.
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth/chest.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+synth = "$layout/synth/chest.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # SRAMs of the kit
 [[macro]]
@@ -175,9 +180,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement; the RTL ties scan_out low"
 
-# outline at RTL freeze
-# The 2:1 die that 54% starting utilization gives for the frozen RTL
-# (319.68 x 159.84 um).
+# power and area at the released outline
+# The die-area goal of the frozen outline is one of the locked limits. These
+# are the project's own: total power at TT in the workload, the power of the
+# block's own logic (clock network, registers and other cells, without the
+# SRAMs), and the cell area of release 1.0.
 [[goal]]
-figure = "die_area_um2"
-max = 45723
+figure = "power_mw"
+max = 38.0
+
+[[goal]]
+figure = "logic_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 18.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 10387
