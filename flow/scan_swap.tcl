@@ -31,10 +31,12 @@ foreach inst [$block getInsts] {
 
 # clock gates
 # Gates that synthesis inferred have their test enable tied low. In shift mode
-# every gate must pass the clock, so all of them follow scan_en.
+# every register's gate must pass the clock, so all of them follow scan_en.
+# The SRAM clock gates clock no register and keep their test enable low.
 set gates 0
 foreach inst [$block getInsts] {
     if {![string match ICGx*_ASAP7_75t_* [[$inst getMaster] getName]]} continue
+    if {[string match *.u_macro_clock.* [$inst getName]]} continue
     set test_enable [$inst findITerm SE]
     if {[$test_enable getNet] ne "NULL" && [[$test_enable getNet] getName] eq "scan_en"} continue
     $test_enable disconnect

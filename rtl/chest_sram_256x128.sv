@@ -18,6 +18,7 @@ module chest_sram_256x128 (
   logic [128-1:0] write_data_q;
   logic read_pending;
   logic [128-1:0] macro_read_data;
+  logic macro_clk;
 
   // request registers
   always_ff @(posedge clk) begin
@@ -37,8 +38,25 @@ module chest_sram_256x128 (
     end
   end
 
-  fakeram_256x128 u_macro (
+  // macro clock
+  // The macro's clock runs only in the cycles that carry a request: its
+  // clock pin draws the same energy on every edge whatever its enable, and
+  // the macro does nothing on an edge without one. The gate follows the
+  // registered request that drives the macro's enable, so the macro sees
+  // the same requests on the same edges as on a free clock. It stays shut
+  // in reset, where that register is cleared, and in shift, where the
+  // macro's contents do not matter, it passes the clock only where the chain
+  // puts a 1 into that register.
+  chest_clock_gate u_macro_clock (
     .clk(clk),
+    .enable(enable_q),
+    .reset_active(1'b0),
+    .scan_en(1'b0),
+    .clk_gated(macro_clk)
+  );
+
+  fakeram_256x128 u_macro (
+    .clk(macro_clk),
     .ce_in(enable_q),
     .we_in(write_q),
     .addr_in(address_q),
