@@ -186,6 +186,13 @@ equivalence: $(BUILD)/2_place.odb
 		|| { tail -5 $(BUILD)/equivalence.log; exit 1; }
 	@grep "Verdict" $(BUILD)/equivalence.log
 
+# The routed netlist against the RTL, in the release run
+.PHONY: equivalence-final
+equivalence-final: $(BUILD)/6_final.gds
+	$(call run_equivalence,$(BUILD)/equivalence_final,$(BUILD)/6_final.v,$(BUILD)/synth/stages,$(RTL_FILES)) > $(BUILD)/equivalence_final.log 2>&1 \
+		|| { tail -5 $(BUILD)/equivalence_final.log; exit 1; }
+	@grep "Verdict" $(BUILD)/equivalence_final.log
+
 early: $(BUILD)/2_place.odb
 	signoff run signoff/chest.toml -D layout=$(BUILD) --early $(BUILD)/2_place.def
 
@@ -215,7 +222,7 @@ ci-model:
 # run on it. This is the release run, outside CI.
 .PHONY: signoff model
 
-signoff: final views readback accumulator-slack accumulator-slack-bad clock-report
+signoff: final equivalence-final views readback accumulator-slack accumulator-slack-bad clock-report
 	$(MAKE) own-checks LAYOUT_NETLIST=$(BUILD)/6_final.v
 	signoff run signoff/chest.toml -D layout=$(BUILD) --out $(SIGNOFF_OUT)
 

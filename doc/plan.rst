@@ -599,10 +599,40 @@ Clock tree
 
 Each clock gets its own register tree with a skew bound of 40 ps, which is 4%
 of the period and keeps the port registers near the mean arrival that the port
-budgets count from. The SRAMs' clock pins are taken off the clock net before
-the tree is built, since the tree builder would otherwise put them on a tree of
-their own, clocked well before their port registers. Each SRAM then gets its
-own buffer, fed from the net that drives the nearest register leaf.
+budgets count from.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each SRAM wrapper gates its macro's clock with the registered request that
+drives the macro's chip enable (``u_macro_clock``), so the macro is clocked
+only on the edges that carry a read or a write. The macros' timing view charges
+1.345 pJ to the clock pin on every rising and every falling edge, whatever the
+chip enable, which at 1.0625 GHz is 2.86 mW a macro. On release 1.0 the ten clock pins took 29.9 mW
+of the 65.7 mW in the workload (runs table, run 15), while the workload enables
+each DM-RS SRAM in 3.1% of its cycles, the PT-RS SRAM in 1.5% and the weight
+SRAM in 0.05%. The macro ignores an edge without a request, so the gated clock
+gives the same reads and writes on the same edges. The gate stays shut in
+reset, where the request register is cleared, and its test enable is tied low,
+so in shift the macro is clocked only where the chain loads a 1 into that
+register.
+
+The timing of the gated clock is set by hand rather than left to hold repair.
+An SRAM input needs 50 ps of hold (55 ps with the 10% derate on the macro's
+checks), which is more than a request register's clock-to-output at FF, so a
+macro clocked with its registers needs hold buffers on every input, about 140
+of them for a 256 x 128. Instead each macro's clock leads its request
+registers. Its gate is taken off the clock net before the tree is built, then
+placed beside the macro's clock pin with a BUFx12 after it, and fed from the
+ungated tree net, within 150 um, whose arrival puts the macro's clock 60 ps
+ahead of its earliest request register at FF. The choice is made three times,
+each time with the delay measured from the tap to the pin. The lead also
+shortens the read path, which starts with the macro's 218 ps clock-to-output
+and ends at the wrapper's read-data register, and it costs the request
+registers' paths into the macro the same time, which they have to spare
+(one register and a short wire in a 941 ps cycle). The gate's enable comes
+from a register clocked after the gate, so its setup and hold at the gate
+have the whole cycle.
 
 There is one clock gate for each datapath unit (Wiener filter, derotator, time
 interpolator, phase estimator and rotation), enabled by the sequencer in the
