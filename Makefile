@@ -238,11 +238,29 @@ accumulator-slack-bad:
 	fi
 	@echo "accumulator-slack-bad: failed as expected"
 
-# layout picture of the README, generated from the final layout
+# layout pictures of the README
+# The floorplan, the layout and the congestion map are drawn from a finished
+# run and never start a stage, so a missing input stops them. PICTURE_RUN names
+# the run in the pictures' captions.
+PICTURE_RUN ?= $(BUILD)
+PICTURE_WORK ?= $(BUILD)/picture
+PICTURE_INPUTS := $(BUILD)/6_final.gds $(BUILD)/6_final.def $(BUILD)/4_route.odb $(BUILD)/reports/congestion_repaired.rpt
+
 .PHONY: picture
-picture: $(BUILD)/6_final.gds
+picture:
+	@for input in $(PICTURE_INPUTS); do \
+		test -s $$input || { echo "picture: $$input is missing"; exit 1; }; \
+	done
+	@mkdir -p $(PICTURE_WORK)
 	CHEST_PICTURE_GDS=$(BUILD)/6_final.gds CHEST_PICTURE_DEF=$(BUILD)/6_final.def CHEST_PICTURE=doc/images/layout.png \
+		CHEST_PICTURE_REAL=doc/images/layout_real.png CHEST_PICTURE_RUN="$(PICTURE_RUN)" \
 		$(PYTHON_EXE) scripts/layout_picture.py
+	CHEST_GUIDES=$(PICTURE_WORK)/route_guides.txt \
+		$(call run_layout,scripts/route_guides.tcl,$(PICTURE_WORK)/route_guides.log)
+	@grep "^route_guides:" $(PICTURE_WORK)/route_guides.log
+	CHEST_GUIDES=$(PICTURE_WORK)/route_guides.txt CHEST_CONGESTION_REPORT=$(BUILD)/reports/congestion_repaired.rpt \
+		CHEST_PICTURE=doc/images/congestion.png CHEST_PICTURE_RUN="$(PICTURE_RUN)" \
+		$(PYTHON_EXE) scripts/congestion_picture.py
 
 # model cases
 model:

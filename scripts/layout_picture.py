@@ -1,4 +1,4 @@
-# Floorplan picture of the routed block for the README, drawn by KLayout from the GDS and the DEF
+# Floorplan and layout pictures of the routed block, drawn by make picture; the PNGs are generated files
 import os
 import re
 
@@ -8,6 +8,8 @@ import klayout.lay as lay
 gds = os.environ["CHEST_PICTURE_GDS"]
 design_def = os.environ["CHEST_PICTURE_DEF"]
 picture = os.environ["CHEST_PICTURE"]
+real_picture = os.environ["CHEST_PICTURE_REAL"]
+run = os.environ["CHEST_PICTURE_RUN"]
 sram_lef_folder = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef")
 
 
@@ -228,3 +230,100 @@ view.zoom_box(frame)
 width = 1200
 view.save_image(picture, width, round(width * frame.height() / frame.width()))
 print(f"layout_picture: {picture}, {len(sram_boxes)} SRAMs, {len(signal_pins)} signal pins, keep-out {keep_out}")
+
+
+# Real layout: cells and signal wiring from the GDS, with the SRAM and keep-out outlines
+view = lay.LayoutView()
+view.set_config("background-color", "#101316")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.set_config("ghost-cells-visible", "false")
+view.load_layout(gds)
+view.max_hier()
+layout = view.cellview(0).layout()
+top = layout.top_cell()
+
+# Metal layers of the kit's GDS, listed from the bottom up
+metals = [("cells (M1)", 19, 0x59616b), ("M2", 20, 0x3c78d8), ("M3", 30, 0x2ca02c), ("M4", 40, 0xd62728),
+          ("M5", 50, 0xff9f1c), ("M6", 60, 0x9467bd), ("M7", 70, 0x17becf)]
+metal_layers = {layout.layer(number, 0): colour for name, number, colour in metals}
+boundary_layer = layout.layer(100, 0)
+outline_layers = {}
+for number, (name, colour) in enumerate([("SRAM", 0xffffff), ("keep-out", 0xffff40), ("die", 0xc0c0c0),
+                                         ("labels", 0xffffff)]):
+    outline_layers[name] = (layout.layer(db.LayerInfo(2000 + number, 0, name)), colour)
+
+
+def outline(rectangle, thickness):
+    ring = db.Region(db.DBox(rectangle).to_itype(dbu))
+    return ring - ring.sized(-round(thickness / dbu))
+
+
+def shapes(name):
+    return top.shapes(outline_layers[name][0])
+
+
+# Window of the logic strip, shown thirty times larger east of the die
+window_size = 4
+window_centre = db.DPoint(die.left + 0.3 * die.width(), die.bottom + 0.25 * die.height())
+window = db.DBox(window_centre.x - window_size / 2, window_centre.y - window_size / 2,
+                 window_centre.x + window_size / 2, window_centre.y + window_size / 2)
+magnify = 30
+inset = db.DBox(die.right + 4 * text_height, die.top - window_size * magnify,
+                die.right + 4 * text_height + window_size * magnify, die.top)
+window_cell = layout.clip(top.cell_index(), window.to_itype(dbu))
+top.insert(db.DCellInstArray(window_cell, db.DCplxTrans(magnify, 0, False, inset.p1 - window.p1 * magnify)))
+view.max_hier()
+
+line = die.width() / 600
+shapes("die").insert(outline(die, line / 2))
+shapes("labels").insert(outline(window, line))
+shapes("labels").insert(outline(inset, line))
+window_lines = [f"{window_size} x {window_size} um window", f"at ({window.left:g}, {window.bottom:g}) um,",
+                f"{magnify} times"]
+for number, string in enumerate(window_lines):
+    shapes("labels").insert(text(string, inset.left, inset.bottom - (1.5 + 1.6 * number) * text_height, text_height))
+shapes("keep-out").insert(outline(keep_out, line))
+for rectangle, label in sram_boxes:
+    shapes("SRAM").insert(outline(rectangle, line))
+    tall = rectangle.height() > rectangle.width()
+    room = (rectangle.height() if tall else rectangle.width()) * 0.9
+    height = min(text_height, room / (character_width * len(label)))
+    shapes("labels").insert(text(label, rectangle.center().x, rectangle.center().y, height, tall, "centre"))
+
+# Legend and caption below the die
+legend_y = die.bottom - 2.5 * text_height
+swatch = text_height * 1.4
+x = die.left
+entries = [("cell outlines", boundary_layer)] + [(name, layout.layer(number, 0)) for name, number, colour in metals]
+entries += [("SRAM", outline_layers["SRAM"][0]), ("keep-out", outline_layers["keep-out"][0])]
+for name, layer in entries:
+    swatch_box = db.DBox(x, legend_y - swatch / 2, x + 2 * swatch, legend_y + swatch / 2)
+    if name in ("SRAM", "keep-out"):
+        top.shapes(layer).insert(outline(swatch_box, line))
+    else:
+        top.shapes(layer).insert(swatch_box.to_itype(dbu))
+    shapes("labels").insert(text(name, x + 2.6 * swatch, legend_y, text_height))
+    x += 2.6 * swatch + (len(name) + 3) * character_width * text_height
+caption_y = legend_y - 2.2 * text_height
+shapes("labels").insert(text(f"Final layout, {run}: standard cells by their M1, signal and clock wires on M2 to M7",
+                             die.left, caption_y, text_height))
+
+# Layer list from the bottom up, since a later layer is drawn over an earlier one
+view.clear_layers()
+drawn = [(boundary_layer, 0x3a424c, 1)] + [(index, colour, 0) for index, colour in metal_layers.items()]
+drawn += [(index, colour, 0) for index, colour in outline_layers.values()]
+for index, colour, pattern in drawn:
+    node = lay.LayerPropertiesNode()
+    info = layout.get_info(index)
+    node.source = f"{info.layer}/{info.datatype}"
+    node.fill_color = colour
+    node.frame_color = colour
+    node.dither_pattern = pattern
+    view.insert_layer(view.end_layers(), node)
+
+frame = db.DBox(die.left - 2 * text_height, caption_y - 2 * text_height, inset.right + 2 * text_height,
+                die.top + 2 * text_height)
+view.zoom_box(frame)
+view.save_image(real_picture, width, round(width * frame.height() / frame.width()))
+print(f"layout_picture: {real_picture}, layers M1 to M7 of {gds}")
