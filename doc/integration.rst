@@ -45,9 +45,25 @@ file outside themselves.
 Outline and placement
 ---------------------
 
-The block is a 2:1 rectangle with its long side east-west. It must be placed
-unrotated, or mirrored about the vertical axis only, so that tones stay on the
-west edge and estimates on the east.
+The block is a 2:1 rectangle with its long side east-west. A copy may be
+placed unrotated (N) or flipped north-south (FS, mirrored about the horizontal
+axis), and the abstract declares ``SYMMETRY X`` for that. Both keep tones on
+the west edge, estimates on the east edge and the north-south supply straps at
+the same x positions. No copy may be rotated or flipped east-west, since that
+would put the tone pins on the east edge.
+
+===========  ==========================  ===================  ===================
+orientation  keep-out, block's corner    register port,       tones, estimates
+                                         clocks, test pins
+===========  ==========================  ===================  ===================
+N            northeast                   south edge           west, east
+FS           southeast                   north edge           west, east
+===========  ==========================  ===================  ===================
+
+In an FS copy the keep-out occupies the square from (282.40, 0) to
+(302.40, 20.00) of the placed outline, so the monitor of that copy is placed at
+the copy's southeast corner. The pin offsets along each edge are unchanged,
+and those of the south edge are measured along the north edge instead.
 
 ====================  =================================================
 item                  value

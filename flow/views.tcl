@@ -59,6 +59,13 @@ file delete $views/chest_tool.lef
 if {![regsub {\n  OBS\n.*?\n  END\n} $text "\n$obstructions" text]} {
     error "views: the abstract has no obstruction section to replace"
 }
+
+# orientations
+# Copies may be flipped north-south only. That keeps tones on the west edge
+# and estimates on the east, and the north-south supply straps where they are.
+if {![regsub {(\n  SIZE [^\n]*;\n)} $text "\\1  SYMMETRY X ;\n" text]} {
+    error "views: the abstract has no SIZE statement"
+}
 set file [open $views/chest.lef w]
 puts -nonewline $file $text
 close $file
