@@ -224,7 +224,7 @@ ci-model:
 
 signoff: final equivalence-final views readback accumulator-slack accumulator-slack-bad clock-report
 	$(MAKE) own-checks LAYOUT_NETLIST=$(BUILD)/6_final.v
-	signoff run signoff/chest.toml -D layout=$(BUILD) --out $(SIGNOFF_OUT)
+	signoff run signoff/chest.toml -D layout=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # Insertion delay and skew of each clock at the registers, with the SDC's
 # derates, on the routed block and its parasitics.
