@@ -16,7 +16,7 @@ KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_CELLS := $(sort $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_TT_*.v)) $(KIT_MODELS)/empty.v
 
 .PHONY: own-checks reset-sim reset-sim-bad reset-sim-layout scan-sim scan-sim-bad turnaround-netlist \
-	vt-mix vt-mix-bad bench-other-lanes bench-other-lanes-bad
+	vt-mix vt-mix-bad bench-other-lanes bench-other-lanes-bad hold-buffers hold-buffers-bad
 
 own-checks: reset-sim reset-sim-bad scan-sim scan-sim-bad turnaround-netlist vt-mix vt-mix-bad reset-sim-layout \
 	bench-other-lanes bench-other-lanes-bad
@@ -177,3 +177,26 @@ vt-mix-bad:
 		|| { cat $(CHECKS)/vt_mix_bad.log; echo "vt-mix-bad: the check stopped without a verdict"; exit 1; }
 	@cat $(CHECKS)/vt_mix_bad.log
 	@echo "vt-mix-bad: failed as expected"
+
+# hold buffers
+# Counted on the final netlist by the kind of pin each chain of them ends on.
+HOLD_NETLIST ?= $(CHECKS_FLOW)/6_final.v
+CELL_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+hold_buffers = python3 scripts/hold_buffers.py $(1) $(addprefix --lef ,$(CELL_LEFS))
+
+hold-buffers: $(HOLD_NETLIST)
+	@mkdir -p $(CHECKS)
+	@$(call hold_buffers,$(HOLD_NETLIST)) > $(CHECKS)/hold_buffers.txt \
+		|| { cat $(CHECKS)/hold_buffers.txt; exit 1; }
+	@cat $(CHECKS)/hold_buffers.txt
+
+hold-buffers-bad:
+	@mkdir -p $(CHECKS)
+	@if $(call hold_buffers,tests/cases/hold_buffers/no_hold_buffers.v) > $(CHECKS)/hold_buffers_bad.log; then \
+		cat $(CHECKS)/hold_buffers_bad.log; echo "hold-buffers-bad: the report passed a netlist without hold buffers"; exit 1; \
+	fi
+	@grep -q "holds no hold buffers" $(CHECKS)/hold_buffers_bad.log \
+		|| { cat $(CHECKS)/hold_buffers_bad.log; echo "hold-buffers-bad: the report stopped without a verdict"; exit 1; }
+	@cat $(CHECKS)/hold_buffers_bad.log
+	@echo "hold-buffers-bad: failed as expected"
