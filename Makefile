@@ -63,7 +63,7 @@ $(STAMPS)/floorplan.sum: $(BUILD)/synth/chest.v flow/floorplan.tcl flow/power_gr
 	$(content_stamp)
 $(STAMPS)/place.sum: $(BUILD)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
 	$(content_stamp)
-$(STAMPS)/cts.sum: $(BUILD)/2_place.odb flow/cts.tcl $(FLOW_COMMON) FORCE
+$(STAMPS)/cts.sum: $(BUILD)/2_place.odb flow/cts.tcl flow/scan_restitch.tcl $(FLOW_COMMON) FORCE
 	$(content_stamp)
 $(STAMPS)/route.sum: $(BUILD)/3_cts.odb flow/route.tcl flow/route_layers.tcl $(FLOW_COMMON) FORCE
 	$(content_stamp)

@@ -463,8 +463,11 @@ Test
 
 Every flop is a scan flop except the reset synchronizers' asynchronous stages.
 Eight chains never mix domains: seven equal ``clk`` chains and one ``reg_clk``
-chain, stitched by location after global placement. Clock gates are
-``chest_clock_gate`` around the kit's ICG, with the test enable on ``scan_en``.
+chain. They are stitched by location after global placement and again once
+the clock tree is built, in the tree's order, so that the flops of one leaf net
+follow each other and a link's capture clock is rarely later than its launch
+clock. Clock gates are ``chest_clock_gate`` around the kit's ICG, with the test
+enable on ``scan_en``.
 
 RTL freeze
 ----------

@@ -150,6 +150,7 @@ dict for {sram_name entry} $sram_gates {
 detailed_placement
 global_connect
 
+source flow/scan_restitch.tcl
 # constraints behind the tree
 # Port budgets now count from the registers' mean clock arrival.
 set ::clock_tree_built 1
