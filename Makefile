@@ -223,7 +223,8 @@ ci-model:
 .PHONY: signoff model
 
 signoff: final equivalence-final views readback accumulator-slack accumulator-slack-bad clock-report
-	$(MAKE) own-checks LAYOUT_NETLIST=$(BUILD)/6_final.v
+	$(MAKE) own-checks LAYOUT_NETLIST=$(BUILD)/6_final.v STITCH_LOG=$(BUILD)/cts.log
+	$(MAKE) hold-buffers hold-buffers-bad HOLD_NETLIST=$(BUILD)/6_final.v
 	signoff run signoff/chest.toml -D layout=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # Insertion delay and skew of each clock at the registers, with the SDC's

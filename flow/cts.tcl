@@ -79,16 +79,44 @@ proc request_registers {sram} {
     return [lsort -unique $registers]
 }
 
-proc fast_arrival {inst pin} {
-    set name [string map {[ \\[ ] \\]} [$inst getName]/$pin]
-    return [get_property [get_pins $name] arrival_min_rise]
+proc read_registers {sram} {
+    set registers {}
+    foreach iterm [$sram getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set nets [list [$iterm getNet]]
+        for {set hops 0} {$hops < 4 && [llength $nets]} {incr hops} {
+            set next {}
+            foreach net $nets {
+                foreach load [$net getITerms] {
+                    if {![$load isInputSignal]} continue
+                    set inst [$load getInst]
+                    set master [[$inst getMaster] getName]
+                    if {[string match SDF* $master] || [string match DFF* $master]} {
+                        lappend registers $inst
+                    } elseif {[regexp {^(BUF|HB)} $master]} {
+                        lappend next [[$inst findITerm Y] getNet]
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+    return [lsort -unique $registers]
 }
+
+proc arrival {inst pin property} {
+    set name [string map {[ \\[ ] \\]} [$inst getName]/$pin]
+    return [get_property [get_pins $name] $property]
+}
+proc fast_arrival {inst pin} { arrival $inst $pin arrival_min_rise }
+proc slow_arrival {inst pin} { arrival $inst $pin arrival_max_rise }
 
 set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set dbu [$block getDefUnits]
 set reach [expr {round($cts(sram_tap_reach) * $dbu)}]
 set_wire_rc -clock -layer $cts(wire_layer)
 estimate_parasitics -placement
+set scores {}
 dict for {sram_name entry} $sram_gates {
     lassign $entry gate_name clock
     set sram [$block findInst $sram_name]
@@ -113,44 +141,74 @@ dict for {sram_name entry} $sram_gates {
     $clock_pin connect $sram_net
 
     set registers [request_registers $sram]
-    if {[llength $registers] == 0} { error "cts: no request registers found for $sram_name" }
+    set readers [read_registers $sram]
+    if {![llength $registers] || ![llength $readers]} { error "cts: no request or read registers found for $sram_name" }
     set earliest [tcl::mathfunc::min {*}[lmap register $registers { fast_arrival $register CLK }]]
+    set latest [tcl::mathfunc::max {*}[lmap register $readers { slow_arrival $register CLK }]]
 
-    # taps within reach, by the fast arrival at their driver
+    # taps within reach, by the arrivals at their driver
     set taps {}
     foreach net [tree_nets [$block findNet $clock]] {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
         lassign [[$driver getInst] getLocation] x y
         if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} continue
-        lappend taps [list $net [fast_arrival [$driver getInst] [[$driver getMTerm] getName]]]
+        set pin [[$driver getMTerm] getName]
+        lappend taps [list $net [fast_arrival [$driver getInst] $pin] [slow_arrival [$driver getInst] $pin]]
     }
     if {![llength $taps]} { error "cts: no tree net of $clock within reach of $sram_name" }
 
-    # The delay from the tap to the SRAM's pin (wire, gate and buffer) is
-    # taken from each try, and the choice made again.
+    # The lead at FF goes to the SRAM's input hold. At SS the read data must
+    # not reach the latest read register before its hold ends, and the
+    # macro's typical view gives it the same clock-to-output at every corner,
+    # so the lead there is bounded. A first tap near the aimed lead gives the
+    # delay from tap to pin. Then the taps nearest that lead are tried, and
+    # the one that leaves the larger of the two worst hold slacks stands, the
+    # inputs' slack less an allowance for what routing takes from it.
+    set input_pins [get_pins -quiet [lmap iterm [$sram getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk" || [$iterm getNet] eq "NULL"} continue
+        string map {[ \\[ ] \\]} $sram_name/[[$iterm getMTerm] getName]
+    }]]
+    set read_pins [get_pins [lmap register $readers { string map {[ \\[ ] \\]} [$register getName]/D }]]
+    set gate_clock [$gate findITerm CLK]
     set offset $cts(sram_gate_delay)
-    foreach round {1 2 3} {
-        set target [expr {$earliest - $cts(sram_lead) - $offset}]
-        set best [lindex [lsort -real -index 1 [lmap tap $taps {
-            list [lindex $tap 0] [expr {abs([lindex $tap 1] - $target)}] [lindex $tap 1]
-        }]] 0]
-        lassign $best tap_net miss tap_arrival
-        set gate_clock [$gate findITerm CLK]
+    set tries {}
+    foreach round {0 1 2 3 4 5 6 7} {
+        set choices [lsort -real -index 1 [lmap tap $taps {
+            lassign $tap net fast
+            if {$net in $tries} continue
+            list $net [expr {abs($earliest - $fast - $offset - $cts(sram_lead))}] $fast
+        }]]
+        if {![llength $choices]} break
+        lassign [lindex $choices 0] net miss tap_fast
+        lappend tries $net
         if {[$gate_clock getNet] ne "NULL"} { $gate_clock disconnect }
-        $gate_clock connect $tap_net
+        $gate_clock connect $net
         estimate_parasitics -placement
-        set sram_arrival [fast_arrival $sram clk]
-        set offset [expr {$sram_arrival - $tap_arrival}]
-        puts [format "cts:   round %d: tap %s at %.1f ps for a target of %.1f, %.1f ps from tap to SRAM" $round [$tap_net getName] $tap_arrival $target $offset]
+        if {$round == 0} { set offset [expr {[fast_arrival $sram clk] - $tap_fast}] }
+        set input_slack [get_property [find_timing_paths -path_delay min -to $input_pins -corner ff] slack]
+        set read_slack [get_property [find_timing_paths -path_delay min -to $read_pins -corner ss] slack]
+        set score [expr {min($input_slack - $cts(sram_route_hold), $read_slack)}]
+        lappend scores [list $net $score $input_slack $read_slack]
+        puts [format "cts:   tap %s: lead %.1f ps at FF, hold %.1f ps at the inputs (FF), %.1f ps at the read registers (SS)" \
+            [$net getName] [expr {$earliest - [fast_arrival $sram clk]}] $input_slack $read_slack]
     }
-    puts [format "cts: %s gated from %s, fast arrival %.1f ps against %.1f at the earliest of %d request registers (lead %.1f ps)" \
-        $sram_name [$tap_net getName] $sram_arrival $earliest [llength $registers] [expr {$earliest - $sram_arrival}]]
+    lassign [lindex [lsort -real -decreasing -index 1 $scores] 0] tap_net score input_slack read_slack
+    set scores {}
+    $gate_clock disconnect
+    $gate_clock connect $tap_net
+    estimate_parasitics -placement
+    set sram_fast [fast_arrival $sram clk]
+    set sram_slow [slow_arrival $sram clk]
+    puts [format "cts: %s gated from %s, leads %.1f ps at FF on the earliest of %d request registers and %.1f ps at SS on the latest of %d read registers, hold %.1f ps at the inputs and %.1f ps at the read registers" \
+        $sram_name [$tap_net getName] [expr {$earliest - $sram_fast}] [llength $registers] [expr {$latest - $sram_slow}] [llength $readers] $input_slack $read_slack]
 }
 detailed_placement
 global_connect
 
+# scan chains in the tree's order
 source flow/scan_restitch.tcl
+
 # constraints behind the tree
 # Port budgets now count from the registers' mean clock arrival.
 set ::clock_tree_built 1

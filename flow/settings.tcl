@@ -30,7 +30,8 @@ set place(centre_density) 30
 set cts(wire_layer) M6
 set cts(max_skew) 40
 set cts(hold_margin) 5
-set cts(sram_lead) 60
+set cts(sram_lead) 45
+set cts(sram_route_hold) 15
 set cts(sram_gate_delay) 50
 set cts(sram_tap_reach) 150
 
