@@ -622,20 +622,35 @@ register.
 
 The timing of the gated clock is set by hand rather than left to hold repair.
 An SRAM input needs 50 ps of hold (55 ps with the 10% derate on the macro's
-checks), which is more than a request register's clock-to-output at FF, so a
-macro clocked with its registers needs hold buffers on every input, about 140
-of them for a 256 x 128. Instead each macro's clock leads its request
-registers. Its gate is taken off the clock net before the tree is built, then
-placed beside the macro's clock pin with a BUFx12 after it, and fed from the
-ungated tree net, within 150 um, whose arrival puts the macro's clock 60 ps
-ahead of its earliest request register at FF. The choice is made three times,
-each time with the delay measured from the tap to the pin. The lead also
-shortens the read path, which starts with the macro's 218 ps clock-to-output
-and ends at the wrapper's read-data register, and it costs the request
-registers' paths into the macro the same time, which they have to spare
-(one register and a short wire in a 941 ps cycle). The gate's enable comes
-from a register clocked after the gate, so its setup and hold at the gate
-have the whole cycle.
+checks), more than a request register's clock-to-output at FF, so a macro
+clocked with its registers needs hold buffers on most of its inputs. In
+release 1.0, 5,400 hold buffers stood ahead of the inverters into the SRAM
+inputs (runs table, run 18). The macro's clock must therefore lead its request
+registers at FF. It must not lead its read-data registers by too much at SS,
+though, because the macro's typical-only view gives the same 218 ps
+clock-to-output at every corner, and with a large lead the read data reaches
+those registers before their hold ends.
+
+Each gate is taken off the clock net before the tree is built. After the tree
+it is placed beside the macro's clock pin with a BUFx12 after it, and fed from
+an ungated tree net within 150 um. A first tap gives the delay from tap to pin.
+Then the eight taps whose arrival comes nearest a lead of 45 ps at FF over the
+earliest request register are each tried. The one with the largest worst hold
+slack stands, counting the inputs at FF, less 15 ps that routing takes from
+them, and the read-data registers at SS. The gate's enable comes from a
+register clocked after the gate, so its setup and hold at the gate have the
+whole cycle. The read path gains the lead, and the request registers' paths
+into the macro lose it, which they have to spare (one register and a short
+wire in a 941 ps cycle).
+
+=============================================  =====================
+figure, run 19, clock-tree stage               range over the macros
+=============================================  =====================
+lead at FF over the earliest request register  37 to 61 ps
+lead at SS over the latest read register       105 to 148 ps
+worst hold at the inputs, FF                   30 to 84 ps
+worst hold at the read registers, SS           13 to 72 ps
+=============================================  =====================
 
 There is one clock gate for each datapath unit (Wiener filter, derotator, time
 interpolator, phase estimator and rotation), enabled by the sequencer in the
