@@ -63,18 +63,18 @@ inserted 940 buffers in place of 1,953.
 
 Timing from the flow's own reports (ps, clk group):
 
-=============================  ==========  ==========
-figure                         before      this run
-=============================  ==========  ==========
-setup WNS, SS, clock tree      +26.5       +24.7
-hold WNS, FF, clock tree       +6.9        +6.2
-setup WNS, SS, route           +76.2       +70.8
-hold WNS, FF, route            -14.9       -9.7
-setup WNS, SS, final           +76.2       +70.8
-hold WNS, FF, final            -14.9       -9.7
-hold WNS, SS, final            -19.7       +0.5
-routed repair, setup and hold  +37.6/+11.8 +38.6/+11.6
-=============================  ==========  ==========
+=============================  ===========  ===========
+figure                         before       this run
+=============================  ===========  ===========
+setup WNS, SS, clock tree      +26.5        +24.7
+hold WNS, FF, clock tree       +6.9         +6.2
+setup WNS, SS, route           +76.2        +70.8
+hold WNS, FF, route            -14.9        -9.7
+setup WNS, SS, final           +76.2        +70.8
+hold WNS, FF, final            -14.9        -9.7
+hold WNS, SS, final            -19.7        +0.5
+routed repair, setup and hold  +37.6/+11.8  +38.6/+11.6
+=============================  ===========  ===========
 
 Sign-off's slack group alone ran on this run's layout and passed::
 
