@@ -26,12 +26,14 @@ read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
 # barred cells
 # The flow swaps every flop for its scan twin after the floorplan, so flops
-# without one (DFFHQx4, DFFLQx4, the latches) stay out. Scan flops come later,
-# and ICGx1 is the only clock gate so that the swap finds every gate alike.
+# without one (DFFHQx4, DFFLQx4, the latches) stay out. Scan flops come later.
+# Bank gates are ICGx5 alone. Sizes x1 to x5 load the clock with the same
+# 2.2 fF and differ in drive, while the DC gates load it with 5.9 fF and take
+# 2.5 times the energy an edge.
 set_dont_use {
     *x1p*_ASAP7* *xp*_ASAP7*
     DFFHQx4_* DFFLQx4_* DHLx* DLLx* SDF*
-    ICGx2_* ICGx2p67DC_* ICGx3_* ICGx4_* ICGx4DC_* ICGx5_* ICGx5p33DC_* ICGx6p67DC_* ICGx8DC_*
+    ICGx2_* ICGx2p67DC_* ICGx3_* ICGx4_* ICGx4DC_* ICGx5p33DC_* ICGx6p67DC_* ICGx8DC_*
 }
 
 # design
@@ -51,7 +53,10 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # clock gating
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
+# Banks of up to 16 registers share one ICGx5, which drives them without a
+# buffer behind it. Every gate loads the ungated tree as much as four
+# registers, so wider banks shorten the part of the tree that runs every edge.
+set_clock_gating -cells ICGx5_ASAP7_75t_R -min_bits 4 -max_bits 16
 
 # constraints
 # Synthesis times the functional mode. It aims 5% later than the layout's
