@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
 set_wire_rc -clock -layer $cts(wire_layer)
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -root_buf BUFx12_ASAP7_75t_L -max_skew $cts(max_skew)
+    -root_buf BUFx12_ASAP7_75t_L -max_skew $cts(max_skew) -max_slew $cts(leaf_slew)
 
 # SRAM gates onto the tree
 # An SRAM must see its clock before its request registers do: its inputs need

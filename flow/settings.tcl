@@ -29,6 +29,10 @@ set place(centre_density) 30
 # clock tree
 set cts(wire_layer) M6
 set cts(max_skew) 40
+# Leaves aim at 60 ps at the slow corner, so that a bank gate drives its
+# registers with no buffer behind it. That is about 41 ps at the typical
+# corner, where the kit allows 60 ps at clock pins.
+set cts(leaf_slew) 60
 set cts(hold_margin) 5
 set cts(sram_lead) 60
 set cts(sram_gate_delay) 50

@@ -47,7 +47,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # barred cells
 set_dont_use {
     *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHLx* DLLx*
-    ICGx2_* ICGx2p67DC_* ICGx3_* ICGx4_* ICGx4DC_* ICGx5_* ICGx5p33DC_* ICGx6p67DC_* ICGx8DC_*
+    ICGx2_* ICGx2p67DC_* ICGx3_* ICGx4_* ICGx4DC_* ICGx5p33DC_* ICGx6p67DC_* ICGx8DC_*
 }
 
 # constraints

@@ -57,9 +57,10 @@ $(CHECKS)/cells.f: $(KIT_CELLS) scripts/checks.mk
 	@echo "$(simulation_netlist_options)" >> $@
 
 # reset
-# The bench's clock-gate model starts closed, in RTL and in the netlist, where
-# it replaces the kit's cell.
-RESET_SOURCES := $(SRAM_MODELS) tb/reset/ICGx1_ASAP7_75t_R.v tb/chest_reset_tb.sv
+# The clock-gate models start closed, in RTL and in the netlist, where they
+# replace the kit's cells. The bank gates are ICGx5.
+GATE_MODELS := tb/reset/ICGx1_ASAP7_75t_R.v scripts/models/ICGx5_ASAP7_75t_R.v
+RESET_SOURCES := $(SRAM_MODELS) $(GATE_MODELS) tb/chest_reset_tb.sv
 
 reset-sim: $(SYNTH_NETLIST) $(CHECKS)/cells.f
 	@mkdir -p $(CHECKS)/reset
