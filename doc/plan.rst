@@ -466,8 +466,15 @@ Eight chains never mix domains: seven equal ``clk`` chains and one ``reg_clk``
 chain. They are stitched by location after global placement and again once
 the clock tree is built, in the tree's order, so that the flops of one leaf net
 follow each other and a link's capture clock is rarely later than its launch
-clock. Clock gates are ``chest_clock_gate`` around the kit's ICG, with the test
-enable on ``scan_en``.
+clock. In release 1.0 the chains were stitched by location alone, and a third
+of the links between leaves needed hold buffers, 2,593 in all, because the
+capture flop's leaf was clocked later than the launch flop's (runs table,
+run 18). Every unit and bank gate takes ``scan_en`` as its test enable, so
+shift clocks every register. The SRAM clock gates keep their test enable low.
+
+A chain's first flop is the earliest of its chain, since ``scan_in`` has no
+hold budget of its own beyond the port's, and entering a chain at its latest
+flop failed hold at the port by 29 ps once routed.
 
 RTL freeze
 ----------
@@ -481,6 +488,13 @@ sign-off configuration. From here on an RTL change needs a reason from a
 report, a review or a failing test, and it goes through the same review as the
 plan. The freeze at two lanes (run 7, 319.68 x 159.84 um) was lifted for the
 lane count.
+
+Release 1.1 changed the frozen RTL once, in the three SRAM wrappers, which now
+gate their macro's clock. The reason is the power report of release 1.0's
+workload (runs table, run 15), in which the ten SRAM clock pins took 29.9 mW
+of 65.7 mW while the SRAMs are enabled in at most 3.1% of the cycles. The
+change went through the same review as the plan (design review, rows P1a and
+on), and the bench passes bit-exact with the release 1.0 testbench.
 
 Floorplan
 ---------
@@ -652,23 +666,61 @@ worst hold at the inputs, FF                   30 to 84 ps
 worst hold at the read registers, SS           13 to 72 ps
 =============================================  =====================
 
+Clock gates
+~~~~~~~~~~~
+
 There is one clock gate for each datapath unit (Wiener filter, derotator, time
 interpolator, phase estimator and rotation), enabled by the sequencer in the
-passes that use the unit, and synthesis infers more for register banks with a
-common enable. The sequencer, the intake, the register port and the output run
-on the ungated clock.
+passes that use the unit. The sequencer, the intake, the register port and the
+output run on the ungated clock. Below and beside the unit gates, synthesis
+infers a gate for every bank of four or more registers with a common enable,
+and it splits larger banks into gates of at most 16 registers. The unit gates
+are ICGx1 cells in the RTL, and the bank gates are ICGx5.
 
-The tree of ``clk`` is deep because of its clock gates, not its register count.
-About nine in ten registers sit behind a gate: the five unit gates and about
-1,500 gates that synthesis infers for banks of four or more registers, all of
-them ICGx1, since the larger gates are barred. The tree builder builds a tree
-below every gate, so a datapath register waits for the trunk, a unit gate, a
-branch across its unit, its bank gate and a buffer behind it. On the two-lane
-layout of run 8 this took, at SS, about 130 ps to the unit gates, 21 ps in
-them, 160 ps across the unit to the bank gates and 45 ps in the bank gate and
-its buffer. The ungated registers are padded to the same arrival, because the
-builder's own reserve for routing takes up the skew bound and the tree aims at
-no skew at all.
+The bank width and the gate size were chosen from the workload's power at TT
+(runs table, run 17). Every size from ICGx1 to ICGx5 loads the clock with the
+same 2.2 fF, as much as four or five register clock pins, and that pin
+switches on every edge. In release 1.0 synthesis used ICGx1 only and split
+every bank into gates of five or six registers, the most an ICGx1 drives. That
+gave 1,560 gates on the ungated part of the tree, and the tree builder put a
+buffer behind 982 of the 1,055 six-register gates to meet its 37.5 ps slew
+aim at the registers. ICGx5 has the drive for 16 registers and their wire, so
+the same registers now need 619 gates, the ungated top of the tree shrinks
+from 212 to 133 buffers, and the tree as a whole from 1,636 to 375. The DC
+gates stay barred, because they load the clock with 5.9 fF and take 2.5 times
+the energy an edge.
+
+The leaves aim at a slew of 60 ps at SS, so 549 of the 619 gates drive their
+registers with no buffer behind them. At TT the worst register clock pin sees
+38.9 ps, within the kit's 60 ps. The layout's list of barred cells must allow
+ICGx5, or the tree builder sizes the bank gates down to ICGx1 and buffers them
+again.
+
+=======================  ==============  ==============  ==============  ===============
+figure, TT workload      ICGx1, 5 or 6   ICGx1, 5 or 6   ICGx5, up to 8  ICGx5, up to 16
+                         registers,      registers,      registers,      registers,
+                         37.5 ps aim     60 ps aim       60 ps aim       60 ps aim
+=======================  ==============  ==============  ==============  ===============
+clock gates              1,560           1,560           1,155           619
+clock power              6.08 mW         5.54 mW         4.56 mW         3.31 mW
+register power           4.91 mW         4.84 mW         4.92 mW         4.91 mW
+other cells              9.02 mW         9.02 mW         9.08 mW         9.27 mW
+logic power              20.01 mW        19.41 mW        18.57 mW        17.49 mW
+cell area without SRAMs  10,011 um2      9,760 um2       9,784 um2       9,506 um2
+=======================  ==============  ==============  ==============  ===============
+
+The gate counts include the five unit gates and the ten SRAM gates. Banks of
+32 registers needed a buffer behind 188 of their 354 gates again (652 tree
+buffers at the same aim), judged at the clock-tree stage. The price of the
+wider banks is skew. The port registers lie within 31.6 ps of the mean arrival,
+against 20.8 ps before, where the clock check allows 47 ps (5% of the period),
+and the setup slack at SS fell from +45.4 to +31.5 ps on that layout.
+
+The tree of ``clk`` is still shaped by its gates rather than its register
+count. A datapath register waits for the trunk, a unit gate, a branch across
+its unit and its bank gate. The ungated registers are padded to the same
+arrival, because the builder's own reserve for routing takes up the skew bound
+and the tree aims at no skew at all.
 
 The clock wires are estimated on M6 (11.9 ohm/um) rather than M5
 (19.3 ohm/um). The router lays most clock wire on M6 and M7 and only 8% on M5,
@@ -691,11 +743,8 @@ tree levels                            8 to 10              7 to 9
 =====================================  ===================  ===================
 
 Larger trunk buffers (BUFx16f), a slower slew target at the leaves (50 ps) and
-copies of the clock gates were also tried on that placement. Each gave more
-skew and more hold buffers. On the one-lane layout, 17 um narrower, the mean
-register arrival of ``clk`` at SS is 292 ps against 317 ps at two lanes, and
-the port registers lie within 19 ps of it (sign-off's clock check, runs table,
-run 13).
+copies of the clock gates were also tried on that placement, with ICGx1 bank
+gates. Each gave more skew and more hold buffers.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -707,8 +756,11 @@ filter's sum of tap pairs. Each was given a cycle of its own.
 
 Hold is repaired with a margin of 5 ps after the tree and of 8 ps on the routed
 block. A block's hold reads 4 to 6 ps worse in flat timing at the top than
-alone, so the routed margin covers that with 2 ps to spare. The tightest hold
-paths end at the SRAMs' inputs, which need 50 ps of hold at every corner.
+alone, so the routed margin covers that with 2 ps to spare. The SRAMs' inputs
+need 50 ps of hold at every corner, and their clocks lead their request
+registers for it (SRAM clocks). The tightest hold paths left are the input
+ports, whose minimum delay is 0 at the mean arrival, and register pairs under
+different bank gates.
 
 Verification
 ------------
