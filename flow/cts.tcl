@@ -108,6 +108,11 @@ proc arrival {inst pin property} {
     set name [string map {[ \\[ ] \\]} [$inst getName]/$pin]
     return [get_property [get_pins $name] $property]
 }
+proc worst_register_setup {} {
+    set paths [find_timing_paths -path_delay max -corner ss -from [all_registers -clock_pins] -to [all_registers -data_pins]]
+    return [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
+}
+
 proc fast_arrival {inst pin} { arrival $inst $pin arrival_min_rise }
 proc slow_arrival {inst pin} { arrival $inst $pin arrival_max_rise }
 
@@ -164,13 +169,17 @@ dict for {sram_name entry} $sram_gates {
     # so the lead there is bounded. A first tap near the aimed lead gives the
     # delay from tap to pin. Then the taps nearest that lead are tried, and
     # the one that leaves the larger of the two worst hold slacks stands, the
-    # inputs' slack less an allowance for what routing takes from it.
+    # inputs' slack less an allowance for what routing takes from it. The
+    # gate and its wire load the tap's net and delay every register below it,
+    # so a tap that costs the design's worst setup slack more than a few ps
+    # is passed over.
     set input_pins [get_pins -quiet [lmap iterm [$sram getITerms] {
         if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk" || [$iterm getNet] eq "NULL"} continue
         string map {[ \\[ ] \\]} $sram_name/[[$iterm getMTerm] getName]
     }]]
     set read_pins [get_pins [lmap register $readers { string map {[ \\[ ] \\]} [$register getName]/D }]]
     set gate_clock [$gate findITerm CLK]
+    set setup_before [worst_register_setup]
     set offset $cts(sram_gate_delay)
     set tries {}
     foreach round {0 1 2 3 4 5 6 7} {
@@ -188,10 +197,12 @@ dict for {sram_name entry} $sram_gates {
         if {$round == 0} { set offset [expr {[fast_arrival $sram clk] - $tap_fast}] }
         set input_slack [get_property [find_timing_paths -path_delay min -to $input_pins -corner ff] slack]
         set read_slack [get_property [find_timing_paths -path_delay min -to $read_pins -corner ss] slack]
+        set setup [worst_register_setup]
         set score [expr {min($input_slack - $cts(sram_route_hold), $read_slack)}]
+        if {$setup < $setup_before - $cts(sram_setup_loss)} { set score [expr {$score - 1000}] }
         lappend scores [list $net $score $input_slack $read_slack]
-        puts [format "cts:   tap %s: lead %.1f ps at FF, hold %.1f ps at the inputs (FF), %.1f ps at the read registers (SS)" \
-            [$net getName] [expr {$earliest - [fast_arrival $sram clk]}] $input_slack $read_slack]
+        puts [format "cts:   tap %s: lead %.1f ps at FF, hold %.1f ps at the inputs (FF), %.1f ps at the read registers (SS), worst setup %.1f ps (%.1f before)" \
+            [$net getName] [expr {$earliest - [fast_arrival $sram clk]}] $input_slack $read_slack $setup $setup_before]
     }
     lassign [lindex [lsort -real -decreasing -index 1 $scores] 0] tap_net score input_slack read_slack
     set scores {}

@@ -36,6 +36,7 @@ set cts(leaf_slew) 60
 set cts(hold_margin) 5
 set cts(sram_lead) 45
 set cts(sram_route_hold) 15
+set cts(sram_setup_loss) 5
 set cts(sram_gate_delay) 50
 set cts(sram_tap_reach) 150
 
