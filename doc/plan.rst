@@ -450,8 +450,11 @@ after two clock edges. Its output then passes two plain flops of the domain, and
 only the second drives the synchronous resets and the clock-gate overrides, so
 the assertion reaches no data input or gate enable at an arbitrary point of the
 cycle. ASAP7 scan flops have no asynchronous reset, so every other flop resets
-synchronously. Every clock gate is forced open while its domain's reset is
-asserted, and port handshake flops are on the ungated clock. In test mode the
+synchronously. Every unit and bank clock gate is forced open while its
+domain's reset is asserted, and port handshake flops are on the ungated clock.
+The SRAM clock gates take no reset override. Their enable, the registered
+request, is cleared by the reset, so an SRAM is not clocked while its wrapper
+is in reset. In test mode the
 synchronizer's output follows the reset pin.
 
 Reset must be held for at least 8 cycles of its domain's clock. The logic enters
@@ -464,17 +467,25 @@ Test
 Every flop is a scan flop except the reset synchronizers' asynchronous stages.
 Eight chains never mix domains: seven equal ``clk`` chains and one ``reg_clk``
 chain. They are stitched by location after global placement and again once
-the clock tree is built, in the tree's order, so that the flops of one leaf net
-follow each other and a link's capture clock is rarely later than its launch
-clock. In release 1.0 the chains were stitched by location alone, and a third
+the clock tree is built, in the tree's order. The order is a walk of the tree
+from its root in which, at every net, the branches are taken in falling order
+of their mean clock arrival at FF, and the flops of one leaf net follow each
+other by location. The flops of the clock in that order are cut into seven
+equal chains. A link then mostly runs from a later branch to an earlier one,
+or within one leaf, where its capture clock is no later than its launch clock.
+Where two branches overlap in arrival it can be later, and each chain has one
+such link by design (below). In release 1.0 the chains were stitched by location alone, and a third
 of the links between leaves needed hold buffers, 2,593 in all, because the
 capture flop's leaf was clocked later than the launch flop's (runs table,
 run 18). Every unit and bank gate takes ``scan_en`` as its test enable, so
 shift clocks every register. The SRAM clock gates keep their test enable low.
 
-A chain's first flop is the earliest of its chain, since ``scan_in`` has no
-hold budget of its own beyond the port's, and entering a chain at its latest
-flop failed hold at the port by 29 ps once routed.
+Each chain's earliest flop is moved to its head, because ``scan_in`` is timed
+from the mean clock arrival and entering a chain at its latest flop failed
+hold at the port by 29 ps once routed. The link from that flop to the next
+carries the chain's whole spread of arrival, and the hold repair buffers it.
+On the layout of run 20, 25 scan links in all took hold buffers (28 buffers),
+against 2,039 links in release 1.0.
 
 RTL freeze
 ----------
@@ -651,20 +662,28 @@ an ungated tree net within 150 um. A first tap gives the delay from tap to pin.
 Then the eight taps whose arrival comes nearest a lead of 45 ps at FF over the
 earliest request register are each tried. The one with the largest worst hold
 slack stands, counting the inputs at FF, less 15 ps that routing takes from
-them, and the read-data registers at SS. The gate's enable comes from a
+them, and the read-data registers at SS. The gate and its wire load the tap's
+net and delay every register below it, so a tap that costs the design's worst
+register setup slack more than 5 ps is passed over. The gate's enable comes from a
 register clocked after the gate, so its setup and hold at the gate have the
 whole cycle. The read path gains the lead, and the request registers' paths
 into the macro lose it, which they have to spare (one register and a short
 wire in a 941 ps cycle).
 
 =============================================  =====================
-figure, run 19, clock-tree stage               range over the macros
+figure, run 20, clock-tree stage               range over the macros
 =============================================  =====================
-lead at FF over the earliest request register  37 to 61 ps
-lead at SS over the latest read register       105 to 148 ps
-worst hold at the inputs, FF                   30 to 84 ps
-worst hold at the read registers, SS           13 to 72 ps
+lead at FF over the earliest request register  27 to 55 ps
+lead at SS over the latest read register       63 to 136 ps
+worst hold at the inputs, FF                   15 to 98 ps
+worst hold at the read registers, SS           60 to 93 ps
 =============================================  =====================
+
+These are estimates, from placement parasitics and from the macros'
+typical-only view, with the SDC's derates: the macro's delays and checks take
+0.90 early and 1.10 late, and every other cell 0.95 and 1.05. Routing then
+takes up to about 30 ps from the input hold, and the routed repair buffers
+what remains (runs table, run 19). Sign-off times the routed block.
 
 Clock gates
 ~~~~~~~~~~~
@@ -682,7 +701,8 @@ The bank width and the gate size were chosen from the workload's power at TT
 same 2.2 fF, as much as four or five register clock pins, and that pin
 switches on every edge. In release 1.0 synthesis used ICGx1 only and split
 every bank into gates of five or six registers, the most an ICGx1 drives. That
-gave 1,560 gates on the ungated part of the tree, and the tree builder put a
+gave 1,550 gates on the ungated part of the tree (1,560 with the SRAM gates of
+run 16), and the tree builder put a
 buffer behind 982 of the 1,055 six-register gates to meet its 37.5 ps slew
 aim at the registers. ICGx5 has the drive for 16 registers and their wire, so
 the same registers now need 619 gates, the ungated top of the tree shrinks
@@ -709,7 +729,8 @@ logic power              20.01 mW        19.41 mW        18.57 mW        17.49 m
 cell area without SRAMs  10,011 um2      9,760 um2       9,784 um2       9,506 um2
 =======================  ==============  ==============  ==============  ===============
 
-The gate counts include the five unit gates and the ten SRAM gates. Banks of
+Every column has the SRAM clock gates of run 16, and its gate counts include
+them and the five unit gates. Banks of
 32 registers needed a buffer behind 188 of their 354 gates again (652 tree
 buffers at the same aim), judged at the clock-tree stage. The price of the
 wider banks is skew. The port registers lie within 31.6 ps of the mean arrival,
