@@ -16,10 +16,11 @@ KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_CELLS := $(sort $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_TT_*.v)) $(KIT_MODELS)/empty.v
 
 .PHONY: own-checks reset-sim reset-sim-bad reset-sim-layout scan-sim scan-sim-bad turnaround-netlist \
-	vt-mix vt-mix-bad bench-other-lanes bench-other-lanes-bad hold-buffers hold-buffers-bad
+	vt-mix vt-mix-bad bench-other-lanes bench-other-lanes-bad hold-buffers hold-buffers-bad \
+	sram-clock-sim sram-clock-sim-bad
 
 own-checks: reset-sim reset-sim-bad scan-sim scan-sim-bad turnaround-netlist vt-mix vt-mix-bad reset-sim-layout \
-	bench-other-lanes bench-other-lanes-bad
+	bench-other-lanes bench-other-lanes-bad sram-clock-sim sram-clock-sim-bad
 
 # netlists written beside their layout database
 $(CHECKS_FLOW)/2_place.v: $(CHECKS_FLOW)/2_place.odb ;
@@ -82,6 +83,27 @@ reset-sim-bad:
 	@python3 tests/cases/reset_override_cut.py $(CHECKS)/reset_bad/rtl
 	@{ cat $(CHECKS)/reset_bad/rtl/rtl.f; printf '%s\n' $(RESET_SOURCES); } > $(CHECKS)/reset_bad/sources.f
 	$(call bench_fails,$(CHECKS)/reset_bad/sources.f,chest_reset_tb,$(CHECKS)/reset_bad/run.log,,reset check: FAIL)
+
+# SRAM clock gate
+# The 256x64 wrapper on its own, with the macro and kit gate models.
+SRAM_CLOCK_SOURCES := tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_R.v tb/chest_sram_clock_tb.sv
+
+sram-clock-sim:
+	@mkdir -p $(CHECKS)/sram_clock
+	@printf '%s\n' rtl/chest_pkg.sv rtl/chest_clock_gate.sv rtl/chest_sram_256x64.sv $(SRAM_CLOCK_SOURCES) \
+		> $(CHECKS)/sram_clock/sources.f
+	$(call bench_passes,$(CHECKS)/sram_clock/sources.f,chest_sram_clock_tb,$(CHECKS)/sram_clock/run.log,,sram clock check: PASS)
+
+# A wrapper copy whose macro clock gate is held open must fail.
+sram-clock-sim-bad:
+	@mkdir -p $(CHECKS)/sram_clock_bad
+	@sed "/u_macro_clock/,/);/ s/\.enable([^)]*)/.enable(1'b1)/" rtl/chest_sram_256x64.sv \
+		> $(CHECKS)/sram_clock_bad/chest_sram_256x64.sv
+	@grep -q "\.enable(1'b1)" $(CHECKS)/sram_clock_bad/chest_sram_256x64.sv \
+		|| { echo "$@: the gate enable of u_macro_clock was not found in the wrapper"; exit 1; }
+	@printf '%s\n' rtl/chest_pkg.sv rtl/chest_clock_gate.sv $(CHECKS)/sram_clock_bad/chest_sram_256x64.sv \
+		$(SRAM_CLOCK_SOURCES) > $(CHECKS)/sram_clock_bad/sources.f
+	$(call bench_fails,$(CHECKS)/sram_clock_bad/sources.f,chest_sram_clock_tb,$(CHECKS)/sram_clock_bad/run.log,,sram clock check: FAIL)
 
 # scan
 # Lengths and polarity of each chain are read from the netlist and held to the
