@@ -1,4 +1,4 @@
-# Clock tree of chest: register trees, SRAMs hung on them, repair behind the tree
+# Clock tree of chest: register trees, SRAM gates tapped in, chains stitched again, repair
 
 set design_db $::env(CHEST_BUILD)/2_place.odb
 source flow/setup.tcl
@@ -30,12 +30,10 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
     -root_buf BUFx12_ASAP7_75t_L -max_skew $cts(max_skew) -max_slew $cts(leaf_slew)
 
 # SRAM gates onto the tree
-# An SRAM must see its clock before its request registers do: its inputs need
-# 50 ps of hold, more than a register's clock-to-output. Each gate is placed
-# beside its SRAM's clock pin and fed from the ungated tree net, within reach,
-# whose fast-corner arrival puts the SRAM's clock a set lead ahead of the
-# earliest request register. The lead also goes to the read path, which starts
-# at the SRAM's 218 ps clock-to-output.
+# An SRAM must see its clock before its request registers do, since its inputs
+# need 50 ps of hold, more than a register's clock-to-output. Each gate is
+# placed beside its SRAM's clock pin, with a buffer after it, and fed from an
+# ungated tree net within reach, chosen below by the hold slacks it gives.
 proc tree_nets {root} {
     set found [list $root]
     set queue [list $root]
