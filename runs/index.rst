@@ -157,3 +157,48 @@ without the SRAMs. Runs 1 to 8 are at two lanes, runs 9 on at one.
      - 0
      - 10,387
      - `release 1.0 <15_release_run.rst>`_
+   * - 16
+     - sign-off power, slack and clocks
+     - sign-off +45.4
+     - 0
+     - sign-off +11.7
+     - not recorded
+     - not run
+     - 9,924 (flow)
+     - `SRAM clock gates <16_sram_clock_gates.rst>`_
+   * - 17
+     - sign-off power and timing on trial layouts
+     - sign-off +31.5
+     - 0
+     - sign-off +10.6
+     - not recorded
+     - not run
+     - 9,506
+     - `clock-gate banks <17_clock_gates.rst>`_
+   * - 18
+     - final layout, sign-off slack
+     - sign-off +45.5
+     - 0
+     - sign-off +11.4
+     - not recorded
+     - not run
+     - not recorded
+     - `scan stitch after the tree <18_scan_hold.rst>`_
+   * - 19
+     - final layouts, trial builds
+     - +48.5 (flow, last trial)
+     - 0
+     - -31.5 (flow's own extraction)
+     - not recorded
+     - not run
+     - not recorded
+     - `SRAM clock taps <19_sram_taps.rst>`_
+   * - 20
+     - whole sign-off, PASS
+     - sign-off +24.9
+     - 0
+     - sign-off +11.7
+     - 11
+     - 0
+     - 9,265
+     - `release 1.1 layout <20_release_1_1_signoff.rst>`_
