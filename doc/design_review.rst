@@ -5,9 +5,13 @@ The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. Every fault below was shown with a failing
 case, and the specification carries the fix. A second reading of the plan later
 added S1 to S3, and the one-lane schedule was read the same way before its RTL
-was written, which added L1a to L1e. Each row names the test or run that covers it. The bench runs
-are those of ``tb/chest_tb.sv`` (``+test=NAME``), and the cases are in
-``tests/cases/``.
+was written, which added L1a to L1e. Release 1.1's changes (gated SRAM clocks,
+wider clock-gate banks and the scan stitch after the tree) were read the same
+way against the requirements and the changed plan, in ordinary operation, scan
+shift, reset in each domain, register-port weight writes during a slot and
+stalls on both streams, which added P1a to P3a. Each row names the test or run
+that covers it. The bench runs are those of ``tb/chest_tb.sv``
+(``+test=NAME``), and the cases are in ``tests/cases/``.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +176,67 @@ are those of ``tb/chest_tb.sv`` (``+test=NAME``), and the cases are in
        count
      - ``paced`` run (hold limits by count) and the bench's beat-spacing check;
        ``bench-other-lanes-bad``
+   * - P1a
+     - An SRAM clock gate and its wire of up to 150 um load the tree net it
+       taps, and every register below that net arrives later, while the tap
+       is judged only by the SRAM's own hold slacks
+     - medium
+     - Each tap tried is also judged by the design's worst register setup
+       slack at SS, and one that costs more than 5 ps is passed over. The taps
+       of run 20 cost none. The setup and skew of the routed block are
+       sign-off's
+     - Clock-tree log of run 20 (worst setup with each tap); sign-off's slack
+       and clocks groups, run 20
+   * - P1b
+     - The plan forced every clock gate open in reset, while the SRAM gates
+       were said to stay shut there
+     - low
+     - The plan now says the SRAM gates take no reset override, and their
+       enable, the request register, is cleared by the reset
+     - ``sram-clock-sim`` (no macro clock edge in reset, one edge for each
+       request) and its bad twin with the gate held open
+   * - P1c
+     - The SRAM lead and hold figures rest on the macros' typical-only view
+       and did not say so, nor which derates they include
+     - low
+     - Marked as estimates with the SDC's derates (macros 0.90/1.10, other
+       cells 0.95/1.05)
+     - Specification, SRAM clocks; sign-off's slack group on the routed block,
+       run 20
+   * - P2a
+     - The leaves aim at 60 ps at SS, which equals the kit's 60 ps limit at
+       register clock pins, and the plan gave the slew at TT only
+     - medium
+     - Not changed. The kit's 60 ps bound on register clock pins applies at
+       the typical corner, where sign-off's clocks group judges it, and at SS
+       the Liberty limit of 320 ps holds. The plan now gives the routed
+       figure: 40.1 ps at TT on the worst of 10,736 clock pins
+     - Sign-off's clocks group (slew at TT) and electrical group (slew at
+       every corner), run 20
+   * - P2b
+     - A gate's clock pin loads the clock as much as four or five register
+       pins, so a gate on a four-register bank saves nothing by capacitance
+     - low
+     - Not changed. A register's clock energy is mostly inside the flop: in
+       release 1.0's workload a free register took 1.36 uW and a gated one
+       0.39 uW, against 0.57 uW for an ICGx1, so a four-register bank saves
+       about 3.3 uW with its gate
+     - Per-instance power table of run 15; run 17 (gate widths measured)
+   * - P2c
+     - The gate count of the plan's release 1.0 column included the ten SRAM
+       gates, which release 1.0 did not have
+     - low
+     - The plan gives 1,550 gates for release 1.0 and 1,560 with the SRAM
+       gates of run 16, and says every column of the table has them
+     - Run 16 and run 17 records
+   * - P3a
+     - A chain entered at its earliest flop and then in the tree's order has
+       at least one link whose capture clock is later than its launch clock,
+       by up to the chain's whole spread of arrival
+     - medium
+     - The plan now states the order exactly: a walk of the tree with
+       branches in falling order of arrival, each chain cut from it, and its
+       earliest flop moved to the head. That one link per chain takes hold
+       buffers by design
+     - Run 18; the hold-buffer report of run 20 (28 buffers on 25 scan
+       links); the scan shift simulation of every chain

@@ -7,8 +7,8 @@ top needs to place, connect, power, time and test a copy. The ports and
 registers are specified in the interface description (``doc/interface.rst``),
 and the algorithm in the specification.
 
-The physical and timing figures below come from the routed one-lane block of
-the runs table's run 13 and from the read-back of its views.
+The physical and timing figures below are those of release 1.1, from the
+routed block of the runs table's run 20 and from the read-back of its views.
 
 Views
 -----
@@ -117,9 +117,12 @@ feed every strap at least every 50 um along its length (see below).
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-The block takes 65.7 mW at TT in the workload (the bench's slot traffic),
-45.4 mW of it in the SRAMs. The SRAMs' power is an estimate, since their
-model gives none of its own, and the specification's figures per SRAM are used.
+The block takes 34.7 mW at TT in the workload (the bench's slot traffic),
+17.5 mW of it in the SRAMs. Of that, 15.5 mW are the specification's figures
+per SRAM, and 2.0 mW are the SRAMs' clock pins, which run only in the cycles
+with a request. The SRAMs' power is an estimate, since their model gives none
+of its own. Release 1.0 took 65.7 mW, 29.9 mW of it in ungated SRAM clock
+pins.
 
 The 3% budget per rail covers the block and the top together, since their
 drops add. The block's grid was sized for 1% and the top keeps 2%.
@@ -127,15 +130,16 @@ drops add. The block's grid was sized for 1% and the top keeps 2%.
 =============================================  =========================
 drop                                           per rail
 =============================================  =========================
-inside the block, M9 pins held at the supply   0.45% (3.15 mV, VSS)
+inside the block, M9 pins held at the supply   0.45% (3.17 mV, VSS)
 block's share of the 3%                        1%
 left to the top's grid, at the block's pins    2%
 =============================================  =========================
 
-A strap over the weight SRAM carries about 22 uA per um of its length. Fed
-only at its two ends it would drop 13 mV, nearly all of the top's share, but
-fed at least every 50 um it drops at most 3.5 mV (0.5%), which leaves the top
-1.5% for its own grid.
+A strap over the weight SRAM carries about 22 uA per um of its length at
+release 1.0's power, and less now. Fed only at its two ends it would drop
+13 mV, nearly all of the top's share, but fed at least every 50 um it drops
+at most 3.5 mV (0.5%), which leaves the top 1.5% for its own grid. The grid
+and this rule are kept as released.
 
 Clocks and timing
 -----------------
@@ -147,13 +151,13 @@ top needs no synchronizer of its own.
 =============  =======  ================  =========  =========  =========
 clock          period   use               SS         TT         FF
 =============  =======  ================  =========  =========  =========
-``clk``        941 ps   core              282.7 ps   209.3 ps   167.4 ps
-``reg_clk``    4 ns     register port     104.7 ps   77.5 ps    62.0 ps
+``clk``        941 ps   core              273.4 ps   200.7 ps   160.2 ps
+``reg_clk``    4 ns     register port     81.8 ps    60.8 ps    48.9 ps
 =============  =======  ================  =========  =========  =========
 
 The three right-hand columns give the insertion delay, the mean clock arrival
 at the block's registers counted from the clock pin, as the Liberty headers
-state it. At the port registers ``clk`` arrives within 19 ps of its mean at SS
+state it. At the port registers ``clk`` arrives within 15.1 ps of its mean at SS
 (sign-off's port skew check).
 
 Port budgets
@@ -178,15 +182,35 @@ scan ports, every chain (shift mode)   both      2.0 ns      2.0 ns
 
 In the hand-off SDCs the budgets are written against the clock pins, shifted
 by the mean register arrival of the routed block. That arrival was measured
-with the SDC's driver model (``BUFx2``) on the clock pin, and it is 291.8 ps
-(SS) and 171.6 ps (FF) for ``clk``, and 114.3 ps (SS) and 66.4 ps (FF) for
+with the SDC's driver model (``BUFx2``) on the clock pin, and it is 282.5 ps
+(SS) and 164.4 ps (FF) for ``clk``, and 92.9 ps (SS) and 53.8 ps (FF) for
 ``reg_clk``. The SS figure sets every ``-max`` delay and the FF figure every
 ``-min`` delay. For example, the tone inputs get
-``-max 671.8`` (380 + 291.8) and ``-min 171.6``, and the estimate outputs
-``-max 133.2`` (425 - 291.8) and ``-min -171.6``. The budgets in the table
+``-max 662.5`` (380 + 282.5) and ``-min 164.4``, and the estimate outputs
+``-max 142.5`` (425 - 282.5) and ``-min -164.4``. The budgets in the table
 above hold for a top whose clocks reach the block's registers with these
 latencies after the clock edge at its own driver. A top whose clocks arrive
 later or earlier must shift the SDC's numbers by the difference.
+
+Hold
+~~~~
+
+Hold is met inside the block with 8 ps of margin at FF on the routed block,
+which covers the 4 to 6 ps that flat timing at a top reads worse than the block
+alone. Inputs meet hold for a minimum input delay of 0 ps at the mean register
+arrival, so the top needs no hold padding on the block's side of a port. The
+SRAM clocks lead their request registers, which removed most hold buffers at
+the SRAM inputs, and the scan chains follow the clock tree. The routed block
+holds 1,833 hold buffers (147 um2), against 8,790 in release 1.0.
+
+=====================================  ===============  ===============
+hold buffers, by the pin a chain ends  release 1.0      release 1.1
+=====================================  ===============  ===============
+scan inputs                            2,593            28
+flop data inputs                       562              1,077
+SRAM inputs and their inverters        5,585            693
+other                                  50               35
+=====================================  ===============  ===============
 
 Resets
 ------
@@ -258,7 +282,9 @@ Test
 Every flop is a scan flop except the reset synchronizers' asynchronous
 stages. ASAP7's scan flop has only an inverted output, so a chain may invert
 its data, and the test program takes each chain's polarity from the scan
-netlist.
+netlist. The chains are stitched in the clock tree's order after the tree is
+built, so the order of flops in a chain follows the tree and not the RTL, and
+the test program takes it from the scan netlist as well.
 
 =========  ==========  ==========  =====================================
 chain      clock       flops       ports
@@ -288,9 +314,9 @@ What was not checked
   SRAM, and the models' minimum period, is an estimate. No arc of the Liberty
   models ends or starts at an SRAM.
 * The read-back of the netlist, SPEF and SDCs in the timer gave a worst setup
-  slack of +37.0 ps at SS and a worst hold slack of +10.2 ps at FF in the
-  functional mode (+11.9 ps hold in shift mode). Sign-off, with its own
-  extraction, gave +42.1 ps and +10.3 ps. The read-back was not run at TT, and
+  slack of +20.1 ps at SS and a worst hold slack of +11.0 ps at FF in the
+  functional mode (+12.5 ps hold in shift mode). Sign-off, with its own
+  extraction, gave +24.9 ps and +11.7 ps. The read-back was not run at TT, and
   crosstalk was not analysed.
 * The GDS was not compared with the abstract, and the abstract carries no
   antenna data.

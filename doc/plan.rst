@@ -620,7 +620,12 @@ SRAM stacks           M4 to M5 at every stripe, M5 to M8 at every M8
 ====================  ==================================================
 
 Sign-off measured 0.45% on the one-lane layout (runs table, run 11), which
-leaves 0.55% of the block's 1% as margin.
+leaves 0.55% of the block's 1% as margin. Release 1.1 takes 34.7 mW in the
+same workload (run 20), about half the power the grid was sized for, since
+the SRAM clocks are gated. The grid was kept as released, with the outline and
+the top's feed points, and sign-off measured 0.45% on VSS and 0.41% on VDD.
+The worst drop is now at clock-tree buffers in the logic strip rather than at
+the SRAMs.
 
 Clock tree
 ----------
@@ -711,8 +716,9 @@ gates stay barred, because they load the clock with 5.9 fF and take 2.5 times
 the energy an edge.
 
 The leaves aim at a slew of 60 ps at SS, so 549 of the 619 gates drive their
-registers with no buffer behind them. At TT the worst register clock pin sees
-38.9 ps, within the kit's 60 ps. The layout's list of barred cells must allow
+registers with no buffer behind them. The kit bounds the slew at register
+clock pins to 60 ps at TT, and on the routed block of run 20 the worst of them
+sees 40.1 ps there. At SS the Liberty limit of 320 ps applies. The layout's list of barred cells must allow
 ICGx5, or the tree builder sizes the bank gates down to ICGx1 and buffers them
 again.
 

@@ -9,72 +9,130 @@ link. It is one flat ASAP7 macro with ten SRAMs, built with one datapath lane
 and closed at 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C. The modem carries four
 copies, one per component carrier.
 
-![Floorplan of the routed block: SRAM row along the north edge, logic strip below, keep-out at the northeast corner, pins by edge](doc/images/layout.png)
+| floorplan | layout | global-routing congestion |
+|---|---|---|
+| ![Floorplan of the routed block: SRAM row along the north edge, logic strip below, keep-out at the northeast corner, pins by edge](doc/images/layout.png) | ![Routed layout: placed cells and M2 to M7 wiring, SRAM and keep-out outlines](doc/images/layout_real.png) | ![Global-routing usage over capacity per gcell at the route stage](doc/images/congestion.png) |
 
-The picture is drawn from the final GDS and DEF by `make picture`
-(`scripts/layout_picture.py`). The ten SRAMs are blue, grouped by DM-RS symbol
-with the PT-RS and weight SRAMs between them, the standard-cell area is grey,
-the keep-out is hatched, and the signal pins are ticks on their edges.
+The three pictures are drawn by `make picture` from run 20
+(`scripts/layout_picture.py`, `scripts/route_guides.tcl`,
+`scripts/congestion_picture.py`). The floorplan shows the ten SRAMs in blue,
+grouped by DM-RS symbol with the PT-RS and weight SRAMs between them, the
+standard-cell area in grey, the keep-out hatched and the signal pins as ticks
+on their edges. The layout shows the cells by their M1 and the signal and
+clock wires on M2 to M7, with the SRAMs outlined in white and the keep-out in
+yellow. The congestion map gives, for each 0.57 um gcell of the route stage's
+global route, the routes over the free tracks after the router's reserve, for
+the busier of the horizontal and vertical layers. Its track count reads
+higher than the router's in the cell area, so the router's own overflow
+gcells are marked as white squares.
 
 ## Targets
 
-The layout figures come from commit 9141348, whose whole sign-off run is run
-13 of the runs table. The RTL and bench figures are the same in runs 12 and 13,
-which share the RTL.
+The figures come from the whole sign-off run 20 of the runs table, on the
+layout that commit 6091542 builds (commit a0463cd and later build the same
+layout byte for byte). The RTL and bench figures hold for every commit since
+the SRAM clock gates (commit 53e3e8f).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock | 941 ps at SS, 0.63 V, 100 C | setup slack +42.1 ps | sign-off, run 13 |
-| hold | met at FF | +10.3 ps | sign-off, run 13 |
-| uncertainty | 28 ps setup, 8 ps hold | in the SDC, checked by sign-off | run 13 |
-| slot time | at most 132,812 cycles (125 us) | 96,240 cycles | bench `workload`, run 13 |
-| phase turn-around | at most 16 cycles | 13 on the RTL and on the routed netlist | bench and `turnaround-netlist`, run 13 |
-| accumulator loop | single cycle at 941 ps, SLVT capped | +179.2 ps slack, routed, no SLVT | final stage report, run 13 |
-| SLVT share | at most 25% of cells | 0% of 67,620 | `vt-mix`, run 13 |
-| static IR drop | under 3% per rail | 0.45% (block's share 1%) | sign-off, run 13 |
-| starting utilization | 54% | 54.3% | floorplan check, run 13 |
-| outline | 2:1, keep-out 20 x 20 um northeast | 302.40 x 151.20 um, keep-out empty | floorplan check, run 13 |
-| global routing | no overflow | none over its tracks; 1 gcell edge one track into the reserve | router, run 13 |
-| DRC, LVS | no class beyond a stock block's | 0 judged markers, LVS clean | sign-off, run 13 |
-| coverage | 90% lines and branches | 99.5%, 99.2% | sign-off, runs 13 and 14 |
-| mutants | 85% of 30, 70% of 20 in control | 90%, 90% | sign-off, run 14 |
-| cells | ceiling 100,000, planned about 50,000 | 53,064 at one lane (71,651 at two) | synthesis, run 9 |
-| power | recorded | 65.7 mW (45.4 mW in the SRAMs) at TT in the workload | sign-off, run 13 |
+| core clock | 941 ps at SS, 0.63 V, 100 C | setup slack +24.9 ps | sign-off, run 20 |
+| hold | met at FF | +11.7 ps | sign-off, run 20 |
+| uncertainty | 28 ps setup, 8 ps hold | in the SDC, checked by sign-off | run 20 |
+| slot time | at most 132,812 cycles (125 us) | 96,240 cycles | bench `workload`, run 20 |
+| phase turn-around | at most 16 cycles | 13 on the RTL and on the routed netlist | bench and `turnaround-netlist`, run 20 |
+| accumulator loop | single cycle at 941 ps, SLVT capped | +197.5 ps slack, routed, no SLVT | final stage report, run 20 |
+| SLVT share | at most 25% of cells | 0% of 57,913 | `vt-mix`, run 20 |
+| static IR drop | under 3% per rail | 0.45% (block's share 1%) | sign-off, run 20 |
+| power (project goal) | at most 38.0 mW at TT in the workload | 34.69 mW (17.55 mW in the SRAMs) | sign-off, run 20 |
+| logic power (project goal) | clock, registers and other cells at most 18.0 mW | 17.14 mW | sign-off, run 20 |
+| cell area (project goal) | at most 10,387 um2 | 9,265 um2 | sign-off, run 20 |
+| starting utilization | 54% | 54.3% | floorplan check, run 20 |
+| outline | 2:1, keep-out 20 x 20 um northeast; locked at most 45,723 um2 | 302.40 x 151.20 um, keep-out empty | floorplan check and sign-off, run 20 |
+| global routing | no overflow | none over its tracks; 11 gcell edges one track into the reserve | router, run 20 |
+| DRC, LVS | no class beyond a stock block's | 0 judged markers, LVS clean | sign-off, run 20 |
+| coverage | 90% lines and branches | 99.5%, 99.2% | sign-off, run 20 |
+| mutants | 85% of 30, 70% of 20 in control | 90%, 90% | sign-off, run 20 |
+| cells | ceiling 100,000, planned about 50,000 | 52,069 from synthesis at one lane | sign-off, run 20 |
+
+## Release 1.1 against release 1.0
+
+Release 1.1 keeps release 1.0's outline, pins, SRAMs, lane count, function
+and testbench, and cuts its power and area. The SRAM clocks are gated by
+their requests and lead their request registers by design (runs 16 and 19),
+bank clock gates of up to 16 registers on ICGx5 drive their registers with no
+buffer behind them (run 17), and the scan chains are stitched again in the
+clock tree's order (run 18). Both columns are sign-off's figures, release 1.0
+from run 15 and release 1.1 from run 20.
+
+| figure | release 1.0 (run 15) | release 1.1 (run 20) |
+|---|---|---|
+| power at TT, workload | 65.68 mW | 34.69 mW |
+| SRAMs | 45.41 mW | 17.55 mW |
+| clock network | 6.25 mW | 3.30 mW |
+| registers | 4.89 mW | 5.00 mW |
+| other cells | 9.13 mW | 8.84 mW |
+| logic power (clock, registers, other cells) | 20.27 mW | 17.14 mW |
+| leakage, included above | 1.34 mW | 1.32 mW |
+| cell area without SRAMs | 10,387 um2 | 9,265 um2 |
+| cells after layout | 67,620 | 57,913 |
+| hold buffers | 8,790 | 1,833 |
+| clock-tree buffers | 1,650 | 385 |
+| clock gates | 1,550 | 619 |
+| setup slack, SS | +42.1 ps | +24.9 ps |
+| hold slack, FF | +10.3 ps | +11.7 ps |
+
+Release 1.0 is rebuilt from its commit with `git checkout 3601369` and
+`make signoff` on a clean checkout. The locked limits have gained the die-area
+goal since, so its lock check passes only against the lock of its own time or
+with no locked copy beside the checkout.
 
 ## Status
 
 The RTL is frozen at one lane with the outline 302.40 x 151.20 um
-(45,723 um2), as the specification states. The lane count was set from flat
-synthesis at both counts: 53,064 cells at one lane against 71,651 at two, so
-one lane comes nearer the planned 50,000 (run 9). The whole sign-off runs 12
-and 13 gave **SIGNOFF PASS**, and the project's own checks passed on the same
-routed netlists. The block has one level, so its flat timing is the sign-off
-timing. This is **release 1.0**, commit 3601369: `make signoff` on a clean
-checkout of it rebuilt every result to GDS, the views and the own checks, and
-gave SIGNOFF PASS with every figure above unchanged (run 15). No item is
-pending, so there is no `signoff/pending`.
+(45,723 um2), the locked die area. Release 1.1 changed it once, in the SRAM
+wrappers, for the power report of release 1.0 (specification, RTL freeze),
+and the bench passes bit-exact with release 1.0's testbench, which is now
+locked. The whole sign-off run 20 gave **SIGNOFF PASS** with the lock compared
+and the three goals above met, and the project's own checks passed on the same
+routed netlist. The block has one level, so its flat timing is the sign-off
+timing. No item is pending, so there is no `signoff/pending`. This state is
+the candidate for release 1.1, which is made by `make signoff` from a clean
+checkout with the locked files beside it.
 
 Closed:
 - timing at SS and hold at FF in both modes, with extracted parasitics and 5%
   OCV, and every other sign-off check: bench, gate-level simulation, coverage,
   mutants, equivalence, crossings, structure, placement, routing, grid, power,
   IR drop, DRC and LVS
+- power, logic power and cell area within the project's goals
 - slot time and phase turn-around at both lane counts (the other count's
   workload run is part of CI)
-- floorplan and scan targets, Vt mix, reset and scan simulations, the
-  accumulator loop on the routed database
+- floorplan and scan targets, Vt mix, reset, scan and SRAM-clock simulations,
+  the accumulator loop on the routed database, hold buffers by kind
 - hand-off views built by `make views`, each read back once (`make readback`)
+- equivalence: sign-off proves the outputs, every register's clock and reset
+  and every SRAM input, but its RTL comparison rests 670 of 33,782 compare
+  points (next states of registers in the derotator's multipliers) on 64 random
+  runs of 20,000 cycles. The project's own equivalence job (`tools/`, through
+  `make equivalence` in CI and `make equivalence-final` in the release run)
+  proves the placed and the routed netlists equal to the RTL at every output
+  and SRAM input from reset with `scan_en` at 0, with a checked certificate and
+  registers not paired one to one. It covers those registers wherever they
+  reach an output or an SRAM, and does not prove them register by register.
 
 Open:
-- The one-lane count, 53,064 cells, is 6% above the planned 50,000. The
-  specification's budget is corrected to it, and nothing was padded or cut.
+- The one-lane count, 52,069 cells, is 4% above the planned 50,000. Nothing
+  was padded or cut.
+- Setup slack at SS is +24.9 ps against +42.1 ps in release 1.0, from the skew
+  between gated branches of the shallower tree (runs 17 and 20).
 - SRAM-bound slacks and the SRAMs' power are estimates, since the SRAMs have a
   typical timing view only and no power model.
+- The DM-RS SRAMs' inputs still take 693 hold buffers, because no tree net
+  within 150 um of them gives more than about 30 ps of clock lead (run 19).
 - Five mutants survive, each without an effect at the ports (specification,
-  Verification). A sixth is caught by the `sweep_stalls` run added for it
-  (run 14).
-- One gcell edge of the global route uses a track of the router's reserve (no
-  edge is over its tracks), in the logic strip (run 13).
+  Verification).
+- Eleven gcell edges of the global route use a track of the router's reserve
+  (none is over its tracks), mostly at the PT-RS SRAM's east edge (run 20).
 - The DRC deck runs on a sample of 100 of the die's 496 windows.
 
 ## Running
@@ -98,10 +156,11 @@ Other targets:
 | `make final` | routed database and merged GDS in `build/flow/` |
 | `make views` | hand-off views in `build/flow/views/`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode |
 | `make readback` | each view read once by the tool that consumes it |
-| `make signoff` | the whole flow from a clean checkout, the views, `signoff run` and the own checks |
-| `make own-checks` | reset simulation in four states, scan shift through every chain, turn-around on the layout netlist, Vt mix, the other lane count |
+| `make signoff` | the whole flow from a clean checkout, the routed netlist's equivalence, the views and their read-back, `signoff run`, the own checks and the hold-buffer report |
+| `make own-checks` | reset simulation in four states, SRAM clock gates, scan shift through every chain, turn-around on the layout netlist, Vt mix, the other lane count |
+| `make hold-buffers` | hold buffers of the routed netlist by the kind of pin they end on |
 | `make synth-units` | cells per unit from a synthesis that keeps each unit whole |
-| `make picture` | the layout picture above, from the final layout |
+| `make picture` | the three pictures above, from a finished layout |
 | `make model` | the model's cases in `tests/cases/`, regenerated |
 
 Stages restart from the last saved database whose inputs changed, judged by
@@ -113,7 +172,7 @@ The project needs the `signoff` command, which is its sign-off: only SIGNOFF
 PASS counts as signed off. Synthesis, layout, simulation and the equivalence
 check run through `tools/`, whose README gives the tools, their versions and
 the step each one runs. OpenSTA reads the hand-off netlist back, KLayout merges
-the GDS and draws the picture, and Python 3 with NumPy runs the model.
+the GDS and draws the pictures, and Python 3 with NumPy runs the model.
 
 ## Contents
 
@@ -121,12 +180,12 @@ the GDS and draws the picture, and Python 3 with NumPy runs the model.
 |---|---|
 | `doc/` | specification (`plan.rst`), interface description, integration notes, design review |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | self-checking testbench, reset and scan benches, simulation models of the macros |
+| `tb/` | self-checking testbench, reset, scan and SRAM clock benches, simulation models of the macros |
 | `model/` | bit-exact Python model and the case generator |
 | `tests/cases/` | generated cases and bad inputs for the own checks |
 | `constraints/` | SDC of the functional and shift modes, and the flow's own |
 | `flow/` | Tcl flow by stage: setup, floorplan, grid, scan, placement, clock tree, routing, ECO, final, views, read-backs |
-| `scripts/` | own checks, the hand-off SDC writer and the picture |
+| `scripts/` | own checks, the hold-buffer report, the hand-off SDC writer, the pictures and a clock-gate model for the netlist simulations |
 | `signoff/` | sign-off configuration and locked limits |
 | `runs/` | runs table and records |
 | `tools/` | everything that names a tool |
