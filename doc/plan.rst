@@ -438,7 +438,8 @@ unit, the wrappers and the output buffer are the same at both counts and keep
 the one-lane count above the planned 50,000. The wrappers hold every
 SRAM's port registers (1,664 flops for the eight 256 x 128 macros alone), and
 the output buffer holds 32 beats. Nothing was padded or removed to meet a
-number.
+number. Release 1.1's synthesis gives 52,069 cells, since the wider clock-gate
+banks take fewer gates (run 20).
 
 Clocks and resets
 -----------------

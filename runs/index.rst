@@ -202,3 +202,12 @@ without the SRAMs. Runs 1 to 8 are at two lanes, runs 9 on at one.
      - 0
      - 9,265
      - `release 1.1 layout <20_release_1_1_signoff.rst>`_
+   * - 21
+     - release run from a clean checkout, PASS
+     - sign-off +24.9
+     - 0
+     - sign-off +11.7
+     - 11
+     - 0
+     - 9,265
+     - `release 1.1 <21_release_run.rst>`_

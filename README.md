@@ -28,10 +28,11 @@ gcells are marked as white squares.
 
 ## Targets
 
-The figures come from the whole sign-off run 20 of the runs table, on the
-layout that commit 6091542 builds (commit a0463cd and later build the same
-layout byte for byte). The RTL and bench figures hold for every commit since
-the SRAM clock gates (commit 53e3e8f).
+This is **release 1.1**, commit 3b4b40f. The figures come from the whole
+sign-off run 20 of the runs table, on the layout that commit 6091542 builds
+(commit a0463cd and later build the same layout byte for byte), and the
+release run 21 rebuilt commit 3b4b40f from a clean checkout with the locked
+files beside it and gave every figure below unchanged.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -95,9 +96,11 @@ and the bench passes bit-exact with release 1.0's testbench, which is now
 locked. The whole sign-off run 20 gave **SIGNOFF PASS** with the lock compared
 and the three goals above met, and the project's own checks passed on the same
 routed netlist. The block has one level, so its flat timing is the sign-off
-timing. No item is pending, so there is no `signoff/pending`. This state is
-the candidate for release 1.1, which is made by `make signoff` from a clean
-checkout with the locked files beside it.
+timing. No item is pending, so there is no `signoff/pending`. Release 1.1 is
+commit 3b4b40f: `make signoff` on a clean checkout of it, with the locked
+files beside it, rebuilt every result to GDS, the views, the read-backs and
+the own checks, and gave SIGNOFF PASS with 29 checks passed, the lock compared
+and the record check passing on all 18 recorded figures (run 21).
 
 Closed:
 - timing at SS and hold at FF in both modes, with extracted parasitics and 5%
