@@ -142,7 +142,7 @@ writes to it are ignored. Both are acknowledged.
 =======  =================  ======  ========  =====================================================
 address  name               access  domain    contents
 =======  =================  ======  ========  =====================================================
-0x000    ``ID``             RO      reg_clk   0x43480001
+0x000    ``ID``             RO      reg_clk   0x43480002 (0x43480001 in release 1.1)
 0x001    ``PORT_STATUS``    RO      reg_clk   bit 0 ``CORE_RESET``: the ``clk`` domain is in
                                               reset, as seen through a synchronizer
 0x010    ``CONTROL``        RW      clk       bit 0 ``ALIGNED``: the tone stream restarts at a
@@ -150,10 +150,14 @@ address  name               access  domain    contents
 0x011    ``STATUS``         RO/W1C  clk       bit 0 ``FRAMING_ERROR``, bit 1 ``WEIGHT_ERROR``,
                                               bit 2 ``COMMIT_ERROR`` (sticky, write 1 to clear);
                                               bit 3 ``LOCKED``, bit 4 ``COMMIT_PENDING``,
-                                              bit 5 ``SLOT_BUSY`` (read only)
+                                              bit 5 ``SLOT_BUSY`` (read only);
+                                              bit 6 ``EST_SATURATED`` (sticky, write 1
+                                              to clear)
 0x012    ``SLOT_COUNT``     RO      clk       bits 15:0, slots started since reset
 0x013    ``UNLOCK``         WO      clk       any write clears ``LOCKED``
 0x014    ``COMMIT``         WO      clk       any write commits the next-slot settings
+0x015    ``SAT_COUNT``      RO      clk       bits 17:0, estimate values saturated in the
+                                              last completed slot
 0x020    ``NEXT_DMRS``      RW      clk       bits 3:0 ``d0``, bits 11:8 ``d1``
 0x021    ``NEXT_PTRS``      RW      clk       bits 2:0 PT-RS offset ``o``
 0x022    ``NEXT_SCRAMBLE``  RW      clk       bits 15:0 ``nid``, bits 22:16 slot number ``ns``
@@ -166,6 +170,32 @@ address  name               access  domain    contents
 
 All ``clk`` domain registers reset to zero, except that ``LOCKED`` is set by
 every ``clk`` reset. Register fields that are not listed read as zero.
+
+Saturation monitor
+~~~~~~~~~~~~~~~~~~
+
+Every estimate value is rounded from 16 bits with 4 fraction bits to the
+stream's 12 bits (specification, output rounding). A value saturates when its
+rounded value lies outside -2048..2047 before it is clipped. Only the upper
+limit can be passed: values from 32,760 up saturate, since 32,760 is 2047.5, a
+tie that rounds to the even 2048. A value of 32,744 (2046.5) rounds to 2046 and
+values from 32,745 to 32,759 round to 2047, and none of them saturates. The
+lowest value, -32,768, rounds to exactly -2048 and does not saturate either.
+
+``STATUS.EST_SATURATED`` is set by every saturated value, I or Q, of either
+layer. It stays set until software writes 1 to bit 6 of ``STATUS``. When a
+saturated value and such a write meet in one cycle, the bit stays set.
+
+``SAT_COUNT`` holds the number of saturated values of the last completed
+slot, from 0 to 177,408 (four values for each of the slot's 44,352 beats), so
+it never wraps. It is loaded two cycles after the slot's last estimate has been
+rounded. That is before ``est_last`` is offered at the port, so a read issued
+after the slot's last beat was accepted returns that slot's count. A read
+served in the cycle of the load returns the previous count. The count of a
+slot that ends without its last estimate is dropped: a ``clk`` reset clears
+``SAT_COUNT`` and the count in progress, and a slot dropped for a framing
+error has no estimates and leaves ``SAT_COUNT`` as it was. A ``reg_clk`` reset
+changes neither register. Both figures are the same at one and two lanes.
 
 Settings and commit
 ~~~~~~~~~~~~~~~~~~~
@@ -259,4 +289,6 @@ register request during ``clk`` reset      waits, carried out after reset
 register request during ``reg_clk`` reset  not seen (``reg_ack`` stays low)
 two writes to one register                 the later one wins (the port carries
                                            one transfer at a time)
+saturation and bit 6 clear in one cycle    ``EST_SATURATED`` stays set
+``SAT_COUNT`` read and load in one cycle   the read returns the previous count
 =========================================  ==========================================

@@ -269,6 +269,23 @@ derotates, interpolates with the slot's ``w0(s)`` and ``w1(s)``, and reapplies
 An estimate beat carries the estimates of both layers for one symbol, chain and
 subcarrier, and ``est_last`` marks the 44,352nd.
 
+Saturation monitor
+~~~~~~~~~~~~~~~~~~
+
+Software scales the Wiener weights and sets the receive gain, and it watches
+for estimates clipped by the final rounding. ``V`` has 16 bits with 4 fraction
+bits, so ``rs(V, 4, 12)`` can only pass the upper limit, and it does so for
+``V >= 32,760``: 32,760 is 2047.5, a tie that rounds to the even 2048. The
+monitor (``chest_saturation``) sits beside the output stage and tests each of
+the item's values with one AND gate (bit 15 low and bits 14 to 3 high). It
+registers the flags of each item, adds their count to the slot's running sum,
+and loads the sum into ``SAT_COUNT`` one cycle after the slot's last item, so
+two cycles after its last estimate is rounded. Any flag also sets
+``STATUS.EST_SATURATED``. At one lane the slot's last item is its layer-1 item.
+A slot has at most 4 x 44,352 = 177,408 saturated values, which 18 bits hold.
+The model gives both figures for every slot of every case, and the bench checks
+them (interface description, Saturation monitor).
+
 Lanes
 -----
 
@@ -507,6 +524,14 @@ workload (runs table, run 15), in which the ten SRAM clock pins took 29.9 mW
 of 65.7 mW while the SRAMs are enabled in at most 3.1% of the cycles. The
 change went through the same review as the plan (design review, rows P1a and
 on), and the bench passes bit-exact with the release 1.0 testbench.
+
+Release 1.2 changed the RTL a second time, for the saturation monitor that
+software needs to scale the weights and the receive gain. The change is a
+patch in ``eco/`` that the Makefile applies to a copy of the sources, so that
+release 1.1's RTL still rebuilds the layout that the ECO starts from (Release
+1.2 ECO). It adds one module and the monitor's two registers, and changes the
+``ID`` value. The review of the changed specification and the ECO plan is in
+the design review (rows E1 and on).
 
 Floorplan
 ---------
