@@ -3,7 +3,9 @@
 include tools/tools.mk
 
 BUILD ?= build/flow
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# Release 1.1's RTL, which no command line may replace: its layout is the
+# ECO's start.
+override RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 export CHEST_BUILD := $(BUILD)
@@ -24,7 +26,7 @@ all: final
 # date: each stamp holds the inputs' checksums and is rewritten only when they
 # differ.
 define content_stamp
-	@mkdir -p $(STAMPS)
+	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
@@ -95,8 +97,11 @@ $(BUILD)/6_final.gds: $(STAMPS)/final.sum
 		|| { tail -5 $(BUILD)/gds.log; exit 1; }
 
 # hand-off views
-VIEWS := $(BUILD)/views
-LATENCY := $(BUILD)/reports/views_clock_latency.txt
+# VIEW_LAYOUT names the layout folder that the views and read-backs are made
+# from: release 1.1's by default, the ECO's for release 1.2.
+VIEW_LAYOUT ?= $(BUILD)
+VIEWS := $(VIEW_LAYOUT)/views
+LATENCY := $(VIEW_LAYOUT)/reports/views_clock_latency.txt
 views: $(VIEWS)/chest.gds $(VIEWS)/chest.lef $(VIEWS)/chest_ss.lib $(VIEWS)/chest_tt.lib $(VIEWS)/chest_ff.lib \
 	$(VIEWS)/chest.v $(VIEWS)/chest.spef $(VIEWS)/chest_func.sdc $(VIEWS)/chest_shift.sdc
 
@@ -109,21 +114,21 @@ $(VIEWS)/chest_%.sdc: constraints/chest_%.sdc constraints/chest_timing.sdc const
 	@mkdir -p $(@D)
 	python3 scripts/flatten_sdc.py $< $(LATENCY) > $@
 
-$(VIEWS)/chest.gds: $(BUILD)/6_final.gds
+$(VIEWS)/chest.gds: $(VIEW_LAYOUT)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
-$(VIEWS)/chest.lef: $(BUILD)/6_final.gds flow/views.tcl
-	$(call run_layout,flow/views.tcl,$(BUILD)/views.log)
-	@grep "^views:" $(BUILD)/views.log
-$(VIEWS)/chest_%.lib: $(BUILD)/6_final.gds flow/timing_view.tcl
-	CHEST_CORNER=$* $(call run_layout,flow/timing_view.tcl,$(BUILD)/timing_view_$*.log)
-	@grep "^timing view:" $(BUILD)/timing_view_$*.log
+$(VIEWS)/chest.lef: $(VIEW_LAYOUT)/6_final.gds flow/views.tcl
+	CHEST_BUILD=$(VIEW_LAYOUT) $(call run_layout,flow/views.tcl,$(VIEW_LAYOUT)/views.log)
+	@grep "^views:" $(VIEW_LAYOUT)/views.log
+$(VIEWS)/chest_%.lib: $(VIEW_LAYOUT)/6_final.gds flow/timing_view.tcl
+	CHEST_BUILD=$(VIEW_LAYOUT) CHEST_CORNER=$* $(call run_layout,flow/timing_view.tcl,$(VIEW_LAYOUT)/timing_view_$*.log)
+	@grep "^timing view:" $(VIEW_LAYOUT)/timing_view_$*.log
 
 # Each view is read back once by the tool that consumes it: the abstract and
 # the models by the layout tool around a small top, the netlist with its
 # parasitics and each mode's SDC by the timer. A constraint that names nothing
 # fails the read-back, and an SDC with a port the block lacks must fail it.
-READBACK := $(BUILD)/readback
+READBACK := $(VIEW_LAYOUT)/readback
 TIMER := sta -no_init -no_splash -threads 4 -exit
 timing_readback = CHEST_VIEWS=$(VIEWS) CHEST_SDC=$(1) CHEST_MODE=$(2) CHEST_READBACK=$(READBACK) \
 	CHEST_UNMATCHED='$(unmatched_constraints)' $(TIMER) scripts/readback_timing.tcl > $(READBACK)/timing_$(2).log 2>&1
@@ -133,7 +138,7 @@ readback: readback-layout readback-timing-func readback-timing-shift readback-ti
 
 readback-layout: $(VIEWS)/chest.lef $(VIEWS)/chest_ss.lib $(VIEWS)/chest_tt.lib $(VIEWS)/chest_ff.lib flow/readback_layout.tcl
 	@mkdir -p $(READBACK)
-	$(call run_layout,flow/readback_layout.tcl,$(READBACK)/layout.log)
+	CHEST_BUILD=$(VIEW_LAYOUT) $(call run_layout,flow/readback_layout.tcl,$(READBACK)/layout.log)
 	@grep "^readback layout:" $(READBACK)/layout.log
 
 readback-timing-func readback-timing-shift: readback-timing-%: $(VIEWS)/chest.v $(VIEWS)/chest.spef $(VIEWS)/chest_%.sdc \
@@ -201,6 +206,85 @@ clean:
 
 FORCE:
 
+# release 1.2: the saturation monitor as an ECO
+# Release 1.1's RTL and scripts stay as they are and rebuild its routed
+# database in START. The new RTL and bench are release 1.1's with the patches
+# of eco/ applied, in a copy under ECO/src, and the ECO's stages read START and
+# write only into ECO. The start must be release 1.1's own layout, so its DEF
+# and netlist are compared by hash before the ECO reads them.
+START := build/flow
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_STAMPS := $(ECO)/stamps
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/design.json"))["files"]))')
+
+ifeq ($(abspath $(BUILD)),$(abspath $(ECO)))
+$(error BUILD names the ECO's folder $(ECO), whose layout only the ECO's stages may write)
+endif
+
+.PHONY: eco-source eco-synth eco-patch eco-layout eco-route eco-final eco-start-check
+eco-source: $(ECO)/design.json
+eco-synth: $(ECO)/synth/chest.v
+eco-layout: $(ECO)/1_patch.odb
+eco-route: $(ECO)/5_eco.odb
+eco-final: $(ECO)/6_final.gds
+
+$(ECO_STAMPS)/source.sum: $(ECO_PATCHES) design.json $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v) eco/source_design.py FORCE
+	$(content_stamp)
+
+# The copy's design description names the copied files.
+$(ECO)/design.json: $(ECO_STAMPS)/source.sum
+	rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 eco/source_design.py $(ECO_SRC) > $@
+	cd $(ECO_SRC) && find rtl tb -type f | sort | xargs sha256sum > ../source.sha256
+$(ECO)/source.sha256: $(ECO)/design.json ;
+
+$(ECO_STAMPS)/synth.sum: $(ECO)/design.json $(ECO)/source.sha256 tools/synth.tcl constraints/chest_func.sdc constraints/chest_timing.sdc \
+		constraints/chest_ports.sdc FORCE
+	$(content_stamp)
+
+$(ECO)/synth/chest.v: $(ECO_STAMPS)/synth.sum
+	@mkdir -p $(@D)
+	$(call run_synthesis,$(ECO)/synth,constraints/chest_func.sdc,$(ECO_RTL)) > $(ECO)/synth/synth.log 2>&1 \
+		|| { tail -20 $(ECO)/synth/synth.log; exit 1; }
+	@grep -h "cells\|area\|slack" $(ECO)/synth/results.txt
+
+eco-start-check: $(START)/6_final.gds
+	sha256sum --check --strict eco/start.sha256
+
+$(ECO_STAMPS)/patch.sum: $(ECO)/synth/chest.v $(START)/6_final.v eco/start.sha256 eco/build_patch.py eco/netlist.py \
+		eco/changed_registers.txt FORCE
+	$(content_stamp)
+
+$(ECO)/patch.tcl: $(ECO_STAMPS)/patch.sum
+	sha256sum --check --strict eco/start.sha256
+	python3 eco/build_patch.py --new $(ECO)/synth/chest.v --start $(START)/6_final.v \
+		--changed eco/changed_registers.txt --tcl $@ --report $(ECO)/patch.txt
+
+$(ECO_STAMPS)/layout.sum: $(ECO)/patch.tcl $(START)/6_final.odb $(START)/6_final.spef eco/functional.tcl \
+		$(wildcard eco/spares.tcl) flow/route_layers.tcl $(FLOW_COMMON) FORCE
+	$(content_stamp)
+$(ECO_STAMPS)/route.sum: $(ECO)/1_patch.odb eco/route.tcl flow/route_layers.tcl $(FLOW_COMMON) FORCE
+	$(content_stamp)
+$(ECO_STAMPS)/final.sum: $(ECO)/5_eco.odb flow/final.tcl flow/merge_gds.py $(FLOW_COMMON) FORCE
+	$(content_stamp)
+
+$(ECO)/1_patch.odb: $(ECO_STAMPS)/layout.sum
+	CHEST_BUILD=$(ECO) CHEST_START=$(START) $(call run_layout,eco/functional.tcl,$(ECO)/functional.log)
+	@grep "^eco:\|^scan:" $(ECO)/functional.log | cut -c1-160
+$(ECO)/5_eco.odb: $(ECO_STAMPS)/route.sum
+	CHEST_BUILD=$(ECO) $(call run_layout,eco/route.tcl,$(ECO)/route.log)
+	@grep "^eco:" $(ECO)/route.log
+$(ECO)/6_final.gds: $(ECO_STAMPS)/final.sum
+	CHEST_BUILD=$(ECO) $(call run_layout,flow/final.tcl,$(ECO)/final.log)
+	$(call run_gds_merge,$(ECO)/6_final.def,$@,$(PLATFORM)/KLayout/asap7.lyt,$(LEF_FILES),$(CELL_GDS)) > $(ECO)/gds.log 2>&1 \
+		|| { tail -5 $(ECO)/gds.log; exit 1; }
+$(ECO)/6_final.def $(ECO)/6_final.v $(ECO)/6_final.spef: $(ECO)/6_final.gds ;
+
 # continuous integration
 # Sign-off's source checks, the model's self-test, the flow through global
 # placement with its checks, and the project's own netlist checks.
@@ -209,7 +293,7 @@ SIGNOFF_OUT ?= build/signoff/chest
 
 .PHONY: ci ci-signoff ci-model
 
-ci: ci-signoff ci-model ci-flow own-checks
+ci: ci-signoff ci-eco ci-model ci-flow own-checks
 
 ci-signoff:
 	signoff run signoff/chest.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)
@@ -217,28 +301,58 @@ ci-signoff:
 ci-model:
 	python3 model/test_model.py
 
+# The ECO's RTL and bench, patched into their copy, with the bench at both
+# lane counts
+SIGNOFF_CI_ECO := build/signoff/ci_eco
+ECO_SOURCES := CHECKS=$(ECO)/verif DESIGN_JSON=$(ECO)/design.json RTL_DIR=$(ECO_SRC)/rtl BENCH_SOURCE=$(ECO_SRC)/tb/chest_tb.sv
+
+.PHONY: ci-eco
+ci-eco: $(ECO)/design.json
+	signoff run signoff/chest_eco.toml --only design,bench,coverage,mutants --out $(SIGNOFF_CI_ECO)
+	$(MAKE) bench-other-lanes bench-other-lanes-bad $(ECO_SOURCES)
+
 # whole sign-off
 # Every result is rebuilt from the checkout, then sign-off and the own checks
-# run on it. This is the release run, outside CI.
-.PHONY: signoff model
+# run on it. This is the release run, outside CI. Release 1.2 is the ECO's
+# layout; signoff-base signs off release 1.1's layout, the ECO's start.
+.PHONY: signoff signoff-base model
 
-signoff: final equivalence-final views readback accumulator-slack accumulator-slack-bad clock-report
+SIGNOFF_ECO_OUT ?= build/signoff/chest_eco
+ECO_CHECKS = $(ECO_SOURCES) CHECKS_FLOW=$(ECO) LAYOUT_NETLIST=$(ECO)/6_final.v STITCH_LOG=$(ECO)/functional.log \
+	HOLD_NETLIST=$(ECO)/6_final.v CHECK_LAYOUT=$(ECO) VIEW_LAYOUT=$(ECO)
+
+signoff: eco-final eco-equivalence
+	$(MAKE) views readback accumulator-slack accumulator-slack-bad clock-report $(ECO_CHECKS)
+	$(MAKE) own-checks hold-buffers hold-buffers-bad $(ECO_CHECKS)
+	signoff run signoff/chest_eco.toml --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_FLAGS)
+
+signoff-base: final equivalence-final views readback accumulator-slack accumulator-slack-bad clock-report
 	$(MAKE) own-checks LAYOUT_NETLIST=$(BUILD)/6_final.v STITCH_LOG=$(BUILD)/cts.log
 	$(MAKE) hold-buffers hold-buffers-bad HOLD_NETLIST=$(BUILD)/6_final.v
 	signoff run signoff/chest.toml -D layout=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
+# The ECO's routed netlist against the new RTL
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO)/6_final.gds
+	$(call run_equivalence,$(ECO)/equivalence_final,$(ECO)/6_final.v,$(ECO)/synth/stages,$(ECO_RTL)) > $(ECO)/equivalence_final.log 2>&1 \
+		|| { tail -5 $(ECO)/equivalence_final.log; exit 1; }
+	@grep "Verdict" $(ECO)/equivalence_final.log
+
+# CHECK_LAYOUT names the layout folder of the two reports below.
+CHECK_LAYOUT ?= $(BUILD)
+
 # Insertion delay and skew of each clock at the registers, with the SDC's
 # derates, on the routed block and its parasitics.
 .PHONY: clock-report
-clock-report: $(BUILD)/6_final.gds
-	$(call run_layout,scripts/clock_report.tcl,$(BUILD)/clock_report.log)
-	@grep -A10 "^Clock " $(BUILD)/clock_report.log | grep -E "^Clock|latency$$|skew$$"
+clock-report: $(CHECK_LAYOUT)/6_final.gds
+	CHEST_BUILD=$(CHECK_LAYOUT) $(call run_layout,scripts/clock_report.tcl,$(CHECK_LAYOUT)/clock_report.log)
+	@grep -A10 "^Clock " $(CHECK_LAYOUT)/clock_report.log | grep -E "^Clock|latency$$|skew$$"
 
 # The accumulator loop's worst slack, from the final stage's report of the
 # routed database, and the same check on a report that misses.
 .PHONY: accumulator-slack accumulator-slack-bad
-accumulator-slack: $(BUILD)/6_final.gds
-	python3 scripts/check_accumulator.py $(BUILD)/reports/final_summary.txt
+accumulator-slack: $(CHECK_LAYOUT)/6_final.gds
+	python3 scripts/check_accumulator.py $(CHECK_LAYOUT)/reports/final_summary.txt
 
 accumulator-slack-bad:
 	@if python3 scripts/check_accumulator.py tests/cases/accumulator/negative_slack.txt; then \

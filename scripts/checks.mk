@@ -1,6 +1,6 @@
 # Project checks beside sign-off, included by the Makefile
 
-CHECKS := build/verif
+CHECKS ?= build/verif
 CHECKS_FLOW ?= $(or $(BUILD),build/flow)
 SYNTH_NETLIST ?= $(CHECKS_FLOW)/synth/chest.v
 LAYOUT_NETLIST ?= $(CHECKS_FLOW)/2_place.v
@@ -10,7 +10,11 @@ VT_NETLIST ?= $(LAYOUT_NETLIST)
 STITCH_LOG ?= $(CHECKS_FLOW)/place.log
 TURNAROUND_LIMIT := 16
 
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The ECO's checks run the same targets on the patched copy of the sources.
+DESIGN_JSON ?= design.json
+RTL_DIR ?= rtl
+BENCH_SOURCE ?= tb/chest_tb.sv
+CHECK_RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SRAM_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram7_256x256.v tb/models/fakeram_256x64.v
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_CELLS := $(sort $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_TT_*.v)) $(KIT_MODELS)/empty.v
@@ -65,7 +69,7 @@ RESET_SOURCES := $(SRAM_MODELS) $(GATE_MODELS) tb/chest_reset_tb.sv
 
 reset-sim: $(SYNTH_NETLIST) $(CHECKS)/cells.f
 	@mkdir -p $(CHECKS)/reset
-	@printf '%s\n' $(RTL_FILES) $(RESET_SOURCES) > $(CHECKS)/reset/rtl.f
+	@printf '%s\n' $(CHECK_RTL_FILES) $(RESET_SOURCES) > $(CHECKS)/reset/rtl.f
 	$(call bench_passes,$(CHECKS)/reset/rtl.f,chest_reset_tb,$(CHECKS)/reset/rtl.log,,reset check: PASS)
 	@{ cat $(CHECKS)/cells.f; printf '%s\n' $(SYNTH_NETLIST) $(RESET_SOURCES); } > $(CHECKS)/reset/synth.f
 	$(call bench_passes,$(CHECKS)/reset/synth.f,chest_reset_tb,$(CHECKS)/reset/synth.log,,reset check: PASS)
@@ -90,18 +94,18 @@ SRAM_CLOCK_SOURCES := tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_R.v t
 
 sram-clock-sim:
 	@mkdir -p $(CHECKS)/sram_clock
-	@printf '%s\n' rtl/chest_pkg.sv rtl/chest_clock_gate.sv rtl/chest_sram_256x64.sv $(SRAM_CLOCK_SOURCES) \
+	@printf '%s\n' $(RTL_DIR)/chest_pkg.sv $(RTL_DIR)/chest_clock_gate.sv $(RTL_DIR)/chest_sram_256x64.sv $(SRAM_CLOCK_SOURCES) \
 		> $(CHECKS)/sram_clock/sources.f
 	$(call bench_passes,$(CHECKS)/sram_clock/sources.f,chest_sram_clock_tb,$(CHECKS)/sram_clock/run.log,,sram clock check: PASS)
 
 # A wrapper copy whose macro clock gate is held open must fail.
 sram-clock-sim-bad:
 	@mkdir -p $(CHECKS)/sram_clock_bad
-	@sed "/u_macro_clock/,/);/ s/\.enable([^)]*)/.enable(1'b1)/" rtl/chest_sram_256x64.sv \
+	@sed "/u_macro_clock/,/);/ s/\.enable([^)]*)/.enable(1'b1)/" $(RTL_DIR)/chest_sram_256x64.sv \
 		> $(CHECKS)/sram_clock_bad/chest_sram_256x64.sv
 	@grep -q "\.enable(1'b1)" $(CHECKS)/sram_clock_bad/chest_sram_256x64.sv \
 		|| { echo "$@: the gate enable of u_macro_clock was not found in the wrapper"; exit 1; }
-	@printf '%s\n' rtl/chest_pkg.sv rtl/chest_clock_gate.sv $(CHECKS)/sram_clock_bad/chest_sram_256x64.sv \
+	@printf '%s\n' $(RTL_DIR)/chest_pkg.sv $(RTL_DIR)/chest_clock_gate.sv $(CHECKS)/sram_clock_bad/chest_sram_256x64.sv \
 		$(SRAM_CLOCK_SOURCES) > $(CHECKS)/sram_clock_bad/sources.f
 	$(call bench_fails,$(CHECKS)/sram_clock_bad/sources.f,chest_sram_clock_tb,$(CHECKS)/sram_clock_bad/run.log,,sram clock check: FAIL)
 
@@ -133,7 +137,7 @@ scan-sim-bad: $(CHECKS)/scan/chains.args $(CHECKS)/cells.f
 # netlist.
 turnaround-netlist: $(TURNAROUND_NETLIST) $(CHECKS)/cells.f
 	@mkdir -p $(CHECKS)/turnaround
-	@{ cat $(CHECKS)/cells.f; printf '%s\n' rtl/chest_pkg.sv $(TURNAROUND_NETLIST) $(SRAM_MODELS) tb/chest_tb.sv; } > $(CHECKS)/turnaround/sources.f
+	@{ cat $(CHECKS)/cells.f; printf '%s\n' $(RTL_DIR)/chest_pkg.sv $(TURNAROUND_NETLIST) $(SRAM_MODELS) $(BENCH_SOURCE); } > $(CHECKS)/turnaround/sources.f
 	$(call bench_passes,$(CHECKS)/turnaround/sources.f,chest_tb,$(CHECKS)/turnaround/workload.log,+test=workload +period_ns=0.941,^BENCH PASS)
 	@figure=$$(awk '$$1 == "FIGURE" && $$2 == "turnaround_cycles" { print $$3 }' $(CHECKS)/turnaround/workload.log); \
 		test -n "$$figure" || { echo "turnaround-netlist: no turn-around figure in the run"; exit 1; }; \
@@ -145,10 +149,10 @@ turnaround-netlist: $(TURNAROUND_NETLIST) $(CHECKS)/cells.f
 # one to it, so the workload run at the count that is not the default builds a
 # copy of the package with that count and gives the bench the same count at
 # its top.
-PACKAGE_LANES = $(shell sed -n 's/^ *localparam int DEFAULT_LANES = \([0-9]\+\);.*/\1/p' rtl/chest_pkg.sv)
+PACKAGE_LANES = $(shell sed -n 's/^ *localparam int DEFAULT_LANES = \([0-9]\+\);.*/\1/p' $(RTL_DIR)/chest_pkg.sv)
 OTHER_LANES ?= $(if $(filter 2,$(PACKAGE_LANES)),1,2)
 WRONG_LANES = $(if $(filter 1,$(OTHER_LANES)),2,1)
-BENCH_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 LANES_WORKLOAD = +test=workload +period_ns=$(BENCH_PERIOD_NS)
 LANES_RUN := $(CHECKS)/lanes_$(OTHER_LANES)
 
@@ -157,13 +161,13 @@ define lanes_override_present
 		|| { echo "$@: tools/tools.mk gives no parameter override for the simulator"; exit 1; }
 endef
 
-$(LANES_RUN)/sources.f: rtl/chest_pkg.sv $(RTL_FILES) $(SRAM_MODELS) tb/chest_tb.sv $(CHECKS)/cells.f scripts/checks.mk
-	@test -n "$(PACKAGE_LANES)" || { echo "$@: no DEFAULT_LANES in rtl/chest_pkg.sv"; exit 1; }
+$(LANES_RUN)/sources.f: $(RTL_DIR)/chest_pkg.sv $(CHECK_RTL_FILES) $(SRAM_MODELS) $(BENCH_SOURCE) $(CHECKS)/cells.f scripts/checks.mk
+	@test -n "$(PACKAGE_LANES)" || { echo "$@: no DEFAULT_LANES in $(RTL_DIR)/chest_pkg.sv"; exit 1; }
 	@mkdir -p $(@D)
-	@sed 's/DEFAULT_LANES = [0-9]\+;/DEFAULT_LANES = $(OTHER_LANES);/' rtl/chest_pkg.sv > $(@D)/chest_pkg.sv
+	@sed 's/DEFAULT_LANES = [0-9]\+;/DEFAULT_LANES = $(OTHER_LANES);/' $(RTL_DIR)/chest_pkg.sv > $(@D)/chest_pkg.sv
 	@grep -q "DEFAULT_LANES = $(OTHER_LANES);" $(@D)/chest_pkg.sv || { echo "$@: package copy not set to $(OTHER_LANES) lanes"; exit 1; }
-	@{ cat $(CHECKS)/cells.f; printf '%s\n' $(@D)/chest_pkg.sv $(filter-out rtl/chest_pkg.sv,$(RTL_FILES)) \
-		$(SRAM_MODELS) tb/chest_tb.sv; } > $@
+	@{ cat $(CHECKS)/cells.f; printf '%s\n' $(@D)/chest_pkg.sv $(filter-out $(RTL_DIR)/chest_pkg.sv,$(CHECK_RTL_FILES)) \
+		$(SRAM_MODELS) $(BENCH_SOURCE); } > $@
 
 bench-other-lanes: $(LANES_RUN)/sources.f
 	$(lanes_override_present)
