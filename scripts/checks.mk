@@ -223,3 +223,44 @@ hold-buffers-bad:
 		|| { cat $(CHECKS)/hold_buffers_bad.log; echo "hold-buffers-bad: the report stopped without a verdict"; exit 1; }
 	@cat $(CHECKS)/hold_buffers_bad.log
 	@echo "hold-buffers-bad: failed as expected"
+
+# spare cells
+# Groups, ties, reach and counts of the spare cells in a finished layout's DEF,
+# held to the placement script's table and reach. The DEF is never rebuilt
+# here, so a missing one stops the check.
+SPARES_DEF ?= $(CHECKS_FLOW)/6_final.def
+check_spares = python3 scripts/check_spares.py $(1) --plan eco/spares.tcl --settings flow/settings.tcl \
+	$(addprefix --lef ,$(LEF_FILES))
+spares_def_present = test -s $(SPARES_DEF) || { echo "$@: $(SPARES_DEF) is missing"; exit 1; }
+
+.PHONY: spares-check spares-check-bad spares-trial
+
+spares-check:
+	@$(spares_def_present)
+	@mkdir -p $(CHECKS)
+	@$(call check_spares,$(SPARES_DEF)) > $(CHECKS)/spares.txt || { cat $(CHECKS)/spares.txt; exit 1; }
+	@grep -v " complete$$" $(CHECKS)/spares.txt
+
+# Two copies of the same DEF must fail: one without the group nearest the
+# northwest corner, and one with a spare output joined to a logic net.
+spares-check-bad:
+	@$(spares_def_present)
+	@mkdir -p $(CHECKS)/spares_bad
+	@for fault in missing-group connected-output; do \
+		python3 tests/cases/spares/bad_twin.py $(SPARES_DEF) $(CHECKS)/spares_bad/$$fault.def --fault $$fault || exit 1; \
+		if $(call check_spares,$(CHECKS)/spares_bad/$$fault.def) > $(CHECKS)/spares_bad/$$fault.log; then \
+			echo "$@: the check passed a DEF with a $$fault"; exit 1; \
+		fi; \
+		grep -q "check_spares: FAIL" $(CHECKS)/spares_bad/$$fault.log \
+			|| { tail -5 $(CHECKS)/spares_bad/$$fault.log; echo "$@: the check stopped without a verdict"; exit 1; }; \
+		grep "check_spares: FAIL" $(CHECKS)/spares_bad/$$fault.log; \
+	done
+	@echo "$@: failed as expected"
+
+# Spares placed and their ties routed on a copy of a routed database
+# (SPARES_FROM), written as the final files of BUILD.
+spares-trial:
+	@test -s "$(SPARES_FROM)" || { echo "$@: SPARES_FROM must name a routed database"; exit 1; }
+	@mkdir -p $(BUILD)/reports
+	CHEST_SPARES_FROM=$(SPARES_FROM) $(call run_layout,tests/cases/spares/trial.tcl,$(BUILD)/spares_trial.log)
+	@grep "^spares" $(BUILD)/spares_trial.log
