@@ -42,6 +42,11 @@ def is_scan_flop(cell):
     return cell.startswith("SDF")
 
 
+def is_spare(name):
+    """A spare flop for metal-only fixes, which stays off the chains until a fix uses it."""
+    return name.lstrip("\\").startswith("spare_g")
+
+
 def is_buffer(cell):
     return re.match(r"(BUF|HB)\w*_ASAP7", cell) is not None
 
@@ -153,8 +158,11 @@ def main():
               f"{members[0]} to {members[-1]}")
 
     chained = sum(len(members) for _, members, _ in chains)
-    if not failed and chained != len(flops):
-        print(f"scan chains: {len(flops) - chained} of {len(flops)} scan flops are on no chain")
+    on_chain = {name for _, members, _ in chains for name in members}
+    off_chain = [name for name in flops if name not in on_chain and not is_spare(name)]
+    spares = sum(1 for name in flops if name not in on_chain and is_spare(name))
+    if not failed and off_chain:
+        print(f"scan chains: {len(off_chain)} of {len(flops) - spares} scan flops are on no chain")
         failed = True
 
     if args.stitch_log and not failed:
@@ -175,7 +183,7 @@ def main():
         with open(args.plusargs, "w") as plusargs:
             for chain, members, inverted in chains:
                 plusargs.write(f"+length{chain}={len(members)} +invert{chain}={inverted}\n")
-    print(f"scan chains: {len(chains)} chains, {chained} flops")
+    print(f"scan chains: {len(chains)} chains, {chained} flops" + (f", {spares} spare flops off the chains" if spares else ""))
     return 0
 
 
