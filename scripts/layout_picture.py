@@ -13,7 +13,7 @@ run = os.environ["CHEST_PICTURE_RUN"]
 sram_lef_folder = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef")
 
 
-# Die, SRAMs, keep-out and pins from the DEF
+# Die, SRAMs, keep-out, pins and spare groups from the DEF
 def rect(numbers, scale):
     x1, y1, x2, y2 = (int(n) / scale for n in numbers)
     return db.DBox(min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
@@ -23,6 +23,7 @@ die = None
 srams = []
 blockages = []
 pins = []
+spares = {}
 section = None
 pin = None
 with open(design_def) as lines:
@@ -43,6 +44,10 @@ with open(design_def) as lines:
         elif section == "COMPONENTS" and words[0] == "-" and words[2].startswith("fakeram"):
             placed = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", line)
             srams.append((words[1], words[2], int(placed[1]) / scale, int(placed[2]) / scale, placed[3]))
+        elif section == "COMPONENTS" and words[0] == "-" and re.match(r"spare_g\d+_", words[1]):
+            placed = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", line)
+            group = spares.setdefault(words[1].split("_")[1], [])
+            group.append((int(placed[1]) / scale, int(placed[2]) / scale))
         elif section == "PINS":
             if words[0] == "-":
                 pin = {"name": words[1], "signal": True}
@@ -131,6 +136,7 @@ for number, (name, fill, frame, pattern) in enumerate([
         ("pins east", 0x40d0ff, 0x40d0ff, 0),
         ("pins south", 0xff6060, 0xff6060, 0),
         ("pins north", 0xd070ff, 0xd070ff, 0),
+        ("spare groups", 0x40e070, 0x40e070, 0),
         ("labels", 0xffffff, 0xffffff, 0)]):
     layers[name] = overlay_layer(number, name)
     colours[name] = (fill, frame, pattern)
@@ -145,6 +151,13 @@ for outline, label in sram_boxes:
     room = (outline.height() if tall else outline.width()) * 0.9
     height = min(text_height, room / (character_width * len(label)))
     top.shapes(layers["labels"]).insert(text(label, outline.center().x, outline.center().y, height, tall, "centre"))
+
+# Spare groups, as squares at the mean of their cells' origins
+marker = die.width() / 80
+for cells in spares.values():
+    x = sum(cell[0] for cell in cells) / len(cells)
+    y = sum(cell[1] for cell in cells) / len(cells)
+    top.shapes(layers["spare groups"]).insert(box(x - marker / 2, y - marker / 2, x + marker / 2, y + marker / 2))
 
 # Keep-out
 top.shapes(layers["keep-out"]).insert(keep_out.to_itype(dbu))
@@ -191,6 +204,8 @@ swatch = text_height * 1.4
 x = die.left
 entries = [("SRAM", layers["SRAM"]), ("keep-out", layers["keep-out"]), ("standard cells (M1)", cell_layer),
            ("die", layers["die"])]
+if spares:
+    entries.append(("spares", layers["spare groups"]))
 for name, layer in entries:
     top.shapes(layer).insert(box(x, legend_y - swatch / 2, x + 2 * swatch, legend_y + swatch / 2))
     top.shapes(layers["labels"]).insert(text(name, x + 2.6 * swatch, legend_y, text_height))
@@ -229,7 +244,8 @@ frame = db.DBox(die.left - tick - 3 * text_height, legend_y - 2 * text_height,
 view.zoom_box(frame)
 width = 1200
 view.save_image(picture, width, round(width * frame.height() / frame.width()))
-print(f"layout_picture: {picture}, {len(sram_boxes)} SRAMs, {len(signal_pins)} signal pins, keep-out {keep_out}")
+print(f"layout_picture: {picture}, {len(sram_boxes)} SRAMs, {len(signal_pins)} signal pins, keep-out {keep_out}, "
+      f"{len(spares)} spare groups")
 
 
 # Real layout: cells and signal wiring from the GDS, with the SRAM and keep-out outlines
