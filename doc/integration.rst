@@ -306,6 +306,18 @@ test enable, and the reset synchronizers pass the reset pins through. A load
 of the longest chain takes 1,521 cycles (15.2 us). Outside test mode every
 ``scan_out`` is held at 0 by a gate at its chain's end.
 
+Spare cells
+-----------
+
+From release 1.2 the block holds 836 spare cells for metal-only fixes, in 38
+groups spread over the logic area (1.4% of its cells, 113 um2). They are on
+the block's VDD and VSS like every other cell, with their inputs tied low and
+their outputs open, so they draw only leakage (about 0.1 uW at TT) and add
+no path to the timing models. They appear in the hand-off netlist under names
+that begin with ``spare_g``. The 76 spare flops are on no scan chain, and the
+chain lengths above are unchanged. A metal-only fix keeps the outline, the
+pins and the base layers, and comes with new views.
+
 What was not checked
 --------------------
 

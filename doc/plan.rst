@@ -628,6 +628,108 @@ the top's feed points, and sign-off measured 0.45% on VSS and 0.41% on VDD.
 The worst drop is now at clock-tree buffers in the logic strip rather than at
 the SRAMs.
 
+Spare cells
+~~~~~~~~~~~
+
+Release 1.2 adds spare cells to the routed block, so that a later fix can be
+made in metal only. They stand in 38 groups of 22 cells, 836 cells in all
+(1.4% of release 1.1's 57,913), and take 113.0 um2. Every group holds the same
+cells, all RVT, with their inputs tied low through the group's own TIELO and
+their outputs open.
+
+=========  =======  =====  ======================================
+kind       cell     count  typical use
+=========  =======  =====  ======================================
+``inv``    INVx1    3      inversion, a multiplexer's select
+``inv4``   INVx4    1      a stronger inversion or a longer wire
+``buf``    BUFx2    1      a delay or a split load
+``buf4``   BUFx4    1      a long wire or a high fanout
+``nand2``  NAND2x1  2      gating, a missing term
+``nor2``   NOR2x1   2      gating, a missing term
+``aoi21``  AOI21x1  1      and-or terms
+``oai21``  OAI21x1  1      or-and terms
+``aoi22``  AOI22x1  1      an inverting multiplexer
+``oai22``  OAI22x1  1      or-and terms
+``ao22``   AO22x1   2      a 2:1 multiplexer
+``xor2``   XOR2x1   1      a parity or a compare
+``xnor2``  XNOR2x1  1      a compare
+``flop``   SDFHx1   2      a missing register or a pipeline stage
+``gate``   ICGx5    1      a clock gate for a bank of up to 16
+``tielo``  TIELOx1  1      the low level for the group's inputs
+=========  =======  =====  ======================================
+
+The kit's 7.5-track library has no 2:1 multiplexer. An AO22 with an INVx1 on
+the select makes one (A1 = A, A2 = select inverted, B1 = B, B2 = select), and
+an AOI22 wired the same way gives the inverted output. Two of the three INVx1
+are meant for the two AO22. The flops are the scan flops of the swap after
+the floorplan, and the gate is the size of the bank gates. No TIEHI is
+needed, because a low level on every input is a quiet state for every kind
+(the flops and the gate see no clock edge).
+
+**Grid.** Every point of the logic area lies within 40 um, counted along x
+plus along y, of every cell of one complete group. The logic area is the core
+less the SRAMs with their 1.08 um halo and the keep-out. The groups stand on
+a grid over the logic strip, one beside each SRAM's pins, and on grids at the
+strip's pitch in the three wider spaces above the strip.
+
+===================================================  ============  ======
+area                                                 grid          groups
+===================================================  ============  ======
+logic strip, 298.1 x 61.8 um                         9 x 2         18
+SRAM pin channels, beside each SRAM's pins           one per SRAM  10
+west of the SRAM row, 22.2 x 85.1 um                 1 x 3         3
+east of the SRAM row, 40.0 x 85.1 um, less keep-out  2 x 3         5
+under the weight SRAM, 24.6 x 42.0 um                1 x 2         2
+===================================================  ============  ======
+
+The strip's pitch is 33.1 x 30.9 um, and a group stands at the centre of each
+grid cell. A group beside an SRAM stands in the middle of the 10 um channel,
+a quarter of the macro's height from its bottom when the pins face east and
+from its top when they face west, so the two groups of a shared channel stand
+42 um apart. The site of the east grid that falls in the keep-out is dropped.
+
+**Placement.** The spares go into the fill of the routed database, and no other
+cell moves. Each group's cells are taken widest first, and each goes to the
+free place nearest its site, so a group spans about 3 um. Only the fill cells
+under those places come out, and the remains of cut fill runs are filled
+again. The spares and their tie nets are dont-touch, so the routed repair
+leaves them alone, and the ECO's incremental route wires the ties. Groups are
+numbered from west to east, and a cell is named by its group, kind and index
+(``spare_g07_nand2_1``, ``spare_g07_tielo``, tie net ``spare_g07_low``).
+
+On a copy of run 20's routed database the spares took out 4,072 fill cells.
+The worst point lay 35.2 um from its nearest complete group, at the east edge
+just below the keep-out. Placement took 1.6 s, and routing the 38 tie nets
+took 1.2 s of global and 3.6 s of detailed routing, which ended with no
+violation. Setup and hold slack on the flow's extraction (+19.5 ps and
++11.8 ps) were the same as without the spares, and the routed netlist with
+the spares was proved equal to the RTL.
+
+**Area and leakage.** The spares take 113.0 um2, 1.2% of release 1.1's cell
+area of 9,265 um2. With their inputs held low and no clock, they draw leakage
+only, about 0.12 uW at TT, which is 0.4% of the cells' leakage and nothing
+measurable in the workload's 34.7 mW.
+
+**Metal-only fixes.** A fix takes its cells from the nearest complete group.
+For each input it uses, the connection to the group's tie net is cut in metal
+and the input is joined to the logic to fix, and the open output is joined to
+its load. Inputs that the fix does not use stay on the tie, and the tie net
+stays as long as any cell of its group is spare. A spare flop's CLK is cut
+from its tie and joined in metal to a nearby clock-tree leaf net of its
+domain, such as a bank gate's output, whose load and skew must then be timed
+again. Its SE and SI may stay tied, which keeps the flop off the scan chains,
+or be joined to ``scan_en`` and a chain. The clock gate is used the same way,
+with CLK on a leaf net, ENA on its enable, SE on ``scan_en`` and GCLK driving
+the registers it gates. The spare flops are on no chain, and the scan check
+leaves out flops named as spares.
+
+``make spares-check`` reads the final DEF, finds every group by name and holds
+it to the table, measures the distance on a 0.25 um sampling of the logic
+area, and fails on a spare input that is not on its group's tie or a spare
+output that is connected. ``make spares-check-bad`` runs it on two copies of
+the same DEF, one without the group nearest the northwest corner and one with
+a spare output joined to a logic net, and both must fail.
+
 Clock tree
 ----------
 
