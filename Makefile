@@ -265,12 +265,12 @@ $(ECO)/patch.tcl: $(ECO_STAMPS)/patch.sum
 	python3 eco/build_patch.py --new $(ECO)/synth/chest.v --start $(START)/6_final.v \
 		--changed eco/changed_registers.txt --tcl $@ --report $(ECO)/patch.txt
 
-$(ECO_STAMPS)/layout.sum: $(ECO)/patch.tcl $(START)/6_final.odb $(START)/6_final.spef eco/functional.tcl \
-		$(wildcard eco/spares.tcl) flow/route_layers.tcl $(FLOW_COMMON) FORCE
+$(ECO_STAMPS)/layout.sum: $(ECO)/patch.tcl $(START)/6_final.odb eco/functional.tcl \
+		eco/spares.tcl flow/route_layers.tcl $(FLOW_COMMON) FORCE
 	$(content_stamp)
 $(ECO_STAMPS)/route.sum: $(ECO)/1_patch.odb eco/route.tcl flow/route_layers.tcl $(FLOW_COMMON) FORCE
 	$(content_stamp)
-$(ECO_STAMPS)/final.sum: $(ECO)/5_eco.odb flow/final.tcl flow/merge_gds.py $(FLOW_COMMON) FORCE
+$(ECO_STAMPS)/final.sum: $(ECO)/5_eco.odb eco/final.tcl flow/merge_gds.py $(FLOW_COMMON) FORCE
 	$(content_stamp)
 
 $(ECO)/1_patch.odb: $(ECO_STAMPS)/layout.sum
@@ -280,7 +280,7 @@ $(ECO)/5_eco.odb: $(ECO_STAMPS)/route.sum
 	CHEST_BUILD=$(ECO) $(call run_layout,eco/route.tcl,$(ECO)/route.log)
 	@grep "^eco:" $(ECO)/route.log
 $(ECO)/6_final.gds: $(ECO_STAMPS)/final.sum
-	CHEST_BUILD=$(ECO) $(call run_layout,flow/final.tcl,$(ECO)/final.log)
+	CHEST_BUILD=$(ECO) $(call run_layout,eco/final.tcl,$(ECO)/final.log)
 	$(call run_gds_merge,$(ECO)/6_final.def,$@,$(PLATFORM)/KLayout/asap7.lyt,$(LEF_FILES),$(CELL_GDS)) > $(ECO)/gds.log 2>&1 \
 		|| { tail -5 $(ECO)/gds.log; exit 1; }
 $(ECO)/6_final.def $(ECO)/6_final.v $(ECO)/6_final.spef: $(ECO)/6_final.gds ;
@@ -323,7 +323,7 @@ ECO_CHECKS = $(ECO_SOURCES) CHECKS_FLOW=$(ECO) LAYOUT_NETLIST=$(ECO)/6_final.v S
 
 signoff: eco-final eco-equivalence
 	$(MAKE) views readback accumulator-slack accumulator-slack-bad clock-report $(ECO_CHECKS)
-	$(MAKE) own-checks hold-buffers hold-buffers-bad $(ECO_CHECKS)
+	$(MAKE) own-checks hold-buffers hold-buffers-bad spares-check spares-check-bad $(ECO_CHECKS)
 	signoff run signoff/chest_eco.toml --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_FLAGS)
 
 signoff-base: final equivalence-final views readback accumulator-slack accumulator-slack-bad clock-report

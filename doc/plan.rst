@@ -917,6 +917,126 @@ registers for it (SRAM clocks). The tightest hold paths left are the input
 ports, whose minimum delay is 0 at the mean arrival, and register pairs under
 different bank gates.
 
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds the saturation monitor to release 1.1's routed database as
+an ECO, because the modem top places release 1.1's abstract and its timing is
+closed. Every placed cell, the pins and the outline stay where they are, new
+cells go into free sites, and only the nets they touch are routed again.
+
+Start
+~~~~~
+
+Release 1.1's RTL and scripts are kept as they are, so ``make final`` still
+builds release 1.1's routed database in ``build/flow``. Its DEF and netlist
+must equal run 20's by SHA-256 (``eco/start.sha256``), and the ECO reads them
+only after that check. The RTL change and the bench's change are patches in
+``eco/`` that the Makefile applies to a copy of ``rtl/`` and ``tb/`` in
+``build/eco/src``, with a design description of its own. The base stages take
+release 1.1's RTL list from ``design.json`` and no command line can replace
+it, and a ``BUILD`` that names the ECO's folder stops make at once. The ECO's
+stages write only into ``build/eco``.
+
+Patch
+~~~~~
+
+The patched RTL is synthesized with the same script. Registers pair by their
+RTL names between the new netlist and the routed one. The patch
+(``eco/build_patch.py``) takes from the new netlist
+
+* the 40 registers that the routed netlist lacks (``u_saturation`` and
+  ``saturated_flag``), as scan flops of the same size and Vt,
+* the new next-state logic of the registers that ``eco/changed_registers.txt``
+  names, which are the registers whose next state the RTL change alters: the
+  reg_clk side's ``port_state``, ``request_level``, ``reg_ack`` and
+  ``reg_rdata``, and bits 17 to 0 of ``read_hold``,
+* and the fan-in cones of both, down to registers, clock gates, SRAMs and
+  ports, which are found in the routed netlist by name.
+
+That is 327 logic cells and two ICGx5 gates for the ``SAT_COUNT`` bank. The two
+gates of ``reg_rdata`` group the same registers in both netlists, so they stay
+and only their enable input is rewired. The old cones of the changed registers
+are then left without loads, and those 154 cells are removed. The sign-off
+configuration of the ECO lists exactly these under its frozen check's
+exceptions. Equivalence of the result with the new synthesis is sign-off's
+``equiv`` check, and the project's own equivalence job proves the routed
+netlist equal to the patched RTL, so a register missing from the list fails
+both.
+
+Clock taps and scan
+~~~~~~~~~~~~~~~~~~~
+
+A new gate's clock input joins the tree net that feeds an existing gate within
+40 um, the one whose registers' mean arrival is nearest the mean arrival of the
+registers that the new bank exchanges data with. A new flop without a gate
+joins an ungated leaf net within 40 um by the same rule, at most two new flops
+on one leaf, so that no leaf's arrival moves. The arrivals come from the
+start's extracted wires at FF.
+
+===========================  ==========================  =====================
+registers                    tap                         arrival, FF
+===========================  ==========================  =====================
+``SAT_COUNT``, two banks     nets of clockgate$_420 and  156.8 and 156.2 ps,
+                             clockgate$_9                target 159.0 ps
+``running_count``, 18 flops  nine leaves, two each       152.9 to 156.8 ps
+``flags``, ``slot_end``,     four leaves                 146.7 to 152.6 ps
+``saturated_flag``
+===========================  ==========================  =====================
+
+The 40 new flops join one chain as a block, latest clock first, between two of
+its flops whose arrivals bracket theirs as closely as any link does (at a cost
+of 30 ps against a perfect bracket), which is how release 1.1 orders its
+chains. That chain grows from 1,520 to 1,560 flops.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+The global router starts incrementally from the start's routes before the
+first edit. Fill is taken out, every start cell is held FIRM, the new cells
+start at the mean place of the cells they connect to and are legalized into
+the free sites, and the spare cells follow (Spare cells). The wires of the 805
+nets whose pins changed are removed, and the incremental global route routes
+them. Detailed routing then works on the whole block and finds them. Repair
+runs on the routed block, only on new cells and touched nets, since every start
+cell and every untouched net is marked dont-touch for it. Fill is laid again
+at the end. Sign-off's frozen check then compares placement, pins, pin order
+and outline with release 1.1's DEF.
+
+Timing of the ECO
+~~~~~~~~~~~~~~~~~
+
+The ECO times with the router's own extraction (``extract_parasitics
+-for_timing``, one RC corner from the kit's rules) and the SS and FF
+libraries. Release 1.1's stage reports used the extraction without
+``-for_timing``, which read hold on the input-port paths 40 ps lower than
+sign-off. On release 1.1's routed database the two read:
+
+===============================  ==========  ==========  ==========
+figure, release 1.1 (run 20)     plain       for timing  sign-off
+===============================  ==========  ==========  ==========
+setup, SS                        +48.5 ps    +19.5 ps    +24.9 ps
+hold, SS                         -31.5 ps    +33.7 ps    +33.1 ps
+hold, FF                         -22.4 ps    +11.8 ps    +11.7 ps
+worst hold path, FF              tone_last   derotator   derotator
+                                 input       scan link   scan link
+===============================  ==========  ==========  ==========
+
+So the ECO's hold figures stand for sign-off's, and its setup figures are
+about 5 ps pessimistic. Release 1.1's own scripts are not changed for this,
+since they must rebuild the start as it was.
+
+Recovering setup
+~~~~~~~~~~~~~~~~
+
+Setup fell from +42.1 to +24.9 ps in release 1.1 because the shallower tree
+puts the descrambler's Gold generator under gates whose branches differ: the
+path from ``product[4]`` to ``x2[10]`` is launched about 67 ps after its
+capture. The ECO leaves it, since it may not move start cells. A base-layer
+release could recover it by putting the Gold generator's registers in one bank
+under one gate, or by building their gates' branches to the same arrival (a
+skew group in the tree). Either needs a new tree, which an ECO cannot give.
+
 Verification
 ------------
 

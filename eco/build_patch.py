@@ -313,6 +313,7 @@ def main():
     report.append(f"pins rewired: {len(reconnect)}")
     report.append(f"dead cells of the start: {len(dead)}")
     report.append("dead cells by kind: " + ", ".join(f"{m} {c}" for m, c in Counter(start.cells[n][0] for n in dead).most_common()))
+    report.append("removed cells: " + " ".join(sorted(dead)))
     report.append("added registers: " + " ".join(added))
     report.append("changed registers: " + " ".join(changed))
     report.append("reused clock gates: " + " ".join(f"{start_gate} (enable of {gate})" for gate, start_gate in sorted(reused_gates.items())))

@@ -19,9 +19,8 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus FIRM }
 }
 
-# Repair may only work on what the ECO touched. The start was signed off as
-# it is, and the router's own extraction reads some of its hold paths lower
-# than sign-off does, so its cells and untouched nets are kept from repair.
+# Repair may only work on what the ECO touched: the start was signed off as it
+# is, so its cells and untouched nets are kept from repair.
 set touched [dict create]
 foreach name [split [string trim [read_file $reports/eco_touched_nets.txt]] \n] { dict set touched $name 1 }
 foreach item $held { [lindex $item 0] setDoNotTouch 1 }
@@ -42,13 +41,13 @@ source flow/route_layers.tcl
 detailed_route -output_drc $reports/eco_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 0
 
 # repair on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_stage eco_routed
 if {[info commands eco_repair] ne ""} {
     eco_repair
 }
 global_connect
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_stage eco_repaired
 
 foreach item $held {

@@ -322,8 +322,11 @@ set moved 0
 foreach inst $spares location $moved_from {
     if {[$inst getLocation] ne $location} { incr moved }
 }
-filler_placement -prefix FILLER_SPARE_ $spare_fill
-check_placement
+# In the ECO, fill comes back only after routing and repair.
+if {![info exists spare_leave_gaps]} {
+    filler_placement -prefix FILLER_SPARE_ $spare_fill
+    check_placement
+}
 
 # dont_touch
 foreach inst $spares { set_dont_touch [$inst getName] }

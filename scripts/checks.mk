@@ -237,7 +237,7 @@ check_spares = python3 scripts/check_spares.py $(1) --plan eco/spares.tcl --sett
 	$(addprefix --lef ,$(LEF_FILES))
 spares_def_present = test -s $(SPARES_DEF) || { echo "$@: $(SPARES_DEF) is missing"; exit 1; }
 
-.PHONY: spares-check spares-check-bad spares-trial
+.PHONY: spares-check spares-check-bad
 
 spares-check:
 	@$(spares_def_present)
@@ -260,11 +260,3 @@ spares-check-bad:
 		grep "check_spares: FAIL" $(CHECKS)/spares_bad/$$fault.log; \
 	done
 	@echo "$@: failed as expected"
-
-# Spares placed and their ties routed on a copy of a routed database
-# (SPARES_FROM), written as the final files of BUILD.
-spares-trial:
-	@test -s "$(SPARES_FROM)" || { echo "$@: SPARES_FROM must name a routed database"; exit 1; }
-	@mkdir -p $(BUILD)/reports
-	CHEST_SPARES_FROM=$(SPARES_FROM) $(call run_layout,tests/cases/spares/trial.tcl,$(BUILD)/spares_trial.log)
-	@grep "^spares" $(BUILD)/spares_trial.log

@@ -1,0 +1,26 @@
+# Final layout of chest's ECO: fill, checks and the files for sign-off
+
+set design_db $::env(CHEST_BUILD)/5_eco.odb
+set ::clock_tree_built 1
+source flow/setup.tcl
+source flow/reports.tcl
+
+# fill, in the gaps that the start's fill and the new cells leave
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement
+
+# checks
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+# Written before extraction, which drops the router's patches.
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog -remove_cells {FILLER*} $build/6_final.v
+
+# final timing on extracted wires
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+report_stage final
