@@ -180,7 +180,9 @@ rounded value lies outside -2048..2047 before it is clipped. Only the upper
 limit can be passed: values from 32,760 up saturate, since 32,760 is 2047.5, a
 tie that rounds to the even 2048. A value of 32,744 (2046.5) rounds to 2046 and
 values from 32,745 to 32,759 round to 2047, and none of them saturates. The
-lowest value, -32,768, rounds to exactly -2048 and does not saturate either.
+lowest value, -32,768, rounds to exactly -2048 and does not saturate either,
+even where the estimate chain clipped it there (specification, Saturation
+monitor).
 
 ``STATUS.EST_SATURATED`` is set by every saturated value, I or Q, of either
 layer. It stays set until software writes 1 to bit 6 of ``STATUS``. When a
@@ -291,4 +293,6 @@ two writes to one register                 the later one wins (the port carries
                                            one transfer at a time)
 saturation and bit 6 clear in one cycle    ``EST_SATURATED`` stays set
 ``SAT_COUNT`` read and load in one cycle   the read returns the previous count
+``STATUS`` read meets the bit 6 set        the read returns bit 6 as it was, the
+                                           next read sees it set
 =========================================  ==========================================

@@ -483,7 +483,8 @@ Test
 ----
 
 Every flop is a scan flop except the reset synchronizers' asynchronous stages.
-Eight chains never mix domains: seven equal ``clk`` chains and one ``reg_clk``
+Eight chains never mix domains: seven equal ``clk`` chains (1,520 or 1,521
+flops, one of them 1,560 since release 1.2's ECO) and one ``reg_clk``
 chain. They are stitched by location after global placement and again once
 the clock tree is built, in the tree's order. The order is a walk of the tree
 from its root in which, at every net, the branches are taken in falling order
@@ -713,16 +714,18 @@ a quarter of the macro's height from its bottom when the pins face east and
 from its top when they face west, so the two groups of a shared channel stand
 42 um apart. The site of the east grid that falls in the keep-out is dropped.
 
-**Placement.** The spares go into the fill of the routed database, and no other
-cell moves. Each group's cells are taken widest first, and each goes to the
-free place nearest its site, so a group spans about 3 um. Only the fill cells
-under those places come out, and the remains of cut fill runs are filled
-again. The spares and their tie nets are dont-touch, so the routed repair
+**Placement.** The spares go into the free sites of the routed database, and no
+other cell moves. Each group's cells are taken widest first, and each goes to
+the free place nearest its site, so a group spans about 3 um. Placed on a
+database with fill, the script takes out only the fill cells under those
+places and fills the remains of cut runs again. In the ECO the fill is already
+out (Release 1.2 ECO) and comes back after routing. The spares and their tie nets are dont-touch, so the routed repair
 leaves them alone, and the ECO's incremental route wires the ties. Groups are
 numbered from west to east, and a cell is named by its group, kind and index
 (``spare_g07_nand2_1``, ``spare_g07_tielo``, tie net ``spare_g07_low``).
 
-On a copy of run 20's routed database the spares took out 4,072 fill cells.
+On a copy of run 20's routed database, with its fill, the spares took out
+4,072 fill cells.
 The worst point lay 35.2 um from its nearest complete group, at the east edge
 just below the keep-out. Placement took 1.6 s, and routing the 38 tie nets
 took 1.2 s of global and 3.6 s of detailed routing, which ended with no
@@ -999,9 +1002,17 @@ the free sites, and the spare cells follow (Spare cells). The wires of the 805
 nets whose pins changed are removed, and the incremental global route routes
 them. Detailed routing then works on the whole block and finds them. Repair
 runs on the routed block, only on new cells and touched nets, since every start
-cell and every untouched net is marked dont-touch for it. Fill is laid again
-at the end. Sign-off's frozen check then compares placement, pins, pin order
-and outline with release 1.1's DEF.
+cell and every untouched net is marked dont-touch for it. It is the router's
+routed repair, which routes and extracts again after each round and keeps a
+round only if it gained, so its buffers leave it routed. Fill is laid again at
+the end, and the final stage stops if any net with two or more pins has no
+wire. Sign-off's frozen check then compares placement, pins, pin order and
+outline with release 1.1's DEF. It leaves fill cells out of the comparison.
+
+A tap adds two clock pins and their wire to a leaf, so the start registers on
+a tapped net are clocked a little later. The final stage reports, for every
+tapped net, the arrival at its start registers before and after, and the worst
+setup and hold slack of the paths that end at them.
 
 Timing of the ECO
 ~~~~~~~~~~~~~~~~~

@@ -197,6 +197,29 @@ proc gated_sinks {gate} {
     return $sinks
 }
 
+# start registers clocked from a tree net, through buffers and gates
+proc registers_below {net} {
+    set registers {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[lsearch -exact $::created $inst] >= 0} continue
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master]} {
+                lappend registers $inst
+            } elseif {[regexp {^(BUF|INV|ICG)} $master]} {
+                set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+                if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+            }
+        }
+    }
+    return $registers
+}
+
 set tap_reach [expr {round(40 * $dbu)}]
 set leaf_limit 2
 
@@ -281,10 +304,13 @@ foreach item $eco_clock_pins {
     }
     if {$best eq ""} { error "eco: no clock tap on $root within reach of $name" }
     lassign $best cost net arrival beside
+    set below [registers_below $net]
+    set start_arrival [mean_arrival $below]
     [$inst findITerm $pin] connect $net
     dict incr taken [$net getName]
     lappend touched_nets [$net getName]
-    set line [format "%s %s: net %s beside %s, arrival %.1f ps for a target of %.1f ps" $name $pin [$net getName] $beside $arrival $target]
+    set line [format "%s %s: net %s beside %s, arrival %.1f ps for a target of %.1f ps, %d start registers below at %.1f ps" \
+        $name $pin [$net getName] $beside $arrival $target [llength $below] $start_arrival]
     puts $handle $line
     puts "eco: $line"
 }
