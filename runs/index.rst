@@ -211,3 +211,21 @@ without the SRAMs. Runs 1 to 8 are at two lanes, runs 9 on at one.
      - 0
      - 9,265
      - `release 1.1 <21_release_run.rst>`_
+   * - 22
+     - release 1.1 rebuilt from a clean checkout to GDS, as the ECO's start
+     - same DEF as run 20
+     - 0
+     - same DEF as run 20
+     - 11
+     - not run
+     - 9,265
+     - `ECO start <22_eco_start.rst>`_
+   * - 23
+     - release 1.2 ECO to GDS, sign-off groups without the bench, PARTIAL
+     - sign-off +24.8
+     - 0
+     - sign-off +11.7
+     - no new edge
+     - 0 (router)
+     - 9,408
+     - `ECO layout <23_eco_layout.rst>`_
