@@ -240,11 +240,11 @@ $(ECO)/design.json: $(ECO_STAMPS)/source.sum
 	cp -r rtl tb design.json $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
 	python3 eco/source_design.py $(ECO_SRC) > $@
-	cd $(ECO_SRC) && find rtl tb -type f | sort | xargs sha256sum > ../source.sha256
-$(ECO)/source.sha256: $(ECO)/design.json ;
+	cd $(ECO_SRC) && find rtl -type f | sort | xargs sha256sum > ../rtl.sha256
+$(ECO)/rtl.sha256: $(ECO)/design.json ;
 
-$(ECO_STAMPS)/synth.sum: $(ECO)/design.json $(ECO)/source.sha256 tools/synth.tcl constraints/chest_func.sdc constraints/chest_timing.sdc \
-		constraints/chest_ports.sdc FORCE
+$(ECO_STAMPS)/synth.sum: $(ECO)/rtl.sha256 tools/synth.tcl constraints/chest_func.sdc constraints/chest_timing.sdc \
+		constraints/chest_ports.sdc FORCE | $(ECO)/design.json
 	$(content_stamp)
 
 $(ECO)/synth/chest.v: $(ECO_STAMPS)/synth.sum
@@ -365,8 +365,11 @@ accumulator-slack-bad:
 # run and never start a stage, so a missing input stops them. PICTURE_RUN names
 # the run in the pictures' captions.
 PICTURE_RUN ?= $(BUILD)
-PICTURE_WORK ?= $(BUILD)/picture
-PICTURE_INPUTS := $(BUILD)/6_final.gds $(BUILD)/6_final.def $(BUILD)/4_route.odb $(BUILD)/reports/congestion_repaired.rpt
+PICTURE_LAYOUT ?= $(BUILD)
+PICTURE_ROUTE_DB ?= $(PICTURE_LAYOUT)/4_route.odb
+PICTURE_CONGESTION ?= $(PICTURE_LAYOUT)/reports/congestion_repaired.rpt
+PICTURE_WORK ?= $(PICTURE_LAYOUT)/picture
+PICTURE_INPUTS := $(PICTURE_LAYOUT)/6_final.gds $(PICTURE_LAYOUT)/6_final.def $(PICTURE_ROUTE_DB) $(PICTURE_CONGESTION)
 
 .PHONY: picture
 picture:
@@ -374,13 +377,13 @@ picture:
 		test -s $$input || { echo "picture: $$input is missing"; exit 1; }; \
 	done
 	@mkdir -p $(PICTURE_WORK)
-	CHEST_PICTURE_GDS=$(BUILD)/6_final.gds CHEST_PICTURE_DEF=$(BUILD)/6_final.def CHEST_PICTURE=doc/images/layout.png \
+	CHEST_PICTURE_GDS=$(PICTURE_LAYOUT)/6_final.gds CHEST_PICTURE_DEF=$(PICTURE_LAYOUT)/6_final.def CHEST_PICTURE=doc/images/layout.png \
 		CHEST_PICTURE_REAL=doc/images/layout_real.png CHEST_PICTURE_RUN="$(PICTURE_RUN)" \
 		$(PYTHON_EXE) scripts/layout_picture.py
-	CHEST_GUIDES=$(PICTURE_WORK)/route_guides.txt \
+	CHEST_ROUTE_DB=$(PICTURE_ROUTE_DB) CHEST_GUIDES=$(PICTURE_WORK)/route_guides.txt \
 		$(call run_layout,scripts/route_guides.tcl,$(PICTURE_WORK)/route_guides.log)
 	@grep "^route_guides:" $(PICTURE_WORK)/route_guides.log
-	CHEST_GUIDES=$(PICTURE_WORK)/route_guides.txt CHEST_CONGESTION_REPORT=$(BUILD)/reports/congestion_repaired.rpt \
+	CHEST_GUIDES=$(PICTURE_WORK)/route_guides.txt CHEST_CONGESTION_REPORT=$(PICTURE_CONGESTION) \
 		CHEST_PICTURE=doc/images/congestion.png CHEST_PICTURE_RUN="$(PICTURE_RUN)" \
 		$(PYTHON_EXE) scripts/congestion_picture.py
 

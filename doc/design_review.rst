@@ -9,8 +9,12 @@ was written, which added L1a to L1e. Release 1.1's changes (gated SRAM clocks,
 wider clock-gate banks and the scan stitch after the tree) were read the same
 way against the requirements and the changed plan, in ordinary operation, scan
 shift, reset in each domain, register-port weight writes during a slot and
-stalls on both streams, which added P1a to P3a. Each row names the test or run
-that covers it. The bench runs are those of ``tb/chest_tb.sv``
+stalls on both streams, which added P1a to P3a. Release 1.2's changed
+specification and ECO plan were read the same way against the requirements,
+in ordinary operation at both lane counts, resets in both domains,
+write-1-to-clear, stalls on both streams, scan shift and capture of the new
+flops and timing at the new clock taps, which added E1 to E8. Each row names
+the test or run that covers it. The bench runs are those of ``tb/chest_tb.sv``
 (``+test=NAME``), and the cases are in ``tests/cases/``.
 
 .. list-table::
@@ -240,3 +244,78 @@ that covers it. The bench runs are those of ``tb/chest_tb.sv``
        buffers by design
      - Run 18; the hold-buffer report of run 20 (28 buffers on 25 scan
        links); the scan shift simulation of every chain
+   * - E1
+     - The ECO's steps end with the routed repair and fill, with no routing
+       after repair, so a hold buffer that repair adds (the new chain's entry
+       link is 30 ps short of a perfect bracket) would be left unrouted
+     - high
+     - The plan now says that the repair is the router's routed repair,
+       which routes and extracts again after each round, and the ECO's final
+       stage stops when any net with two or more pins has no wire
+     - The final stage's wire check in every ECO build (runs 23 and 24);
+       sign-off's routing and LVS groups, run 24
+   * - E2
+     - Two new flops and their wire on a leaf delay every start register on
+       it, and repair may not touch the start's paths, so a tap could take a
+       start hold path below the routed margin
+     - medium
+     - The final stage reports every tapped net's start registers: arrival at
+       FF before and after, and the worst setup and hold slack of the paths
+       that end at them. The plan no longer says that no arrival moves
+     - ``build/eco/reports/final_taps.txt``: +0.6 to +6.9 ps, worst hold
+       +19.7 ps at FF and worst setup +178.1 ps at SS (run 23); sign-off's
+       slack group, run 24
+   * - E3
+     - A ``V`` clipped to -32,768 by the estimate chain's earlier rounding
+       rounds to exactly -2048 and is not counted, so overload on the negative
+       side is never reported
+     - medium
+     - Not changed: the specification counts only what the rounding to 12
+       bits clips, and -32,768 rounds to the limit. Both documents now say
+       that the monitor sees the positive side only and that software reads
+       it as a lower bound
+     - Model self-test (a value of -32,768 is not counted); the saturation
+       case, which holds values at -32,768 and checks the count
+   * - E4
+     - The spare-cell subsection said only the fill under each spare comes
+       out, the ECO section that all fill does, and the frozen check's
+       exceptions did not say which
+     - low
+     - The ECO takes all fill out and lays it once after routing, and the
+       spare-cell subsection says that its own fill handling applies only on
+       a database with fill. Sign-off's frozen check leaves fill out of its
+       comparison, which its first run showed
+     - Sign-off's frozen group, runs 23 and 24
+   * - E5
+     - Nothing in the plan connects the new gates' test enable to
+       ``scan_en``, so in shift the ``SAT_COUNT`` flops would be clocked only
+       when their gate's enable happened to be high
+     - low
+     - The ECO joins the test enables of the new flops and gates to the
+       ``scan_en`` net of the nearest flop or gate of their kind, and the plan
+       says so
+     - The scan shift simulation through every chain of the ECO's routed
+       netlist, run 24
+   * - E6
+     - All 40 new flops join one chain, which then holds 1,560 flops against
+       1,520 in the others, against the plan's equal chains
+     - low
+     - The plan gives the ECO's chain lengths. A block keeps one bracket
+       link, and the scan check traces the lengths from the netlist
+     - The scan shift simulation, run 24
+   * - E7
+     - Each spare group's TIELO drives 51 pins, which a fanout limit could
+       fail on all 38 tie nets
+     - low
+     - Not changed: neither the kit's Liberty nor the SDC sets a fanout
+       limit, and sign-off's electrical group says so
+     - Sign-off's electrical group, runs 23 and 24
+   * - E8
+     - The ordering table did not give the outcome of a ``STATUS`` read
+       served in the cycle in which bit 6 is set
+     - low
+     - Row added: the read returns the bit as it was, and the next read sees
+       it set
+     - Interface description, Ordering; not tested cycle by cycle, since the
+       bench cannot place a read in one ``clk`` cycle across the
+       asynchronous port

@@ -7,15 +7,21 @@ top needs to place, connect, power, time and test a copy. The ports and
 registers are specified in the interface description (``doc/interface.rst``),
 and the algorithm in the specification.
 
-The physical and timing figures below are those of release 1.1, from the
-routed block of the runs table's run 20 and from the read-back of its views.
+The physical and timing figures below are those of release 1.2, the ECO's
+routed block of the runs table's run 24 and the read-back of its views, with
+release 1.1's where they differ. Release 1.2 adds the saturation monitor
+(``STATUS`` bit 6 and ``SAT_COUNT``, interface description) and spare cells,
+and reads ``ID`` as 0x43480002. Its abstract LEF is the same file as release
+1.1's, pins and obstructions alike, so a top that placed release 1.1 takes
+release 1.2 with new GDS, netlist, SPEF and Liberty only.
 
 Views
 -----
 
-``make views`` writes the hand-off set into ``build/flow/views/`` from the
-routed database, and ``make readback`` reads each view once more in the tool
-that uses it.
+``make signoff`` writes the hand-off set of release 1.2 into
+``build/eco/views/`` from the ECO's routed database, and reads each view once
+more in the tool that uses it (``make views readback VIEW_LAYOUT=build/eco``).
+``make views`` alone writes release 1.1's set into ``build/flow/views/``.
 
 =======================  ==========================================================
 view                     contents
@@ -151,14 +157,15 @@ top needs no synchronizer of its own.
 =============  =======  ================  =========  =========  =========
 clock          period   use               SS         TT         FF
 =============  =======  ================  =========  =========  =========
-``clk``        941 ps   core              273.4 ps   200.7 ps   160.2 ps
-``reg_clk``    4 ns     register port     81.8 ps    60.8 ps    48.9 ps
+``clk``        941 ps   core              273.8 ps   200.9 ps   160.4 ps
+``reg_clk``    4 ns     register port     81.8 ps    60.9 ps    48.9 ps
 =============  =======  ================  =========  =========  =========
 
 The three right-hand columns give the insertion delay, the mean clock arrival
 at the block's registers counted from the clock pin, as the Liberty headers
-state it. At the port registers ``clk`` arrives within 15.1 ps of its mean at SS
-(sign-off's port skew check).
+state it. They moved by 0.4 ps or less in release 1.2. At the port registers
+``clk`` arrives within 15.1 ps of its mean at SS (sign-off's port skew check,
+release 1.1).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -182,12 +189,12 @@ scan ports, every chain (shift mode)   both      2.0 ns      2.0 ns
 
 In the hand-off SDCs the budgets are written against the clock pins, shifted
 by the mean register arrival of the routed block. That arrival was measured
-with the SDC's driver model (``BUFx2``) on the clock pin, and it is 282.5 ps
-(SS) and 164.4 ps (FF) for ``clk``, and 92.9 ps (SS) and 53.8 ps (FF) for
-``reg_clk``. The SS figure sets every ``-max`` delay and the FF figure every
-``-min`` delay. For example, the tone inputs get
-``-max 662.5`` (380 + 282.5) and ``-min 164.4``, and the estimate outputs
-``-max 142.5`` (425 - 282.5) and ``-min -164.4``. The budgets in the table
+with the SDC's driver model (``BUFx2``) on the clock pin, and it is 282.9 ps
+(SS) and 164.6 ps (FF) for ``clk``, and 92.9 ps (SS) and 53.8 ps (FF) for
+``reg_clk`` (release 1.1: 282.5 and 164.4 ps for ``clk``). The SS figure sets
+every ``-max`` delay and the FF figure every ``-min`` delay. For example, the
+tone inputs get ``-max 662.9`` (380 + 282.9) and ``-min 164.6``, and the
+estimate outputs ``-max 142.1`` (425 - 282.9) and ``-min -164.6``. The budgets in the table
 above hold for a top whose clocks reach the block's registers with these
 latencies after the clock edge at its own driver. A top whose clocks arrive
 later or earlier must shift the SDC's numbers by the difference.
@@ -201,16 +208,18 @@ alone. Inputs meet hold for a minimum input delay of 0 ps at the mean register
 arrival, so the top needs no hold padding on the block's side of a port. The
 SRAM clocks lead their request registers, which removed most hold buffers at
 the SRAM inputs, and the scan chains follow the clock tree. The routed block
-holds 1,833 hold buffers (147 um2), against 8,790 in release 1.0.
+of release 1.2 holds 1,827 hold buffers, against 1,833 in release 1.1 and
+8,790 in release 1.0. The ECO removed eight with the old logic it replaced
+and added two.
 
-=====================================  ===============  ===============
-hold buffers, by the pin a chain ends  release 1.0      release 1.1
-=====================================  ===============  ===============
-scan inputs                            2,593            28
-flop data inputs                       562              1,077
-SRAM inputs and their inverters        5,585            693
-other                                  50               35
-=====================================  ===============  ===============
+=====================================  ===========  ===========  ===========
+hold buffers, by the pin a chain ends  release 1.0  release 1.1  release 1.2
+=====================================  ===========  ===========  ===========
+scan inputs                            2,593        28           29
+flop data inputs                       562          1,077        1,070
+SRAM inputs and their inverters        5,585        693          693
+other                                  50           35           35
+=====================================  ===========  ===========  ===========
 
 Resets
 ------
@@ -290,7 +299,9 @@ the test program takes it from the scan netlist as well.
 chain      clock       flops       ports
 =========  ==========  ==========  =====================================
 0 to 6     clk         1,520 or    ``scan_in[6:0]``, ``scan_out[6:0]``
-                       1,521
+                       1,521, and
+                       1,560 in
+                       chain 1
 7          reg_clk     89          ``scan_in[7]``, ``scan_out[7]``
 =========  ==========  ==========  =====================================
 
@@ -303,7 +314,8 @@ pin            functional mode  shift mode
 
 In shift mode both clocks run at 10 ns, every clock gate is open through its
 test enable, and the reset synchronizers pass the reset pins through. A load
-of the longest chain takes 1,521 cycles (15.2 us). Outside test mode every
+of the longest chain takes 1,560 cycles (15.6 us). Release 1.2's 40 new flops
+form one block in chain 1, which release 1.1 had at 1,520 flops. Outside test mode every
 ``scan_out`` is held at 0 by a gate at its chain's end.
 
 Spare cells
@@ -314,8 +326,7 @@ groups spread over the logic area (1.4% of its cells, 113 um2). They are on
 the block's VDD and VSS like every other cell, with their inputs tied low and
 their outputs open, so they draw only leakage (about 0.1 uW at TT) and add
 no path to the timing models. They appear in the hand-off netlist under names
-that begin with ``spare_g``. The 76 spare flops are on no scan chain, and the
-chain lengths above are unchanged. A metal-only fix keeps the outline, the
+that begin with ``spare_g``. The 76 spare flops are on no scan chain. A metal-only fix keeps the outline, the
 pins and the base layers, and comes with new views.
 
 What was not checked

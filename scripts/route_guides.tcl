@@ -1,8 +1,8 @@
 # Global routes, tracks and obstructions of the routed block, for the congestion map
 
 source flow/settings.tcl
-set build $::env(CHEST_BUILD)
-read_db $build/4_route.odb
+set route_db $::env(CHEST_ROUTE_DB)
+read_db $route_db
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set out [open $::env(CHEST_GUIDES) w]
@@ -13,7 +13,7 @@ set die [$block getDieArea]
 puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 set gcells [$block getGCellGrid]
 if {$gcells eq "NULL"} {
-    error "$build/4_route.odb has no gcell grid"
+    error "$route_db has no gcell grid"
 }
 puts $out "gridx [$gcells getGridX]"
 puts $out "gridy [$gcells getGridY]"
@@ -106,6 +106,6 @@ foreach net [$block getNets] {
 }
 close $out
 if {$count == 0} {
-    error "$build/4_route.odb holds no global routes"
+    error "$route_db holds no global routes"
 }
-puts "route_guides: $count guides from $build/4_route.odb"
+puts "route_guides: $count guides from $route_db"
