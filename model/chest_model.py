@@ -36,6 +36,8 @@ CORDIC_START = 39797
 HALF_TURN = 32768
 TURN = 65536
 SUM_LIMIT = 1 << 29
+OUTPUT_SHIFT = 4
+OUTPUT_WIDTH = 12
 
 
 @dataclass(frozen=True)
@@ -364,10 +366,22 @@ def dmrs_phase(angles, settings, chain):
 
 # Output pass
 
+def clipped(values):
+    """Where the output rounding rs(v, 4, 12) clips, that is, where rnd(v, 4) lies outside 12 bits."""
+    rounded = rnd(np.asarray(values, dtype=np.int64), OUTPUT_SHIFT)
+    limit = 1 << (OUTPUT_WIDTH - 1)
+    return (rounded >= limit) | (rounded < -limit)
+
+
+def saturated(values):
+    return int(np.count_nonzero(clipped(values)))
+
+
 def output_pass(memories, settings, weights, table, options=DEFAULT):
-    """Estimates[symbol, chain, subcarrier, lane, part] as 12-bit values."""
+    """Estimates[symbol, chain, subcarrier, lane, part] as 12-bit values, and the 16-bit values before rounding."""
     atan = options.atan_table
     estimates = np.zeros((SYMBOLS, CHAINS, SUBCARRIERS, LAYERS, 2), dtype=np.int64)
+    values = np.zeros_like(estimates)
     for chain in range(CHAINS):
         rotations = (cs(0, atan), cs(-table[settings.d1, chain], atan))
         for lane in range(LAYERS):
@@ -377,8 +391,9 @@ def output_pass(memories, settings, weights, table, options=DEFAULT):
                 phase = cs(table[symbol, chain], atan)
                 value = estimate_chain(filtered, rotations, weights.time[symbol], phase)
                 for part in range(2):
-                    estimates[symbol, chain, :, lane, part] = rs(value[part], 4, 12, "output")
-    return estimates
+                    values[symbol, chain, :, lane, part] = value[part]
+                    estimates[symbol, chain, :, lane, part] = rs(value[part], OUTPUT_SHIFT, OUTPUT_WIDTH, "output")
+    return estimates, values
 
 
 def estimate_words(estimates):
@@ -403,9 +418,44 @@ class SlotResult:
     phase2: list
     angle_table: dict
     estimates: np.ndarray = field(repr=False)
+    values: np.ndarray = field(repr=False)
 
     def words(self):
         return estimate_words(self.estimates)
+
+    # SAT_COUNT and STATUS.EST_SATURATED after the slot
+    def saturated(self):
+        return saturated(self.values)
+
+    def sets_saturated_flag(self):
+        return self.saturated() > 0
+
+    def saturated_by_beat(self):
+        """Running count of clipped values at the end of every estimate beat, in stream order."""
+        return np.cumsum(clipped(self.values).reshape(ESTIMATE_BEATS, -1).sum(axis=1))
+
+    def clipping_stretch(self):
+        """First beat and length of the longest run of beats that each hold a clipped value."""
+        beats = clipped(self.values).reshape(ESTIMATE_BEATS, -1).any(axis=1)
+        edges = np.flatnonzero(np.diff(np.concatenate(([0], beats.astype(np.int8), [0]))))
+        if len(edges) == 0:
+            return 0, 0
+        starts, ends = edges[0::2], edges[1::2]
+        longest = int(np.argmax(ends - starts))
+        return int(starts[longest]), int(ends[longest] - starts[longest])
+
+
+def saturation_word(result):
+    """A line of saturation.hex: SAT_COUNT after the slot in bits 51:32, its clipping stretch below.
+
+    The stretch is the slot's longest run of beats that each hold a clipped
+    value, first beat in bits 31:16 and length in bits 15:0. A dropped slot
+    has no estimates and gives zero.
+    """
+    if result is None:
+        return 0
+    first, beats = result.clipping_stretch()
+    return result.saturated() << 32 | first << 16 | beats
 
 
 def run_slot(samples, settings, image, options=DEFAULT):
@@ -431,8 +481,9 @@ def run_slot(samples, settings, image, options=DEFAULT):
         table[settings.d0, chain] = 0
         table[settings.d1, chain] = phase2[chain]
 
-    estimates = output_pass(memories, settings, weights, table, options)
-    return SlotResult(settings, raw_dmrs, raw_ptrs, memories, filtered, pass1, phase1, pass2, phase2, table, estimates)
+    estimates, values = output_pass(memories, settings, weights, table, options)
+    return SlotResult(settings, raw_dmrs, raw_ptrs, memories, filtered, pass1, phase1, pass2, phase2, table,
+                      estimates, values)
 
 
 # Tone stream framing
@@ -528,10 +579,12 @@ def main():
     tones = [(word >> 64, word & ((1 << 64) - 1)) for word in read_hex(arguments.case / "tones.hex")]
     expected = read_hex(arguments.case / "estimates.hex")
     expected_kinds = read_hex(arguments.case / "slot_kind.hex")
+    expected_saturation = read_hex(arguments.case / "saturation.hex")
 
     words, kinds, results = estimate_stream(tones, settings, image)
     for index, result in enumerate(results):
-        print(f"slot {index}: kind {kinds[index]} {settings[index]}")
+        clipped_values = result.saturated() if result is not None else 0
+        print(f"slot {index}: kind {kinds[index]} {settings[index]}, {clipped_values} values clipped")
         if result is not None and arguments.groups:
             print_groups("pass 1", result.pass1, result.phase1)
             print_groups("pass 2", result.pass2, result.phase2)
@@ -541,6 +594,10 @@ def main():
         problems.append(f"sizes {sizes[:3]} against {[len(settings), len(tones), len(words)]}")
     if kinds != expected_kinds:
         problems.append(f"slot kinds {expected_kinds} against {kinds}")
+    saturation = [saturation_word(result) for result in results]
+    if saturation != expected_saturation:
+        problems.append(f"saturation words {[hex(word) for word in expected_saturation]} against "
+                        f"{[hex(word) for word in saturation]}")
     mismatches = [index for index, (a, b) in enumerate(zip(words, expected)) if a != b]
     if len(words) != len(expected) or mismatches:
         first = mismatches[0] if mismatches else min(len(words), len(expected))

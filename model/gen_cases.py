@@ -32,6 +32,8 @@ class Slot:
     walk_degrees: float = 3.0
     ramp_degrees: tuple = (0.0, 0.0)
     full_scale: bool = False
+    flips: float = 0.1
+    flat_gains: tuple = None
 
 
 @dataclass
@@ -43,6 +45,8 @@ class Case:
     early_beats: int = 2000
     discarded_beats: int = 90
     stale_first_dmrs: bool = False
+    check: object = None
+    seeds: int = 1
 
 
 # Weight sets that no slot of a case selects still hold distinct designs, so a
@@ -124,14 +128,72 @@ def case_list():
     ], {1: channel.Design(200e-9, 25, 3, 10, 0.5), 2: channel.Design(200e-9, 25, 2, 11, 0.5),
         3: channel.Design(200e-9, 25, 9, 12, 0.5)}, stale_first_dmrs=True)
 
-    return [workload, settings, resets, fullscale, framing, pilots, phase_ramps]
+    # Slot 0 holds values at and around both clipping limits, slot 1 is
+    # dropped, slot 2 clips a value of every beat from its first beat on, and
+    # slot 3 clips only Q values of layer 1, so a flag taken from fewer than
+    # all four values of a beat misses it. The seed is searched until slot 0
+    # holds every kind of limit value.
+    saturation = Case("saturation", 10, [
+        Slot(Settings(3, 10, 1, 2, 60, 0x0ACE), amplitude=22000),
+        Slot(Settings(3, 10, 1, 2, 60, 0x0ACE), kind=EARLY_LAST),
+        Slot(Settings(2, 11, 4, 5, 61, 0x0ACE), full_scale=True, flips=0.0, flat_gains=((1, 1), (1, 1))),
+        Slot(Settings(2, 11, 2, 5, 62, 0x0ACE), snr_db=40, amplitude=40000, flat_gains=((0.3, 1j), (0.3, 1j))),
+    ], {2: channel.Design(200e-9, 25, 3, 10, 0.5), 5: channel.Design(100e-9, 35, 2, 11, 0.5)},
+        check=check_saturation, seeds=40)
+
+    return [workload, settings, resets, fullscale, framing, pilots, phase_ramps, saturation]
+
+
+# Saturation case
+LIMIT_VALUES = {
+    "tie 32760, clipped": lambda values: values == 32760,
+    "32745 to 32759, exactly 2047": lambda values: (values > 32744) & (values < 32760),
+    "tie 32744, 2046": lambda values: values == 32744,
+    "-32768 to -32761, exactly -2048": lambda values: values < -32760,
+    "tie -32760, exactly -2048": lambda values: values == -32760,
+}
+RESET_BEAT = 5000
+STRETCH_BEATS = 2000
+
+
+def check_saturation(results):
+    """Problems of the saturation case, and lines that describe it."""
+    problems, lines = [], []
+    limits, _, dense, upper = results
+    for name, select in LIMIT_VALUES.items():
+        found = int(np.count_nonzero(select(limits.values)))
+        lines.append(f"  slot 0: {found} values {name}")
+        if found == 0:
+            problems.append(f"slot 0 holds no value {name}")
+
+    first, beats = dense.clipping_stretch()
+    partial = int(dense.saturated_by_beat()[RESET_BEAT - 1])
+    lines.append(f"  slot 2: every beat from {first} to {first + beats - 1} clips a value, "
+                 f"{partial} values clipped in the first {RESET_BEAT} beats")
+    if first > RESET_BEAT or beats < STRETCH_BEATS or partial == 0:
+        problems.append("slot 2 does not clip from its start on")
+
+    clipped = model.clipped(upper.values)
+    elsewhere = int(np.count_nonzero(clipped)) - int(np.count_nonzero(clipped[..., 1, 1]))
+    lines.append(f"  slot 3: {upper.saturated()} values clipped, {elsewhere} of them outside the Q values of layer 1")
+    if elsewhere:
+        problems.append("slot 3 clips values other than the Q values of layer 1")
+
+    counts = [result.saturated() for result in (limits, dense, upper)]
+    if 0 in counts or len(set(counts)) != len(counts):
+        problems.append(f"slots 0, 2 and 3 clip {counts} values, all different and none zero expected")
+    return problems, lines
 
 
 def slot_samples(rng, slot):
-    response = channel.multipath(rng, slot.delay_span, slot.amplitude)
-    phase = channel.common_phase(rng, slot.walk_degrees, slot.ramp_degrees)
+    if slot.flat_gains is not None:
+        response = channel.flat(slot.flat_gains, slot.amplitude)
+        phase = np.zeros((model.CHAINS, model.SYMBOLS))
+    else:
+        response = channel.multipath(rng, slot.delay_span, slot.amplitude)
+        phase = channel.common_phase(rng, slot.walk_degrees, slot.ramp_degrees)
     if slot.full_scale:
-        samples = channel.full_scale_samples(rng, slot.settings, response, phase)
+        samples = channel.full_scale_samples(rng, slot.settings, response, phase, slot.flips)
     else:
         samples = channel.tone_samples(rng, slot.settings, response, phase, slot.snr_db)
     return samples, channel.true_channel(response, phase), phase
@@ -193,19 +255,26 @@ def settings_word(settings):
 
 
 def generate(case):
-    rng = np.random.default_rng(case.seed)
     sets = []
     for index in range(8):
         design = case.designs.get(index, SPARE_DESIGNS[index])
         sets.append(design if isinstance(design, list) else design.words())
     image = channel.weight_image(sets)
-
-    tones, truths = tone_stream(rng, case)
     settings = [slot.settings for slot in case.slots]
-    fixed.tally.clear()
-    words, kinds, results = model.estimate_stream(tones, settings, image)
-    if kinds != [slot.kind for slot in case.slots]:
-        raise RuntimeError(f"{case.name}: the model framed slots as {kinds}")
+
+    for seed in range(case.seed, case.seed + case.seeds):
+        rng = np.random.default_rng(seed)
+        tones, truths = tone_stream(rng, case)
+        fixed.tally.clear()
+        words, kinds, results = model.estimate_stream(tones, settings, image)
+        if kinds != [slot.kind for slot in case.slots]:
+            raise RuntimeError(f"{case.name}: the model framed slots as {kinds}")
+        problems, lines = case.check(results) if case.check else ([], [])
+        if not problems:
+            break
+        print(f"{case.name}: seed {seed} rejected, {'; '.join(problems)}")
+    if problems:
+        raise RuntimeError(f"{case.name}: no seed of {case.seeds} from {case.seed} gives the case")
     stale = stale_first_dmrs(results)
     if case.stale_first_dmrs and not stale:
         raise RuntimeError(f"{case.name}: no slot finds a large angle left in its d0 entry")
@@ -226,15 +295,16 @@ def generate(case):
     write_hex(folder / "estimates.hex", words, 13)
     write_hex(folder / "slot_kind.hex", kinds, 1)
     write_hex(folder / "angles.hex", angles, 4)
+    write_hex(folder / "saturation.hex", [model.saturation_word(result) for result in results], 13)
 
     size = sum(path.stat().st_size for path in folder.iterdir())
     print(f"{case.name}: {len(settings)} slots, {len(tones)} tone beats, {len(words)} estimate beats, "
-          f"{size / 1e6:.2f} MB")
+          f"{size / 1e6:.2f} MB, seed {seed}")
     for index, (result, (truth, phase), slot) in enumerate(zip(results, truths, case.slots)):
         if result is None:
             continue
         largest = max(result.pass1.largest_sum, result.pass2.largest_sum)
-        line = f"  slot {index}: largest phase sum {largest / 2 ** 29:.3f} of 2^29"
+        line = f"  slot {index}: largest phase sum {largest / 2 ** 29:.3f} of 2^29, {result.saturated()} values clipped"
         if not slot.full_scale:
             evm, tracking = quality(result, truth, phase)
             line += f", EVM {100 * evm:.2f} %"
@@ -246,6 +316,8 @@ def generate(case):
         print(line)
     for index, d0, left in stale:
         print(f"  slot {index}: d0 = {d0} finds angles {left[0]} and {left[1]} left in the table")
+    for line in lines:
+        print(line)
     return size
 
 

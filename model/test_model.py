@@ -158,8 +158,49 @@ def test_bound():
     assert largest < model.SUM_LIMIT
 
 
+# Output clipping
+
+CLIPPING = [
+    (32767, True), (32761, True), (32760, True), (32759, False), (32752, False), (32745, False),
+    (32744, False), (0, False), (-32759, False), (-32760, False), (-32761, False), (-32768, False),
+]
+
+
+def rail_count(values):
+    """The count a monitor behind the clip would give: estimates at either rail."""
+    estimates = fixed.rs(np.asarray(values, dtype=np.int64), 4, 12)
+    return int(np.count_nonzero((estimates == 2047) | (estimates == -2048)))
+
+
+def test_saturation():
+    count = rail_count if BREAK == "saturation" else model.saturated
+    for value, clipped in CLIPPING:
+        assert count([value]) == int(clipped), f"clipping of {value}"
+    values, flags = zip(*CLIPPING)
+    assert count(values) == sum(flags), "count of the table"
+
+    # Values before the output rounding are 16-bit, so exactly those of
+    # 32,760 and more clip, and every one of them leaves as 2047.
+    rng = np.random.default_rng(7)
+    settings = Settings(2, 11, 1, 0, 5, 0x0077)
+    response = channel.multipath(rng, 150e-9, 1.0)
+    phase = channel.common_phase(rng, 2.0)
+    samples = channel.full_scale_samples(rng, settings, response, phase)
+    result = model.run_slot(samples, settings, flat_image())
+    values = result.values
+    above = values >= 32760
+    total = count(values)
+    print(f"  saturation: {total} of {values.size} values clipped in a full-scale slot, "
+          f"{int(np.count_nonzero(values == 32760))} of them ties at 32,760")
+    assert values.min() >= -32768 and values.max() <= 32767, "values before the output rounding"
+    assert total == int(np.count_nonzero(above)) > 0, "count of a slot"
+    assert np.all(result.estimates[above] == 2047), "estimates of clipped values"
+    assert int(result.saturated_by_beat()[-1]) == total, "running count at the last beat"
+
+
 CHECKS = {"gold": test_gold, "rounding": test_rounding, "cordic": test_cordic,
-          "tracking": test_tracking, "quality": test_quality, "bound": test_bound}
+          "tracking": test_tracking, "quality": test_quality, "bound": test_bound,
+          "saturation": test_saturation}
 
 
 def main():
