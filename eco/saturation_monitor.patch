@@ -53,7 +53,7 @@ index 96fd58c..ea31db9 100644
      .clk(clk),
      .reset(reset),
 diff --git a/rtl/chest_reg_file.sv b/rtl/chest_reg_file.sv
-index 16da9cb..4977173 100644
+index 16da9cb..a2e0c9d 100644
 --- a/rtl/chest_reg_file.sv
 +++ b/rtl/chest_reg_file.sv
 @@ -20,6 +20,8 @@ module chest_reg_file
@@ -89,7 +89,7 @@ index 16da9cb..4977173 100644
        slot_count <= 16'd0;
      end else begin
        if (write & access_address == ADDRESS_UNLOCK) begin
-@@ -178,6 +183,7 @@ module chest_reg_file
+@@ -178,12 +183,16 @@ module chest_reg_file
        framing_flag <= framing_error | (framing_flag & ~(status_write & access_write_data[0]));
        weight_flag <= weight_write_refused | (weight_flag & ~(status_write & access_write_data[1]));
        commit_flag <= commit_refused | (commit_flag & ~(status_write & access_write_data[2]));
@@ -97,7 +97,16 @@ index 16da9cb..4977173 100644
        if (slot_start) begin
          slot_count <= slot_count + 16'd1;
        end
-@@ -203,8 +209,9 @@ module chest_reg_file
+     end
+   end
+ 
++  // A saturated value wins over a write of 1 to bit 6 in the same cycle.
++  saturation_kept: assert property (@(posedge clk) disable iff (reset !== 1'b0) estimate_saturated |=> saturated_flag);
++
+   // weight word
+   always_ff @(posedge clk) begin
+     if (reset) begin
+@@ -203,8 +212,9 @@ module chest_reg_file
      read_data = 32'd0;
      case (access_address)
        ADDRESS_CONTROL: read_data[0] = control_aligned;
@@ -150,14 +159,14 @@ index a90a640..7d617f5 100644
      .committed_dmrs1(committed_dmrs1),
 diff --git a/rtl/chest_saturation.sv b/rtl/chest_saturation.sv
 new file mode 100644
-index 0000000..bd70810
+index 0000000..1156763
 --- /dev/null
 +++ b/rtl/chest_saturation.sv
 @@ -0,0 +1,77 @@
 +// Saturation monitor. An estimate value saturates in the rounding to 12 bits
 +// when it is 32,760 or more, since 2047.5 already rounds to 2048. The flags of
 +// each item are registered, counted into the slot's running sum, and the sum
-+// is loaded into SAT_COUNT one cycle after the slot's last item.
++// is loaded into SAT_COUNT two cycles after the slot's last item is rounded.
 +module chest_saturation #(
 +  parameter int LANES = 2
 +) (
