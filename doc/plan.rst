@@ -1061,6 +1061,43 @@ beat, which no run had made it do, so the ``sweep_stalls`` run now holds
 ``est_ready`` low from 30 to 36 beats before sweep boundaries, and it catches
 that mutant. The other five were found to have no effect at the ports.
 
+Release 1.2's bench reads ``SAT_COUNT`` after every slot of every run and
+compares it with the model's count for that slot (``saturation.hex`` beside
+each case's estimates), and every check of ``STATUS`` includes bit 6. Only the
+fullscale case and the saturation case clip. The saturation case holds four
+slots, which the fullscale, stalls and reset_output runs play in phases after
+their own slots:
+
+==========  ===========  ====================================================
+slot        count        what it holds and where it is checked
+==========  ===========  ====================================================
+0           410          8 ties at 32,760, 139 values that round to 2047, a
+                         tie at 32,744, 38 values from -32,768 to -32,761 and
+                         one at -32,760 (fullscale run)
+1           unchanged    dropped for an early ``tone_last``, so ``SAT_COUNT``
+                         keeps 410
+2           88,592       a clipped value in every beat; a ``clk`` reset after
+                         5,000 beats (reset_output run), and writes of 1 to
+                         bit 6 among the clipped values, which must read 1
+3           44,296       only layer 1's Q values clip; ``est_ready`` held low
+                         across the last estimate (stalls run)
+==========  ===========  ====================================================
+
+The fullscale case clips 14,982 values in its slot, two of them ties at
+32,760. A copy of the RTL that missed the tie failed the fullscale run with
+14,980 against 14,982. Whether a set beats a clear cannot be seen at the
+ports, since the latency from the rounding to the port is not specified, so
+the RTL asserts it and the bench's clears among clipped values reach the
+assertion: a copy in which the clear won failed the fullscale run on it.
+Sign-off's mutant draw placed one mutant in the monitor, and it was caught, so
+twelve mutants of the new logic were also tried by hand. Ten are caught. Two
+pass every run. One drops bit 17 of the ``SAT_COUNT`` read path, which no slot
+of the cases reaches, since the largest count of any case is 88,592; the other
+ignores the layer in the one-lane test of a slot's last item. The sequencer
+raises ``estimate_last`` only with the step's second item, which is layer 1's,
+so the test of the layer repeats that condition. This was read from the RTL
+and not proved.
+
 * The half-to-even tie term of the rotation's step 10 rounding never meets a
   tie. All 1,024 direction histories through step 9 were enumerated, and none
   gives a remainder of one half.
