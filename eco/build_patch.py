@@ -50,6 +50,13 @@ def local_name(name):
     return "eco_" + re.sub(r"[^A-Za-z0-9_]", "_", name)
 
 
+def database_name(name):
+    """A register's name as the router's database holds it: brackets that are
+    part of the name are escaped, as when it reads a netlist, or timers that
+    read the routed netlist beside its parasitics pair neither."""
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 def main():
     args = parse_arguments()
     new = Netlist(args.new)
@@ -195,11 +202,11 @@ def main():
         connections = {"D": cone(pins["D"]), "QN": map_net(pins["QN"])}
         gate = gate_of(new, name)
         if gate is None:
-            clock_pins.append((name, "CLK", pins["CLK"]))
+            clock_pins.append((database_name(name), "CLK", pins["CLK"]))
         else:
             connections["CLK"] = ("new", local_name(new.cells[gate][1]["GCLK"]))
-        created.append((name, f"SDFHx{size}_ASAP7_75t_{vt}", connections))
-        scan_flops.append(name)
+        created.append((database_name(name), f"SDFHx{size}_ASAP7_75t_{vt}", connections))
+        scan_flops.append(database_name(name))
     for gate, local in sorted(new_gates.items()):
         master, pins = new.cells[gate]
         connections = {"ENA": cone(pins["ENA"]), "GCLK": ("new", local_name(pins["GCLK"]))}
