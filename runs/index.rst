@@ -229,3 +229,12 @@ without the SRAMs. Runs 1 to 8 are at two lanes, runs 9 on at one.
      - 0 (router)
      - 9,408
      - `ECO layout <23_eco_layout.rst>`_
+   * - 24
+     - release 1.2 whole sign-off, FAIL (parasitics unpaired on new registers)
+     - sign-off +24.8
+     - 0
+     - sign-off +11.7
+     - no new edge
+     - 0
+     - 9,408
+     - `ECO sign-off, names <24_eco_signoff_names.rst>`_
