@@ -252,8 +252,8 @@ the test or run that covers it. The bench runs are those of ``tb/chest_tb.sv``
      - The plan now says that the repair is the router's routed repair,
        which routes and extracts again after each round, and the ECO's final
        stage stops when any net with two or more pins has no wire
-     - The final stage's wire check in every ECO build (runs 23 and 24);
-       sign-off's routing and LVS groups, run 24
+     - The final stage's wire check in every ECO build (runs 23 to 25);
+       sign-off's routing and LVS groups, run 25
    * - E2
      - Two new flops and their wire on a leaf delay every start register on
        it, and repair may not touch the start's paths, so a tap could take a
@@ -264,7 +264,7 @@ the test or run that covers it. The bench runs are those of ``tb/chest_tb.sv``
        that end at them. The plan no longer says that no arrival moves
      - ``build/eco/reports/final_taps.txt``: +0.6 to +6.9 ps, worst hold
        +19.7 ps at FF and worst setup +178.1 ps at SS (run 23); sign-off's
-       slack group, run 24
+       slack group, run 25
    * - E3
      - A ``V`` clipped to -32,768 by the estimate chain's earlier rounding
        rounds to exactly -2048 and is not counted, so overload on the negative
@@ -285,7 +285,7 @@ the test or run that covers it. The bench runs are those of ``tb/chest_tb.sv``
        spare-cell subsection says that its own fill handling applies only on
        a database with fill. Sign-off's frozen check leaves fill out of its
        comparison, which its first run showed
-     - Sign-off's frozen group, runs 23 and 24
+     - Sign-off's frozen group, runs 23 to 25
    * - E5
      - Nothing in the plan connects the new gates' test enable to
        ``scan_en``, so in shift the ``SAT_COUNT`` flops would be clocked only
@@ -295,21 +295,21 @@ the test or run that covers it. The bench runs are those of ``tb/chest_tb.sv``
        ``scan_en`` net of the nearest flop or gate of their kind, and the plan
        says so
      - The scan shift simulation through every chain of the ECO's routed
-       netlist, run 24
+       netlist, runs 24 and 25
    * - E6
      - All 40 new flops join one chain, which then holds 1,560 flops against
        1,520 in the others, against the plan's equal chains
      - low
      - The plan gives the ECO's chain lengths. A block keeps one bracket
        link, and the scan check traces the lengths from the netlist
-     - The scan shift simulation, run 24
+     - The scan shift simulation, runs 24 and 25
    * - E7
      - Each spare group's TIELO drives 51 pins, which a fanout limit could
        fail on all 38 tie nets
      - low
      - Not changed: neither the kit's Liberty nor the SDC sets a fanout
        limit, and sign-off's electrical group says so
-     - Sign-off's electrical group, runs 23 and 24
+     - Sign-off's electrical group, runs 23 to 25
    * - E8
      - The ordering table did not give the outcome of a ``STATUS`` read
        served in the cycle in which bit 6 is set

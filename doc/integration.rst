@@ -8,7 +8,7 @@ registers are specified in the interface description (``doc/interface.rst``),
 and the algorithm in the specification.
 
 The physical and timing figures below are those of release 1.2, the ECO's
-routed block of the runs table's run 24 and the read-back of its views, with
+routed block of the runs table's run 25 and the read-back of its views, with
 release 1.1's where they differ. Release 1.2 adds the saturation monitor
 (``STATUS`` bit 6 and ``SAT_COUNT``, interface description) and spare cells,
 and reads ``ID`` as 0x43480002. Its abstract LEF is the same file as release
@@ -123,8 +123,9 @@ feed every strap at least every 50 um along its length (see below).
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-The block takes 34.7 mW at TT in the workload (the bench's slot traffic),
-17.5 mW of it in the SRAMs. Of that, 15.5 mW are the specification's figures
+The block takes 34.76 mW at TT in the workload (the bench's slot traffic),
+17.5 mW of it in the SRAMs. Release 1.2's monitor and repair cells add
+0.07 mW to release 1.1's 34.69 mW, and the spare cells 0.12 uW of leakage. Of that, 15.5 mW are the specification's figures
 per SRAM, and 2.0 mW are the SRAMs' clock pins, which run only in the cycles
 with a request. The SRAMs' power is an estimate, since their model gives none
 of its own. Release 1.0 took 65.7 mW, 29.9 mW of it in ungated SRAM clock

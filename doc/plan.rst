@@ -652,7 +652,7 @@ same workload (run 20), about half the power the grid was sized for, since
 the SRAM clocks are gated. The grid was kept as released, with the outline and
 the top's feed points, and sign-off measured 0.45% on VSS and 0.41% on VDD.
 The worst drop is now at clock-tree buffers in the logic strip rather than at
-the SRAMs.
+the SRAMs. Release 1.2 takes 34.76 mW (run 25) and sign-off measured 0.45% again.
 
 Spare cells
 ~~~~~~~~~~~
@@ -735,8 +735,8 @@ the spares was proved equal to the RTL.
 
 **Area and leakage.** The spares take 113.0 um2, 1.2% of release 1.1's cell
 area of 9,265 um2. With their inputs held low and no clock, they draw leakage
-only, about 0.12 uW at TT, which is 0.4% of the cells' leakage and nothing
-measurable in the workload's 34.7 mW.
+only, 0.12 uW at TT in sign-off's power report of run 25, which is 0.01% of
+the cells' leakage and nothing measurable in the workload's 34.76 mW.
 
 **Metal-only fixes.** A fix takes its cells from the nearest complete group.
 For each input it uses, the connection to the group's tie net is cut in metal

@@ -238,3 +238,12 @@ without the SRAMs. Runs 1 to 8 are at two lanes, runs 9 on at one.
      - 0
      - 9,408
      - `ECO sign-off, names <24_eco_signoff_names.rst>`_
+   * - 25
+     - release 1.2 whole sign-off, PASS with ``--record``
+     - sign-off +24.8
+     - 0
+     - sign-off +11.7
+     - no new edge
+     - 0
+     - 9,408
+     - `release 1.2 sign-off <25_release_1_2_signoff.rst>`_

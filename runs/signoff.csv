@@ -15,3 +15,19 @@ chest,setup_slack_ns,0.024851
 chest,synth_cells,52069
 chest,timed_endpoints,47232
 chest,wire_length_um,548125
+chest_eco,bench_slot_cycles,96240
+chest_eco,bench_turnaround_cycles,13
+chest_eco,cell_area_um2,9407.57
+chest_eco,core_area_um2,43782
+chest_eco,die_area_um2,45722.9
+chest_eco,excepted_endpoints,952
+chest_eco,exceptions,10
+chest_eco,hold_slack_ns,0.011728
+chest_eco,logic_power_mw,17.2094
+chest_eco,max_delays_ns,0.941
+chest_eco,period_ns,0.941
+chest_eco,power_mw,34.7581
+chest_eco,setup_slack_ns,0.02482
+chest_eco,synth_cells,51389
+chest_eco,timed_endpoints,47396
+chest_eco,wire_length_um,552750
