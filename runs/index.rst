@@ -247,3 +247,12 @@ without the SRAMs. Runs 1 to 8 are at two lanes, runs 9 on at one.
      - 0
      - 9,408
      - `release 1.2 sign-off <25_release_1_2_signoff.rst>`_
+   * - 26
+     - release run from a clean checkout, PASS
+     - sign-off +24.8
+     - 0
+     - sign-off +11.7
+     - no new edge
+     - 0
+     - 9,408
+     - `release 1.2 <26_release_run.rst>`_

@@ -31,11 +31,13 @@ marked as white squares.
 
 ## Targets
 
-This is **release 1.2**. Its layout is release 1.1's routed
+This is **release 1.2**, commit ae9288c. Its layout is release 1.1's routed
 database with the saturation monitor and 836 spare cells added by an ECO, and
 the figures come from the whole sign-off run 25 of the runs table on the
 ECO's layout (configuration `signoff/chest_eco.toml`, with a frozen check
-against release 1.1's DEF).
+against release 1.1's DEF). The release run 26 rebuilt commit ae9288c from a
+clean checkout with the locked files beside it, gave SIGNOFF PASS with 30
+checks passed and the record compared, and left every figure below unchanged.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -94,10 +96,14 @@ from run 25.
 | hold slack, FF | +11.7 ps | +11.7 ps |
 | worst path through the new logic | | setup +32.8 ps (`flags[1]` to `saturated_count[17]`), hold +19.1 ps, router's extraction |
 
-Release 1.1 is rebuilt by `make final` on any checkout of release 1.2, since
-release 1.1's RTL and layout scripts are kept as they are; `make signoff-base`
-signs it off. Its DEF and netlist must equal run 20's by hash
-(`eco/start.sha256`), and the ECO checks that before it reads them (run 22).
+Release 1.1's layout is rebuilt by `make final` on any checkout of release
+1.2, since release 1.1's RTL and layout scripts are kept as they are. Its DEF
+and netlist must equal run 20's by hash (`eco/start.sha256`), and the ECO
+checks that before it reads them (run 22). `make signoff-base` signs that
+layout off with `signoff/chest.toml`, whose settings now sit in
+`signoff/chest.common.toml` beside the ECO's; since that split CI has run its
+source checks, not the whole target. Release 1.1 itself, with its own
+documents, is rebuilt with `git checkout 3b4b40f` and `make signoff`.
 Release 1.0 is rebuilt from its commit with `git checkout 3601369` and
 `make signoff` on a clean checkout. The locked limits have gained the die-area
 goal since, so its lock check passes only against the lock of its own time or
