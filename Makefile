@@ -3,8 +3,7 @@
 include tools/tools.mk
 
 BUILD ?= build/flow
-# Release 1.1's RTL, which no command line may replace: its layout is the
-# ECO's start.
+# The RTL of design.json, which no command line may replace
 override RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
@@ -98,7 +97,7 @@ $(BUILD)/6_final.gds: $(STAMPS)/final.sum
 
 # hand-off views
 # VIEW_LAYOUT names the layout folder that the views and read-backs are made
-# from: release 1.1's by default, the ECO's for release 1.2.
+# from: BUILD's by default, the ECO's for the release.
 VIEW_LAYOUT ?= $(BUILD)
 VIEWS := $(VIEW_LAYOUT)/views
 LATENCY := $(VIEW_LAYOUT)/reports/views_clock_latency.txt
@@ -206,94 +205,47 @@ clean:
 
 FORCE:
 
-# release 1.2: the saturation monitor as an ECO
-# Release 1.1's RTL and scripts stay as they are and rebuild its routed
-# database in START. The new RTL and bench are release 1.1's with the patches
-# of eco/ applied, in a copy under ECO/src, and the ECO's stages read START and
-# write only into ECO. The start must be release 1.1's own layout, so its DEF
-# and netlist are compared by hash before the ECO reads them.
-START := build/flow
-ECO := build/eco
-ECO_SRC := $(ECO)/src
-ECO_STAMPS := $(ECO)/stamps
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/design.json"))["files"]))')
+# release 1.2's layout, the start of release 1.3
+# Release 1.2's layout is rebuilt by release 1.2's own commit, taken from the
+# clone's history: its make rebuilds release 1.1's layout from release 1.1's
+# sources, holds it to run 20's DEF and netlist by hash, and makes release
+# 1.2's ECO on it. The result is held to run 25's DEF and netlist by hash. Only
+# a change of the commit named in eco13/base_commit rebuilds it.
+BASE := build/base12
+BASE_SRC := $(BASE)/src
+START := $(BASE_SRC)/build/eco
+BASE_COMMIT = $(shell cat eco13/base_commit)
 
-ifeq ($(abspath $(BUILD)),$(abspath $(ECO)))
-$(error BUILD names the ECO's folder $(ECO), whose layout only the ECO's stages may write)
-endif
+.PHONY: base-release
+base-release: $(START)/6_final.gds
 
-.PHONY: eco-source eco-synth eco-patch eco-layout eco-route eco-final eco-start-check
-eco-source: $(ECO)/design.json
-eco-synth: $(ECO)/synth/chest.v
-eco-layout: $(ECO)/1_patch.odb
-eco-route: $(ECO)/5_eco.odb
-eco-final: $(ECO)/6_final.gds
-
-$(ECO_STAMPS)/source.sum: $(ECO_PATCHES) design.json $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v) eco/source_design.py FORCE
+$(BASE)/stamps/source.sum: eco13/base_commit FORCE
 	$(content_stamp)
 
-# The copy's design description names the copied files.
-$(ECO)/design.json: $(ECO_STAMPS)/source.sum
-	rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	cp -r rtl tb design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
-	python3 eco/source_design.py $(ECO_SRC) > $@
-	cd $(ECO_SRC) && find rtl -type f | sort | xargs sha256sum > ../rtl.sha256
-$(ECO)/rtl.sha256: $(ECO)/design.json ;
+$(BASE_SRC)/Makefile: $(BASE)/stamps/source.sum
+	git cat-file -e $(BASE_COMMIT)^{commit} || { echo "$@: commit $(BASE_COMMIT) is not in this clone's history"; exit 1; }
+	rm -rf $(BASE_SRC)
+	@mkdir -p $(BASE_SRC)
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_SRC)
+	touch $@
 
-$(ECO_STAMPS)/synth.sum: $(ECO)/rtl.sha256 tools/synth.tcl constraints/chest_func.sdc constraints/chest_timing.sdc \
-		constraints/chest_ports.sdc FORCE | $(ECO)/design.json
-	$(content_stamp)
-
-$(ECO)/synth/chest.v: $(ECO_STAMPS)/synth.sum
-	@mkdir -p $(@D)
-	$(call run_synthesis,$(ECO)/synth,constraints/chest_func.sdc,$(ECO_RTL)) > $(ECO)/synth/synth.log 2>&1 \
-		|| { tail -20 $(ECO)/synth/synth.log; exit 1; }
-	@grep -h "cells\|area\|slack" $(ECO)/synth/results.txt
-
-eco-start-check: $(START)/6_final.gds
-	sha256sum --check --strict eco/start.sha256
-
-$(ECO_STAMPS)/patch.sum: $(ECO)/synth/chest.v $(START)/6_final.v eco/start.sha256 eco/build_patch.py eco/netlist.py \
-		eco/changed_registers.txt FORCE
-	$(content_stamp)
-
-$(ECO)/patch.tcl: $(ECO_STAMPS)/patch.sum
-	sha256sum --check --strict eco/start.sha256
-	python3 eco/build_patch.py --new $(ECO)/synth/chest.v --start $(START)/6_final.v \
-		--changed eco/changed_registers.txt --tcl $@ --report $(ECO)/patch.txt
-
-$(ECO_STAMPS)/layout.sum: $(ECO)/patch.tcl $(START)/6_final.odb eco/functional.tcl \
-		eco/spares.tcl flow/route_layers.tcl $(FLOW_COMMON) FORCE
-	$(content_stamp)
-$(ECO_STAMPS)/route.sum: $(ECO)/1_patch.odb eco/route.tcl flow/route_layers.tcl $(FLOW_COMMON) FORCE
-	$(content_stamp)
-$(ECO_STAMPS)/final.sum: $(ECO)/5_eco.odb eco/final.tcl flow/merge_gds.py $(FLOW_COMMON) FORCE
-	$(content_stamp)
-
-$(ECO)/1_patch.odb: $(ECO_STAMPS)/layout.sum
-	CHEST_BUILD=$(ECO) CHEST_START=$(START) $(call run_layout,eco/functional.tcl,$(ECO)/functional.log)
-	@grep "^eco:\|^scan:" $(ECO)/functional.log | cut -c1-160
-$(ECO)/5_eco.odb: $(ECO_STAMPS)/route.sum
-	CHEST_BUILD=$(ECO) $(call run_layout,eco/route.tcl,$(ECO)/route.log)
-	@grep "^eco:" $(ECO)/route.log
-$(ECO)/6_final.gds: $(ECO_STAMPS)/final.sum
-	CHEST_BUILD=$(ECO) $(call run_layout,eco/final.tcl,$(ECO)/final.log)
-	$(call run_gds_merge,$(ECO)/6_final.def,$@,$(PLATFORM)/KLayout/asap7.lyt,$(LEF_FILES),$(CELL_GDS)) > $(ECO)/gds.log 2>&1 \
-		|| { tail -5 $(ECO)/gds.log; exit 1; }
-$(ECO)/6_final.def $(ECO)/6_final.v $(ECO)/6_final.spef: $(ECO)/6_final.gds ;
+# The release's own make runs with none of this make's variables.
+$(START)/6_final.gds: $(BASE_SRC)/Makefile FORCE
+	cd $(BASE_SRC) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL make eco-final > ../make.log 2>&1 \
+		|| { tail -20 $(BASE)/make.log; exit 1; }
+	sha256sum --check --strict eco13/start.sha256
+$(START)/6_final.def $(START)/6_final.v $(START)/6_final.odb: $(START)/6_final.gds ;
 
 # continuous integration
 # Sign-off's source checks, the model's self-test, the flow through global
-# placement with its checks, and the project's own netlist checks.
+# placement with its checks, and the project's own netlist checks, the bench
+# at the other lane count among them.
 SIGNOFF_CI := build/signoff/ci
 SIGNOFF_OUT ?= build/signoff/chest
 
 .PHONY: ci ci-signoff ci-model
 
-ci: ci-signoff ci-eco ci-model ci-flow own-checks
+ci: ci-signoff ci-model ci-flow own-checks
 
 ci-signoff:
 	signoff run signoff/chest.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)
@@ -301,42 +253,7 @@ ci-signoff:
 ci-model:
 	python3 model/test_model.py
 
-# The ECO's RTL and bench, patched into their copy, with the bench at both
-# lane counts
-SIGNOFF_CI_ECO := build/signoff/ci_eco
-ECO_SOURCES := CHECKS=$(ECO)/verif DESIGN_JSON=$(ECO)/design.json RTL_DIR=$(ECO_SRC)/rtl BENCH_SOURCE=$(ECO_SRC)/tb/chest_tb.sv
-
-.PHONY: ci-eco
-ci-eco: $(ECO)/design.json
-	signoff run signoff/chest_eco.toml --only design,bench,coverage,mutants --out $(SIGNOFF_CI_ECO)
-	$(MAKE) bench-other-lanes bench-other-lanes-bad $(ECO_SOURCES)
-
-# whole sign-off
-# Every result is rebuilt from the checkout, then sign-off and the own checks
-# run on it. This is the release run, outside CI. Release 1.2 is the ECO's
-# layout; signoff-base signs off release 1.1's layout, the ECO's start.
-.PHONY: signoff signoff-base model
-
-SIGNOFF_ECO_OUT ?= build/signoff/chest_eco
-ECO_CHECKS = $(ECO_SOURCES) CHECKS_FLOW=$(ECO) LAYOUT_NETLIST=$(ECO)/6_final.v STITCH_LOG=$(ECO)/functional.log \
-	HOLD_NETLIST=$(ECO)/6_final.v CHECK_LAYOUT=$(ECO) VIEW_LAYOUT=$(ECO)
-
-signoff: eco-final eco-equivalence
-	$(MAKE) views readback accumulator-slack accumulator-slack-bad clock-report $(ECO_CHECKS)
-	$(MAKE) own-checks hold-buffers hold-buffers-bad spares-check spares-check-bad $(ECO_CHECKS)
-	signoff run signoff/chest_eco.toml --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_FLAGS)
-
-signoff-base: final equivalence-final views readback accumulator-slack accumulator-slack-bad clock-report
-	$(MAKE) own-checks LAYOUT_NETLIST=$(BUILD)/6_final.v STITCH_LOG=$(BUILD)/cts.log
-	$(MAKE) hold-buffers hold-buffers-bad HOLD_NETLIST=$(BUILD)/6_final.v
-	signoff run signoff/chest.toml -D layout=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-
-# The ECO's routed netlist against the new RTL
-.PHONY: eco-equivalence
-eco-equivalence: $(ECO)/6_final.gds
-	$(call run_equivalence,$(ECO)/equivalence_final,$(ECO)/6_final.v,$(ECO)/synth/stages,$(ECO_RTL)) > $(ECO)/equivalence_final.log 2>&1 \
-		|| { tail -5 $(ECO)/equivalence_final.log; exit 1; }
-	@grep "Verdict" $(ECO)/equivalence_final.log
+.PHONY: model
 
 # CHECK_LAYOUT names the layout folder of the two reports below.
 CHECK_LAYOUT ?= $(BUILD)

@@ -14,6 +14,7 @@
     "rtl/chest_reg_port.sv",
     "rtl/chest_weight_bank.sv",
     "rtl/chest_output.sv",
+    "rtl/chest_saturation.sv",
     "rtl/chest_phase_estimator.sv",
     "rtl/chest_rotation.sv",
     "rtl/chest_wiener.sv",

@@ -169,6 +169,8 @@ module chest
   logic estimate_valid;
   logic estimate_last;
   logic estimate_layer;
+  logic estimate_saturated;
+  logic [17:0] saturated_count;
 
   // datapath values
   logic [LANES-1:0][1:0][31:0] filtered;
@@ -201,6 +203,8 @@ module chest
     .slot_start(slot_start),
     .framing_error(framing_error),
     .slot_busy(slot_busy),
+    .estimate_saturated(estimate_saturated),
+    .saturated_count(saturated_count),
     .commit_pending(commit_pending),
     .committed_dmrs0(committed_dmrs0),
     .committed_dmrs1(committed_dmrs1),
@@ -248,6 +252,19 @@ module chest
     .intake_done(intake_done),
     .slot_dropped(slot_dropped),
     .slot_finished(slot_finished)
+  );
+
+  chest_saturation #(
+    .LANES(LANES)
+  ) u_saturation (
+    .clk(clk),
+    .reset(reset),
+    .estimate_valid(estimate_valid),
+    .estimate_data(estimate_data),
+    .estimate_last(estimate_last),
+    .estimate_layer(estimate_layer),
+    .saturated(estimate_saturated),
+    .saturated_count(saturated_count)
   );
 
   chest_weight_bank u_weight_bank (

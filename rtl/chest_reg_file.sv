@@ -20,6 +20,8 @@ module chest_reg_file
   input  logic slot_start,
   input  logic framing_error,
   input  logic slot_busy,
+  input  logic estimate_saturated,
+  input  logic [17:0] saturated_count,
   output logic commit_pending,
   output logic [3:0] committed_dmrs0,
   output logic [3:0] committed_dmrs1,
@@ -41,6 +43,7 @@ module chest_reg_file
   localparam logic [11:0] ADDRESS_SLOT_COUNT = 12'h012;
   localparam logic [11:0] ADDRESS_UNLOCK = 12'h013;
   localparam logic [11:0] ADDRESS_COMMIT = 12'h014;
+  localparam logic [11:0] ADDRESS_SAT_COUNT = 12'h015;
   localparam logic [11:0] ADDRESS_NEXT_DMRS = 12'h020;
   localparam logic [11:0] ADDRESS_NEXT_PTRS = 12'h021;
   localparam logic [11:0] ADDRESS_NEXT_SCRAMBLE = 12'h022;
@@ -63,6 +66,7 @@ module chest_reg_file
   logic framing_flag;
   logic weight_flag;
   logic commit_flag;
+  logic saturated_flag;
 
   logic write;
   logic status_write;
@@ -170,6 +174,7 @@ module chest_reg_file
       framing_flag <= 1'b0;
       weight_flag <= 1'b0;
       commit_flag <= 1'b0;
+      saturated_flag <= 1'b0;
       slot_count <= 16'd0;
     end else begin
       if (write & access_address == ADDRESS_UNLOCK) begin
@@ -178,11 +183,15 @@ module chest_reg_file
       framing_flag <= framing_error | (framing_flag & ~(status_write & access_write_data[0]));
       weight_flag <= weight_write_refused | (weight_flag & ~(status_write & access_write_data[1]));
       commit_flag <= commit_refused | (commit_flag & ~(status_write & access_write_data[2]));
+      saturated_flag <= estimate_saturated | (saturated_flag & ~(status_write & access_write_data[6]));
       if (slot_start) begin
         slot_count <= slot_count + 16'd1;
       end
     end
   end
+
+  // A saturated value wins over a write of 1 to bit 6 in the same cycle.
+  saturation_kept: assert property (@(posedge clk) disable iff (reset !== 1'b0) estimate_saturated |=> saturated_flag);
 
   // weight word
   always_ff @(posedge clk) begin
@@ -203,8 +212,9 @@ module chest_reg_file
     read_data = 32'd0;
     case (access_address)
       ADDRESS_CONTROL: read_data[0] = control_aligned;
-      ADDRESS_STATUS: read_data[5:0] = {slot_busy, commit_pending, locked, commit_flag, weight_flag, framing_flag};
+      ADDRESS_STATUS: read_data[6:0] = {saturated_flag, slot_busy, commit_pending, locked, commit_flag, weight_flag, framing_flag};
       ADDRESS_SLOT_COUNT: read_data[15:0] = slot_count;
+      ADDRESS_SAT_COUNT: read_data[17:0] = saturated_count;
       ADDRESS_NEXT_DMRS: read_data[11:0] = {next_dmrs1, 4'd0, next_dmrs0};
       ADDRESS_NEXT_PTRS: read_data[2:0] = next_ptrs_offset;
       ADDRESS_NEXT_SCRAMBLE: read_data[22:0] = {next_slot_number, next_nid};

@@ -20,6 +20,8 @@ module chest_reg_port (
   input  logic slot_start,
   input  logic framing_error,
   input  logic slot_busy,
+  input  logic estimate_saturated,
+  input  logic [17:0] saturated_count,
   output logic commit_pending,
   output logic [3:0] committed_dmrs0,
   output logic [3:0] committed_dmrs1,
@@ -36,7 +38,7 @@ module chest_reg_port (
   input  logic weight_write_refused
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h43480001;
+  localparam logic [31:0] ID_VALUE = 32'h43480002;
 
   typedef enum logic [1:0] {
     PORT_IDLE,
@@ -125,7 +127,7 @@ module chest_reg_port (
   // registers served in the core domain
   always_comb begin
     case (hold_address)
-      12'h010, 12'h011, 12'h012, 12'h013, 12'h014: core_address = 1'b1;
+      12'h010, 12'h011, 12'h012, 12'h013, 12'h014, 12'h015: core_address = 1'b1;
       12'h020, 12'h021, 12'h022, 12'h023: core_address = 1'b1;
       12'h040, 12'h041, 12'h042: core_address = 1'b1;
       default: core_address = 1'b0;
@@ -284,6 +286,8 @@ module chest_reg_port (
     .slot_start(slot_start),
     .framing_error(framing_error),
     .slot_busy(slot_busy),
+    .estimate_saturated(estimate_saturated),
+    .saturated_count(saturated_count),
     .commit_pending(commit_pending),
     .committed_dmrs0(committed_dmrs0),
     .committed_dmrs1(committed_dmrs1),

@@ -10,7 +10,7 @@ VT_NETLIST ?= $(LAYOUT_NETLIST)
 STITCH_LOG ?= $(CHECKS_FLOW)/place.log
 TURNAROUND_LIMIT := 16
 
-# The ECO's checks run the same targets on the patched copy of the sources.
+# sources of the checks
 DESIGN_JSON ?= design.json
 RTL_DIR ?= rtl
 BENCH_SOURCE ?= tb/chest_tb.sv
