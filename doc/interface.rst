@@ -142,7 +142,8 @@ writes to it are ignored. Both are acknowledged.
 =======  =================  ======  ========  =====================================================
 address  name               access  domain    contents
 =======  =================  ======  ========  =====================================================
-0x000    ``ID``             RO      reg_clk   0x43480002 (0x43480001 in release 1.1)
+0x000    ``ID``             RO      reg_clk   0x43480003 (0x43480002 in release 1.2,
+                                              0x43480001 in release 1.1)
 0x001    ``PORT_STATUS``    RO      reg_clk   bit 0 ``CORE_RESET``: the ``clk`` domain is in
                                               reset, as seen through a synchronizer
 0x010    ``CONTROL``        RW      clk       bit 0 ``ALIGNED``: the tone stream restarts at a
@@ -151,8 +152,9 @@ address  name               access  domain    contents
                                               bit 2 ``COMMIT_ERROR`` (sticky, write 1 to clear);
                                               bit 3 ``LOCKED``, bit 4 ``COMMIT_PENDING``,
                                               bit 5 ``SLOT_BUSY`` (read only);
-                                              bit 6 ``EST_SATURATED`` (sticky, write 1
-                                              to clear)
+                                              bit 6 ``EST_SATURATED``, bit 7
+                                              ``SAT_COUNT_NEW`` (sticky, write 1 to
+                                              clear)
 0x012    ``SLOT_COUNT``     RO      clk       bits 15:0, slots started since reset
 0x013    ``UNLOCK``         WO      clk       any write clears ``LOCKED``
 0x014    ``COMMIT``         WO      clk       any write commits the next-slot settings
@@ -198,6 +200,29 @@ slot that ends without its last estimate is dropped: a ``clk`` reset clears
 ``SAT_COUNT`` and the count in progress, and a slot dropped for a framing
 error has no estimates and leaves ``SAT_COUNT`` as it was. A ``reg_clk`` reset
 changes neither register. Both figures are the same at one and two lanes.
+
+``STATUS.SAT_COUNT_NEW`` (bit 7) tells software whether ``SAT_COUNT`` holds a
+count it has not read yet. The bit is set in every cycle in which
+``SAT_COUNT`` loads, so by every completed slot, a count of zero included. It
+stays set until software writes 1 to bit 7 of ``STATUS``, and when a load and
+such a write meet in one cycle, the bit stays set. A ``clk`` reset clears it
+together with ``SAT_COUNT``. A slot dropped for a framing error loads nothing
+and leaves the bit as it was, and a ``reg_clk`` reset does not change it.
+
+To see every load, software clears the bit before it reads the count:
+
+1. Read ``STATUS``. If bit 7 is clear, no slot has completed since the last
+   clear, and ``SAT_COUNT`` holds a count already read.
+2. Write ``STATUS`` with bit 7 set (and no other bit set, unless those flags
+   are to be cleared as well).
+3. Read ``SAT_COUNT``.
+
+A load that falls between steps 2 and 3 is returned by step 3 and sets bit 7
+again, so the next poll reads the same count a second time but misses none.
+Reading first and clearing afterwards would lose a load that falls between the
+two accesses. Both accesses take the port's full round trip into the ``clk``
+domain, so at 1.0625 GHz a slot of 50,128 cycles or more leaves ample time between
+loads.
 
 Settings and commit
 ~~~~~~~~~~~~~~~~~~~
@@ -294,5 +319,9 @@ two writes to one register                 the later one wins (the port carries
 saturation and bit 6 clear in one cycle    ``EST_SATURATED`` stays set
 ``SAT_COUNT`` read and load in one cycle   the read returns the previous count
 ``STATUS`` read meets the bit 6 set        the read returns bit 6 as it was, the
+                                           next read sees it set
+``SAT_COUNT`` load and bit 7 clear in one  ``SAT_COUNT_NEW`` stays set
+cycle
+``STATUS`` read meets the bit 7 set        the read returns bit 7 as it was, the
                                            next read sees it set
 =========================================  ==========================================

@@ -171,6 +171,7 @@ module chest
   logic estimate_layer;
   logic estimate_saturated;
   logic [17:0] saturated_count;
+  logic saturated_count_loaded;
 
   // datapath values
   logic [LANES-1:0][1:0][31:0] filtered;
@@ -205,6 +206,7 @@ module chest
     .slot_busy(slot_busy),
     .estimate_saturated(estimate_saturated),
     .saturated_count(saturated_count),
+    .saturated_count_loaded(saturated_count_loaded),
     .commit_pending(commit_pending),
     .committed_dmrs0(committed_dmrs0),
     .committed_dmrs1(committed_dmrs1),
@@ -264,7 +266,8 @@ module chest
     .estimate_last(estimate_last),
     .estimate_layer(estimate_layer),
     .saturated(estimate_saturated),
-    .saturated_count(saturated_count)
+    .saturated_count(saturated_count),
+    .count_loaded(saturated_count_loaded)
   );
 
   chest_weight_bank u_weight_bank (

@@ -22,6 +22,7 @@ module chest_reg_file
   input  logic slot_busy,
   input  logic estimate_saturated,
   input  logic [17:0] saturated_count,
+  input  logic saturated_count_loaded,
   output logic commit_pending,
   output logic [3:0] committed_dmrs0,
   output logic [3:0] committed_dmrs1,
@@ -67,6 +68,7 @@ module chest_reg_file
   logic weight_flag;
   logic commit_flag;
   logic saturated_flag;
+  logic count_new_flag;
 
   logic write;
   logic status_write;
@@ -175,6 +177,7 @@ module chest_reg_file
       weight_flag <= 1'b0;
       commit_flag <= 1'b0;
       saturated_flag <= 1'b0;
+      count_new_flag <= 1'b0;
       slot_count <= 16'd0;
     end else begin
       if (write & access_address == ADDRESS_UNLOCK) begin
@@ -184,6 +187,7 @@ module chest_reg_file
       weight_flag <= weight_write_refused | (weight_flag & ~(status_write & access_write_data[1]));
       commit_flag <= commit_refused | (commit_flag & ~(status_write & access_write_data[2]));
       saturated_flag <= estimate_saturated | (saturated_flag & ~(status_write & access_write_data[6]));
+      count_new_flag <= saturated_count_loaded | (count_new_flag & ~(status_write & access_write_data[7]));
       if (slot_start) begin
         slot_count <= slot_count + 16'd1;
       end
@@ -192,6 +196,9 @@ module chest_reg_file
 
   // A saturated value wins over a write of 1 to bit 6 in the same cycle.
   saturation_kept: assert property (@(posedge clk) disable iff (reset !== 1'b0) estimate_saturated |=> saturated_flag);
+
+  // A load of SAT_COUNT wins over a write of 1 to bit 7 in the same cycle.
+  count_new_kept: assert property (@(posedge clk) disable iff (reset !== 1'b0) saturated_count_loaded |=> count_new_flag);
 
   // weight word
   always_ff @(posedge clk) begin
@@ -212,7 +219,7 @@ module chest_reg_file
     read_data = 32'd0;
     case (access_address)
       ADDRESS_CONTROL: read_data[0] = control_aligned;
-      ADDRESS_STATUS: read_data[6:0] = {saturated_flag, slot_busy, commit_pending, locked, commit_flag, weight_flag, framing_flag};
+      ADDRESS_STATUS: read_data[7:0] = {count_new_flag, saturated_flag, slot_busy, commit_pending, locked, commit_flag, weight_flag, framing_flag};
       ADDRESS_SLOT_COUNT: read_data[15:0] = slot_count;
       ADDRESS_SAT_COUNT: read_data[17:0] = saturated_count;
       ADDRESS_NEXT_DMRS: read_data[11:0] = {next_dmrs1, 4'd0, next_dmrs0};

@@ -38,7 +38,7 @@ module chest_reg_port (
   input  logic weight_write_refused
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h43480002;
+  localparam logic [31:0] ID_VALUE = 32'h43480003;
 
   typedef enum logic [1:0] {
     PORT_IDLE,

@@ -1,7 +1,8 @@
 // Saturation monitor. An estimate value saturates in the rounding to 12 bits
 // when it is 32,760 or more, since 2047.5 already rounds to 2048. The flags of
 // each item are registered, counted into the slot's running sum, and the sum
-// is loaded into SAT_COUNT two cycles after the slot's last item is rounded.
+// is loaded into SAT_COUNT two cycles after the slot's last item is rounded,
+// with count_loaded high in the cycle before the load's edge.
 module chest_saturation #(
   parameter int LANES = 2
 ) (
@@ -14,7 +15,8 @@ module chest_saturation #(
   input  logic estimate_layer,
 
   output logic saturated,
-  output logic [17:0] saturated_count
+  output logic [17:0] saturated_count,
+  output logic count_loaded
 );
 
   localparam int VALUES = 2 * LANES;
@@ -39,6 +41,11 @@ module chest_saturation #(
     assign item_last = estimate_last;
   end else begin : g_last
     assign item_last = estimate_last & estimate_layer;
+
+    // The sequencer ends a one-lane slot on a layer-1 item, so the layer
+    // term above never decides. Every run checks that.
+    last_item_layer: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      estimate_valid & estimate_last |-> estimate_layer);
   end
 
   always_ff @(posedge clk) begin
@@ -59,6 +66,7 @@ module chest_saturation #(
   end
 
   assign running_next = running_count + 18'(item_count);
+  assign count_loaded = slot_end;
   assign saturated = |flags;
 
   // running sum and the last slot's count
