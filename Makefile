@@ -236,6 +236,128 @@ $(START)/6_final.gds: $(BASE_SRC)/Makefile FORCE
 	sha256sum --check --strict eco13/start.sha256
 $(START)/6_final.def $(START)/6_final.v $(START)/6_final.odb: $(START)/6_final.gds ;
 
+# release 1.3: a metal-only ECO on release 1.2's layout
+# Synthesis of the RTL gives the logic, eco13/mapping.txt puts it on spare
+# cells of release 1.2, and eco13/map_patch.py checks the mapping against the
+# synthesis before the layout session joins the spares. Only touched nets are
+# routed, on M1-M4; every other wire, every cell, the fill and the grid stay.
+# The stages read START and write only into ECO.
+ECO := build/eco13
+ECO_STAMPS := $(ECO)/stamps
+LIBERTY_DIR := $(PLATFORM)/lib/NLDM
+
+ifeq ($(abspath $(BUILD)),$(abspath $(ECO)))
+$(error BUILD names the ECO's folder $(ECO), whose layout only the ECO's stages may write)
+endif
+
+.PHONY: eco-synth eco-patch eco-layout eco-route eco-final eco-compare eco-compare-bad eco-masks eco-map-bad
+eco-synth: $(ECO)/synth/chest.v
+eco-patch: $(ECO)/patch.tcl
+eco-layout: $(ECO)/1_patch.odb
+eco-route: $(ECO)/5_metal.odb
+eco-final: $(ECO)/6_final.gds
+
+$(ECO_STAMPS)/synth.sum: tools/synth.tcl constraints/chest_func.sdc constraints/chest_timing.sdc constraints/chest_ports.sdc \
+		$(RTL_FILES) FORCE
+	$(content_stamp)
+
+$(ECO)/synth/chest.v: $(ECO_STAMPS)/synth.sum
+	@mkdir -p $(@D)
+	$(call run_synthesis,$(ECO)/synth,constraints/chest_func.sdc,$(RTL_FILES)) > $(ECO)/synth/synth.log 2>&1 \
+		|| { tail -20 $(ECO)/synth/synth.log; exit 1; }
+	@grep -h "cells\|area\|slack" $(ECO)/synth/results.txt
+
+MAP_PATCH = python3 eco13/map_patch.py --new $(ECO)/synth/chest.v --start $(START)/6_final.v --start-def $(START)/6_final.def \
+	--plan eco/spares.tcl --liberty $(LIBERTY_DIR)
+
+$(ECO_STAMPS)/patch.sum: $(ECO)/synth/chest.v $(START)/6_final.v $(START)/6_final.def eco13/start.sha256 eco13/map_patch.py \
+		eco13/mapping.txt eco/netlist.py eco/spares.tcl FORCE
+	$(content_stamp)
+
+$(ECO)/patch.tcl: $(ECO_STAMPS)/patch.sum
+	sha256sum --check --strict eco13/start.sha256
+	$(MAP_PATCH) --mapping eco13/mapping.txt --tcl $@ --report $(ECO)/patch.txt > /dev/null \
+		|| { cat $(ECO)/patch.txt; rm -f $@; exit 1; }
+	@tail -1 $(ECO)/patch.txt
+
+# A mapping that leaves STATUS bit 7 out of the read data must fail the check.
+eco-map-bad: $(ECO)/synth/chest.v $(START)/6_final.v
+	@mkdir -p $(ECO)/map_bad
+	@if $(MAP_PATCH) --mapping tests/cases/metal_eco/mapping_without_status.txt --tcl $(ECO)/map_bad/patch.tcl \
+			--report $(ECO)/map_bad/patch.txt > /dev/null; then \
+		echo "$@: the check passed a mapping without STATUS bit 7"; exit 1; \
+	fi
+	@grep -q "map_patch: FAIL" $(ECO)/map_bad/patch.txt \
+		|| { tail -5 $(ECO)/map_bad/patch.txt; echo "$@: the check stopped without a verdict"; exit 1; }
+	@grep "D differs" $(ECO)/map_bad/patch.txt | grep -v " 0 of"
+	@echo "$@: failed as expected"
+
+METAL_ROUTE_COMMON := flow/setup.tcl flow/settings.tcl flow/reports.tcl flow/route_layers.tcl $(SDC_FLOW) $(CHEST_LAYOUT_HOOKS)
+
+$(ECO_STAMPS)/layout.sum: $(ECO)/patch.tcl $(START)/6_final.odb $(START)/functional.log eco13/metal_patch.tcl $(METAL_ROUTE_COMMON) FORCE
+	$(content_stamp)
+$(ECO_STAMPS)/route.sum: $(ECO)/1_patch.odb $(ECO)/touched_nets.txt eco13/route_metal.tcl $(METAL_ROUTE_COMMON) FORCE
+	$(content_stamp)
+$(ECO_STAMPS)/final.sum: $(ECO)/5_metal.odb eco13/final.tcl flow/merge_gds.py $(METAL_ROUTE_COMMON) FORCE
+	$(content_stamp)
+
+$(ECO)/1_patch.odb: $(ECO_STAMPS)/layout.sum
+	@mkdir -p $(ECO)
+	CHEST_BUILD=$(ECO) CHEST_START=$(START) $(call run_layout,eco13/metal_patch.tcl,$(ECO)/patch.log)
+	@grep "^patch:\|^scan:" $(ECO)/patch.log | cut -c1-200
+$(ECO)/touched_nets.txt: $(ECO)/1_patch.odb ;
+$(ECO)/5_metal.odb: $(ECO_STAMPS)/route.sum
+	CHEST_BUILD=$(ECO) $(call run_layout,eco13/route_metal.tcl,$(ECO)/route_metal.log)
+	@grep "^metal:" $(ECO)/route_metal.log
+$(ECO)/1_patch.def $(ECO)/5_metal.def $(ECO)/routed_nets.txt: $(ECO)/5_metal.odb ;
+$(ECO)/6_final.gds: $(ECO_STAMPS)/final.sum
+	CHEST_BUILD=$(ECO) $(call run_layout,eco13/final.tcl,$(ECO)/final.log)
+	@grep "^metal:" $(ECO)/final.log
+	$(call run_gds_merge,$(ECO)/6_final.def,$@,$(PLATFORM)/KLayout/asap7.lyt,$(LEF_FILES),$(CELL_GDS)) > $(ECO)/gds.log 2>&1 \
+		|| { tail -5 $(ECO)/gds.log; exit 1; }
+$(ECO)/6_final.def $(ECO)/6_final.v $(ECO)/6_final.spef: $(ECO)/6_final.gds ;
+
+# wires of the final DEF against release 1.2's, net by net and layer by layer
+eco-compare: $(ECO)/6_final.def $(ECO)/routed_nets.txt
+	@mkdir -p $(ECO)/reports
+	@python3 eco13/compare_wires.py $(ECO)/1_patch.def $(ECO)/6_final.def $(ECO)/routed_nets.txt \
+		> $(ECO)/reports/metal_compare.txt || { cat $(ECO)/reports/metal_compare.txt; exit 1; }
+	@cat $(ECO)/reports/metal_compare.txt
+
+# The comparison must fail on a copy of the final DEF with an untouched wire
+# moved, an M5 wire moved, an old shape of a branch net gone or a fill cell
+# moved. The copies are large, so each goes once it is checked.
+COMPARE_FAULTS := moved-wire upper-layer lost-branch moved-fill
+eco-compare-bad: $(ECO)/6_final.def $(ECO)/routed_nets.txt
+	@mkdir -p $(ECO)/compare_bad
+	@for fault in $(COMPARE_FAULTS); do \
+		python3 eco13/bad_twin.py $(ECO)/6_final.def $(ECO)/routed_nets.txt $(ECO)/compare_bad/$$fault.def \
+			--fault $$fault || exit 1; \
+		if python3 eco13/compare_wires.py $(ECO)/1_patch.def $(ECO)/compare_bad/$$fault.def \
+				$(ECO)/routed_nets.txt > $(ECO)/compare_bad/$$fault.log; then \
+			echo "$@: the comparison passed a DEF with $$fault"; exit 1; \
+		fi; \
+		grep -q "^FAIL" $(ECO)/compare_bad/$$fault.log \
+			|| { tail -5 $(ECO)/compare_bad/$$fault.log; echo "$@: the comparison stopped without a verdict"; exit 1; }; \
+		grep "^FAIL" $(ECO)/compare_bad/$$fault.log; \
+		rm $(ECO)/compare_bad/$$fault.def; \
+	done
+	@echo "$@: failed as expected"
+
+# masks that change, from a layer-by-layer comparison of the two GDS files
+eco-masks: $(ECO)/6_final.gds
+	@mkdir -p $(ECO)/reports
+	$(PYTHON_EXE) eco13/compare_masks.py $(START)/6_final.gds $(ECO)/6_final.gds > $(ECO)/reports/masks.txt \
+		|| { cat $(ECO)/reports/masks.txt; exit 1; }
+	@cat $(ECO)/reports/masks.txt
+
+# The ECO's routed netlist against the RTL
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO)/6_final.gds
+	$(call run_equivalence,$(ECO)/equivalence_final,$(ECO)/6_final.v,$(ECO)/synth/stages,$(RTL_FILES)) > $(ECO)/equivalence_final.log 2>&1 \
+		|| { tail -5 $(ECO)/equivalence_final.log; exit 1; }
+	@grep "Verdict" $(ECO)/equivalence_final.log
+
 # continuous integration
 # Sign-off's source checks, the model's self-test, the flow through global
 # placement with its checks, and the project's own netlist checks, the bench
