@@ -377,6 +377,34 @@ ci-model:
 
 .PHONY: model
 
+# whole sign-off
+# Every result is rebuilt from the checkout, release 1.2's layout from its own
+# commit, then sign-off and the own checks run on release 1.3's layout. This
+# is the release run, outside CI.
+.PHONY: signoff eco-lef-compare
+SIGNOFF_ECO_OUT ?= build/signoff/chest_13
+ECO_CHECKS = CHECKS=$(ECO)/verif CHECKS_FLOW=$(ECO) LAYOUT_NETLIST=$(ECO)/6_final.v STITCH_LOG=$(ECO)/patch.log \
+	HOLD_NETLIST=$(ECO)/6_final.v CHECK_LAYOUT=$(ECO) VIEW_LAYOUT=$(ECO)
+
+signoff: base-release eco-final eco-equivalence eco-map-bad eco-compare eco-compare-bad eco-masks
+	$(MAKE) views readback accumulator-slack accumulator-slack-bad clock-report $(ECO_CHECKS)
+	$(MAKE) eco-lef-compare own-checks hold-buffers hold-buffers-bad spares-check spares-check-bad $(ECO_CHECKS)
+	signoff run signoff/chest_13.toml --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_FLAGS)
+
+# The abstract against release 1.2's, which release 1.2's own make writes.
+BASE_LEF := $(START)/views/chest.lef
+$(BASE_LEF): $(START)/6_final.gds
+	cd $(BASE_SRC) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL make build/eco/views/chest.lef \
+		VIEW_LAYOUT=build/eco > ../views.log 2>&1 || { tail -20 $(BASE)/views.log; exit 1; }
+
+eco-lef-compare: $(BASE_LEF) $(ECO)/views/chest.lef
+	@if cmp -s $(BASE_LEF) $(ECO)/views/chest.lef; then \
+		echo "$@: the abstract is release 1.2's, byte for byte"; \
+	else \
+		diff $(BASE_LEF) $(ECO)/views/chest.lef | head -40; \
+		echo "$@: the abstract differs from release 1.2's in $$(diff $(BASE_LEF) $(ECO)/views/chest.lef | grep -c '^[<>]') lines"; \
+	fi
+
 # CHECK_LAYOUT names the layout folder of the two reports below.
 CHECK_LAYOUT ?= $(BUILD)
 

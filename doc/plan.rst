@@ -286,6 +286,21 @@ A slot has at most 4 x 44,352 = 177,408 saturated values, which 18 bits hold.
 The model gives both figures for every slot of every case, and the bench checks
 them (interface description, Saturation monitor).
 
+The cycle in which ``SAT_COUNT`` loads also sets ``STATUS.SAT_COUNT_NEW``
+(bit 7), so that software can tell a count it has not read from one it has.
+The monitor passes its ``slot_end`` register to the register file as
+``saturated_count_loaded``, and the flag follows the other sticky bits: set by
+the load, cleared by a write of 1 to bit 7, with the load winning when both
+fall in one cycle (assertion ``count_new_kept``). A ``clk`` reset clears it,
+and a slot dropped for framing never raises ``slot_end``.
+
+At one lane, ``item_last`` is ``estimate_last`` and ``estimate_layer``
+together. The sequencer only raises ``estimate_last`` on the slot's final item,
+which is always a layer-1 item at one lane, so the layer term never decides.
+The assertion ``last_item_layer`` checks exactly that in every RTL run at one
+lane, so a mutant that drops the term cannot change an output in any run of
+the bench. This rests on the runs, not on a proof.
+
 Lanes
 -----
 
@@ -527,12 +542,24 @@ change went through the same review as the plan (design review, rows P1a and
 on), and the bench passes bit-exact with the release 1.0 testbench.
 
 Release 1.2 changed the RTL a second time, for the saturation monitor that
-software needs to scale the weights and the receive gain. The change is a
-patch in ``eco/`` that the Makefile applies to a copy of the sources, so that
-release 1.1's RTL still rebuilds the layout that the ECO starts from (Release
-1.2 ECO). It adds one module and the monitor's two registers, and changes the
-``ID`` value. The review of the changed specification and the ECO plan is in
-the design review (rows E1 and on).
+software needs to scale the weights and the receive gain. It adds one module
+and the monitor's two registers, and changes the ``ID`` value. The review of
+the changed specification and the ECO plan is in the design review (rows E1
+and on).
+
+Release 1.3 changes it a third time. Software reads ``SAT_COUNT`` once a slot
+but cannot tell whether the value belongs to a slot it has already read,
+since ``SLOT_COUNT`` counts slots started, not counts loaded. The change adds
+``STATUS.SAT_COUNT_NEW``, one register and its read path, raises ``ID`` to
+0x43480003, and adds the assertion on the one-lane last item. It is made in
+metal only (Release 1.3 metal-only ECO), and its review is in the design
+review (rows K1 and on).
+
+``rtl/``, ``tb/``, ``model/`` and ``tests/cases/`` hold the current release's
+design as plain files. Release 1.2 kept its RTL change as a patch applied at
+build time, so that release 1.1's sources could rebuild its start. A layout
+that serves as a start is now rebuilt from the commit of the release that
+made it (Release 1.3 metal-only ECO, Start).
 
 Floorplan
 ---------
@@ -931,15 +958,13 @@ cells go into free sites, and only the nets they touch are routed again.
 Start
 ~~~~~
 
-Release 1.1's RTL and scripts are kept as they are, so ``make final`` still
-builds release 1.1's routed database in ``build/flow``. Its DEF and netlist
-must equal run 20's by SHA-256 (``eco/start.sha256``), and the ECO reads them
-only after that check. The RTL change and the bench's change are patches in
-``eco/`` that the Makefile applies to a copy of ``rtl/`` and ``tb/`` in
-``build/eco/src``, with a design description of its own. The base stages take
-release 1.1's RTL list from ``design.json`` and no command line can replace
-it, and a ``BUILD`` that names the ECO's folder stops make at once. The ECO's
-stages write only into ``build/eco``.
+Release 1.2 (commit ae9288c) kept release 1.1's RTL and scripts as they
+were, so that its ``make final`` built release 1.1's routed database in
+``build/flow``, held by SHA-256 to run 20's DEF and netlist. Its RTL and bench
+changes were patches applied to a copy of the sources. That commit still
+rebuilds both layouts, and release 1.3 uses it so (Release 1.3 metal-only
+ECO, Start). The paragraphs below describe release 1.2's ECO as that commit
+makes it.
 
 Patch
 ~~~~~
@@ -1047,6 +1072,145 @@ capture. The ECO leaves it, since it may not move start cells. A base-layer
 release could recover it by putting the Gold generator's registers in one bank
 under one gate, or by building their gates' branches to the same arrival (a
 skew group in the tree). Either needs a new tree, which an ECO cannot give.
+
+Release 1.3 metal-only ECO
+--------------------------
+
+Release 1.3 puts ``SAT_COUNT_NEW`` and the new ``ID`` into release 1.2's
+routed database in metal only. Release 1.2's base layers are done: every
+cell, every fill cell and the power grid stay exactly as they are, and the
+change uses the spare cells that release 1.2 placed. Only wires and vias on M1
+to M4 change, and everything on M5 and above stays as it was.
+
+Start
+~~~~~
+
+Release 1.2's layout is rebuilt by release 1.2's own commit, whose hash is in
+``eco13/base_commit``. ``make base-release`` extracts that commit from the
+clone's history into ``build/base12/src`` and runs its ``make eco-final``
+there with none of the calling make's variables. That make rebuilds release
+1.1's layout from release 1.1's sources, holds it to run 20's DEF and netlist
+by SHA-256, and makes release 1.2's ECO. Its DEF and netlist are then held to
+run 25's by SHA-256 (``eco13/start.sha256``). A clean clone therefore needs
+its full history (not a shallow clone). Only a change of the named commit
+rebuilds the start, and the ECO's stages read it and write only into
+``build/eco13``. Run 27 rebuilt the start twice from the commit with both hash
+checks passing.
+
+Patch
+~~~~~
+
+The RTL is synthesized with the same script. The change touches three
+registers: the new ``count_new_flag``, bit 7 of ``read_hold`` (the read data
+held for the crossing back) and bit 0 of ``reg_rdata`` (the ``ID`` read). The
+mapping (``eco13/mapping.txt``) builds their new logic from spare kinds and
+from nets of the start that already carry the terms it needs, which were found
+by reading the new synthesis's cones beside the start's:
+
+==================  ======  =================================================
+net                 spare   function
+==================  ======  =================================================
+``status_clear``    NOR2    write to ``STATUS`` with data bit 7 set, from the
+                            start's inverted status write and ``hold_data[7]``
+``count_held_n``    AO22    ``slot_end`` low and (flag low or clear)
+``count_new_next``  NOR2    next state, zero under the ``clk`` reset
+``count_new_n``     SDFHx1  the flag, kept inverted as synthesis keeps it
+``status_bit7_n``   OAI21   the start's term for bit 7's other sources, pulled
+                            low on a ``STATUS`` read with the flag set
+``status_bit7``     INV     its inversion, into the start's AO21 in place of
+                            the old term
+``id_bit0``         AO22    the start's bit 0 term or the ``ID`` read term
+                            that bits 1, 19, 22, 24, 25 and 30 share
+==================  ======  =================================================
+
+All seven come from spare group 14 at (117.9, 17.4) um, the complete group
+nearest to the start cells they join. ``eco13/map_patch.py`` takes the mapping,
+puts each new gate on a spare of the group, and checks the patched start
+netlist against the new synthesis before any layout step: the next state of
+every register that the patch reaches is evaluated from the same register
+states in both netlists, with the kit's cell functions, on 65,536 vectors in
+which each register bus of up to 12 bits holds a value below 128 half of the
+time, so that address decodes are met. Any difference stops the stage, and a
+mapping that leaves the flag out of ``STATUS`` must fail it (``make
+eco-map-bad``). The proof is the project's equivalence job and sign-off's
+``equiv`` check on the routed netlist.
+
+Clock leaf and scan
+~~~~~~~~~~~~~~~~~~~
+
+The spare flop's clock pin joins an ungated leaf of ``clk``, since the flag
+can change in any cycle (load, clear, reset). Among the leaves with a register
+within 40 um, the one whose registers' mean FF arrival is nearest the mean
+arrival of the registers that the flag exchanges data with is taken, as
+release 1.2 chose its taps: ``clknet_leaf_86_clk``, 25 registers at 146.3 ps
+against a target of 146.7 ps. The flop joins scan chain 5 between two
+registers of the same leaf (``committed_scramble_start[5]`` and ``[9]``), so
+the shift paths see no skew, on a link whose wire lies on M1 to M4. Its scan
+enable is the enable net of the register after it. Chain 5 grows from 1,520
+to 1,521 flops.
+
+Routing
+~~~~~~~
+
+Only the touched nets are routed, and every other wire is held by the
+held-net method: in the routing session every routed net that is not routed
+again is made special, with its wire copied as special wires, so that the
+detailed router treats it as fixed metal, and its own wire goes back unchanged
+afterwards. A touched net is routed whole if it is new or lost a pin, or if
+its old wire lies on M1 to M4 anyway. A net that only gained pins and has wire
+above M4 keeps its wire: its new pins are routed, with its nearest old pin,
+as a scratch net whose wire is then added to the net's own. The new wire is
+limited to M2 to M4.
+
+=================================  ======
+nets                               count
+=================================  ======
+touched                            19
+routed whole                       15
+kept, with a branch added          4 (reset, the inverted ``STATUS`` select,
+                                   ``hold_data[7]``, the clock leaf)
+=================================  ======
+
+The router's markers between a branch net and its own scratch wire go when the
+two join, and the rule check of the whole joined layout must then find none;
+any marker that involves another net stops the stage. A branch at an old pin
+can meet a fixed wire beside that pin, which is why nets that lie on M1 to M4
+are routed whole. The touched nets cross 493 gcells, none of them overflowing
+in a global route of the whole block.
+
+``make eco-compare`` then compares the final DEF with release 1.2's net by
+net and layer by layer. It fails if an untouched net, a component, a special
+net or any shape on M5 to M9 or V4 to V8 changed, or if a kept net lost a
+shape, and it fails on four damaged copies (``make eco-compare-bad``).
+Sign-off's frozen check keeps the base layers, pins, pin order and outline,
+and holds M5 to M9 with their vias.
+
+Masks
+~~~~~
+
+``make eco-masks`` compares the two GDS files layer by layer, first as drawn
+shapes and placed vias, then as merged geometry around each difference, since
+a new via's enclosure can lie wholly on metal that was there. Six masks
+change: M2, V1, V2, M3, V3 and M4. M1 gets new via enclosures only on existing
+pin metal, so its mask is unchanged, and no base layer, V4 or layer above
+changes.
+
+Timing
+~~~~~~
+
+The router's extraction with ``-for_timing`` reads the worst path through the
+patch at +189.0 ps setup (SS) and +36.5 ps hold (FF), and the 26 registers of
+the tapped leaf at +285.1 ps setup and +29.6 ps hold. No hold or slew fix was
+needed, so no spare buffer is used.
+
+Spares left
+~~~~~~~~~~~
+
+Group 14 has used two AO22, two NOR2, an OAI21, an INVx1 and one flop, so 37
+groups remain complete. The worst distance from the logic area to every cell
+of a complete unused group is now 49.0 um, at the south edge below group 14,
+against 35.2 um with all groups whole. ``make spares-check`` lists the used
+cells by group and kind.
 
 Verification
 ------------

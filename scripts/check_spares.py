@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare cells of a final DEF: complete groups, their reach over the logic area, ties and counts."""
+"""Spare cells of a final DEF: complete groups, those in use, their reach over the logic area, ties and counts."""
 import argparse
 import re
 import sys
@@ -210,12 +210,16 @@ def main():
         else:
             complete[number] = centres
 
-    # ties and outputs
+    # ties, outputs and use
+    # An unused spare has every input on its group's tie and no output
+    # connected. A used one has every input on a logic net and its output
+    # connected; anything between is a fault.
     on_net = {}
     for net, pins in design["nets"].items():
         for instance, pin in pins:
             on_net[(instance, pin)] = net
     loose = []
+    used = {}
     for number, members in sorted(groups.items()):
         tie = f"spare_g{number:02d}_tielo"
         tie_net = on_net.get((tie, "L"))
@@ -230,17 +234,31 @@ def main():
             if kind == "tielo":
                 continue
             lef = macros[component[0]]
-            for pin in sorted(lef["inputs"]):
-                net = on_net.get((name, pin))
-                if net is None or net != tie_net:
-                    loose.append(f"{name}/{pin} is on {net or 'no net'}, not on its group's tie")
-            for pin in sorted(lef["outputs"]):
-                if (name, pin) in on_net:
-                    loose.append(f"output {name}/{pin} is connected to {on_net[(name, pin)]}")
+            tied = [pin for pin in sorted(lef["inputs"]) if on_net.get((name, pin)) == tie_net and tie_net is not None]
+            joined = [pin for pin in sorted(lef["inputs"]) if pin not in tied and on_net.get((name, pin)) is not None]
+            outputs = [pin for pin in sorted(lef["outputs"]) if (name, pin) in on_net]
+            floating = [pin for pin in sorted(lef["inputs"]) if on_net.get((name, pin)) is None]
+            if not joined and not outputs and not floating:
+                continue
+            if joined and outputs and not tied and not floating:
+                used.setdefault(number, []).append((kind, name, component[0]))
+                continue
+            state = (f"inputs {', '.join(joined) or 'none'} joined, {', '.join(tied) or 'none'} tied, "
+                     f"{', '.join(floating) or 'none'} open, outputs {', '.join(outputs) or 'none'} connected")
+            loose.append(f"{name} is neither spare nor in use: {state}")
     for text in loose[:10]:
         print(f"check_spares: {text}")
     if loose:
-        failures.append(f"{len(loose)} spare pins untied or connected")
+        failures.append(f"{len(loose)} spare cells half joined")
+    for number, cells in sorted(used.items()):
+        print(f"check_spares: group {number:2d} uses " + ", ".join(f"{kind} {name} ({master})" for kind, name, master in sorted(cells)))
+        complete.pop(number, None)
+    by_kind = {}
+    for cells in used.values():
+        for kind, _, _ in cells:
+            by_kind[kind] = by_kind.get(kind, 0) + 1
+    print(f"check_spares: {sum(len(cells) for cells in used.values())} spares in use in {len(used)} groups"
+          + (": " + ", ".join(f"{kind} {count}" for kind, count in sorted(by_kind.items())) if by_kind else ""))
 
     # reach
     x, y, srams = logic_area(design, macros, site_height, halo)
@@ -257,8 +275,9 @@ def main():
         print(f"check_spares: logic area {len(x) * SAMPLE_UM ** 2:.0f} um2, the rows less {srams} SRAMs with a "
               f"{halo:g} um halo and {len(design['blockages'])} placement blockages, sampled every {SAMPLE_UM} um")
         print(f"check_spares: worst distance {nearest[worst]:.1f} um at ({x[worst]:.2f}, {y[worst]:.2f}) um "
-              f"to every cell of a complete group, limit {reach:g} um")
-        if nearest[worst] > reach:
+              f"to every cell of a complete unused group, limit {reach:g} um"
+              + (f" (as placed; reported only, since {len(used)} groups are in use)" if used else ""))
+        if nearest[worst] > reach and not used:
             failures.append(f"the logic area reaches {nearest[worst]:.1f} um from the nearest complete group, "
                             f"over the limit of {reach:g} um")
     elif groups:
@@ -268,7 +287,7 @@ def main():
     logic_cells = sum(1 for name, component in design["components"].items()
                       if not SPARE.match(name) and not re.match(r"(FILLER|TAPCELL|fakeram)", component[0]))
     spares = sum(len(members) for members in groups.values())
-    print(f"check_spares: {len(groups)} groups, {len(complete)} complete, {spares} cells "
+    print(f"check_spares: {len(groups)} groups, {len(complete)} complete and unused, {spares} cells "
           f"({100.0 * spares / max(logic_cells, 1):.2f}% of {logic_cells} logic cells), {area:.1f} um2")
     print("check_spares: by kind " + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())))
 
