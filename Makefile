@@ -320,7 +320,7 @@ $(ECO)/6_final.def $(ECO)/6_final.v $(ECO)/6_final.spef: $(ECO)/6_final.gds ;
 # wires of the final DEF against release 1.2's, net by net and layer by layer
 eco-compare: $(ECO)/6_final.def $(ECO)/routed_nets.txt
 	@mkdir -p $(ECO)/reports
-	@python3 eco13/compare_wires.py $(ECO)/1_patch.def $(ECO)/6_final.def $(ECO)/routed_nets.txt \
+	@python3 eco13/compare_wires.py $(START)/6_final.def $(ECO)/6_final.def $(ECO)/routed_nets.txt \
 		> $(ECO)/reports/metal_compare.txt || { cat $(ECO)/reports/metal_compare.txt; exit 1; }
 	@cat $(ECO)/reports/metal_compare.txt
 
@@ -333,7 +333,7 @@ eco-compare-bad: $(ECO)/6_final.def $(ECO)/routed_nets.txt
 	@for fault in $(COMPARE_FAULTS); do \
 		python3 eco13/bad_twin.py $(ECO)/6_final.def $(ECO)/routed_nets.txt $(ECO)/compare_bad/$$fault.def \
 			--fault $$fault || exit 1; \
-		if python3 eco13/compare_wires.py $(ECO)/1_patch.def $(ECO)/compare_bad/$$fault.def \
+		if python3 eco13/compare_wires.py $(START)/6_final.def $(ECO)/compare_bad/$$fault.def \
 				$(ECO)/routed_nets.txt > $(ECO)/compare_bad/$$fault.log; then \
 			echo "$@: the comparison passed a DEF with $$fault"; exit 1; \
 		fi; \

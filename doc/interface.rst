@@ -10,7 +10,8 @@ that cross these ports are given in the specification (``doc/plan.rst``).
 Ports
 -----
 
-``LANES`` is 2, so ``est_data`` is 48 bits wide.
+The block is built with one datapath lane (``DEFAULT_LANES`` in ``chest_pkg``),
+and ``est_data`` is 48 bits wide at either lane count.
 
 =========================  ====  =====  ========  ===========================================
 port                       dir   bits   clock     use
@@ -209,7 +210,10 @@ such a write meet in one cycle, the bit stays set. A ``clk`` reset clears it
 together with ``SAT_COUNT``. A slot dropped for a framing error loads nothing
 and leaves the bit as it was, and a ``reg_clk`` reset does not change it.
 
-To see every load, software clears the bit before it reads the count:
+Software reads each count once by polling ``STATUS`` at least every 40 us.
+That is shorter than the 50,128 cycles (47.2 us) between two loads at two
+lanes, and the 96,240 cycles (90.6 us) at one lane, less the three accesses
+of a poll. A poll that finds bit 7 set clears it before it reads the count:
 
 1. Read ``STATUS``. If bit 7 is clear, no slot has completed since the last
    clear, and ``SAT_COUNT`` holds a count already read.
@@ -217,12 +221,20 @@ To see every load, software clears the bit before it reads the count:
    are to be cleared as well).
 3. Read ``SAT_COUNT``.
 
-A load that falls between steps 2 and 3 is returned by step 3 and sets bit 7
-again, so the next poll reads the same count a second time but misses none.
-Reading first and clearing afterwards would lose a load that falls between the
-two accesses. Both accesses take the port's full round trip into the ``clk``
-domain, so at 1.0625 GHz a slot of 50,128 cycles or more leaves ample time between
-loads.
+With that poll interval the next load cannot fall inside the poll that saw the
+last one, so step 3 returns exactly the count that set bit 7. A late poll does
+not lose the bit either: a load between steps 2 and 3 is returned by step 3
+and sets bit 7 again, so the next poll reads the same count once more, and the
+count before it is then lost, as it would be without the bit. Reading first
+and clearing afterwards would instead clear the bit of a load that falls
+between the two accesses, and that count would look already read.
+
+A ``clk`` reset clears ``SAT_COUNT`` and bit 7 and sets ``LOCKED``, so
+software that finds ``LOCKED`` set after step 3 discards the count it read.
+A ``reg_clk`` reset can end an access without its acknowledge, and software
+then issues it again (Register port). A repeated step 2 could clear the bit of
+a load that came after the first write, so after a ``reg_clk`` reset software
+starts the poll again at step 1.
 
 Settings and commit
 ~~~~~~~~~~~~~~~~~~~
@@ -284,7 +296,9 @@ the logic behind it is in reset.
   reset (``PORT_STATUS.CORE_RESET`` shows it). A transfer that was acknowledged
   before the reset stays done, and the reset then clears its effect. One that
   was not yet acknowledged may therefore be carried out twice, which is
-  harmless because register writes are idempotent. ``ID``, ``PORT_STATUS`` and
+  harmless because register writes are idempotent, except that a second
+  write of 1 to a sticky ``STATUS`` bit also clears a flag set between the two
+  (Saturation monitor). ``ID``, ``PORT_STATUS`` and
   unlisted addresses are answered on the ``reg_clk`` side, also during a
   ``clk`` reset.
 
@@ -297,7 +311,8 @@ the logic behind it is in reset.
   are low, and the read-data register loads only while the acknowledge level is
   low. None of them has a reset, so a reset never turns a pending write into
   one with other data. Every register write is idempotent, so issuing one
-  twice is harmless.
+  twice is harmless, except for a write of 1 to a sticky ``STATUS`` bit, which
+  also clears a flag set between the two writes (Saturation monitor).
 
 Ordering
 --------

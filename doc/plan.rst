@@ -1147,7 +1147,17 @@ against a target of 146.7 ps. The flop joins scan chain 5 between two
 registers of the same leaf (``committed_scramble_start[5]`` and ``[9]``), so
 the shift paths see no skew, on a link whose wire lies on M1 to M4. Its scan
 enable is the enable net of the register after it. Chain 5 grows from 1,520
-to 1,521 flops.
+to 1,521 flops, and since the scan flop has only an inverted output, the chain
+now inverts where release 1.2's did not. The test program takes each chain's
+length and polarity from the scan netlist, and the project's scan check
+traces both (``make scan-sim``). Only spare flops whose data input is still on
+their group's tie may stay off the chains.
+
+The arrival target averages every register within four cells of logic of the
+flop, across nets of at most 20 pins. That includes a few ``reg_clk``
+registers (``hold_data``, ``hold_address``), which cross by a qualified
+crossing and take no part in the flag's timing, so the target is a guide, and
+the timing after routing is what decides (Timing).
 
 Routing
 ~~~~~~~
@@ -1206,11 +1216,29 @@ needed, so no spare buffer is used.
 Spares left
 ~~~~~~~~~~~
 
-Group 14 has used two AO22, two NOR2, an OAI21, an INVx1 and one flop, so 37
-groups remain complete. The worst distance from the logic area to every cell
-of a complete unused group is now 49.0 um, at the south edge below group 14,
-against 35.2 um with all groups whole. ``make spares-check`` lists the used
-cells by group and kind.
+Group 14 has used two AO22, two NOR2, an OAI21, an INVx1 and one flop, and
+still holds its other 15 cells, so 37 groups remain complete and unused. The
+placement rule of the Spare cells section (every point within 40 um of a
+complete group) still holds as placed, at 35.2 um, since a fix moves nothing,
+and ``make spares-check`` keeps it as a check. What a later fix can use is
+reported beside it: the worst distance from the logic area to every cell of a
+complete group that no fix has touched is now 49.0 um, at the south edge below
+group 14. A fix there takes the kinds that group 14 still holds, or reaches
+groups 10 and 18, 33 um to either side. The check lists the used cells by
+group and kind, and fails on a spare that is neither tied nor fully joined.
+
+Antennas
+~~~~~~~~
+
+Sign-off's antenna check is N/A, since the kit has no antenna rules, so the new
+wire is not judged for antennas. The longest new runs are the reset branch
+(39.7 um of M4 and 11.0 um of M3, joined at the INVx6 that drives the net),
+the ``slot_end`` net routed whole (about 66 um, 44.7 um of it on M4, where
+release 1.2 had 10.7 um), and the ``hold_data[7]`` branch (10.2 um of M3 and
+9.3 um of M4, joined at a scan input whose old wire reaches its driver only
+through M5). The first two reach a driver's diffusion within M2 to M4; the
+last leaves two gate inputs joined to a driver only once M5 is made, which a
+kit with antenna rules would have to judge.
 
 Verification
 ------------

@@ -96,6 +96,9 @@ def main():
             for key in cell_layers(layout, cell, memo):
                 (removed if sign == 0 else added)[key] += count
                 boxes[key].append(cell.bbox().transformed(trans))
+    # A cell of one name drawn differently changes its layers wherever it is
+    # placed, so those layers count as changed without a geometric test.
+    redrawn = {}
     common = {cell.name for cell in layouts[0].each_cell()} & {cell.name for cell in layouts[1].each_cell()}
     for name in sorted(common):
         if name == tops[0].name:
@@ -103,6 +106,7 @@ def main():
         before, after = (shapes_by_layer(layout, layout.cell(name)) for layout in layouts)
         for key in set(before) | set(after):
             if before.get(key) != after.get(key):
+                redrawn.setdefault(key, []).append(name)
                 removed[key] += sum((before.get(key, collections.Counter()) - after.get(key, collections.Counter())).values())
                 added[key] += sum((after.get(key, collections.Counter()) - before.get(key, collections.Counter())).values())
 
@@ -126,8 +130,9 @@ def main():
                 regions.append(region.merged())
             area = (regions[0] ^ regions[1]).area()
         name = names.get(key, "")
-        print(f"{key[0]:>5}/{key[1]:<2} {name:24} {removed[key]:>13} {added[key]:>11} {area / 1e6:>10.3f} um2")
-        if area:
+        print(f"{key[0]:>5}/{key[1]:<2} {name:24} {removed[key]:>13} {added[key]:>11} {area / 1e6:>10.3f} um2"
+              + (f", cells redrawn: {' '.join(redrawn[key][:3])}" if key in redrawn else ""))
+        if area or key in redrawn:
             changed.append(name or f"{key[0]}/{key[1]}")
     print(f"masks changed: {', '.join(changed) if changed else 'none'}")
 

@@ -250,19 +250,23 @@ def compare(start_path, routed_path, touched):
     # nets
     before = by_name(start["NETS"], start_path, "NETS")
     after = by_name(routed["NETS"], routed_path, "NETS")
+    # A touched net may be new and may change its connections; every other
+    # net keeps both.
     for name in sorted(set(before) ^ set(after)):
-        faults.append(f"net {name} is only in the {'start' if name in before else 'routed'} DEF")
-    for name in sorted(set(touched) - set(before)):
-        faults.append(f"touched net {name} is not in the start DEF")
-    changed = []
-    for name in sorted(set(before) & set(after)):
-        if before[name] == after[name]:
+        if name in after and name in touched:
             continue
-        _, pins_before, properties_before, shapes_before, wires_before = parse_net(before[name], layers)
+        faults.append(f"net {name} is only in the {'start' if name in before else 'routed'} DEF")
+    for name in sorted(set(touched) - set(before) - set(after)):
+        faults.append(f"touched net {name} is in neither DEF")
+    changed = []
+    for name in sorted(set(after) & (set(before) | set(touched))):
+        if before.get(name) == after[name]:
+            continue
+        _, pins_before, properties_before, shapes_before, wires_before = parse_net(before.get(name, f"- {name}"), layers)
         _, pins_after, properties_after, shapes_after, wires_after = parse_net(after[name], layers)
-        if sorted(pins_before) != sorted(pins_after):
+        if sorted(pins_before) != sorted(pins_after) and name not in touched:
             faults.append(f"net {name}: connections differ")
-        if properties_before != properties_after:
+        if properties_before != properties_after and name in before:
             faults.append(f"net {name}: properties differ")
         added, removed = wire_changes(wires_before, wires_after)
         added += shapes_after - shapes_before
@@ -293,7 +297,7 @@ def compare(start_path, routed_path, touched):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("start", help="start DEF, written from the patched database")
+    parser.add_argument("start", help="start DEF: the start layout's, or one written from the patched database")
     parser.add_argument("routed", help="routed DEF")
     parser.add_argument("touched", help="touched nets, '<net> full|branch' a line")
     args = parser.parse_args()

@@ -252,7 +252,6 @@ def main():
         failures.append(f"{len(loose)} spare cells half joined")
     for number, cells in sorted(used.items()):
         print(f"check_spares: group {number:2d} uses " + ", ".join(f"{kind} {name} ({master})" for kind, name, master in sorted(cells)))
-        complete.pop(number, None)
     by_kind = {}
     for cells in used.values():
         for kind, _, _ in cells:
@@ -261,10 +260,14 @@ def main():
           + (": " + ", ".join(f"{kind} {count}" for kind, count in sorted(by_kind.items())) if by_kind else ""))
 
     # reach
+    # The placement rule counts every complete group, used or not, since a
+    # fix moves nothing. What a later fix can still use is reported as the
+    # reach of the complete groups that no fix has touched.
     x, y, srams = logic_area(design, macros, site_height, halo)
-    if complete:
+
+    def worst_distance(sets):
         nearest = numpy.full(x.shape, numpy.inf)
-        for centres in complete.values():
+        for centres in sets:
             cx = numpy.array([c[0] for c in centres])
             cy = numpy.array([c[1] for c in centres])
             farthest = numpy.full(x.shape, -numpy.inf)
@@ -272,14 +275,22 @@ def main():
                 farthest = numpy.maximum(farthest, sx * x + sy * y - numpy.min(sx * cx + sy * cy))
             nearest = numpy.minimum(nearest, farthest)
         worst = int(numpy.argmax(nearest))
+        return nearest[worst], x[worst], y[worst]
+
+    if complete:
         print(f"check_spares: logic area {len(x) * SAMPLE_UM ** 2:.0f} um2, the rows less {srams} SRAMs with a "
               f"{halo:g} um halo and {len(design['blockages'])} placement blockages, sampled every {SAMPLE_UM} um")
-        print(f"check_spares: worst distance {nearest[worst]:.1f} um at ({x[worst]:.2f}, {y[worst]:.2f}) um "
-              f"to every cell of a complete unused group, limit {reach:g} um"
-              + (f" (as placed; reported only, since {len(used)} groups are in use)" if used else ""))
-        if nearest[worst] > reach and not used:
-            failures.append(f"the logic area reaches {nearest[worst]:.1f} um from the nearest complete group, "
+        distance, at_x, at_y = worst_distance(complete.values())
+        print(f"check_spares: worst distance {distance:.1f} um at ({at_x:.2f}, {at_y:.2f}) um "
+              f"to every cell of a complete group, limit {reach:g} um")
+        if distance > reach:
+            failures.append(f"the logic area reaches {distance:.1f} um from the nearest complete group, "
                             f"over the limit of {reach:g} um")
+        unused = [centres for number, centres in complete.items() if number not in used]
+        if used and unused:
+            distance, at_x, at_y = worst_distance(unused)
+            print(f"check_spares: worst distance {distance:.1f} um at ({at_x:.2f}, {at_y:.2f}) um "
+                  f"to every cell of a complete group that no fix uses")
     elif groups:
         failures.append("no complete group")
 
@@ -287,7 +298,7 @@ def main():
     logic_cells = sum(1 for name, component in design["components"].items()
                       if not SPARE.match(name) and not re.match(r"(FILLER|TAPCELL|fakeram)", component[0]))
     spares = sum(len(members) for members in groups.values())
-    print(f"check_spares: {len(groups)} groups, {len(complete)} complete and unused, {spares} cells "
+    print(f"check_spares: {len(groups)} groups, {len(complete)} complete, {len(set(complete) - set(used))} of them unused, {spares} cells "
           f"({100.0 * spares / max(logic_cells, 1):.2f}% of {logic_cells} logic cells), {area:.1f} um2")
     print("check_spares: by kind " + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())))
 

@@ -42,9 +42,9 @@ def is_scan_flop(cell):
     return cell.startswith("SDF")
 
 
-def is_spare(name):
-    """A spare flop for metal-only fixes, which stays off the chains until a fix uses it."""
-    return name.lstrip("\\").startswith("spare_g")
+def is_spare(name, pins):
+    """An unused spare flop for metal-only fixes: off the chains, with its data input still on its group's tie."""
+    return name.lstrip("\\").startswith("spare_g") and re.fullmatch(r"spare_g\d+_low", pins.get("D", "")) is not None
 
 
 def is_buffer(cell):
@@ -159,8 +159,8 @@ def main():
 
     chained = sum(len(members) for _, members, _ in chains)
     on_chain = {name for _, members, _ in chains for name in members}
-    off_chain = [name for name in flops if name not in on_chain and not is_spare(name)]
-    spares = sum(1 for name in flops if name not in on_chain and is_spare(name))
+    off_chain = [name for name in flops if name not in on_chain and not is_spare(name, instances[name][1])]
+    spares = sum(1 for name in flops if name not in on_chain and is_spare(name, instances[name][1]))
     if not failed and off_chain:
         print(f"scan chains: {len(off_chain)} of {len(flops) - spares} scan flops are on no chain")
         failed = True
