@@ -13,7 +13,14 @@ stalls on both streams, which added P1a to P3a. Release 1.2's changed
 specification and ECO plan were read the same way against the requirements,
 in ordinary operation at both lane counts, resets in both domains,
 write-1-to-clear, stalls on both streams, scan shift and capture of the new
-flops and timing at the new clock taps, which added E1 to E8. Each row names
+flops and timing at the new clock taps, which added E1 to E8. A review of
+release 1.2 itself added K1 and K2. Release 1.3's changed specification and
+metal-only plan were read against the requirements by a reviewer new to the
+block, covering the flag at both lane counts, a load meeting a clear, resets in
+both domains, software's order of clear and read, scan through the changed
+chain, the new flop's clock leaf and hold, the spares and ties left behind,
+the claim that no base layer changed and antennas on the new wire, which added
+K3 to K14. Each row names
 the test or run that covers it. The bench runs are those of ``tb/chest_tb.sv``
 (``+test=NAME``), and the cases are in ``tests/cases/``.
 
@@ -319,3 +326,125 @@ the test or run that covers it. The bench runs are those of ``tb/chest_tb.sv``
      - Interface description, Ordering; not tested cycle by cycle, since the
        bench cannot place a read in one ``clk`` cycle across the
        asynchronous port
+   * - K1
+     - Release 1.2's function existed only as patches applied at build time to
+       a copy of release 1.1's ``rtl/`` and ``tb/``, so a reader of those
+       folders saw release 1.1, and a further release would stack patches
+     - medium
+     - ``rtl/``, ``tb/``, ``model/`` and ``tests/cases/`` hold the current
+       release as plain files. Release 1.2's layout is rebuilt by release
+       1.2's own commit from the clone's history (``make base-release``),
+       which rebuilds and hash-checks release 1.1's layout itself, and the
+       result is held to run 25's DEF and netlist by hash
+     - Run 27 (two rebuilds from the commit, both hashes equal), the release
+       run 29 from a clean clone; CI runs the plain sources
+   * - K2
+     - Two hand-tried mutants of the monitor passed every run: ``SAT_COUNT``
+       bit 17 (no case reached 131,072) and the layer term of the one-lane
+       last-item test
+     - medium
+     - (a) A slot in which as many values clip as the datapath allows sets
+       bit 17. (b) The assertion ``last_item_layer`` checks in every RTL run
+       at one lane that a slot ends on a layer-1 item, so the term cannot
+       decide (specification, Saturation monitor)
+     - (a) ``saturation`` run, slot 4, on the RTL, at both lane counts and on
+       the routed netlist (sign-off's gate-level simulation), run 28.
+       (b) every RTL run of the bench, run 28; a proof is not claimed
+   * - K3
+     - The bench expected the old ``ID`` and masked ``STATUS`` bit 7 out, so
+       it failed every run on release 1.3 and checked nothing of the flag
+     - high
+     - The bench takes the new ``ID``, checks bit 7 in every ``STATUS`` check
+       and the flag after every slot with the software order
+     - Sign-off's bench, coverage, mutants and gate-level groups, run 28
+   * - K4
+     - The spare check's bad copy without a group passed once any group was
+       in use, so ``make signoff`` stopped at it
+     - high
+     - The 40 um placement rule counts every complete group, used or not,
+       since a fix moves nothing; the reach of the unused groups is reported
+       beside it
+     - ``make spares-check`` and ``spares-check-bad`` on the ECO's DEF, run 27
+   * - K5
+     - The 40 um reach of the spare groups no longer holds for unused cells
+       (49.0 um below group 14), and the plan did not say so
+     - medium
+     - The specification restates the rule as a placement rule and gives the
+       reach of unused groups and where a fix there takes its cells
+     - Specification, Release 1.3 metal-only ECO, Spares left; ``make
+       spares-check``, run 28
+   * - K6
+     - Clearing bit 7 and then reading ``SAT_COUNT`` loses the earlier count
+       when the next load falls between the two accesses, which a poll once a
+       slot can meet
+     - high
+     - Software polls at least every 40 us, shorter than the 47.2 us between
+       two loads less a poll's accesses, so no load falls inside a poll that
+       saw the previous one; the order still keeps a late poll from losing
+       the bit
+     - Interface description, Saturation monitor; the bench checks the order
+       after every slot, run 28. A late poll is not simulated
+   * - K7
+     - A ``clk`` reset inside a poll returns a zero count that looks real, and
+       a repeated write of 1 after a ``reg_clk`` reset can clear a later load
+     - low
+     - Software discards a count when ``LOCKED`` is set after the read, and
+       restarts a poll at its first step after a ``reg_clk`` reset; the
+       reset paragraphs no longer call every write idempotent
+     - Interface description, Saturation monitor and Resets; the bench's
+       ``clk`` reset in mid-slot, run 28
+   * - K8
+     - A ``STATUS`` or ``SAT_COUNT`` read served in the cycle of the load is
+       given an outcome that no run reaches
+     - low
+     - Not changed: the outcome follows from ``read_hold`` capturing at
+       ``start`` one edge before the load
+     - Interface description, Ordering; not tested cycle by cycle, as for E8
+   * - K9
+     - The wire comparison ran against the DEF written after the patch, not
+       release 1.2's, so an edit of M1 to M4 wiring by the patch session would
+       pass
+     - low
+     - ``make eco-compare`` compares with release 1.2's own DEF; a touched net
+       may be new or change its connections, any other net keeps both
+     - ``make eco-compare`` and its four bad copies, run 27
+   * - K10
+     - The mask report counted a cell drawn differently in its counts but not
+       in the masks that change
+     - low
+     - A redrawn cell marks its layers as changed. The mask list stays a
+       report, and the abstract's comparison prints any difference
+     - ``make eco-masks``, ``make eco-lef-compare``, run 27
+   * - K11
+     - Antennas on the new wire are not judged, since the kit has no antenna
+       rules, and the plan was silent
+     - low
+     - The specification gives the N/A and the longest new runs (reset branch
+       50.7 um, ``slot_end`` about 66 um, a ``hold_data[7]`` branch that
+       meets its driver only through M5)
+     - Specification, Release 1.3 metal-only ECO, Antennas; sign-off's
+       antenna check is N/A
+   * - K12
+     - Chain 5 now inverts, the integration notes were stale, and the scan
+       check excused any spare flop off the chains by name
+     - low
+     - The integration notes give chain 5's length and polarity; the scan
+       check excuses only spare flops still on their tie
+     - ``make scan-sim`` on the ECO's netlist, run 27, and a copy with the
+       spare flop bypassed, which the chain trace fails
+   * - K13
+     - The mapping check is random, not a proof, and does not follow clock
+       gate enables, SRAM pins or ports; the leaf's arrival target averages
+       ``reg_clk`` registers too
+     - low
+     - Not changed: the proof is the equivalence job and sign-off's ``equiv``
+       on the routed netlist, and the timing after routing decides the leaf;
+       the specification says both
+     - ``make eco-equivalence`` and sign-off's ``equiv``, run 28
+   * - K14
+     - The ECO's own timing report gives hold at the new flop's data input
+       only, not at its scan input or at SS
+     - low
+     - Not changed in the stage report: sign-off times every endpoint in both
+       modes and corners
+     - Sign-off's slack group, run 28

@@ -7,21 +7,23 @@ top needs to place, connect, power, time and test a copy. The ports and
 registers are specified in the interface description (``doc/interface.rst``),
 and the algorithm in the specification.
 
-The physical and timing figures below are those of release 1.2, the ECO's
-routed block of the runs table's run 25 and the read-back of its views, with
-release 1.1's where they differ. Release 1.2 adds the saturation monitor
-(``STATUS`` bit 6 and ``SAT_COUNT``, interface description) and spare cells,
-and reads ``ID`` as 0x43480002. Its abstract LEF is the same file as release
-1.1's, pins and obstructions alike, so a top that placed release 1.1 takes
-release 1.2 with new GDS, netlist, SPEF and Liberty only.
+The physical and timing figures below are those of release 1.3, the
+metal-only ECO of the runs table's run 28 and the read-back of its views, with
+earlier releases' where they differ. Release 1.3 adds ``STATUS`` bit 7
+``SAT_COUNT_NEW`` and reads ``ID`` as 0x43480003 (interface description). It
+was made on release 1.2's routed database in metal only, with spare cells
+that release 1.2 placed: every cell, the fill and the power grid are release
+1.2's, and six masks change, M2, V1, V2, M3, V3 and M4. Its abstract LEF is
+the same file as release 1.2's and release 1.1's, pins and obstructions alike,
+so a top that placed release 1.2 takes release 1.3 with new GDS, netlist, SPEF
+and Liberty only.
 
 Views
 -----
 
-``make signoff`` writes the hand-off set of release 1.2 into
-``build/eco/views/`` from the ECO's routed database, and reads each view once
-more in the tool that uses it (``make views readback VIEW_LAYOUT=build/eco``).
-``make views`` alone writes release 1.1's set into ``build/flow/views/``.
+``make signoff`` writes the hand-off set of release 1.3 into
+``build/eco13/views/`` from the ECO's routed database, and reads each view once
+more in the tool that uses it (``make views readback VIEW_LAYOUT=build/eco13``).
 
 =======================  ==========================================================
 view                     contents
@@ -164,7 +166,8 @@ clock          period   use               SS         TT         FF
 
 The three right-hand columns give the insertion delay, the mean clock arrival
 at the block's registers counted from the clock pin, as the Liberty headers
-state it. They moved by 0.4 ps or less in release 1.2. At the port registers
+state it. They moved by 0.4 ps or less in release 1.2 and by 0.1 ps or less in
+release 1.3. At the port registers
 ``clk`` arrives within 15.1 ps of its mean at SS (sign-off's port skew check,
 release 1.1).
 
@@ -209,9 +212,9 @@ alone. Inputs meet hold for a minimum input delay of 0 ps at the mean register
 arrival, so the top needs no hold padding on the block's side of a port. The
 SRAM clocks lead their request registers, which removed most hold buffers at
 the SRAM inputs, and the scan chains follow the clock tree. The routed block
-of release 1.2 holds 1,827 hold buffers, against 1,833 in release 1.1 and
-8,790 in release 1.0. The ECO removed eight with the old logic it replaced
-and added two.
+of release 1.2 and 1.3 holds 1,827 hold buffers, against 1,833 in release 1.1
+and 8,790 in release 1.0. Release 1.2's ECO removed eight with the old logic it
+replaced and added two, and release 1.3's added none.
 
 =====================================  ===========  ===========  ===========
 hold buffers, by the pin a chain ends  release 1.0  release 1.1  release 1.2
@@ -316,7 +319,9 @@ pin            functional mode  shift mode
 In shift mode both clocks run at 10 ns, every clock gate is open through its
 test enable, and the reset synchronizers pass the reset pins through. A load
 of the longest chain takes 1,560 cycles (15.6 us). Release 1.2's 40 new flops
-form one block in chain 1, which release 1.1 had at 1,520 flops. Outside test mode every
+form one block in chain 1, which release 1.1 had at 1,520 flops. Release 1.3's
+flop, a spare, joins chain 5, which grows from 1,520 to 1,521 flops and now
+inverts its data, so release 1.2's patterns do not apply to it. Outside test mode every
 ``scan_out`` is held at 0 by a gate at its chain's end.
 
 Spare cells
@@ -327,8 +332,10 @@ groups spread over the logic area (1.4% of its cells, 113 um2). They are on
 the block's VDD and VSS like every other cell, with their inputs tied low and
 their outputs open, so they draw only leakage (about 0.1 uW at TT) and add
 no path to the timing models. They appear in the hand-off netlist under names
-that begin with ``spare_g``. The 76 spare flops are on no scan chain. A metal-only fix keeps the outline, the
-pins and the base layers, and comes with new views.
+that begin with ``spare_g``. Release 1.3 uses seven spares of group 14 (two
+AO22, two NOR2, an OAI21, an INVx1 and a flop), so 37 groups stay complete and
+unused, and the 75 unused spare flops are on no scan chain. A metal-only fix
+keeps the outline, the pins and the base layers, and comes with new views.
 
 What was not checked
 --------------------
