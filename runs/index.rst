@@ -256,3 +256,12 @@ without the SRAMs. Runs 1 to 8 are at two lanes, runs 9 on at one.
      - 0
      - 9,408
      - `release 1.2 <26_release_run.rst>`_
+   * - 27
+     - release 1.3 metal-only ECO, partial sign-off (19 checks PASS, bench waiting)
+     - sign-off +24.8
+     - 0
+     - sign-off +11.7
+     - 0 in 493 gcells crossed
+     - 0 (router)
+     - 9,408
+     - `metal-only ECO <27_metal_eco_layout.rst>`_

@@ -148,7 +148,7 @@ turnaround-netlist: $(TURNAROUND_NETLIST) $(CHECKS)/cells.f
 # The design takes its lane count from chest_pkg, and the bench may not pass
 # one to it, so the workload run at the count that is not the default builds a
 # copy of the package with that count and gives the bench the same count at
-# its top.
+# its top. The fullscale run there adds the saturation case's slots.
 PACKAGE_LANES = $(shell sed -n 's/^ *localparam int DEFAULT_LANES = \([0-9]\+\);.*/\1/p' $(RTL_DIR)/chest_pkg.sv)
 OTHER_LANES ?= $(if $(filter 2,$(PACKAGE_LANES)),1,2)
 WRONG_LANES = $(if $(filter 1,$(OTHER_LANES)),2,1)
@@ -177,6 +177,8 @@ bench-other-lanes: $(LANES_RUN)/sources.f
 			|| { echo "$@: no FIGURE $$figure line with LANES = $(OTHER_LANES)"; exit 1; }; \
 	done
 	@grep "^FIGURE" $(LANES_RUN)/workload.log | sed 's/^/$@: LANES = $(OTHER_LANES), /'
+	$(call bench_passes,$<,chest_tb,$(LANES_RUN)/fullscale.log,+test=fullscale +period_ns=$(BENCH_PERIOD_NS) $(call simulation_parameter,LANES,$(OTHER_LANES)),^BENCH PASS)
+	@echo "$@: LANES = $(OTHER_LANES), fullscale and saturation slots passed"
 
 # The same run with the bench set to the other count must fail on the spacing
 # of the estimate beats. The bench reports a failure in its log and exits as
