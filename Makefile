@@ -430,8 +430,11 @@ accumulator-slack-bad:
 # layout pictures of the README
 # The floorplan, the layout and the congestion map are drawn from a finished
 # run and never start a stage, so a missing input stops them. PICTURE_RUN names
-# the run in the pictures' captions.
+# the run in the pictures' captions. A metal-only ECO keeps the global route of
+# its start, so the congestion map may come from another run, which
+# PICTURE_CONGESTION_RUN names.
 PICTURE_RUN ?= $(BUILD)
+PICTURE_CONGESTION_RUN ?= $(PICTURE_RUN)
 PICTURE_LAYOUT ?= $(BUILD)
 PICTURE_ROUTE_DB ?= $(PICTURE_LAYOUT)/4_route.odb
 PICTURE_CONGESTION ?= $(PICTURE_LAYOUT)/reports/congestion_repaired.rpt
@@ -451,7 +454,7 @@ picture:
 		$(call run_layout,scripts/route_guides.tcl,$(PICTURE_WORK)/route_guides.log)
 	@grep "^route_guides:" $(PICTURE_WORK)/route_guides.log
 	CHEST_GUIDES=$(PICTURE_WORK)/route_guides.txt CHEST_CONGESTION_REPORT=$(PICTURE_CONGESTION) \
-		CHEST_PICTURE=doc/images/congestion.png CHEST_PICTURE_RUN="$(PICTURE_RUN)" \
+		CHEST_PICTURE=doc/images/congestion.png CHEST_PICTURE_RUN="$(PICTURE_CONGESTION_RUN)" \
 		$(PYTHON_EXE) scripts/congestion_picture.py
 
 # model cases

@@ -343,8 +343,10 @@ the test or run that covers it. The bench runs are those of ``tb/chest_tb.sv``
        bit 17 (no case reached 131,072) and the layer term of the one-lane
        last-item test
      - medium
-     - (a) A slot in which as many values clip as the datapath allows sets
-       bit 17. (b) The assertion ``last_item_layer`` checks in every RTL run
+     - (a) Slot 4 of the saturation case clips 158,400 values, the most the
+       datapath allows, and sets bit 17. The 177,408 of a slot in which every
+       value clips cannot be reached, since symbol d0's phase and the first
+       PT-RS angles leave one part of three symbols' values unclipped. (b) The assertion ``last_item_layer`` checks in every RTL run
        at one lane that a slot ends on a layer-1 item, so the term cannot
        decide (specification, Saturation monitor)
      - (a) ``saturation`` run, slot 4, on the RTL, at both lane counts and on
