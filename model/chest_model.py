@@ -445,17 +445,26 @@ class SlotResult:
         return int(starts[longest]), int(ends[longest] - starts[longest])
 
 
+def loads_count(result):
+    """Whether SAT_COUNT loads after the slot, which sets STATUS.SAT_COUNT_NEW.
+
+    Every completed slot loads, a count of zero included. A slot dropped for
+    framing has no estimates and loads nothing.
+    """
+    return result is not None
+
+
 def saturation_word(result):
-    """A line of saturation.hex: SAT_COUNT after the slot in bits 51:32, its clipping stretch below.
+    """A line of saturation.hex: the load flag in bit 52, SAT_COUNT after the slot in bits 51:32, its clipping stretch below.
 
     The stretch is the slot's longest run of beats that each hold a clipped
     value, first beat in bits 31:16 and length in bits 15:0. A dropped slot
     has no estimates and gives zero.
     """
-    if result is None:
+    if not loads_count(result):
         return 0
     first, beats = result.clipping_stretch()
-    return result.saturated() << 32 | first << 16 | beats
+    return 1 << 52 | result.saturated() << 32 | first << 16 | beats
 
 
 def run_slot(samples, settings, image, options=DEFAULT):

@@ -198,9 +198,40 @@ def test_saturation():
     assert int(result.saturated_by_beat()[-1]) == total, "running count at the last beat"
 
 
+# SAT_COUNT_NEW after each slot
+
+def loads_if_counted(result):
+    """A flag that follows the count instead of the load."""
+    return result is not None and result.saturated() > 0
+
+
+def test_count_new():
+    loads = loads_if_counted if BREAK == "count_new" else model.loads_count
+    rng = np.random.default_rng(12)
+    response = channel.flat([[0.8 + 0.3j, -0.4 + 0.7j], [0.2 - 0.9j, 0.6 + 0.6j]], 3000)
+    phase = channel.common_phase(rng, 1.0)
+    data = model.pack_tones(channel.tone_samples(rng, FLAT_SETTINGS, response, phase, 30))
+
+    # A completed slot without a clipped value, one cut by an early tone_last
+    # and one without tone_last, whose beats are then discarded to the next one.
+    tones = [(index == model.SLOT_BEATS - 1, word) for index, word in enumerate(data)]
+    tones += [(index == 999, word) for index, word in enumerate(data[:1000])]
+    tones += [(False, word) for word in data] + [(index == 59, word) for index, word in enumerate(data[:60])]
+    settings = [FLAT_SETTINGS] * 3
+    _, kinds, results = model.estimate_stream(tones, settings, flat_image())
+    assert kinds == [model.NORMAL, model.EARLY_LAST, model.LATE_LAST], f"slot kinds {kinds}"
+    assert results[0].saturated() == 0, "the completed slot clips no value"
+
+    flags = [int(loads(result)) for result in results]
+    words = [model.saturation_word(result) >> 52 for result in results]
+    print(f"  count_new: SAT_COUNT loads after the slots {flags}, saturation.hex bit 52 {words}")
+    assert flags == [1, 0, 0], "SAT_COUNT loads after a completed slot only"
+    assert words == flags, "bit 52 of saturation.hex"
+
+
 CHECKS = {"gold": test_gold, "rounding": test_rounding, "cordic": test_cordic,
           "tracking": test_tracking, "quality": test_quality, "bound": test_bound,
-          "saturation": test_saturation}
+          "saturation": test_saturation, "count_new": test_count_new}
 
 
 def main():
