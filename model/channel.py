@@ -79,6 +79,19 @@ def full_scale_samples(rng, settings, response, phase, flips=0.1):
     return np.where(signs, FULL_SCALE, -FULL_SCALE - 1).astype(np.int64)
 
 
+def pinned_samples(settings, dmrs_raw, ptrs_raw):
+    """Samples whose raw estimates are dmrs_raw on both DM-RS symbols and ptrs_raw[symbol] on a PT-RS symbol.
+
+    A raw estimate (a, b) comes from the sample (a + jb) p of pilot p, since
+    p conj(p) is 2. |a| + |b| must stay within 32,767.
+    """
+    symbols, _, pilot_i, pilot_q = tone_order(settings)
+    raw = np.array([dmrs_raw if symbol in (settings.d0, settings.d1) else ptrs_raw[symbol] for symbol in symbols],
+                   dtype=np.int64)
+    samples = np.stack([raw[:, 0] * pilot_i - raw[:, 1] * pilot_q, raw[:, 0] * pilot_q + raw[:, 1] * pilot_i], axis=1)
+    return np.repeat(samples[:, None, :], CHAINS, axis=1)
+
+
 # Wiener weights
 
 def frequency_rows(delay_span, snr_db):

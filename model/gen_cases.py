@@ -1,6 +1,7 @@
 """Writes the testbench cases into tests/cases/ from fixed seeds."""
 
 from dataclasses import dataclass
+from functools import lru_cache
 import os
 from pathlib import Path
 import sys
@@ -34,6 +35,7 @@ class Slot:
     full_scale: bool = False
     flips: float = 0.1
     flat_gains: tuple = None
+    clip_most: bool = False
 
 
 @dataclass
@@ -75,6 +77,13 @@ def extreme_set():
     time[1] = [511, 511]
     time[12] = [-512, -512]
     time[13] = [511, -512]
+    return channel.set_words(frequency, time)
+
+
+def clip_most_set(d0):
+    """Frequency taps of 511, and time rows that give symbol d0 twice D(0) and every other symbol -2 D(0)."""
+    frequency = [[511] * 4 for _ in range(model.FREQUENCY_ROWS)]
+    time = [(511, 0) if symbol == d0 else (-512, 0) for symbol in range(model.SYMBOLS)]
     return channel.set_words(frequency, time)
 
 
@@ -131,14 +140,16 @@ def case_list():
     # Slot 0 holds values at and around both clipping limits, slot 1 is
     # dropped, slot 2 clips a value of every beat from its first beat on, and
     # slot 3 clips only Q values of layer 1, so a flag taken from fewer than
-    # all four values of a beat misses it. The seed is searched until slot 0
-    # holds every kind of limit value.
+    # all four values of a beat misses it. Slot 4 clips as many values as any
+    # slot can, which needs bit 17 of SAT_COUNT. The seed is searched until
+    # slot 0 holds every kind of limit value.
     saturation = Case("saturation", 10, [
         Slot(Settings(3, 10, 1, 2, 60, 0x0ACE), amplitude=22000),
         Slot(Settings(3, 10, 1, 2, 60, 0x0ACE), kind=EARLY_LAST),
         Slot(Settings(2, 11, 4, 5, 61, 0x0ACE), full_scale=True, flips=0.0, flat_gains=((1, 1), (1, 1))),
         Slot(Settings(2, 11, 2, 5, 62, 0x0ACE), snr_db=40, amplitude=40000, flat_gains=((0.3, 1j), (0.3, 1j))),
-    ], {2: channel.Design(200e-9, 25, 3, 10, 0.5), 5: channel.Design(100e-9, 35, 2, 11, 0.5)},
+        Slot(Settings(2, 11, 0, 6, 63, 0x0ACE), clip_most=True),
+    ], {2: channel.Design(200e-9, 25, 3, 10, 0.5), 5: channel.Design(100e-9, 35, 2, 11, 0.5), 6: clip_most_set(2)},
         check=check_saturation, seeds=40)
 
     return [workload, settings, resets, fullscale, framing, pilots, phase_ramps, saturation]
@@ -159,7 +170,7 @@ STRETCH_BEATS = 2000
 def check_saturation(results):
     """Problems of the saturation case, and lines that describe it."""
     problems, lines = [], []
-    limits, _, dense, upper = results
+    limits, _, dense, upper, most = results
     for name, select in LIMIT_VALUES.items():
         found = int(np.count_nonzero(select(limits.values)))
         lines.append(f"  slot 0: {found} values {name}")
@@ -179,13 +190,58 @@ def check_saturation(results):
     if elsewhere:
         problems.append("slot 3 clips values other than the Q values of layer 1")
 
-    counts = [result.saturated() for result in (limits, dense, upper)]
+    angles = [most.angle_table[symbol, 0] for symbol in most.settings.ptrs_symbols()]
+    lines.append(f"  slot 4: {most.saturated()} values clipped, {CLIP_MOST} at most; PT-RS angles {angles}")
+    if most.saturated() != CLIP_MOST:
+        problems.append(f"slot 4 clips {most.saturated()} values, not {CLIP_MOST}")
+
+    counts = [result.saturated() for result in (limits, dense, upper, most)]
     if 0 in counts or len(set(counts)) != len(counts):
-        problems.append(f"slots 0, 2 and 3 clip {counts} values, all different and none zero expected")
+        problems.append(f"slots 0, 2, 3 and 4 clip {counts} values, all different and none zero expected")
     return problems, lines
 
 
-def slot_samples(rng, slot):
+# Slot that clips the most values
+# Both parts of a value clip only where the reapplied phase is one of the
+# rotations (-16384, +-4) and (-4, +-16384), with T at (-32768, -32768),
+# (32767, -32768) or (-32768, 32767). Symbol d0 always gets cs(0) = (16384, -4),
+# and under it at most one part of a value clips. A single vectoring never
+# gives an angle between 32,766 and 32,769, nor does a second one added to it
+# where the third then lands there, so the first PT-RS symbol and one of the
+# next two keep the same limit. That leaves 3 x 2 x 2 x 1,584 of the 177,408
+# values unclipped.
+#
+# Every raw DM-RS estimate is (16383, 16383) and every filter tap 511, so
+# F saturates at 45 degrees. Time row (-512, 0) turns T to (-32768, -32768)
+# for every symbol but d0, and pass 2 then measures half a turn at the first
+# PT-RS symbol. The raw PT-RS values are trimmed symbol by symbol until the
+# angles run 32,772, 32,769 and then 32,766 and 32,769 in turn.
+CLIP_MOST = 4 * model.ESTIMATE_BEATS - 3 * 2 * model.CHAINS * model.SUBCARRIERS
+CLIP_MOST_RAW = (16383, 16383)
+CLIP_MOST_ANGLES = [None, 32772, 32769] + [32766, 32769] * 5
+
+
+# The seed search of a case asks again for the same slot.
+@lru_cache(maxsize=4)
+def clip_most_samples(settings, image):
+    image = list(image)
+    ptrs = {symbol: CLIP_MOST_RAW for symbol in settings.ptrs_symbols()}
+    for symbol, target in zip(settings.ptrs_symbols(), CLIP_MOST_ANGLES):
+        if target is None:
+            continue
+        for trim in sorted(range(-120, 121), key=abs):
+            ptrs[symbol] = (16383, 16383 - trim) if trim >= 0 else (16383 + trim, 16383)
+            result = model.run_slot(channel.pinned_samples(settings, CLIP_MOST_RAW, ptrs), settings, image)
+            if all(result.angle_table[symbol, chain] == target for chain in range(model.CHAINS)):
+                break
+        else:
+            raise RuntimeError(f"no raw PT-RS value gives symbol {symbol} the angle {target}")
+    return channel.pinned_samples(settings, CLIP_MOST_RAW, ptrs)
+
+
+def slot_samples(rng, slot, image):
+    if slot.clip_most:
+        return clip_most_samples(slot.settings, tuple(image)), None, None
     if slot.flat_gains is not None:
         response = channel.flat(slot.flat_gains, slot.amplitude)
         phase = np.zeros((model.CHAINS, model.SYMBOLS))
@@ -199,11 +255,11 @@ def slot_samples(rng, slot):
     return samples, channel.true_channel(response, phase), phase
 
 
-def tone_stream(rng, case):
+def tone_stream(rng, case, image):
     """Tone beats of the case as (last, data), and the truth of every slot."""
     tones, truths = [], []
     for slot in case.slots:
-        samples, truth, phase = slot_samples(rng, slot)
+        samples, truth, phase = slot_samples(rng, slot, image)
         truths.append((truth, phase))
         data = model.pack_tones(samples)
         if slot.kind == NORMAL:
@@ -213,7 +269,7 @@ def tone_stream(rng, case):
         else:
             tones.extend((False, word) for word in data)
             # The demapper has already begun its next slot when the error is seen.
-            extra, _, _ = slot_samples(rng, slot)
+            extra, _, _ = slot_samples(rng, slot, image)
             discarded = model.pack_tones(extra)[:case.discarded_beats]
             tones.extend((index == case.discarded_beats - 1, word) for index, word in enumerate(discarded))
     return tones, truths
@@ -264,7 +320,7 @@ def generate(case):
 
     for seed in range(case.seed, case.seed + case.seeds):
         rng = np.random.default_rng(seed)
-        tones, truths = tone_stream(rng, case)
+        tones, truths = tone_stream(rng, case, image)
         fixed.tally.clear()
         words, kinds, results = model.estimate_stream(tones, settings, image)
         if kinds != [slot.kind for slot in case.slots]:
@@ -295,7 +351,7 @@ def generate(case):
     write_hex(folder / "estimates.hex", words, 13)
     write_hex(folder / "slot_kind.hex", kinds, 1)
     write_hex(folder / "angles.hex", angles, 4)
-    write_hex(folder / "saturation.hex", [model.saturation_word(result) for result in results], 13)
+    write_hex(folder / "saturation.hex", [model.saturation_word(result) for result in results], 14)
 
     size = sum(path.stat().st_size for path in folder.iterdir())
     print(f"{case.name}: {len(settings)} slots, {len(tones)} tone beats, {len(words)} estimate beats, "
@@ -305,7 +361,7 @@ def generate(case):
             continue
         largest = max(result.pass1.largest_sum, result.pass2.largest_sum)
         line = f"  slot {index}: largest phase sum {largest / 2 ** 29:.3f} of 2^29, {result.saturated()} values clipped"
-        if not slot.full_scale:
+        if not slot.full_scale and truth is not None:
             evm, tracking = quality(result, truth, phase)
             line += f", EVM {100 * evm:.2f} %"
             # Under a random walk the angles follow the interpolated DM-RS
