@@ -42,6 +42,12 @@ module chest_tb #(
   localparam int EndHoldCycles = 200;
   localparam int ResetBeat = 5000;
 
+  // SAT_COUNT loads
+  // SAT_COUNT_NEW is left out of STATUS checks from LoadMargin beats before a
+  // slot's last estimate until that estimate is taken, since the load falls
+  // somewhere in that time.
+  localparam int LoadMargin = 128;
+
   // Lane count
   // The planned slot sets the paced run's hold limits, rounded up to a hundred
   // cycles, and the watchdog. With est_ready held high a beat leaves every
@@ -68,7 +74,7 @@ module chest_tb #(
   localparam logic [11:0] AddrWeightHigh = 12'h042;
   localparam logic [11:0] AddrUnlisted = 12'h7f5;
 
-  localparam logic [31:0] IdValue = 32'h4348_0002;
+  localparam logic [31:0] IdValue = 32'h4348_0003;
   localparam logic [31:0] FramingError = 32'h01;
   localparam logic [31:0] WeightError = 32'h02;
   localparam logic [31:0] CommitError = 32'h04;
@@ -76,7 +82,8 @@ module chest_tb #(
   localparam logic [31:0] CommitPending = 32'h10;
   localparam logic [31:0] SlotBusy = 32'h20;
   localparam logic [31:0] EstSaturated = 32'h40;
-  localparam logic [31:0] StatusFlags = 32'h5f;
+  localparam logic [31:0] SatCountNew = 32'h80;
+  localparam logic [31:0] StatusFlags = 32'hdf;
 
   // Tone source modes
   localparam int ToneFull = 0;
@@ -178,7 +185,7 @@ module chest_tb #(
   logic [63:0] weight_image [0:255];
   logic [64:0] tone_table [0:MaxTones-1];
   logic [48:0] estimate_table [0:MaxEstimates-1];
-  logic [51:0] saturation_table [0:MaxSlots-1];
+  logic [52:0] saturation_table [0:MaxSlots-1];
   int beat_symbol [0:MaxTones-1];
   int slot_total = 0;
   int tone_total = 0;
@@ -275,6 +282,11 @@ module chest_tb #(
   int end_hold_stage = 0;
   event slot_ended;
 
+  // STATUS.SAT_COUNT_NEW as the model has it
+  logic count_new = 1'b0;
+  logic count_new_known = 1'b1;
+  logic count_loaded = 1'b0;
+
   // Reporting
   task automatic finish_run();
     if (finished) begin
@@ -341,6 +353,10 @@ module chest_tb #(
     return int'(saturation_table[slot][15:0]);
   endfunction
 
+  function automatic logic slot_loads(input int slot);
+    return saturation_table[slot][52];
+  endfunction
+
   // Case loading
   task automatic load_case();
     string folder;
@@ -400,7 +416,8 @@ module chest_tb #(
       end
       if ($isunknown(saturation_table[slot]) || slot_clips(slot) > 4 * SlotEstimates
           || stretch_first(slot) + stretch_beats(slot) > SlotEstimates
-          || (kind_table[slot] != 0 && saturation_table[slot] != '0)) begin
+          || (kind_table[slot] != 0 && saturation_table[slot] != '0)
+          || slot_loads(slot) != (kind_table[slot] == 0)) begin
         fail($sformatf("saturation.hex line %0d unreadable or out of range", slot + 1));
         return;
       end
@@ -506,6 +523,9 @@ module chest_tb #(
       fail($sformatf("estimate beat of slot %0d before its last tone", slot));
     end
     line = (slot_base[slot] + est_index) % estimate_total;
+    if (est_index == SlotEstimates - LoadMargin && slot_loads(slot)) begin
+      count_new_known = 1'b0;
+    end
     if (est_index >= stretch_first(slot) && est_index < stretch_first(slot) + stretch_beats(slot)) begin
       sat_flag = 1'b1;
       sat_flag_known = 1'b1;
@@ -541,6 +561,11 @@ module chest_tb #(
         sat_flag = 1'b1;
         sat_flag_known = 1'b1;
       end
+      if (slot_loads(slot) && !count_loaded) begin
+        count_new = 1'b1;
+      end
+      count_new_known = 1'b1;
+      count_loaded = 1'b0;
       sat_check_queue.push_back(slot);
       sat_checks_due++;
       -> slot_ended;
@@ -567,6 +592,9 @@ module chest_tb #(
     sat_count_expected = 0;
     sat_flag = 1'b0;
     sat_flag_known = 1'b1;
+    count_new = 1'b0;
+    count_new_known = 1'b1;
+    count_loaded = 1'b0;
   endtask
 
   // clk side: reset window, checkers and both stream drivers
@@ -761,6 +789,14 @@ module chest_tb #(
     end
     if (end_hold_stage == 2 || end_hold_stage == 4) begin
       ready_next = 1'b0;
+    end
+
+    // SAT_COUNT has loaded once est_last is offered
+    if (running && est_valid === 1'b1 && est_last === 1'b1 && expect_count > 0 && !count_loaded
+        && slot_loads(expect_queue[0])) begin
+      count_new = 1'b1;
+      count_new_known = 1'b1;
+      count_loaded = 1'b1;
     end
     est_ready <= ready_next;
     if (running && est_valid === 1'b1 && ready_next) begin
@@ -1015,21 +1051,42 @@ module chest_tb #(
     end
   endtask
 
-  // Bit 6 is expected as the model has it when the read is issued, or left
-  // out while it is unknown.
-  task automatic expect_status(input logic [31:0] mask, input logic [31:0] value, input string label);
+  // A load of SAT_COUNT may meet the clear near a slot's end, and the bit is
+  // then unknown until est_last is offered.
+  task automatic clear_count_new();
+    reg_write_word(AddrStatus, SatCountNew);
+    if (!count_new_known) begin
+      return;
+    end
+    count_new = 1'b0;
+  endtask
+
+  // Bits 6 and 7 are expected as the model has them when the read is issued,
+  // or left out while they are unknown. Bit 7 is checked in every read, and
+  // bit 6 where the mask holds it. A held read keeps the caller's bit 6.
+  task automatic read_status(input logic [31:0] mask, input logic [31:0] value, input logic held,
+                             input string label);
     logic [31:0] data;
     logic completed;
     logic [31:0] check_mask;
     logic [31:0] check_value;
     port_lock();
-    check_mask = mask;
-    check_value = value & ~EstSaturated;
-    if (sat_flag_known && sat_flag) begin
-      check_value |= EstSaturated;
+    check_mask = mask | SatCountNew;
+    check_value = value & ~SatCountNew;
+    if (!held) begin
+      check_value &= ~EstSaturated;
+      if (sat_flag_known && sat_flag) begin
+        check_value |= EstSaturated;
+      end
+      if (!sat_flag_known) begin
+        check_mask &= ~EstSaturated;
+      end
     end
-    if (!sat_flag_known) begin
-      check_mask &= ~EstSaturated;
+    if (count_new_known && count_new) begin
+      check_value |= SatCountNew;
+    end
+    if (!count_new_known) begin
+      check_mask &= ~SatCountNew;
     end
     reg_transfer(1'b0, AddrStatus, '0, data, completed);
     port_unlock();
@@ -1038,6 +1095,14 @@ module chest_tb #(
     end else if ((data & check_mask) !== (check_value & check_mask)) begin
       fail($sformatf("%s: STATUS reads %h, expected %h under mask %h", label, data, check_value, check_mask));
     end
+  endtask
+
+  task automatic expect_status(input logic [31:0] mask, input logic [31:0] value, input string label);
+    read_status(mask, value, 1'b0, label);
+  endtask
+
+  task automatic expect_status_held(input logic [31:0] mask, input logic [31:0] value, input string label);
+    read_status(mask, value, 1'b1, label);
   endtask
 
   // No SAT_COUNT load may be near: the sequence reads it between slots, or
@@ -1668,8 +1733,8 @@ module chest_tb #(
     end
     cleared = est_index;
     reg_write_word(AddrStatus, EstSaturated);
-    reg_expect(AddrStatus, EstSaturated, EstSaturated,
-               $sformatf("EST_SATURATED after a clear among the clipped values of slot %0d", slot));
+    expect_status_held(EstSaturated, EstSaturated,
+                       $sformatf("EST_SATURATED after a clear among the clipped values of slot %0d", slot));
     if (expect_count == 0 || est_index >= last) begin
       fail($sformatf("clear of EST_SATURATED and its read not inside beats %0d to %0d of slot %0d", first, last, slot));
     end
@@ -1773,7 +1838,7 @@ module chest_tb #(
       end
       repeat (EndHoldCycles) @(negedge clk);
       reg_expect(AddrSatCount, '1, 32'(slot_clips(slot)), $sformatf("SAT_COUNT with est_last of slot %0d held", slot));
-      reg_expect(AddrStatus, EstSaturated, EstSaturated, $sformatf("EST_SATURATED with est_last of slot %0d held", slot));
+      expect_status_held(EstSaturated, EstSaturated, $sformatf("EST_SATURATED with est_last of slot %0d held", slot));
       $display("slot %0d: SAT_COUNT %0d while %0d beats were left, %0d with est_last held", slot,
                previous, EndHoldLead, slot_clips(slot));
       end_hold_stage = 0;
@@ -1798,10 +1863,13 @@ module chest_tb #(
     finish_run();
   end
 
-  // SAT_COUNT and EST_SATURATED after every slot, read once est_last is taken
+  // After every slot, once est_last is taken, software's order: STATUS, a
+  // clear of bit 7, SAT_COUNT, and STATUS again. The first read finds bit 7
+  // set by the load and the last one finds it clear.
   initial begin
     int slot;
     int resets;
+    logic loaded;
     logic [31:0] data;
     logic completed;
     forever begin
@@ -1810,6 +1878,9 @@ module chest_tb #(
       end
       slot = sat_check_queue.pop_front();
       resets = clk_resets;
+      loaded = count_new;
+      expect_status(EstSaturated, 32'h0, $sformatf("EST_SATURATED and SAT_COUNT_NEW after slot %0d", slot));
+      clear_count_new();
       port_lock();
       reg_transfer(1'b0, AddrSatCount, '0, data, completed);
       port_unlock();
@@ -1822,8 +1893,9 @@ module chest_tb #(
       if (!sat_flag_known) begin
         fail($sformatf("EST_SATURATED after slot %0d not read before the next slot's intake ended", slot));
       end
-      expect_status(EstSaturated, 32'h0, $sformatf("EST_SATURATED after slot %0d", slot));
-      $display("slot %0d: SAT_COUNT %0d, EST_SATURATED %b", slot, data, sat_flag);
+      expect_status(EstSaturated, 32'h0, $sformatf("SAT_COUNT_NEW cleared after slot %0d", slot));
+      $display("slot %0d: SAT_COUNT %0d, EST_SATURATED %b, SAT_COUNT_NEW %b before its clear", slot, data,
+               sat_flag, loaded);
       sat_checks_done++;
     end
   end
