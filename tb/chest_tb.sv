@@ -282,10 +282,14 @@ module chest_tb #(
   int end_hold_stage = 0;
   event slot_ended;
 
-  // STATUS.SAT_COUNT_NEW as the model has it
+  // STATUS.SAT_COUNT_NEW as the model has it, and a hold that keeps the slot
+  // check from clearing it
   logic count_new = 1'b0;
   logic count_new_known = 1'b1;
   logic count_loaded = 1'b0;
+  logic count_clear_held = 1'b0;
+  logic count_check_parked = 1'b0;
+  int check_resets [$];
 
   // Reporting
   task automatic finish_run();
@@ -567,6 +571,7 @@ module chest_tb #(
       count_new_known = 1'b1;
       count_loaded = 1'b0;
       sat_check_queue.push_back(slot);
+      check_resets.push_back(clk_resets);
       sat_checks_due++;
       -> slot_ended;
     end else begin
@@ -1247,10 +1252,17 @@ module chest_tb #(
     reg_expect(AddrSlotCount, 32'hffff, 32'(count), "SLOT_COUNT");
   endtask
 
+  // A parked check counts as done until it is released.
   task automatic wait_slot_checks();
-    while (sat_checks_done != sat_checks_due) begin
+    while (sat_checks_done != sat_checks_due && !count_check_parked) begin
       @(negedge clk);
     end
+  endtask
+
+  task automatic release_count_check();
+    count_clear_held = 1'b0;
+    @(negedge clk);
+    wait_slot_checks();
   endtask
 
   task automatic expect_done(input int count);
@@ -1741,10 +1753,12 @@ module chest_tb #(
     $display("slot %0d: EST_SATURATED cleared at beat %0d reads 1 at beat %0d", slot, cleared, est_index);
   endtask
 
-  // fullscale, then slots 0 to 2 of the saturation case. SAT_COUNT ignores
-  // writes, and neither it nor EST_SATURATED sees a reg_clk reset. Slot 0
-  // holds values at both limits and the ties around them, slot 1 is dropped,
-  // and a clear in slot 2 meets clipped values.
+  // fullscale, then slots 0, 1, 2 and 4 of the saturation case. SAT_COUNT
+  // ignores writes, and neither it nor the two flags see a reg_clk reset,
+  // which meets SAT_COUNT_NEW set by the fullscale slot. Slot 0 holds values
+  // at both limits and the ties around them, slot 1 is dropped with bit 7 set
+  // by slot 0, a clear in slot 2 meets clipped values, and slot 4 clips the
+  // most values of any slot, above 2^17.
   task automatic saturation_limits();
     logic loaded;
     reg_write_word(AddrSatCount, 32'h0);
@@ -1753,6 +1767,7 @@ module chest_tb #(
     repeat (5) @(negedge reg_clk);
     expect_sat_count("SAT_COUNT after a reg_clk reset");
     expect_status(StatusFlags, 32'h0, "STATUS after a reg_clk reset");
+    release_count_check();
     clear_saturated();
     expect_status(StatusFlags, 32'h0, "STATUS after EST_SATURATED is cleared");
 
@@ -1760,6 +1775,7 @@ module chest_tb #(
     if (!loaded) begin
       return;
     end
+    count_clear_held = 1'b1;
     send_slot(0);
     wait_stream_empty();
     wait_slot_checks();
@@ -1768,25 +1784,37 @@ module chest_tb #(
 
     send_slot(1);
     expect_dropped(1);
+    release_count_check();
 
     send_slot(2);
     clear_in_stretch(2);
     expect_done(2);
     clear_saturated();
     expect_status(StatusFlags | SlotBusy, 32'h0, "STATUS after slot 2 and a clear");
+
+    // slot 3 is left out, so slot 4's tones follow slot 2's
+    switch_case(SaturationCase, 4, loaded);
+    if (!loaded) begin
+      return;
+    end
+    send_slot(4);
+    expect_done(1);
+    expect_sat_count("SAT_COUNT after slot 4");
     expect_slot_count(slots_since_reset);
   endtask
 
   // The resets case, then the saturation case. Slot 0 loads SAT_COUNT, slot 1
   // is dropped, a clk reset cuts slot 2 in its output, and slot 3 must then
   // give its own count. Slot 3 clips only Q values of layer 1, and after the
-  // reset nothing else sets EST_SATURATED.
+  // reset nothing else sets EST_SATURATED. Slot 0's check is parked, so
+  // SAT_COUNT_NEW stays set through the dropped slot until the reset.
   task automatic saturation_reset();
     logic loaded;
     switch_case(SaturationCase, 0, loaded);
     if (!loaded) begin
       return;
     end
+    count_clear_held = 1'b1;
     send_slot(0);
     wait_stream_empty();
     wait_slot_checks();
@@ -1807,6 +1835,7 @@ module chest_tb #(
     expect_sat_count("SAT_COUNT after a clk reset in a clipping slot");
     expect_status(StatusFlags, Locked, "STATUS after a clk reset in a clipping slot");
     expect_slot_count(0);
+    release_count_check();
 
     reg_write_word(AddrUnlock, 32'h1);
     send_slot(3);
@@ -1865,10 +1894,14 @@ module chest_tb #(
 
   // After every slot, once est_last is taken, software's order: STATUS, a
   // clear of bit 7, SAT_COUNT, and STATUS again. The first read finds bit 7
-  // set by the load and the last one finds it clear.
+  // set by the load and the last one finds it clear. A check parked by the
+  // sequence stops after its first read, so that bit 7 stays set for a
+  // dropped slot or a reset, and then expects the count that is left.
   initial begin
     int slot;
     int resets;
+    int expected;
+    logic parked;
     logic loaded;
     logic [31:0] data;
     logic completed;
@@ -1877,25 +1910,33 @@ module chest_tb #(
         @(slot_ended);
       end
       slot = sat_check_queue.pop_front();
-      resets = clk_resets;
+      resets = check_resets.pop_front();
       loaded = count_new;
       expect_status(EstSaturated, 32'h0, $sformatf("EST_SATURATED and SAT_COUNT_NEW after slot %0d", slot));
+
+      parked = count_clear_held;
+      if (parked) begin
+        count_check_parked = 1'b1;
+        wait (!count_clear_held);
+        count_check_parked = 1'b0;
+      end
       clear_count_new();
+      expected = (parked && clk_resets != resets) ? 0 : slot_clips(slot);
       port_lock();
       reg_transfer(1'b0, AddrSatCount, '0, data, completed);
       port_unlock();
-      if (!completed || clk_resets != resets) begin
+      if (!completed || (!parked && clk_resets != resets)) begin
         fail($sformatf("SAT_COUNT after slot %0d not read before the next clk reset", slot));
-      end else if (data !== 32'(slot_clips(slot))) begin
-        fail($sformatf("SAT_COUNT after slot %0d reads %0d (%h), the model counts %0d clipped values",
-                       slot, data, data, slot_clips(slot)));
+      end else if (data !== 32'(expected)) begin
+        fail($sformatf("SAT_COUNT after slot %0d reads %0d (%h), the model counts %0d clipped values%s",
+                       slot, data, data, expected, expected != slot_clips(slot) ? " after a clk reset" : ""));
       end
       if (!sat_flag_known) begin
         fail($sformatf("EST_SATURATED after slot %0d not read before the next slot's intake ended", slot));
       end
       expect_status(EstSaturated, 32'h0, $sformatf("SAT_COUNT_NEW cleared after slot %0d", slot));
-      $display("slot %0d: SAT_COUNT %0d, EST_SATURATED %b, SAT_COUNT_NEW %b before its clear", slot, data,
-               sat_flag, loaded);
+      $display("slot %0d: SAT_COUNT %0d, EST_SATURATED %b, SAT_COUNT_NEW %b before its clear%s", slot, data,
+               sat_flag, loaded, parked ? ", check parked" : "");
       sat_checks_done++;
     end
   end
@@ -1953,6 +1994,7 @@ module chest_tb #(
           saturation_stalls();
         end
         "fullscale": begin
+          count_clear_held = 1'b1;
           run_plain();
           saturation_limits();
         end
