@@ -48,6 +48,34 @@ module chest_tb #(
   // somewhere in that time.
   localparam int LoadMargin = 128;
 
+  // Aimed accesses
+  // The stalls run meets four SAT_COUNT loads with one register access each.
+  // The receiver stops when AimLead beats of the slot are left, so the output
+  // buffer's 32 credits are spent and the last beat waits. The bench then
+  // raises a request and takes one beat at an edge chosen from the request's
+  // time, so the load falls a known number of cycles from the access. The
+  // latencies are the design's and not the interface's: a request is seen
+  // at the clk side's first edge after the second reg_clk edge that follows
+  // reg_req, the access acts AccessEdges clk edges later, and the load follows
+  // the taken beat by LoadEdges edges. Offset 0 puts the access in the load's
+  // cycle, offset -1 one cycle after it. Reads of SAT_COUNT then return the
+  // previous count at offset 0 and the new one at -1, which shows where the
+  // load is, and a clear of bit 7 must leave it set at offset 0 and clear it
+  // at -1.
+  // LoadEdges was measured on the design, 18 edges at one lane and 17 at two.
+  // The freed credit lets the sequencer issue the slot's last item, which runs
+  // through the datapath to the rounding, and the count loads two edges after
+  // that. At one lane the slot ends on the layer-1 item a cycle later. The two
+  // reads bracket the load, so a value off by one either way fails the run.
+  localparam int AimLead = 33;
+  localparam int AimSettle = 100;
+  localparam int AccessEdges = 2;
+  localparam int LoadEdges = (LANES == 1) ? 18 : 17;
+  localparam int AimMarginPs = 100;
+  localparam int AimTrials = 4;
+  localparam logic AimWrite [AimTrials] = '{1'b1, 1'b1, 1'b0, 1'b0};
+  localparam int AimOffset [AimTrials] = '{0, -1, 0, -1};
+
   // Lane count
   // The planned slot sets the paced run's hold limits, rounded up to a hundred
   // cycles, and the watchdog. With est_ready held high a beat leaves every
@@ -290,6 +318,15 @@ module chest_tb #(
   logic count_clear_held = 1'b0;
   logic count_check_parked = 1'b0;
   int check_resets [$];
+
+  // Aimed accesses
+  logic aim_on = 1'b0;
+  int aim_stage = 0;
+  longint aim_release = -1;
+  int aim_done = 0;
+  longint posedge_cycle = 0;
+  longint posedge_ps = 0;
+  longint period_ps = 0;
 
   // Reporting
   task automatic finish_run();
@@ -559,7 +596,8 @@ module chest_tb #(
       slots_done++;
       run_slots_done++;
 
-      // SAT_COUNT was loaded before est_last was offered
+      // SAT_COUNT was loaded before est_last was offered. An aimed access
+      // has already booked the load and what its clear left.
       sat_count_expected = slot_clips(slot);
       if (slot_clips(slot) > 0) begin
         sat_flag = 1'b1;
@@ -570,6 +608,9 @@ module chest_tb #(
       end
       count_new_known = 1'b1;
       count_loaded = 1'b0;
+      if (aim_stage == 3) begin
+        aim_stage = 0;
+      end
       sat_check_queue.push_back(slot);
       check_resets.push_back(clk_resets);
       sat_checks_due++;
@@ -794,6 +835,18 @@ module chest_tb #(
     end
     if (end_hold_stage == 2 || end_hold_stage == 4) begin
       ready_next = 1'b0;
+    end
+
+    // Aimed accesses: stop with AimLead beats left, then take one beat at the chosen edge
+    if (aim_on && clk_checks_on && expect_count > 0 && aim_stage == 0 && aim_done < AimTrials
+        && est_index == SlotEstimates - AimLead) begin
+      aim_stage = 1;
+    end
+    if (aim_stage == 1 || aim_stage == 2) begin
+      ready_next = aim_stage == 2 && cycle == aim_release;
+      if (ready_next && est_valid !== 1'b1) begin
+        fail("no estimate beat offered at the aimed edge");
+      end
     end
 
     // SAT_COUNT has loaded once est_last is offered
@@ -1941,6 +1994,102 @@ module chest_tb #(
     end
   end
 
+  // Time and number of every rising clk edge, for the aimed accesses. The
+  // edge after falling edge N is numbered N.
+  always @(posedge clk) begin
+    longint now_ps;
+    now_ps = longint'($realtime * 1000.0);
+    if (posedge_ps > 0) begin
+      period_ps = now_ps - posedge_ps;
+    end
+    posedge_ps = now_ps;
+    posedge_cycle = cycle;
+  end
+
+  // Aimed accesses of the stalls run, once the receiver has stopped. A post
+  // at a reg_clk falling edge raises reg_req RegSkewNs after the next one, the
+  // port registers it at the rising edge after that and passes it on a reg_clk
+  // period later. Later posts are tried until that edge keeps AimMarginPs from
+  // every clk edge and the beat's edge still lies ahead.
+  initial begin
+    int trial;
+    int slot;
+    int previous;
+    int delay;
+    int expected;
+    longint start_ps;
+    longint pass_ps;
+    longint request_ps;
+    longint after_ps;
+    longint remainder_ps;
+    longint access;
+    logic [31:0] data;
+    logic completed;
+    forever begin
+      wait (aim_stage == 1);
+      trial = aim_done;
+      slot = expect_queue[0];
+      previous = sat_count_expected;
+      repeat (AimSettle) @(negedge clk);
+      port_lock();
+      repeat (4) @(negedge reg_clk);
+
+      @(negedge reg_clk);
+      start_ps = longint'($realtime * 1000.0);
+      delay = 0;
+      forever begin
+        pass_ps = start_ps + longint'(RegPeriodNs * 1000.0) * (delay + 2) + longint'(RegPeriodNs * 500.0);
+        after_ps = pass_ps - posedge_ps;
+        remainder_ps = after_ps % period_ps;
+        access = posedge_cycle + after_ps / period_ps + 1 + AccessEdges;
+        aim_release = access - LoadEdges + AimOffset[trial];
+        if (remainder_ps >= AimMarginPs && period_ps - remainder_ps >= AimMarginPs && aim_release > cycle + 2) begin
+          break;
+        end
+        delay++;
+      end
+      aim_stage = 2;
+      repeat (delay) @(negedge reg_clk);
+      fork
+        begin
+          @(posedge reg_req);
+          request_ps = longint'($realtime * 1000.0);
+        end
+      join_none
+      if (AimWrite[trial]) begin
+        reg_transfer(1'b1, AddrStatus, SatCountNew, data, completed);
+        reg_transfer(1'b0, AddrStatus, '0, data, completed);
+        expected = (AimOffset[trial] == 0) ? 1 : 0;
+      end else begin
+        reg_transfer(1'b0, AddrSatCount, '0, data, completed);
+        expected = (AimOffset[trial] == 0) ? previous : slot_clips(slot);
+      end
+      port_unlock();
+
+      if (request_ps != start_ps + longint'(RegPeriodNs * 1000.0) * (delay + 1) + longint'(RegSkewNs * 1000.0)) begin
+        fail($sformatf("aimed request of slot %0d raised at %0d ps, not as planned", slot, request_ps));
+      end
+      if (cycle <= aim_release || !completed) begin
+        fail($sformatf("aimed access of slot %0d not completed after its beat", slot));
+      end else if (AimWrite[trial] && data[7] !== 1'(expected)) begin
+        fail($sformatf("slot %0d: SAT_COUNT_NEW reads %b after a clear %0d cycles %s the load, expected %0d",
+                       slot, data[7], -AimOffset[trial], AimOffset[trial] == 0 ? "from" : "after", expected));
+      end else if (!AimWrite[trial] && data !== 32'(expected)) begin
+        fail($sformatf("slot %0d: SAT_COUNT read %0d cycles %s the load returns %0d, expected %0d, so the aim is off",
+                       slot, -AimOffset[trial], AimOffset[trial] == 0 ? "from" : "after", data, expected));
+      end
+      $display("slot %0d: %s served %0d cycle%s after the load's cycle, beat taken at cycle %0d, reads %0d",
+               slot, AimWrite[trial] ? "clear of SAT_COUNT_NEW" : "SAT_COUNT read", -AimOffset[trial],
+               AimOffset[trial] == -1 ? "" : "s", aim_release, AimWrite[trial] ? data[7] : data);
+
+      count_new = AimWrite[trial] ? 1'(expected) : 1'b1;
+      count_new_known = 1'b1;
+      count_loaded = 1'b1;
+      aim_done++;
+      aim_stage = 3;
+    end
+  end
+
   // Sequence
   initial begin
     int unsigned seed;
@@ -1990,6 +2139,7 @@ module chest_tb #(
       case (test_name)
         "workload", "sweep_stalls", "paced", "pilots", "phase_ramps": run_plain();
         "stalls": begin
+          aim_on = 1'b1;
           run_plain();
           saturation_stalls();
         end
@@ -2011,6 +2161,9 @@ module chest_tb #(
       wait_slot_checks();
       if (sat_checks_done != run_slots_done) begin
         fail($sformatf("SAT_COUNT checked after %0d of %0d slots", sat_checks_done, run_slots_done));
+      end
+      if (aim_on && aim_done != AimTrials) begin
+        fail($sformatf("%0d of %0d aimed accesses made", aim_done, AimTrials));
       end
       if (turnaround_count == 0) begin
         fail("no phase turn-around measured");
