@@ -324,9 +324,20 @@ module chest_tb #(
   int aim_stage = 0;
   longint aim_release = -1;
   int aim_done = 0;
-  longint posedge_cycle = 0;
-  longint posedge_ps = 0;
-  longint period_ps = 0;
+  longint posedge_cycle;
+  longint posedge_ps;
+  longint period_ps;
+  longint reg_fall_ps;
+
+  chest_tb_edges edges (
+    .clk          (clk),
+    .reg_clk      (reg_clk),
+    .cycle        (cycle),
+    .rise_cycle   (posedge_cycle),
+    .rise_ps      (posedge_ps),
+    .period_ps    (period_ps),
+    .reg_fall_ps  (reg_fall_ps)
+  );
 
   // Reporting
   task automatic finish_run();
@@ -1994,20 +2005,8 @@ module chest_tb #(
     end
   end
 
-  // Time and number of every rising clk edge, for the aimed accesses. The
-  // edge after falling edge N is numbered N.
-  always @(posedge clk) begin
-    longint now_ps;
-    now_ps = longint'($realtime * 1000.0);
-    if (posedge_ps > 0) begin
-      period_ps = now_ps - posedge_ps;
-    end
-    posedge_ps = now_ps;
-    posedge_cycle = cycle;
-  end
-
   // Aimed accesses of the stalls run, once the receiver has stopped. A post
-  // at a reg_clk falling edge raises reg_req RegSkewNs after the next one, the
+  // after a reg_clk falling edge raises reg_req RegSkewNs after the next one, the
   // port registers it at the rising edge after that and passes it on a reg_clk
   // period later. Later posts are tried until that edge keeps AimMarginPs from
   // every clk edge and the beat's edge still lies ahead.
@@ -2035,7 +2034,8 @@ module chest_tb #(
       repeat (4) @(negedge reg_clk);
 
       @(negedge reg_clk);
-      start_ps = longint'($realtime * 1000.0);
+      #(RegSkewNs / 2.0);
+      start_ps = reg_fall_ps;
       delay = 0;
       forever begin
         pass_ps = start_ps + longint'(RegPeriodNs * 1000.0) * (delay + 2) + longint'(RegPeriodNs * 500.0);
@@ -2053,7 +2053,7 @@ module chest_tb #(
       fork
         begin
           @(posedge reg_req);
-          request_ps = longint'($realtime * 1000.0);
+          request_ps = reg_fall_ps;
         end
       join_none
       if (AimWrite[trial]) begin
@@ -2066,8 +2066,8 @@ module chest_tb #(
       end
       port_unlock();
 
-      if (request_ps != start_ps + longint'(RegPeriodNs * 1000.0) * (delay + 1) + longint'(RegSkewNs * 1000.0)) begin
-        fail($sformatf("aimed request of slot %0d raised at %0d ps, not as planned", slot, request_ps));
+      if (request_ps != start_ps + longint'(RegPeriodNs * 1000.0) * (delay + 1)) begin
+        fail($sformatf("aimed request of slot %0d raised after the reg_clk edge at %0d ps, not as planned", slot, request_ps));
       end
       if (cycle <= aim_release || !completed) begin
         fail($sformatf("aimed access of slot %0d not completed after its beat", slot));
@@ -2174,6 +2174,42 @@ module chest_tb #(
       end
     end
     finish_run();
+  end
+
+endmodule
+
+// Edge times in picoseconds for the aimed accesses. The bench's unit is the
+// nanosecond, and a simulator may round $realtime to it. The edge after the
+// bench's falling edge N is numbered N, and number and time change together.
+module chest_tb_edges (
+  input  logic   clk,
+  input  logic   reg_clk,
+  input  longint cycle,
+  output longint rise_cycle,
+  output longint rise_ps,
+  output longint period_ps,
+  output longint reg_fall_ps
+);
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  initial begin
+    rise_cycle = 0;
+    rise_ps = 0;
+    period_ps = 0;
+    reg_fall_ps = 0;
+  end
+
+  always @(posedge clk) begin
+    if (rise_ps > 0) begin
+      period_ps = $time - rise_ps;
+    end
+    rise_ps = $time;
+    rise_cycle = cycle;
+  end
+
+  always @(negedge reg_clk) begin
+    reg_fall_ps = $time;
   end
 
 endmodule
