@@ -324,8 +324,7 @@ module chest_tb #(
   int aim_stage = 0;
   longint aim_release = -1;
   int aim_done = 0;
-  longint posedge_cycle;
-  longint posedge_ps;
+  logic [1:0][63:0] clk_rise;
   longint period_ps;
   longint reg_fall_ps;
 
@@ -333,8 +332,7 @@ module chest_tb #(
     .clk          (clk),
     .reg_clk      (reg_clk),
     .cycle        (cycle),
-    .rise_cycle   (posedge_cycle),
-    .rise_ps      (posedge_ps),
+    .rise         (clk_rise),
     .period_ps    (period_ps),
     .reg_fall_ps  (reg_fall_ps)
   );
@@ -2022,6 +2020,8 @@ module chest_tb #(
     longint after_ps;
     longint remainder_ps;
     longint access;
+    longint posedge_cycle;
+    longint posedge_ps;
     logic [31:0] data;
     logic completed;
     forever begin
@@ -2036,6 +2036,8 @@ module chest_tb #(
       @(negedge reg_clk);
       #(RegSkewNs / 2.0);
       start_ps = reg_fall_ps;
+      posedge_cycle = longint'(clk_rise[1]);
+      posedge_ps = longint'(clk_rise[0]);
       delay = 0;
       forever begin
         pass_ps = start_ps + longint'(RegPeriodNs * 1000.0) * (delay + 2) + longint'(RegPeriodNs * 500.0);
@@ -2179,33 +2181,32 @@ module chest_tb #(
 endmodule
 
 // Edge times in picoseconds for the aimed accesses. The bench's unit is the
-// nanosecond, and a simulator may round $realtime to it. The edge after the
-// bench's falling edge N is numbered N, and number and time change together.
+// nanosecond, and a simulator may round $realtime to it. The last rising clk
+// edge is given as its number and time in one vector, so that a read at that
+// edge gets both old or both new. The edge after the bench's falling edge N is
+// numbered N.
 module chest_tb_edges (
-  input  logic   clk,
-  input  logic   reg_clk,
-  input  longint cycle,
-  output longint rise_cycle,
-  output longint rise_ps,
-  output longint period_ps,
-  output longint reg_fall_ps
+  input  logic             clk,
+  input  logic             reg_clk,
+  input  longint           cycle,
+  output logic [1:0][63:0] rise,
+  output longint           period_ps,
+  output longint           reg_fall_ps
 );
   timeunit 1ps;
   timeprecision 1ps;
 
   initial begin
-    rise_cycle = 0;
-    rise_ps = 0;
+    rise = '0;
     period_ps = 0;
     reg_fall_ps = 0;
   end
 
   always @(posedge clk) begin
-    if (rise_ps > 0) begin
-      period_ps = $time - rise_ps;
+    if (rise[0] > 0) begin
+      period_ps = longint'($time - rise[0]);
     end
-    rise_ps = $time;
-    rise_cycle = cycle;
+    rise = {64'(cycle), 64'($time)};
   end
 
   always @(negedge reg_clk) begin
