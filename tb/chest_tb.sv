@@ -42,6 +42,40 @@ module chest_tb #(
   localparam int EndHoldCycles = 200;
   localparam int ResetBeat = 5000;
 
+  // SAT_COUNT loads
+  // SAT_COUNT_NEW is left out of STATUS checks from LoadMargin beats before a
+  // slot's last estimate until that estimate is taken, since the load falls
+  // somewhere in that time.
+  localparam int LoadMargin = 128;
+
+  // Aimed accesses
+  // The stalls run meets four SAT_COUNT loads with one register access each.
+  // The receiver stops when AimLead beats of the slot are left, so the output
+  // buffer's 32 credits are spent and the last beat waits. The bench then
+  // raises a request and takes one beat at an edge chosen from the request's
+  // time, so the load falls a known number of cycles from the access. The
+  // latencies are the design's and not the interface's: a request is seen
+  // at the clk side's first edge after the second reg_clk edge that follows
+  // reg_req, the access acts AccessEdges clk edges later, and the load follows
+  // the taken beat by LoadEdges edges. Offset 0 puts the access in the load's
+  // cycle, offset -1 one cycle after it. Reads of SAT_COUNT then return the
+  // previous count at offset 0 and the new one at -1, which shows where the
+  // load is, and a clear of bit 7 must leave it set at offset 0 and clear it
+  // at -1.
+  // LoadEdges was measured on the design, 18 edges at one lane and 17 at two.
+  // The freed credit lets the sequencer issue the slot's last item, which runs
+  // through the datapath to the rounding, and the count loads two edges after
+  // that. At one lane the slot ends on the layer-1 item a cycle later. The two
+  // reads bracket the load, so a value off by one either way fails the run.
+  localparam int AimLead = 33;
+  localparam int AimSettle = 100;
+  localparam int AccessEdges = 2;
+  localparam int LoadEdges = (LANES == 1) ? 18 : 17;
+  localparam int AimMarginPs = 100;
+  localparam int AimTrials = 4;
+  localparam logic AimWrite [AimTrials] = '{1'b1, 1'b1, 1'b0, 1'b0};
+  localparam int AimOffset [AimTrials] = '{0, -1, 0, -1};
+
   // Lane count
   // The planned slot sets the paced run's hold limits, rounded up to a hundred
   // cycles, and the watchdog. With est_ready held high a beat leaves every
@@ -68,7 +102,7 @@ module chest_tb #(
   localparam logic [11:0] AddrWeightHigh = 12'h042;
   localparam logic [11:0] AddrUnlisted = 12'h7f5;
 
-  localparam logic [31:0] IdValue = 32'h4348_0002;
+  localparam logic [31:0] IdValue = 32'h4348_0003;
   localparam logic [31:0] FramingError = 32'h01;
   localparam logic [31:0] WeightError = 32'h02;
   localparam logic [31:0] CommitError = 32'h04;
@@ -76,7 +110,8 @@ module chest_tb #(
   localparam logic [31:0] CommitPending = 32'h10;
   localparam logic [31:0] SlotBusy = 32'h20;
   localparam logic [31:0] EstSaturated = 32'h40;
-  localparam logic [31:0] StatusFlags = 32'h5f;
+  localparam logic [31:0] SatCountNew = 32'h80;
+  localparam logic [31:0] StatusFlags = 32'hdf;
 
   // Tone source modes
   localparam int ToneFull = 0;
@@ -178,7 +213,7 @@ module chest_tb #(
   logic [63:0] weight_image [0:255];
   logic [64:0] tone_table [0:MaxTones-1];
   logic [48:0] estimate_table [0:MaxEstimates-1];
-  logic [51:0] saturation_table [0:MaxSlots-1];
+  logic [52:0] saturation_table [0:MaxSlots-1];
   int beat_symbol [0:MaxTones-1];
   int slot_total = 0;
   int tone_total = 0;
@@ -275,6 +310,33 @@ module chest_tb #(
   int end_hold_stage = 0;
   event slot_ended;
 
+  // STATUS.SAT_COUNT_NEW as the model has it, and a hold that keeps the slot
+  // check from clearing it
+  logic count_new = 1'b0;
+  logic count_new_known = 1'b1;
+  logic count_loaded = 1'b0;
+  logic count_clear_held = 1'b0;
+  logic count_check_parked = 1'b0;
+  int check_resets [$];
+
+  // Aimed accesses
+  logic aim_on = 1'b0;
+  int aim_stage = 0;
+  longint aim_release = -1;
+  int aim_done = 0;
+  logic [1:0][63:0] clk_rise;
+  longint period_ps;
+  longint reg_fall_ps;
+
+  chest_tb_edges edges (
+    .clk          (clk),
+    .reg_clk      (reg_clk),
+    .cycle        (cycle),
+    .rise         (clk_rise),
+    .period_ps    (period_ps),
+    .reg_fall_ps  (reg_fall_ps)
+  );
+
   // Reporting
   task automatic finish_run();
     if (finished) begin
@@ -341,6 +403,10 @@ module chest_tb #(
     return int'(saturation_table[slot][15:0]);
   endfunction
 
+  function automatic logic slot_loads(input int slot);
+    return saturation_table[slot][52];
+  endfunction
+
   // Case loading
   task automatic load_case();
     string folder;
@@ -400,7 +466,8 @@ module chest_tb #(
       end
       if ($isunknown(saturation_table[slot]) || slot_clips(slot) > 4 * SlotEstimates
           || stretch_first(slot) + stretch_beats(slot) > SlotEstimates
-          || (kind_table[slot] != 0 && saturation_table[slot] != '0)) begin
+          || (kind_table[slot] != 0 && saturation_table[slot] != '0)
+          || slot_loads(slot) != (kind_table[slot] == 0)) begin
         fail($sformatf("saturation.hex line %0d unreadable or out of range", slot + 1));
         return;
       end
@@ -506,6 +573,9 @@ module chest_tb #(
       fail($sformatf("estimate beat of slot %0d before its last tone", slot));
     end
     line = (slot_base[slot] + est_index) % estimate_total;
+    if (est_index == SlotEstimates - LoadMargin && slot_loads(slot)) begin
+      count_new_known = 1'b0;
+    end
     if (est_index >= stretch_first(slot) && est_index < stretch_first(slot) + stretch_beats(slot)) begin
       sat_flag = 1'b1;
       sat_flag_known = 1'b1;
@@ -535,13 +605,23 @@ module chest_tb #(
       slots_done++;
       run_slots_done++;
 
-      // SAT_COUNT was loaded before est_last was offered
+      // SAT_COUNT was loaded before est_last was offered. An aimed access
+      // has already booked the load and what its clear left.
       sat_count_expected = slot_clips(slot);
       if (slot_clips(slot) > 0) begin
         sat_flag = 1'b1;
         sat_flag_known = 1'b1;
       end
+      if (slot_loads(slot) && !count_loaded) begin
+        count_new = 1'b1;
+      end
+      count_new_known = 1'b1;
+      count_loaded = 1'b0;
+      if (aim_stage == 3) begin
+        aim_stage = 0;
+      end
       sat_check_queue.push_back(slot);
+      check_resets.push_back(clk_resets);
       sat_checks_due++;
       -> slot_ended;
     end else begin
@@ -567,6 +647,9 @@ module chest_tb #(
     sat_count_expected = 0;
     sat_flag = 1'b0;
     sat_flag_known = 1'b1;
+    count_new = 1'b0;
+    count_new_known = 1'b1;
+    count_loaded = 1'b0;
   endtask
 
   // clk side: reset window, checkers and both stream drivers
@@ -761,6 +844,26 @@ module chest_tb #(
     end
     if (end_hold_stage == 2 || end_hold_stage == 4) begin
       ready_next = 1'b0;
+    end
+
+    // Aimed accesses: stop with AimLead beats left, then take one beat at the chosen edge
+    if (aim_on && clk_checks_on && expect_count > 0 && aim_stage == 0 && aim_done < AimTrials
+        && est_index == SlotEstimates - AimLead) begin
+      aim_stage = 1;
+    end
+    if (aim_stage == 1 || aim_stage == 2) begin
+      ready_next = aim_stage == 2 && cycle == aim_release;
+      if (ready_next && est_valid !== 1'b1) begin
+        fail("no estimate beat offered at the aimed edge");
+      end
+    end
+
+    // SAT_COUNT has loaded once est_last is offered
+    if (running && est_valid === 1'b1 && est_last === 1'b1 && expect_count > 0 && !count_loaded
+        && slot_loads(expect_queue[0])) begin
+      count_new = 1'b1;
+      count_new_known = 1'b1;
+      count_loaded = 1'b1;
     end
     est_ready <= ready_next;
     if (running && est_valid === 1'b1 && ready_next) begin
@@ -1015,21 +1118,42 @@ module chest_tb #(
     end
   endtask
 
-  // Bit 6 is expected as the model has it when the read is issued, or left
-  // out while it is unknown.
-  task automatic expect_status(input logic [31:0] mask, input logic [31:0] value, input string label);
+  // A load of SAT_COUNT may meet the clear near a slot's end, and the bit is
+  // then unknown until est_last is offered.
+  task automatic clear_count_new();
+    reg_write_word(AddrStatus, SatCountNew);
+    if (!count_new_known) begin
+      return;
+    end
+    count_new = 1'b0;
+  endtask
+
+  // Bits 6 and 7 are expected as the model has them when the read is issued,
+  // or left out while they are unknown. Bit 7 is checked in every read, and
+  // bit 6 where the mask holds it. A held read keeps the caller's bit 6.
+  task automatic read_status(input logic [31:0] mask, input logic [31:0] value, input logic held,
+                             input string label);
     logic [31:0] data;
     logic completed;
     logic [31:0] check_mask;
     logic [31:0] check_value;
     port_lock();
-    check_mask = mask;
-    check_value = value & ~EstSaturated;
-    if (sat_flag_known && sat_flag) begin
-      check_value |= EstSaturated;
+    check_mask = mask | SatCountNew;
+    check_value = value & ~SatCountNew;
+    if (!held) begin
+      check_value &= ~EstSaturated;
+      if (sat_flag_known && sat_flag) begin
+        check_value |= EstSaturated;
+      end
+      if (!sat_flag_known) begin
+        check_mask &= ~EstSaturated;
+      end
     end
-    if (!sat_flag_known) begin
-      check_mask &= ~EstSaturated;
+    if (count_new_known && count_new) begin
+      check_value |= SatCountNew;
+    end
+    if (!count_new_known) begin
+      check_mask &= ~SatCountNew;
     end
     reg_transfer(1'b0, AddrStatus, '0, data, completed);
     port_unlock();
@@ -1038,6 +1162,14 @@ module chest_tb #(
     end else if ((data & check_mask) !== (check_value & check_mask)) begin
       fail($sformatf("%s: STATUS reads %h, expected %h under mask %h", label, data, check_value, check_mask));
     end
+  endtask
+
+  task automatic expect_status(input logic [31:0] mask, input logic [31:0] value, input string label);
+    read_status(mask, value, 1'b0, label);
+  endtask
+
+  task automatic expect_status_held(input logic [31:0] mask, input logic [31:0] value, input string label);
+    read_status(mask, value, 1'b1, label);
   endtask
 
   // No SAT_COUNT load may be near: the sequence reads it between slots, or
@@ -1182,10 +1314,17 @@ module chest_tb #(
     reg_expect(AddrSlotCount, 32'hffff, 32'(count), "SLOT_COUNT");
   endtask
 
+  // A parked check counts as done until it is released.
   task automatic wait_slot_checks();
-    while (sat_checks_done != sat_checks_due) begin
+    while (sat_checks_done != sat_checks_due && !count_check_parked) begin
       @(negedge clk);
     end
+  endtask
+
+  task automatic release_count_check();
+    count_clear_held = 1'b0;
+    @(negedge clk);
+    wait_slot_checks();
   endtask
 
   task automatic expect_done(input int count);
@@ -1668,18 +1807,20 @@ module chest_tb #(
     end
     cleared = est_index;
     reg_write_word(AddrStatus, EstSaturated);
-    reg_expect(AddrStatus, EstSaturated, EstSaturated,
-               $sformatf("EST_SATURATED after a clear among the clipped values of slot %0d", slot));
+    expect_status_held(EstSaturated, EstSaturated,
+                       $sformatf("EST_SATURATED after a clear among the clipped values of slot %0d", slot));
     if (expect_count == 0 || est_index >= last) begin
       fail($sformatf("clear of EST_SATURATED and its read not inside beats %0d to %0d of slot %0d", first, last, slot));
     end
     $display("slot %0d: EST_SATURATED cleared at beat %0d reads 1 at beat %0d", slot, cleared, est_index);
   endtask
 
-  // fullscale, then slots 0 to 2 of the saturation case. SAT_COUNT ignores
-  // writes, and neither it nor EST_SATURATED sees a reg_clk reset. Slot 0
-  // holds values at both limits and the ties around them, slot 1 is dropped,
-  // and a clear in slot 2 meets clipped values.
+  // fullscale, then slots 0, 1, 2 and 4 of the saturation case. SAT_COUNT
+  // ignores writes, and neither it nor the two flags see a reg_clk reset,
+  // which meets SAT_COUNT_NEW set by the fullscale slot. Slot 0 holds values
+  // at both limits and the ties around them, slot 1 is dropped with bit 7 set
+  // by slot 0, a clear in slot 2 meets clipped values, and slot 4 clips the
+  // most values of any slot, above 2^17.
   task automatic saturation_limits();
     logic loaded;
     reg_write_word(AddrSatCount, 32'h0);
@@ -1688,6 +1829,7 @@ module chest_tb #(
     repeat (5) @(negedge reg_clk);
     expect_sat_count("SAT_COUNT after a reg_clk reset");
     expect_status(StatusFlags, 32'h0, "STATUS after a reg_clk reset");
+    release_count_check();
     clear_saturated();
     expect_status(StatusFlags, 32'h0, "STATUS after EST_SATURATED is cleared");
 
@@ -1695,6 +1837,7 @@ module chest_tb #(
     if (!loaded) begin
       return;
     end
+    count_clear_held = 1'b1;
     send_slot(0);
     wait_stream_empty();
     wait_slot_checks();
@@ -1703,25 +1846,37 @@ module chest_tb #(
 
     send_slot(1);
     expect_dropped(1);
+    release_count_check();
 
     send_slot(2);
     clear_in_stretch(2);
     expect_done(2);
     clear_saturated();
     expect_status(StatusFlags | SlotBusy, 32'h0, "STATUS after slot 2 and a clear");
+
+    // slot 3 is left out, so slot 4's tones follow slot 2's
+    switch_case(SaturationCase, 4, loaded);
+    if (!loaded) begin
+      return;
+    end
+    send_slot(4);
+    expect_done(1);
+    expect_sat_count("SAT_COUNT after slot 4");
     expect_slot_count(slots_since_reset);
   endtask
 
   // The resets case, then the saturation case. Slot 0 loads SAT_COUNT, slot 1
   // is dropped, a clk reset cuts slot 2 in its output, and slot 3 must then
   // give its own count. Slot 3 clips only Q values of layer 1, and after the
-  // reset nothing else sets EST_SATURATED.
+  // reset nothing else sets EST_SATURATED. Slot 0's check is parked, so
+  // SAT_COUNT_NEW stays set through the dropped slot until the reset.
   task automatic saturation_reset();
     logic loaded;
     switch_case(SaturationCase, 0, loaded);
     if (!loaded) begin
       return;
     end
+    count_clear_held = 1'b1;
     send_slot(0);
     wait_stream_empty();
     wait_slot_checks();
@@ -1742,6 +1897,7 @@ module chest_tb #(
     expect_sat_count("SAT_COUNT after a clk reset in a clipping slot");
     expect_status(StatusFlags, Locked, "STATUS after a clk reset in a clipping slot");
     expect_slot_count(0);
+    release_count_check();
 
     reg_write_word(AddrUnlock, 32'h1);
     send_slot(3);
@@ -1773,7 +1929,7 @@ module chest_tb #(
       end
       repeat (EndHoldCycles) @(negedge clk);
       reg_expect(AddrSatCount, '1, 32'(slot_clips(slot)), $sformatf("SAT_COUNT with est_last of slot %0d held", slot));
-      reg_expect(AddrStatus, EstSaturated, EstSaturated, $sformatf("EST_SATURATED with est_last of slot %0d held", slot));
+      expect_status_held(EstSaturated, EstSaturated, $sformatf("EST_SATURATED with est_last of slot %0d held", slot));
       $display("slot %0d: SAT_COUNT %0d while %0d beats were left, %0d with est_last held", slot,
                previous, EndHoldLead, slot_clips(slot));
       end_hold_stage = 0;
@@ -1798,10 +1954,17 @@ module chest_tb #(
     finish_run();
   end
 
-  // SAT_COUNT and EST_SATURATED after every slot, read once est_last is taken
+  // After every slot, once est_last is taken, software's order: STATUS, a
+  // clear of bit 7, SAT_COUNT, and STATUS again. The first read finds bit 7
+  // set by the load and the last one finds it clear. A check parked by the
+  // sequence stops after its first read, so that bit 7 stays set for a
+  // dropped slot or a reset, and then expects the count that is left.
   initial begin
     int slot;
     int resets;
+    int expected;
+    logic parked;
+    logic loaded;
     logic [31:0] data;
     logic completed;
     forever begin
@@ -1809,22 +1972,123 @@ module chest_tb #(
         @(slot_ended);
       end
       slot = sat_check_queue.pop_front();
-      resets = clk_resets;
+      resets = check_resets.pop_front();
+      loaded = count_new;
+      expect_status(EstSaturated, 32'h0, $sformatf("EST_SATURATED and SAT_COUNT_NEW after slot %0d", slot));
+
+      parked = count_clear_held;
+      if (parked) begin
+        count_check_parked = 1'b1;
+        wait (!count_clear_held);
+        count_check_parked = 1'b0;
+      end
+      clear_count_new();
+      expected = (parked && clk_resets != resets) ? 0 : slot_clips(slot);
       port_lock();
       reg_transfer(1'b0, AddrSatCount, '0, data, completed);
       port_unlock();
-      if (!completed || clk_resets != resets) begin
+      if (!completed || (!parked && clk_resets != resets)) begin
         fail($sformatf("SAT_COUNT after slot %0d not read before the next clk reset", slot));
-      end else if (data !== 32'(slot_clips(slot))) begin
-        fail($sformatf("SAT_COUNT after slot %0d reads %0d (%h), the model counts %0d clipped values",
-                       slot, data, data, slot_clips(slot)));
+      end else if (data !== 32'(expected)) begin
+        fail($sformatf("SAT_COUNT after slot %0d reads %0d (%h), the model counts %0d clipped values%s",
+                       slot, data, data, expected, expected != slot_clips(slot) ? " after a clk reset" : ""));
       end
       if (!sat_flag_known) begin
         fail($sformatf("EST_SATURATED after slot %0d not read before the next slot's intake ended", slot));
       end
-      expect_status(EstSaturated, 32'h0, $sformatf("EST_SATURATED after slot %0d", slot));
-      $display("slot %0d: SAT_COUNT %0d, EST_SATURATED %b", slot, data, sat_flag);
+      expect_status(EstSaturated, 32'h0, $sformatf("SAT_COUNT_NEW cleared after slot %0d", slot));
+      $display("slot %0d: SAT_COUNT %0d, EST_SATURATED %b, SAT_COUNT_NEW %b before its clear%s", slot, data,
+               sat_flag, loaded, parked ? ", check parked" : "");
       sat_checks_done++;
+    end
+  end
+
+  // Aimed accesses of the stalls run, once the receiver has stopped. A post
+  // after a reg_clk falling edge raises reg_req RegSkewNs after the next one, the
+  // port registers it at the rising edge after that and passes it on a reg_clk
+  // period later. Later posts are tried until that edge keeps AimMarginPs from
+  // every clk edge and the beat's edge still lies ahead.
+  initial begin
+    int trial;
+    int slot;
+    int previous;
+    int delay;
+    int expected;
+    longint start_ps;
+    longint pass_ps;
+    longint request_ps;
+    longint after_ps;
+    longint remainder_ps;
+    longint access;
+    longint posedge_cycle;
+    longint posedge_ps;
+    logic [31:0] data;
+    logic completed;
+    forever begin
+      wait (aim_stage == 1);
+      trial = aim_done;
+      slot = expect_queue[0];
+      previous = sat_count_expected;
+      repeat (AimSettle) @(negedge clk);
+      port_lock();
+      repeat (4) @(negedge reg_clk);
+
+      @(negedge reg_clk);
+      #(RegSkewNs / 2.0);
+      start_ps = reg_fall_ps;
+      posedge_cycle = longint'(clk_rise[1]);
+      posedge_ps = longint'(clk_rise[0]);
+      delay = 0;
+      forever begin
+        pass_ps = start_ps + longint'(RegPeriodNs * 1000.0) * (delay + 2) + longint'(RegPeriodNs * 500.0);
+        after_ps = pass_ps - posedge_ps;
+        remainder_ps = after_ps % period_ps;
+        access = posedge_cycle + after_ps / period_ps + 1 + AccessEdges;
+        aim_release = access - LoadEdges + AimOffset[trial];
+        if (remainder_ps >= AimMarginPs && period_ps - remainder_ps >= AimMarginPs && aim_release > cycle + 2) begin
+          break;
+        end
+        delay++;
+      end
+      aim_stage = 2;
+      repeat (delay) @(negedge reg_clk);
+      fork
+        begin
+          @(posedge reg_req);
+          request_ps = reg_fall_ps;
+        end
+      join_none
+      if (AimWrite[trial]) begin
+        reg_transfer(1'b1, AddrStatus, SatCountNew, data, completed);
+        reg_transfer(1'b0, AddrStatus, '0, data, completed);
+        expected = (AimOffset[trial] == 0) ? 1 : 0;
+      end else begin
+        reg_transfer(1'b0, AddrSatCount, '0, data, completed);
+        expected = (AimOffset[trial] == 0) ? previous : slot_clips(slot);
+      end
+      port_unlock();
+
+      if (request_ps != start_ps + longint'(RegPeriodNs * 1000.0) * (delay + 1)) begin
+        fail($sformatf("aimed request of slot %0d raised after the reg_clk edge at %0d ps, not as planned", slot, request_ps));
+      end
+      if (cycle <= aim_release || !completed) begin
+        fail($sformatf("aimed access of slot %0d not completed after its beat", slot));
+      end else if (AimWrite[trial] && data[7] !== 1'(expected)) begin
+        fail($sformatf("slot %0d: SAT_COUNT_NEW reads %b after a clear %0d cycles %s the load, expected %0d",
+                       slot, data[7], -AimOffset[trial], AimOffset[trial] == 0 ? "from" : "after", expected));
+      end else if (!AimWrite[trial] && data !== 32'(expected)) begin
+        fail($sformatf("slot %0d: SAT_COUNT read %0d cycles %s the load returns %0d, expected %0d, so the aim is off",
+                       slot, -AimOffset[trial], AimOffset[trial] == 0 ? "from" : "after", data, expected));
+      end
+      $display("slot %0d: %s served %0d cycle%s after the load's cycle, beat taken at cycle %0d, reads %0d",
+               slot, AimWrite[trial] ? "clear of SAT_COUNT_NEW" : "SAT_COUNT read", -AimOffset[trial],
+               AimOffset[trial] == -1 ? "" : "s", aim_release, AimWrite[trial] ? data[7] : data);
+
+      count_new = AimWrite[trial] ? 1'(expected) : 1'b1;
+      count_new_known = 1'b1;
+      count_loaded = 1'b1;
+      aim_done++;
+      aim_stage = 3;
     end
   end
 
@@ -1877,10 +2141,12 @@ module chest_tb #(
       case (test_name)
         "workload", "sweep_stalls", "paced", "pilots", "phase_ramps": run_plain();
         "stalls": begin
+          aim_on = 1'b1;
           run_plain();
           saturation_stalls();
         end
         "fullscale": begin
+          count_clear_held = 1'b1;
           run_plain();
           saturation_limits();
         end
@@ -1898,6 +2164,9 @@ module chest_tb #(
       if (sat_checks_done != run_slots_done) begin
         fail($sformatf("SAT_COUNT checked after %0d of %0d slots", sat_checks_done, run_slots_done));
       end
+      if (aim_on && aim_done != AimTrials) begin
+        fail($sformatf("%0d of %0d aimed accesses made", aim_done, AimTrials));
+      end
       if (turnaround_count == 0) begin
         fail("no phase turn-around measured");
       end
@@ -1907,6 +2176,41 @@ module chest_tb #(
       end
     end
     finish_run();
+  end
+
+endmodule
+
+// Edge times in picoseconds for the aimed accesses. The bench's unit is the
+// nanosecond, and a simulator may round $realtime to it. The last rising clk
+// edge is given as its number and time in one vector, so that a read at that
+// edge gets both old or both new. The edge after the bench's falling edge N is
+// numbered N.
+module chest_tb_edges (
+  input  logic             clk,
+  input  logic             reg_clk,
+  input  longint           cycle,
+  output logic [1:0][63:0] rise,
+  output longint           period_ps,
+  output longint           reg_fall_ps
+);
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  initial begin
+    rise = '0;
+    period_ps = 0;
+    reg_fall_ps = 0;
+  end
+
+  always @(posedge clk) begin
+    if (rise[0] > 0) begin
+      period_ps = longint'($time - rise[0]);
+    end
+    rise = {64'(cycle), 64'($time)};
+  end
+
+  always @(negedge reg_clk) begin
+    reg_fall_ps = $time;
   end
 
 endmodule
