@@ -43,6 +43,23 @@ PYTHON
 
 cp -r "$stages" "$work/in/stages"
 
+# A register that an ECO put on a spare flop carries the spare's instance
+# name, so the stages' register list is given that name as a hint. The file
+# in CHEST_REGISTER_RENAMES holds one 'synthesis_instance layout_instance'
+# pair a line.
+if [ -n "${CHEST_REGISTER_RENAMES:-}" ]; then
+    test -s "$CHEST_REGISTER_RENAMES" || { echo "eqcheck_job: no renames in $CHEST_REGISTER_RENAMES"; exit 1; }
+    awk -F '\t' -v OFS='\t' '
+        NR == FNR {
+            if (split($0, pair, /[ \t]+/) != 2) { print "eqcheck_job: bad rename line " FNR > "/dev/stderr"; exit 1 }
+            rename[pair[1]] = pair[2]; wanted++; next
+        }
+        ($3 in rename) { $3 = rename[$3]; done++ }
+        { print }
+        END { if (done != wanted) { print "eqcheck_job: " done + 0 " of " wanted " renames found in the register list" > "/dev/stderr"; exit 1 } }
+    ' "$CHEST_REGISTER_RENAMES" "$stages/ladder.txt" > "$work/in/stages/ladder.txt"
+fi
+
 # job
 # Two clocks, so the pulse guard is off; scan_en is held at 0, the functional
 # mode. Both resets are held long enough to pass the reset synchronizers and

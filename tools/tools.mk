@@ -24,6 +24,8 @@ check_layout_log = ! grep -E '$(unmatched_constraints)' $(1) || { echo "$(1): a 
 
 # equivalence: work folder, netlist, synthesis stages, RTL files
 run_equivalence = tools/eqcheck_job.sh $(1) $(2) $(3) $(4)
+# the same, with a file of register instances that an ECO renamed
+run_equivalence_renamed = CHEST_REGISTER_RENAMES=$(5) tools/eqcheck_job.sh $(1) $(2) $(3) $(4)
 
 # KLayout merges the GDS
 run_gds_merge = klayout -zz -rd design_def=$(1) -rd output=$(2) -rd technology_file=$(3) \
