@@ -351,10 +351,16 @@ eco-masks: $(ECO)/6_final.gds
 		|| { cat $(ECO)/reports/masks.txt; exit 1; }
 	@cat $(ECO)/reports/masks.txt
 
+# Registers that the patch put on spare flops, under their synthesis names and
+# their spares' names, from the mapping check's report
+$(ECO)/register_renames.txt: $(ECO)/patch.tcl
+	@sed -n 's/^register \([^ ]*\) on \([^ :]*\): .*/\1 \2/p' $(ECO)/patch.txt | awk '$$1 != $$2' > $@
+	@test -s $@ || { echo "$@: no register on a spare in $(ECO)/patch.txt"; exit 1; }
+
 # The ECO's routed netlist against the RTL
 .PHONY: eco-equivalence
-eco-equivalence: $(ECO)/6_final.gds
-	$(call run_equivalence,$(ECO)/equivalence_final,$(ECO)/6_final.v,$(ECO)/synth/stages,$(RTL_FILES)) > $(ECO)/equivalence_final.log 2>&1 \
+eco-equivalence: $(ECO)/6_final.gds $(ECO)/register_renames.txt
+	$(call run_equivalence_renamed,$(ECO)/equivalence_final,$(ECO)/6_final.v,$(ECO)/synth/stages,$(RTL_FILES),$(ECO)/register_renames.txt) > $(ECO)/equivalence_final.log 2>&1 \
 		|| { tail -5 $(ECO)/equivalence_final.log; exit 1; }
 	@grep "Verdict" $(ECO)/equivalence_final.log
 
