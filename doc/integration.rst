@@ -126,10 +126,12 @@ Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 The block takes 34.76 mW at TT in the workload (the bench's slot traffic),
-17.5 mW of it in the SRAMs. Release 1.2's monitor and repair cells add
-0.07 mW to release 1.1's 34.69 mW, and the spare cells 0.12 uW of leakage. Of that, 15.5 mW are the specification's figures
-per SRAM, and 2.0 mW are the SRAMs' clock pins, which run only in the cycles
-with a request. The SRAMs' power is an estimate, since their model gives none
+17.5 mW of it in the SRAMs (run 28). Release 1.2's monitor and repair cells
+added 0.07 mW to release 1.1's 34.69 mW, and the spare cells 0.12 uW of
+leakage. Release 1.3's seven spares and 19 rerouted nets add less than
+0.01 mW (logic 17.213 mW against 17.209 mW). Of the SRAMs' share, 15.5 mW are
+the specification's figures per SRAM, and 2.0 mW are the SRAMs' clock pins,
+which run only in the cycles with a request. The SRAMs' power is an estimate, since their model gives none
 of its own. Release 1.0 took 65.7 mW, 29.9 mW of it in ungated SRAM clock
 pins.
 
@@ -139,7 +141,7 @@ drops add. The block's grid was sized for 1% and the top keeps 2%.
 =============================================  =========================
 drop                                           per rail
 =============================================  =========================
-inside the block, M9 pins held at the supply   0.45% (3.17 mV, VSS)
+inside the block, M9 pins held at the supply   0.45% (3.18 mV, VSS)
 block's share of the 3%                        1%
 left to the top's grid, at the block's pins    2%
 =============================================  =========================
@@ -160,7 +162,7 @@ top needs no synchronizer of its own.
 =============  =======  ================  =========  =========  =========
 clock          period   use               SS         TT         FF
 =============  =======  ================  =========  =========  =========
-``clk``        941 ps   core              273.8 ps   200.9 ps   160.4 ps
+``clk``        941 ps   core              273.8 ps   201.0 ps   160.5 ps
 ``reg_clk``    4 ns     register port     81.8 ps    60.9 ps    48.9 ps
 =============  =======  ================  =========  =========  =========
 
@@ -347,7 +349,7 @@ What was not checked
 * The read-back of the netlist, SPEF and SDCs in the timer gave a worst setup
   slack of +20.1 ps at SS and a worst hold slack of +11.0 ps at FF in the
   functional mode (+12.5 ps hold in shift mode). Sign-off, with its own
-  extraction, gave +24.9 ps and +11.7 ps. The read-back was not run at TT, and
-  crosstalk was not analysed.
+  extraction, gave +24.8 ps and +11.7 ps (run 28). The read-back was not run
+  at TT, and crosstalk was not analysed.
 * The GDS was not compared with the abstract, and the abstract carries no
   antenna data.

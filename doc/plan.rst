@@ -1253,10 +1253,15 @@ beat, which no run had made it do, so the ``sweep_stalls`` run now holds
 ``est_ready`` low from 30 to 36 beats before sweep boundaries, and it catches
 that mutant. The other five were found to have no effect at the ports.
 
-Release 1.2's bench reads ``SAT_COUNT`` after every slot of every run and
-compares it with the model's count for that slot (``saturation.hex`` beside
-each case's estimates), and every check of ``STATUS`` includes bit 6. Only the
-fullscale case and the saturation case clip. The saturation case holds four
+The bench reads ``SAT_COUNT`` after every slot of every run and compares it
+with the model's count for that slot (``saturation.hex`` beside each case's
+estimates), and every check of ``STATUS`` includes bits 6 and 7. Bit 7 is left
+out only from 128 beats before a slot's last estimate until ``est_last`` is
+offered, since the load falls somewhere in that time. After every slot the
+bench follows software's order of the interface description: it reads
+``STATUS`` and expects bit 7 set, a count of zero included, writes 1 to bit 7,
+reads ``SAT_COUNT`` and reads ``STATUS`` again with bit 7 clear. Only the
+fullscale case and the saturation case clip. The saturation case holds five
 slots, which the fullscale, stalls and reset_output runs play in phases after
 their own slots:
 
@@ -1265,30 +1270,69 @@ slot        count        what it holds and where it is checked
 ==========  ===========  ====================================================
 0           410          8 ties at 32,760, 139 values that round to 2047, a
                          tie at 32,744, 38 values from -32,768 to -32,761 and
-                         one at -32,760 (fullscale run)
+                         one at -32,760 (fullscale run); bit 7 stays set
+                         through a ``reg_clk`` reset
 1           unchanged    dropped for an early ``tone_last``, so ``SAT_COUNT``
-                         keeps 410
+                         keeps 410 and bit 7 stays as it was
 2           88,592       a clipped value in every beat; a ``clk`` reset after
-                         5,000 beats (reset_output run), and writes of 1 to
-                         bit 6 among the clipped values, which must read 1
+                         5,000 beats, which clears bit 7 (reset_output run),
+                         and writes of 1 to bit 6 among the clipped values,
+                         which must read 1
 3           44,296       only layer 1's Q values clip; ``est_ready`` held low
                          across the last estimate (stalls run)
+4           158,400      the most values that any slot can clip, which sets
+                         ``SAT_COUNT`` bit 17 (fullscale run)
 ==========  ===========  ====================================================
+
+A slot in which all 177,408 values clip cannot be made. Symbol d0's phase
+``cs(0)`` and the first PT-RS angles leave one part of three symbols' values
+unclipped, so slot 4 pins the raw estimates and trims the PT-RS values until
+the angles stay on the half-turn rotations that clip both parts elsewhere.
+
+The stalls run aims one register access at each of four ``SAT_COUNT`` loads.
+It holds ``est_ready`` low with 33 beats of the slot left, so the output
+buffer's credits run out, and then takes one beat at an edge chosen from the
+request's time, so that the access acts in the load's cycle or one cycle
+after it. The load follows the taken beat by 18 ``clk`` edges at one lane and
+17 at two, a latency of the design and not of the interface, measured with a
+probe and pinned by the run itself: a read of ``SAT_COUNT`` in the load's
+cycle returns the previous count and one cycle later the new one, and copies
+of the bench with 17 or 19 edges at one lane failed. A write of 1 to bit 7 in
+the load's cycle must leave it set (the RTL also asserts this as
+``count_new_kept``), and one cycle later it must clear it.
 
 The fullscale case clips 14,982 values in its slot, two of them ties at
 32,760. A copy of the RTL that missed the tie failed the fullscale run with
-14,980 against 14,982. Whether a set beats a clear cannot be seen at the
-ports, since the latency from the rounding to the port is not specified, so
-the RTL asserts it and the bench's clears among clipped values reach the
-assertion: a copy in which the clear won failed the fullscale run on it.
-Sign-off's mutant draw placed one mutant in the monitor, and it was caught, so
-twelve mutants of the new logic were also tried by hand. Ten are caught. Two
-pass every run. One drops bit 17 of the ``SAT_COUNT`` read path, which no slot
-of the cases reaches, since the largest count of any case is 88,592; the other
-ignores the layer in the one-lane test of a slot's last item. The sequencer
-raises ``estimate_last`` only with the step's second item, which is layer 1's,
-so the test of the layer repeats that condition. This was read from the RTL
-and not proved.
+14,980 against 14,982. Whether a saturated value beats a clear of bit 6
+cannot be seen at the ports, since the latency from the rounding to the port
+is not specified, so the RTL asserts it and the bench's clears among clipped
+values reach the assertion: a copy in which the clear won failed the
+fullscale run on it. The layer term of the one-lane test of a slot's last
+item repeats a condition of the sequencer, which raises ``estimate_last``
+only with the step's second item. The assertion ``last_item_layer`` checks in
+every RTL run at one lane that this item is layer 1's, so the term cannot
+decide any run; this is checked by simulation and not proved.
+
+Mutants of release 1.3's change tried by hand on copies of the RTL, each at
+both lane counts:
+
+=========================================  ==============  ==============================
+mutant                                     caught by       how
+=========================================  ==============  ==============================
+``SAT_COUNT`` read bit 17 stuck at 0       fullscale       slot 4 reads 27,328
+a clear of bit 7 beats a load              stalls          ``count_new_kept``, and
+                                                           without it the bench: bit 7
+                                                           reads 0 after the aimed clear
+a framing-dropped slot sets bit 7          framing         ``STATUS`` reads 0xa1 for 0x01
+bit 7 kept through a ``clk`` reset         reset_output    ``STATUS`` reads 0x88
+bit 7 cleared by a ``reg_clk`` reset       fullscale       ``STATUS`` reads 0x40 for 0xc0
+=========================================  ==============  ==============================
+
+Each of them is caught by one run only, and each aimed case (a clear or a
+read, in the load's cycle or one after) happens once per lane count.
+Sign-off's mutant draw of release 1.3 put two mutants in the monitor (the
+clear of bit 6 and ``SAT_COUNT`` bit 6), both caught, and none on bit 7. Its
+five survivors are those of release 1.2, none in the monitor:
 
 * The half-to-even tie term of the rotation's step 10 rounding never meets a
   tie. All 1,024 direction histories through step 9 were enumerated, and none

@@ -265,3 +265,12 @@ without the SRAMs. Runs 1 to 8 are at two lanes, runs 9 on at one.
      - 0 (router)
      - 9,408
      - `metal-only ECO <27_metal_eco_layout.rst>`_
+   * - 28
+     - release 1.3 whole sign-off, PASS with ``--record``
+     - sign-off +24.8
+     - 0
+     - sign-off +11.7
+     - 0 in 493 gcells crossed
+     - 0
+     - 9,408
+     - `release 1.3 sign-off <28_release_1_3_signoff.rst>`_

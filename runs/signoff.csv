@@ -15,6 +15,22 @@ chest,setup_slack_ns,0.024851
 chest,synth_cells,52069
 chest,timed_endpoints,47232
 chest,wire_length_um,548125
+chest_13,bench_slot_cycles,96240
+chest_13,bench_turnaround_cycles,13
+chest_13,cell_area_um2,9407.57
+chest_13,core_area_um2,43782
+chest_13,die_area_um2,45722.9
+chest_13,excepted_endpoints,956
+chest_13,exceptions,10
+chest_13,hold_slack_ns,0.011728
+chest_13,logic_power_mw,17.2126
+chest_13,max_delays_ns,0.941
+chest_13,period_ns,0.941
+chest_13,power_mw,34.7614
+chest_13,setup_slack_ns,0.024806
+chest_13,synth_cells,52395
+chest_13,timed_endpoints,47400
+chest_13,wire_length_um,552977
 chest_eco,bench_slot_cycles,96240
 chest_eco,bench_turnaround_cycles,13
 chest_eco,cell_area_um2,9407.57
