@@ -1133,7 +1133,11 @@ which each register bus of up to 12 bits holds a value below 128 half of the
 time, so that address decodes are met. Any difference stops the stage, and a
 mapping that leaves the flag out of ``STATUS`` must fail it (``make
 eco-map-bad``). The proof is the project's equivalence job and sign-off's
-``equiv`` check on the routed netlist.
+``equiv`` check on the routed netlist. The flag register keeps the name of its
+spare, ``spare_g14_flop_0``, so the equivalence job is told which register of
+the synthesis it stands for, taken from the mapping check's report. The job
+takes this only as a hint for pairing registers, and without it the search
+ended undecided (run 28).
 
 Clock leaf and scan
 ~~~~~~~~~~~~~~~~~~~
