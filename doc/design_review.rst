@@ -346,11 +346,14 @@ the test or run that covers it. The bench runs are those of ``tb/chest_tb.sv``
      - (a) Slot 4 of the saturation case clips 158,400 values, the most the
        datapath allows, and sets bit 17. The 177,408 of a slot in which every
        value clips cannot be reached, since symbol d0's phase and the first
-       PT-RS angles leave one part of three symbols' values unclipped. (b) The assertion ``last_item_layer`` checks in every RTL run
-       at one lane that a slot ends on a layer-1 item, so the term cannot
-       decide (specification, Saturation monitor)
-     - (a) ``saturation`` run, slot 4, on the RTL, at both lane counts and on
-       the routed netlist (sign-off's gate-level simulation), run 28.
+       PT-RS angles leave one part of three symbols' values unclipped.
+       (b) The assertion ``last_item_layer`` checks in every RTL run at one
+       lane that a slot ends on a layer-1 item, so the term cannot decide
+       (specification, Saturation monitor)
+     - (a) ``fullscale`` run, which plays slot 4, on the RTL at one lane and
+       at two (``make bench-other-lanes``) and on the routed netlist
+       (sign-off's gate-level simulation), run 28; a copy of the RTL with
+       bit 17 of the read stuck at 0 fails it.
        (b) every RTL run of the bench, run 28; a proof is not claimed
    * - K3
      - The bench expected the old ``ID`` and masked ``STATUS`` bit 7 out, so
@@ -401,7 +404,10 @@ the test or run that covers it. The bench runs are those of ``tb/chest_tb.sv``
      - low
      - Not changed: the outcome follows from ``read_hold`` capturing at
        ``start`` one edge before the load
-     - Interface description, Ordering; not tested cycle by cycle, as for E8
+     - The ``stalls`` run aims a ``SAT_COUNT`` read at the load's cycle (it
+       returns the previous count) and at the cycle after (the new one), and
+       a write of 1 to bit 7 at both, run 28. A ``STATUS`` read in the load's
+       cycle is not aimed
    * - K9
      - The wire comparison ran against the DEF written after the patch, not
        release 1.2's, so an edit of M1 to M4 wiring by the patch session would
