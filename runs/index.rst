@@ -274,3 +274,12 @@ without the SRAMs. Runs 1 to 8 are at two lanes, runs 9 on at one.
      - 0
      - 9,408
      - `release 1.3 sign-off <28_release_1_3_signoff.rst>`_
+   * - 29
+     - release run from a clean clone, PASS
+     - sign-off +24.8
+     - 0
+     - sign-off +11.7
+     - 0 in 493 gcells crossed
+     - 0
+     - 9,408
+     - `release 1.3 <29_release_run.rst>`_

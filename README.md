@@ -35,12 +35,14 @@ white squares.
 
 ## Targets
 
-This is **release 1.3**. Its layout is release 1.2's routed
+This is **release 1.3**, commit 7ed305e. Its layout is release 1.2's routed
 database with `STATUS` bit 7 `SAT_COUNT_NEW` and the new `ID` joined in metal
 on seven of release 1.2's spare cells, and the figures come from the whole
 sign-off run 28 of the runs table (configuration `signoff/chest_13.toml`, with
 a frozen check against release 1.2's DEF that holds the base layers and M5 to
-M9).
+M9). The release run 29 rebuilt commit 7ed305e from a clean clone with the
+locked files beside it, gave SIGNOFF PASS with 30 checks passed and the record
+compared, and left every figure below unchanged.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -108,6 +110,7 @@ full history for this (no `--depth`), and nothing beyond it.
 
 | release | commit | rebuilt by |
 |---|---|---|
+| 1.3 | 7ed305e | `make signoff` on a clean clone with its full history |
 | 1.2 | ae9288c | `git checkout ae9288c` and `make signoff` |
 | 1.1 | 3b4b40f | `git checkout 3b4b40f` and `make signoff` |
 | 1.0 | 3601369 | `git checkout 3601369` and `make signoff` on a clean checkout |
