@@ -15,7 +15,7 @@ rm -rf "$work"
 mkdir -p "$work/in"
 
 libs=()
-for vt in L R; do
+for vt in L R SL; do
     for group in AO_${vt}VT_SS_nldm_211120.lib.gz INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
                  OA_${vt}VT_SS_nldm_211120.lib.gz SIMPLE_${vt}VT_SS_nldm_211120.lib.gz SEQ_${vt}VT_SS_nldm_220123.lib; do
         libs+=("$lib_dir/asap7sc7p5t_$group")

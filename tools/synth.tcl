@@ -7,8 +7,8 @@ file mkdir $out_dir
 set_thread_count 8
 
 # libraries
-# LVT and RVT only. The accumulator loop closes at 941 ps without SLVT, and
-# SLVT would spend the specification's 25% share on leakage for no need.
+# LVT and RVT only. SLVT comes from the layout's own stage, which chooses the
+# cells by slack within a budget under the specification's 25% share.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {L R} {
     read_liberty $lib_dir/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz
