@@ -555,6 +555,11 @@ since ``SLOT_COUNT`` counts slots started, not counts loaded. The change adds
 metal only (Release 1.3 metal-only ECO), and its review is in the design
 review (rows K1 and on).
 
+Release 2.0, the 1.2 GHz speed grade (Speed grade), starts from release 1.3's
+RTL unchanged. It may change the RTL only where a timing report gives the
+reason, and only in structure: no cycle that the bench or a port sees. Each
+such change is listed here with its report.
+
 ``rtl/``, ``tb/``, ``model/`` and ``tests/cases/`` hold the current release's
 design as plain files. Release 1.2 kept its RTL change as a patch applied at
 build time, so that release 1.1's sources could rebuild its start. A layout
@@ -1243,6 +1248,216 @@ release 1.2 had 10.7 um), and the ``hold_data[7]`` branch (10.2 um of M3 and
 through M5). The first two reach a driver's diffusion within M2 to M4; the
 last leaves two gate inputs joined to a driver only once M5 is made, which a
 kit with antenna rules would have to judge.
+
+Speed grade
+-----------
+
+Release 2.0 is a second speed grade of the same block: release 1.3's function,
+outline and pins, closed at a 1.2 GHz core clock (833 ps) on a new layout of
+its own, base layers included. The same layout is also the 1.0625 GHz part,
+the slow bin of the same silicon, so it is signed off twice:
+``signoff/chest_1g2.toml`` holds it to the grade's limits (``clk`` at 833 ps,
+the SRAM power of the drop analysis scaled by 941/833, the slot within
+150,060 cycles) and ``signoff/chest.toml`` to the 1.0625 GHz limits and
+release 1.3's goals. ``ID``, the turn-around, the slot time, the latency of the
+``SAT_COUNT`` load and every other cycle at a port stay release 1.3's; the
+testbench is release 1.3's and unchanged.
+
+Constraints
+~~~~~~~~~~~
+
+Each mode's SDC sets ``core_period``, which ``chest_timing.sdc`` takes for the
+clock crossings' and the reset pins' maximum delay:
+
+==========================  ===================  ==========  ===================
+file                        mode, part           clk         scan ports, func
+==========================  ===================  ==========  ===================
+``chest_func_1g2.sdc``      func, 1.2 GHz        833 ps      167 ps (a fifth)
+``chest_shift_1g2.sdc``     shift, 1.2 GHz       10 ns       (crossings 833 ps)
+``chest_func.sdc``          func, 1.0625 GHz     941 ps      188 ps
+``chest_shift.sdc``         shift, 1.0625 GHz    10 ns       (crossings 941 ps)
+``chest_flow.sdc``          layout               833 ps      167 ps
+==========================  ===================  ==========  ===================
+
+The port budgets keep their absolute values in both parts (380 ps tone
+stream, 425 ps estimate stream, 2.0 ns register port), the stricter reading
+at the faster clock. A fifth of 833 ps is 166.6 ps; the SDC gives the scan
+ports 167 ps outside the block, the larger budget.
+
+Reading
+~~~~~~~
+
+``make grade-reading`` times release 1.3's routed netlist with its SS
+parasitics against ``chest_func_1g2.sdc`` (propagated clocks, register
+endpoints, the timer alone) and classes every failing endpoint by unit and by
+the first cause that alone covers its negative slack: an SRAM launching or
+capturing the path; skew, the launch clock later than the capture clock by
+the slack or more once the clock paths' 5% derates are taken out; hold
+buffers on the path; RVT cells whose delay, 20% shorter as LVT, covers it; or
+else logic depth. With sign-off's SS parasitics of run 28
+(``GRADE_SPEF=build/signoff/chest_13/parasitics/SS.spef``) release 1.3 reads
+as below; with the router's own extraction (the default) it reads 980
+failing endpoints, the worst at -87.9 ps, in the same proportions.
+
+==================== ===== ======= ====== ===== ===== ====== ======== ===== ======
+unit                 ends  worst   SRAM   skew  hold  Vt     depth    RVT   skew,
+                           (ps)                                       delay median
+==================== ===== ======= ====== ===== ===== ====== ======== ===== ======
+phase estimator      355   -49.6   0      233   0     15     107      3%    18.8
+rotation             173   -55.9   0      38    0     22     113      11%   13.6
+Wiener filter        150   -66.3   0      39    0     8      103      9%    18.7
+derotator            109   -51.0   0      41    0     47     21       21%   14.3
+time interpolator    94    -51.0   0      52    0     14     28       12%   24.6
+descrambler          11    -83.2   0      4     5     0      2        42%   15.9
+saturation monitor   3     -58.2   0      1     0     2      0        67%   47.6
+register port        3     -47.3   0      1     0     2      0        58%   17.7
+all                  898   -83.2   0      409   5     110    374
+==================== ===== ======= ====== ===== ===== ====== ======== ===== ======
+
+Total negative slack is -20.9 ns. No path through an SRAM fails. The failing
+paths are the datapath's single-cycle steps as designed: a median of 20 to 23
+cells, about 800 ps of cell delay and 1 to 5% wire delay, in cells that are
+LVT for most of their delay already. The median skew of 14 to 25 ps is the
+tree's ordinary spread between gated banks, and it decides the endpoints that
+miss by less than that; Vt decides most derotator endpoints. The worst path
+is the descrambler's Gold generator, ``product[4]`` to ``x2[10]``: its launch
+clock is 44 ps later than its capture clock with the derates, and two hold
+buffers at ``x2[10]`` add 81 ps; the short path from ``x2`` to itself needs
+them because of that same skew (Recovering setup).
+
+Synthesis
+~~~~~~~~~
+
+Synthesis times ``chest_func_1g2.sdc`` with the same aim as before: a late
+derate of 1.10 and 48 ps of setup uncertainty, 20 ps and 5% more than
+sign-off, which the scan flops' setup time and placement take back. At 833 ps
+with LVT and RVT it gives 53,154 cells (release 1.3: 52,395 at 941 ps), and by
+its own estimate of the layout it misses that aim by 102 ps, about 40 ps once
+the aim's extra margin is taken off. A trial with SLVT offered as well met
+within 31 ps of the aim but made 12,172 of 48,992 cells SLVT (24.8%), at the
+cap with no margin, and chose them by synthesis's timing before any wire or
+tree existed. So synthesis keeps LVT and RVT only and chooses between them by
+its timing (LVT replaces RVT wherever a path needs it), the layout's repair
+does the same, and SLVT is placed by a stage of its own.
+
+SLVT
+~~~~
+
+The stage ``flow/slvt.tcl`` runs after the clock tree's repair, on the placed
+design with the tree's propagated clocks and the clock wires estimated as
+in the tree's stage, at SS with the flow SDC's derates and uncertainty. It
+takes the endpoints whose setup slack is below its target of +10 ps, worst
+first (SRAM inputs excluded), and on each one's worst path swaps LVT or RVT
+cells for their SLVT twins of the same function and size (the same
+footprint, so no cell moves), the cells with the most delay first, until
+their expected gain (15% of an LVT cell's delay, 30% of an RVT cell's) covers
+the endpoint's shortfall. It times again after each round of up to 300
+endpoints and stops when no endpoint is below the target, when no cell on the
+failing paths may be swapped, or when the budget is spent. The budget is 20%
+of the standard cells (every cell but taps, fill and the SRAMs, the count
+that the own Vt check uses), five points under the specification's 25% cap;
+the stage never passes it. Flops, latches, clock gates, clock-tree buffers,
+hold and port buffers and spares keep their flavour, and so does every cell
+with less than 20 ps of hold slack at its output, which keeps SLVT off the
+short paths into the SRAM inputs. Every layout session after it reads the SLVT libraries
+so that the swapped cells are timed, and bars SLVT masters from repair, so
+that only this stage places them. The own Vt check states the count and share
+on the routed netlist.
+
+SLVT cells are faster at FF as well. The stage swaps only cells of setup
+paths that fail by the target, and hold is repaired after it, on the routed
+design, with the same 8 ps margin. Their leakage counts in both parts' power:
+sign-off's power check includes it, and ``make leakage-by-vt`` reports the
+leakage at TT by Vt beside release 1.3's.
+
+Clock tree
+~~~~~~~~~~
+
+The Gold generator's branches are built towards one arrival. After the tree,
+each bank gate whose registers all lie in ``u_descrambler.u_gold`` is moved
+to the ungated tree net within 150 um that brings its registers nearest the
+generator's median clock arrival at SS, counting the delay from the gate's
+clock pin to its registers (some banks have a buffer behind the gate). The
+stage reports the spread of all 109 registers' arrivals at SS before and
+after, and undoes the moves when the spread is not narrower. This is the
+second of the two ways that Recovering setup names; one gate over all of them
+would need an RTL change (their enables differ). The rest of the tree keeps release 1.3's
+settings (M6 wire estimate, bank gates of up to 16, 60 ps leaves, 40 ps skew
+bound).
+
+Placement
+~~~~~~~~~
+
+The floorplan stays release 1.3's, since the data flow between the SRAMs and
+the datapath is unchanged. The outline is fixed at release 1.3's 544 rows and
+5,520 sites, not sized from the netlist, and the signal pins are placed from
+``flow/pins.tcl``, a table that ``scripts/pin_table.py`` generates from
+release 1.3's final DEF; the pin placer would otherwise move them. The CI
+floorplan check holds the outline and every pin to the table (a copy with
+one pin moved must fail it), ``make pins-compare`` regenerates the table
+from the rebuilt release 1.3 DEF in the release run, and sign-off's frozen
+check holds pins, pin order and outline to that DEF. The weight bank's broadcast keeps its place at the centre of the
+logic strip, which the placer holds at 30% density while it spreads cells, so
+that the broadcast's wires to both halves stay short. The accumulator loop
+(phase estimator) is placed by timing-driven placement without a fence; its
+worst slack is reported at every stage, and a region for its cells comes in
+only if placed timing shows the loop as the limit.
+
+Hold at the DM-RS SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 holds 693 buffers ahead of the DM-RS SRAMs' inputs (73 on the
+inputs and 620 ahead of inverters into them), because no tree net within
+150 um gives those macros more than about 30 ps of lead. Faster cells at FF
+would shorten the request paths further. SLVT is therefore kept off every path
+that ends at an SRAM input, the SRAM clock taps keep their rule (SRAM clocks),
+and ``make hold-buffers`` reports the buffers by kind beside release 1.3's.
+
+Spares
+~~~~~~
+
+The flow itself places the spare groups of release 1.2's plan (Spare cells:
+the same kinds, the same grid and the 40 um rule), after the tree's repair and
+the SLVT stage and before global routing, so that the router joins their tie
+nets with everything else. They are RVT, dont-touch and firm once
+legalized, outside the scan chains, and their clock pins are tied low, and
+``make spares-check`` measures the 40 um rule on the routed DEF.
+
+Judging and attempts
+~~~~~~~~~~~~~~~~~~~~
+
+Each idea is judged at placement or global route: placed timing at SS with
+scan flops, clock gates, OCV and uncertainty within 5% of 833 ps (no worse
+than -42 ps) before the tree, then the tree's and the SLVT stage's slack, then
+global route's congestion and timing. Detailed routing follows only without
+overflow and with setup nearly met; the last misses are repaired on the
+routed database. The attempts are recorded in the runs table with what each
+changed and why. If 833 ps still fails after three different attempts with a
+reason each, it goes on the grade's pending list with its best figure and its
+limit, and the 941 ps sign-off of the same layout must still pass.
+
+Bench and views of the two parts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench runs at the grade's clock with ``+period_ns=0.833``, which
+``design_1g2.json`` adds to every run, so that the grade's sign-off judges
+the function, the slot and the workload's power at 833 ps; ``design.json``
+runs it at 941 ps. The hand-off views hold one abstract, one netlist with
+its parasitics and Liberty at SS, TT and FF for the one layout, and an SDC
+for each mode of each part (``chest_func_1g2.sdc``, ``chest_shift_1g2.sdc``,
+``chest_func.sdc``, ``chest_shift.sdc``), each read back once.
+
+Release 1.3 as the reference
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make release13`` extracts release 1.3's commit (``release13/commit``) from
+the clone's history and runs its own ``make eco-final``, which rebuilds
+release 1.1 and 1.2 from their commits in turn; the result must equal run
+28's DEF and routed netlist by SHA-256 (``release13/final.sha256``). The
+grade's frozen check starts from that DEF and keeps pins, pin order and
+outline, and ``make lef-compare`` compares the abstract's pins (supply
+straps included) and size with release 1.3's abstract, which fails on any
+difference (a copy with one pin moved must fail it).
 
 Verification
 ------------
