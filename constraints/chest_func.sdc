@@ -1,7 +1,9 @@
 # Dioptase-CHEST functional mode (ps, fF)
 
 # clocks
-create_clock -name clk -period 941 [get_ports clk]
+# The 1.0625 GHz part, the slow bin of the 1.2 GHz grade's layout
+set core_period 941
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name reg_clk -period 4000 [get_ports reg_clk]
 
 # test pins

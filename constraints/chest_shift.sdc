@@ -1,6 +1,9 @@
 # Dioptase-CHEST scan shift mode (ps, fF)
 
 # clocks
+# Both domains shift at 100 MHz. The crossings and the reset pins stay bounded
+# by the 1.0625 GHz part's core period.
+set core_period 941
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 

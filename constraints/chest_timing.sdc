@@ -1,4 +1,10 @@
 # Dioptase-CHEST uncertainty, derates and crossings, shared by every mode (ps)
+# The mode's file sets core_period, the functional core period of the speed
+# grade it times (833 ps for the 1.2 GHz grade, 941 ps for 1.0625 GHz), which
+# bounds the clock crossings and the reset pins below.
+if {![info exists core_period]} {
+    error "chest_timing.sdc: core_period is not set by the mode's SDC"
+}
 
 # uncertainty
 set_clock_uncertainty -setup 28 [all_clocks]
@@ -27,19 +33,19 @@ set port_edge [at_mean_arrival reg_clk]
 # the held address, data and read data change only while both levels are low.
 # One core period bounds every path between the clocks, so the held words have
 # settled before the synchronized level that qualifies them is seen.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # Hold is not checked between these asynchronous clocks because the
 # synchronizers and the handshake order, not the edges, keep the data stable.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # Acknowledge, read data and the core's reset state cross back the same way,
 # bounded by one core period and held stable by the handshake.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # Hold is not checked from clk into reg_clk for the same reason as above.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # asynchronous resets
 # Each reset asserts its domain's synchronizer asynchronously and is released
 # through it, so the pin gets a bound of one core period and no edge budget.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # The reset pins have no clock of their own, so their hold is not checked.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

@@ -1,4 +1,4 @@
-# Dioptase-CHEST sign-off settings shared by release 1.1's layout and the ECO
+# Dioptase-CHEST sign-off settings shared by both speed grades
 
 # SRAMs of the kit
 [[macro]]
@@ -10,19 +10,10 @@ name = "fakeram7_256x256"
 [[macro]]
 name = "fakeram_256x64"
 
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/chest_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/chest_shift.sdc"]
-
 # Port budgets that the specification leaves to the implementation: the
-# functional ports keep their budgets in shift mode, the scan ports keep a
-# fifth of their clock's period in functional mode, and the clock, reset and
-# test pins have the same driver as every other input.
+# functional ports keep their budgets in shift mode, and the clock, reset and
+# test pins have the same driver as every other input. Each grade's file gives
+# the scan ports a fifth of its core period in functional mode.
 [[timing.port]]
 name = "tone_*"
 modes = ["shift"]
@@ -85,14 +76,6 @@ load_ff = 10
 name = "reg_rdata*"
 modes = ["shift"]
 output_ns = [0.0, 2.0]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.188]
-output_ns = [0.0, 0.188]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
@@ -166,21 +149,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement; the RTL ties scan_out low"
-
-# power and area at the released outline
-# The die-area goal of the frozen outline is one of the locked limits. These
-# are the project's own: total power at TT in the workload, the power of the
-# block's own logic (clock network, registers and other cells, without the
-# SRAMs), and the cell area of release 1.0.
-[[goal]]
-figure = "power_mw"
-max = 38.0
-
-[[goal]]
-figure = "logic_power_mw"
-value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
-max = 18.0
-
-[[goal]]
-figure = "cell_area_um2"
-max = 10387

@@ -1,4 +1,4 @@
-# Dioptase-CHEST sign-off configuration
+# Dioptase-CHEST sign-off at 1.0625 GHz: release 2.0's layout as the slow bin
 
 include = ["signoff/chest.limits.toml", "signoff/chest.common.toml"]
 design = "design.json"
@@ -13,3 +13,37 @@ synth = "$layout/synth/chest.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/chest_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/chest_shift.sdc"]
+
+# scan ports in functional mode, a fifth of 941 ps
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.188]
+output_ns = [0.0, 0.188]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# power and area
+# Total power at TT in the workload, the power of the block's own logic (clock
+# network, registers and other cells, without the SRAMs) and the cell area,
+# spares included: release 1.3's goals, which the slow bin keeps.
+[[goal]]
+figure = "power_mw"
+max = 38.0
+
+[[goal]]
+figure = "logic_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 18.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 10387

@@ -1,0 +1,31 @@
+# Dioptase-CHEST functional mode of the 1.2 GHz speed grade (ps, fF)
+
+# clocks
+# The 1.2 GHz speed grade
+set core_period 833
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name reg_clk -period 4000 [get_ports reg_clk]
+
+# test pins
+# Functional mode holds test_mode and scan_en low, which keeps the reset
+# synchronizers in circuit and every scan flop on its functional input.
+set_case_analysis 0 [get_ports test_mode]
+# scan_en low for the same reason
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/chest_timing.sdc
+source constraints/chest_ports.sdc
+
+# scan ports
+# Chains 0 to 6 shift on clk and chain 7 on reg_clk. At the functional
+# clocks the scan ports keep a fifth of the period, their share in shift mode.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_edge -max 167 $core_scan_inputs
+set_input_delay {*}$core_edge -min 0 $core_scan_inputs
+set_output_delay {*}$core_edge -max 167 $core_scan_outputs
+set_output_delay {*}$core_edge -min 0 $core_scan_outputs
+set_input_delay {*}$port_edge -max 800 [get_ports {scan_in[7]}]
+set_input_delay {*}$port_edge -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$port_edge -max 800 [get_ports {scan_out[7]}]
+set_output_delay {*}$port_edge -min 0 [get_ports {scan_out[7]}]
