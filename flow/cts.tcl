@@ -212,6 +212,94 @@ dict for {sram_name entry} $sram_gates {
     puts [format "cts: %s gated from %s, leads %.1f ps at FF on the earliest of %d request registers and %.1f ps at SS on the latest of %d read registers, hold %.1f ps at the inputs and %.1f ps at the read registers" \
         $sram_name [$tap_net getName] [expr {$earliest - $sram_fast}] [llength $registers] [expr {$latest - $sram_slow}] [llength $readers] $input_slack $read_slack]
 }
+# Gold generator on one arrival
+# The descrambler's Gold generator loads and steps its sequence registers from
+# each other, but its bank gates hang at different depths of the tree and some
+# drive their banks through a buffer. Each of its gates is moved to the tree
+# net within reach that brings its registers nearest the generator's median
+# clock arrival at SS.
+proc gated_registers {gate} {
+    set registers {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } else {
+                lappend registers $inst
+            }
+        }
+    }
+    return $registers
+}
+proc register_arrivals {registers} {
+    lmap register $registers { slow_arrival $register CLK }
+}
+proc median {values} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+proc spread {values} {
+    expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
+}
+
+set gold_pattern u_descrambler.u_gold.*
+set_wire_rc -clock -layer $cts(wire_layer)
+estimate_parasitics -placement
+set gold_registers [lmap inst [$block getInsts] {
+    expr {[string match $gold_pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL" ? $inst : [continue]}
+}]
+set gold_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set registers [gated_registers $inst]
+    if {![llength $registers]} continue
+    set outside [lmap register $registers {expr {[string match $gold_pattern [$register getName]] ? [continue] : $register}}]
+    if {![llength $outside]} { lappend gold_gates [list $inst $registers] }
+}
+if {![llength $gold_gates]} { error "cts: no bank gate of the Gold generator found" }
+set gold_before [register_arrivals $gold_registers]
+set gold_moves {}
+set gold_target [median $gold_before]
+foreach entry $gold_gates {
+    lassign $entry gate registers
+    set clock_pin [$gate findITerm CLK]
+    set below [expr {[median [register_arrivals $registers]] - [slow_arrival $gate CLK]}]
+    lassign [$gate getLocation] gate_x gate_y
+    set best {}
+    foreach net [tree_nets [$block findNet clk]] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [[$driver getInst] getLocation] x y
+        if {abs($x - $gate_x) + abs($y - $gate_y) > $reach} continue
+        set miss [expr {abs([slow_arrival [$driver getInst] [[$driver getMTerm] getName]] + $below - $gold_target)}]
+        if {$best eq "" || $miss < [lindex $best 1]} { set best [list $net $miss] }
+    }
+    if {$best eq ""} continue
+    lappend gold_moves [list $clock_pin [$clock_pin getNet]]
+    $clock_pin disconnect
+    $clock_pin connect [lindex $best 0]
+}
+estimate_parasitics -placement
+set gold_after [register_arrivals $gold_registers]
+puts [format "cts: Gold generator, %d gates on the tree nets nearest %.1f ps, clock spread over its %d registers %.1f ps before, %.1f ps after (SS)" \
+    [llength $gold_gates] $gold_target [llength $gold_registers] [spread $gold_before] [spread $gold_after]]
+
+# A move that leaves the spread no narrower is undone.
+if {[spread $gold_after] >= [spread $gold_before]} {
+    foreach move $gold_moves {
+        lassign $move clock_pin net
+        $clock_pin disconnect
+        $clock_pin connect $net
+    }
+    estimate_parasitics -placement
+    puts [format "cts: Gold generator, gates back on their own nets, spread %.1f ps" [spread [register_arrivals $gold_registers]]]
+}
+
 detailed_placement
 global_connect
 

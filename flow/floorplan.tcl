@@ -24,32 +24,13 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# A 2:1 die whose core, less the part of the keep-out that it holds, is filled
-# to the starting utilization by cells and SRAMs.
+# Release 1.3's outline, which both speed grades keep: 544 rows of 0.27 um and
+# 5,520 sites of 0.054 um inside a 2.16 um core margin, 302.40 x 151.20 um. The
+# utilization that it gives the cells and SRAMs is reported below.
 set margin $floorplan(core_margin)
 set keepout $floorplan(keepout)
-set needed [expr {($cell_area + $sram_area) / $floorplan(utilization)}]
-set height 50.0
-while {($floorplan(aspect) * $height - 2 * $margin) * ($height - 2 * $margin) - ($keepout - $margin) ** 2 < $needed} {
-    set height [expr {$height + 0.01}]
-}
-set row_height 0.27
-set site_width 0.054
-
-# The SRAMs' M4 pins sit on the 48 nm track grid only if their origin does,
-# which with their tops flush with the core takes a row count in steps of
-# eight. Of the two counts around the exact height, the one whose 2:1 die
-# comes nearer the starting utilization is taken.
-set exact [expr {($height - 2 * $margin) / $row_height / 8}]
-set best ""
-foreach rows [list [expr {8 * int(floor($exact))}] [expr {8 * int(ceil($exact))}]] {
-    set die_height [expr {$rows * $row_height + 2 * $margin}]
-    set sites [expr {int(round(($floorplan(aspect) * $die_height - 2 * $margin) / $site_width))}]
-    set free [expr {$rows * $row_height * $sites * $site_width - ($keepout - $margin) ** 2}]
-    set error [expr {abs(($cell_area + $sram_area) / $free - $floorplan(utilization))}]
-    if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $rows $sites] }
-}
-lassign $best - rows sites
+set rows $floorplan(rows)
+set sites $floorplan(sites)
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $margin
 source $platform/openRoad/make_tracks.tcl
 align_tracks
@@ -133,26 +114,14 @@ source flow/scan_swap.tcl
 source flow/power_grid.tcl
 
 # pins
-# Tones enter on the west edge and estimates leave on the east. All else is on
-# the south edge, with the register port in its middle third.
-set port_names [lmap port [$block getBTerms] {$port getName}]
-proc ports_like {names patterns} {
-    set found {}
-    foreach pattern $patterns { lappend found {*}[lsearch -all -inline -glob $names $pattern] }
-    return $found
+# Release 1.3's pins, in their places and order: tones on the west edge,
+# estimates on the east, all else on the south edge with the register port in
+# its middle third. The table is generated from release 1.3's final DEF.
+source flow/pins.tcl
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![llength [$bterm getBPins]]} { error "floorplan: pin [$bterm getName] has no place in flow/pins.tcl" }
 }
-set_io_pin_constraint -region left:* -pin_names [ports_like $port_names [dict get $floorplan(pin_sides) left]]
-set_io_pin_constraint -region right:* -pin_names [ports_like $port_names [dict get $floorplan(pin_sides) right]]
-set third [expr {$die_width / 3}]
-set register_port [ports_like $port_names {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*}]
-set_io_pin_constraint -region bottom:[format %.2f-%.2f $third [expr {2 * $third}]] -pin_names $register_port
-set south [ports_like $port_names [dict get $floorplan(pin_sides) bottom]]
-set_io_pin_constraint -region bottom:* -pin_names [lmap port $south {
-    expr {$port in $register_port ? [continue] : $port}
-}]
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks \
-    -exclude right:[format %.2f-%.2f [expr {$die_height - $keepout}] $die_height] \
-    -exclude top:*
 
 write_db $build/1_floorplan.odb
 write_def $build/1_floorplan.def

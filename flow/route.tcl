@@ -1,10 +1,16 @@
 # Routing of chest: signals and clocks on M2 to M7
 
-set design_db $::env(CHEST_BUILD)/3_cts.odb
+set design_db $::env(CHEST_BUILD)/3_slvt.odb
 set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/reports.tcl
 set reports $build/reports
+
+# spares
+# Placed before routing, so that the router joins their tie nets with the
+# rest. Fill comes in the final stage.
+set spare_leave_gaps 1
+source flow/spares.tcl
 
 # layers
 source flow/route_layers.tcl

@@ -2,7 +2,8 @@
 
 # floorplan
 set floorplan(utilization) 0.54
-set floorplan(aspect) 2.0
+set floorplan(rows) 544
+set floorplan(sites) 5520
 set floorplan(core_margin) 2.16
 set floorplan(keepout) 20.0
 set floorplan(channel) 10.0
@@ -47,3 +48,16 @@ set route(supply_layers) {M8 M9}
 set route(m2_adjustment) 0.5
 set route(adjustment) 0.3
 set route(m6_adjustment) 0.2
+
+# SLVT
+# Cells on paths below the target become SLVT, at most a fifth of the
+# standard cells: the specification allows a quarter. Gains are the share of a
+# cell's delay that its SLVT twin is expected to save, for choosing only; each
+# round is timed again.
+set slvt(target) 10
+set slvt(budget_share) 0.20
+set slvt(hold_guard) 20
+set slvt(round_ends) 300
+set slvt(max_rounds) 30
+set slvt(gain_lvt) 0.15
+set slvt(gain_rvt) 0.30

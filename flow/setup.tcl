@@ -11,7 +11,7 @@ set_thread_count 8
 if {![info exists corners]} { set corners {ss SS ff FF} }
 define_corners {*}[dict keys $corners]
 foreach {corner tag} $corners {
-    foreach vt {L R} {
+    foreach vt {L R SL} {
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}VT_${tag}_nldm_211120.lib.gz
@@ -31,6 +31,7 @@ if {[info exists design_db]} {
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
     read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+    read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
     foreach sram $sram_masters {
         read_lef $platform/lef/$sram.lef
     }
@@ -45,9 +46,12 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # barred cells
+# SLVT cells come only from the SLVT stage, which holds their count to a
+# budget, so repair never picks them.
 set_dont_use {
     *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHLx* DLLx*
     ICGx2_* ICGx2p67DC_* ICGx3_* ICGx4_* ICGx4DC_* ICGx5p33DC_* ICGx6p67DC_* ICGx8DC_*
+    *_ASAP7_75t_SL
 }
 
 # constraints

@@ -1,4 +1,4 @@
-# Spare cells for metal-only fixes, placed into the fill of the routed chest
+# Spare cells for metal-only fixes, placed into the free rows of the placed chest
 
 # group
 # The kit has no 2:1 multiplexer. A spare AO22 with a spare INVx1 on its select
@@ -29,7 +29,8 @@ set spare_tie TIELOx1_ASAP7_75t_R
 # cell of one complete group.
 set spare_strip_grid {9 2}
 set spare_reach 40
-set spare_fill {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set spare_fill {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -322,14 +323,19 @@ set moved 0
 foreach inst $spares location $moved_from {
     if {[$inst getLocation] ne $location} { incr moved }
 }
-# In the ECO, fill comes back only after routing and repair.
+# Fill comes in only after routing and repair.
 if {![info exists spare_leave_gaps]} {
     filler_placement -prefix FILLER_SPARE_ $spare_fill
     check_placement
 }
 
 # dont_touch
-foreach inst $spares { set_dont_touch [$inst getName] }
+# Firm as well, so that later legalization leaves them where the 40 um rule
+# was met.
+foreach inst $spares {
+    set_dont_touch [$inst getName]
+    $inst setPlacementStatus FIRM
+}
 foreach net $tie_nets { set_dont_touch [$net getName] }
 
 # report

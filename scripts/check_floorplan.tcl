@@ -6,15 +6,16 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set failures {}
 proc fail {text} { lappend ::failures $text }
 
-# Limits that the check holds: utilization within one point of the setting,
-# the 2:1 outline within 1%, channels within 1 um of the setting.
-set utilization_tolerance 0.01
-set aspect_tolerance 0.01
+# Limits that the check holds: utilization at most two points over the
+# setting, the outline exactly release 1.3's rows and sites, channels within
+# 1 um of the setting, and every signal pin where the pin table puts it.
+set utilization_tolerance 0.02
 set channel_tolerance 1.0
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 foreach sram {fakeram_256x128 fakeram7_256x256 fakeram_256x64} {
     read_lef $platform/lef/$sram.lef
 }
@@ -36,9 +37,34 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
-if {abs($die_width / $die_height - $floorplan(aspect)) > $aspect_tolerance * $floorplan(aspect)} {
-    fail [format "outline %.2f x %.2f um is not %g:1 with the long side east-west" $die_width $die_height $floorplan(aspect)]
+set outline_width [expr {$floorplan(sites) * 0.054 + 2 * $floorplan(core_margin)}]
+set outline_height [expr {$floorplan(rows) * 0.27 + 2 * $floorplan(core_margin)}]
+if {abs($die_width - $outline_width) > 0.001 || abs($die_height - $outline_height) > 0.001} {
+    fail [format "outline %.3f x %.3f um is not %.3f x %.3f um" $die_width $die_height $outline_width $outline_height]
 }
+
+# pins
+# Each signal pin against its line in the pin table, centre and layer.
+set table [open flow/pins.tcl]
+set placed 0
+foreach line [split [read $table] \n] {
+    if {![regexp {^place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\}} $line -> name layer x y]} continue
+    incr placed
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {
+        fail "pin $name is missing"
+        continue
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set centre_x [um [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+    set centre_y [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    if {abs($centre_x - $x) > 0.001 || abs($centre_y - $y) > 0.001 || [[$box getTechLayer] getName] ne $layer} {
+        fail [format "pin %s is at (%.3f, %.3f) on %s, the table has (%s, %s) on %s" $name $centre_x $centre_y \
+            [[$box getTechLayer] getName] $x $y $layer]
+    }
+}
+close $table
+if {$placed == 0} { fail "flow/pins.tcl holds no pin" }
 
 # utilization at the floorplan
 # Cells of the netlist (flops are scan flops by now) and SRAMs over the core
@@ -58,8 +84,8 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$used / $free}]
 puts [format "check_floorplan: %s, utilization %.1f%% of %.0f um2" [file tail $design_def] [expr {100 * $utilization}] $free]
-if {$at_floorplan && abs($utilization - $floorplan(utilization)) > $utilization_tolerance} {
-    fail [format "utilization %.1f%% is not within one point of %.0f%%" [expr {100 * $utilization}] [expr {100 * $floorplan(utilization)}]]
+if {$at_floorplan && $utilization - $floorplan(utilization) > $utilization_tolerance} {
+    fail [format "utilization %.1f%% is over %.0f%%" [expr {100 * $utilization}] [expr {100 * ($floorplan(utilization) + $utilization_tolerance)}]]
 }
 
 # keep-out

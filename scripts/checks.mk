@@ -47,16 +47,19 @@ define bench_fails
 endef
 
 # kit cell models
-# The kit models its RVT cells only. LVT cells have the same functions, so
-# their models are RVT copies renamed at run time in the build folder.
+# The kit models its RVT cells only. LVT and SLVT cells have the same
+# functions, so their models are RVT copies renamed at run time in the build
+# folder.
 $(CHECKS)/cells.f: $(KIT_CELLS) scripts/checks.mk
 	@test "$(words $(wildcard $(KIT_CELLS)))" -eq 6 \
 		|| { echo "cell models: five kit files and empty.v expected in $(KIT_MODELS)"; exit 1; }
 	@mkdir -p $(CHECKS)/cells
 	@for model in $(KIT_CELLS); do \
 		sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(CHECKS)/cells/lvt_$$(basename $$model); \
+		sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$model > $(CHECKS)/cells/slvt_$$(basename $$model); \
 	done
-	@for model in $(KIT_CELLS) $(addprefix $(CHECKS)/cells/lvt_,$(notdir $(KIT_CELLS))); do \
+	@for model in $(KIT_CELLS) $(addprefix $(CHECKS)/cells/lvt_,$(notdir $(KIT_CELLS))) \
+			$(addprefix $(CHECKS)/cells/slvt_,$(notdir $(KIT_CELLS))); do \
 		echo "$(call simulation_library,$$model)"; \
 	done > $@
 	@echo "$(simulation_netlist_options)" >> $@
@@ -211,7 +214,8 @@ vt-mix-bad:
 # Counted on the final netlist by the kind of pin each chain of them ends on.
 HOLD_NETLIST ?= $(CHECKS_FLOW)/6_final.v
 CELL_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 hold_buffers = python3 scripts/hold_buffers.py $(1) $(addprefix --lef ,$(CELL_LEFS))
 
 hold-buffers: $(HOLD_NETLIST)
@@ -235,7 +239,7 @@ hold-buffers-bad:
 # held to the placement script's table and reach. The DEF is never rebuilt
 # here, so a missing one stops the check.
 SPARES_DEF ?= $(CHECKS_FLOW)/6_final.def
-check_spares = python3 scripts/check_spares.py $(1) --plan eco/spares.tcl --settings flow/settings.tcl \
+check_spares = python3 scripts/check_spares.py $(1) --plan flow/spares.tcl --settings flow/settings.tcl \
 	$(addprefix --lef ,$(LEF_FILES))
 spares_def_present = test -s $(SPARES_DEF) || { echo "$@: $(SPARES_DEF) is missing"; exit 1; }
 

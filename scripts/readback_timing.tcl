@@ -42,7 +42,7 @@ proc unmatched {lines} {
 # which serves both corners.
 define_corners ss ff
 foreach {corner tag} {ss SS ff FF} {
-    foreach vt {L R} {
+    foreach vt {L R SL} {
         foreach group {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz
                 OA_%sVT_%s_nldm_211120.lib.gz SIMPLE_%sVT_%s_nldm_211120.lib.gz SEQ_%sVT_%s_nldm_220123.lib} {
             read_liberty -corner $corner $lib_dir/asap7sc7p5t_[format $group $vt $tag]
