@@ -20,7 +20,12 @@ block, covering the flag at both lane counts, a load meeting a clear, resets in
 both domains, software's order of clear and read, scan through the changed
 chain, the new flop's clock leaf and hold, the spares and ties left behind,
 the claim that no base layer changed and antennas on the new wire, which added
-K3 to K14. Each row names
+K3 to K14. The speed-grade plan of release 2.0 was read against the
+requirements by a reviewer new to the block before the first layout, covering
+hold at FF with SLVT, scan shift, the crossings at 833 ps, IR drop with the
+scaled SRAM power, the slow bin's power with the SLVT leakage, the SLVT count
+near the cap, pins and abstract, the spares in the new flow and the views of
+two parts, which added G1 to G15. Each row names
 the test or run that covers it. The bench runs are those of ``tb/chest_tb.sv``
 (``+test=NAME``), and the cases are in ``tests/cases/``.
 
@@ -456,3 +461,114 @@ the test or run that covers it. The bench runs are those of ``tb/chest_tb.sv``
      - Not changed in the stage report: sign-off times every endpoint in both
        modes and corners
      - Sign-off's slack group, run 28
+   * - G1
+     - The floorplan sized the outline from the netlist and placed the pins
+       again: 213 of 221 pins of a first floorplan at 833 ps stood elsewhere
+       than in release 1.3, and 2.4% more cell area would have grown the die
+     - high
+     - The outline is fixed at 544 rows and 5,520 sites and the pins are
+       placed from ``flow/pins.tcl``, generated from release 1.3's final DEF
+     - ``make check-floorplan`` in CI holds the outline and every pin, and
+       fails a copy with ``clk`` moved (``check-floorplan-bad``);
+       ``make pins-compare`` against the rebuilt release 1.3 DEF and
+       sign-off's frozen check in the release run
+   * - G2
+     - The abstract's pins against release 1.3's were planned as a report
+       only, and the supply straps were not named
+     - medium
+     - ``make lef-compare`` compares every pin, supply straps included, and
+       the size, and fails on any difference
+     - ``make lef-compare`` and ``lef-compare-bad`` (``clk`` moved 0.144 um),
+       release run
+   * - G3
+     - The grade's configuration used ``design.json``, so the bench and the
+       workload's power ran at 941 ps
+     - high
+     - ``design_1g2.json`` runs every bench test with ``+period_ns=0.833``
+       and names the grade's SDC; the bench itself is unchanged
+     - Sign-off's bench group on ``signoff/chest_1g2.toml`` (16 of 16, also
+       in CI) and its power check in the release run
+   * - G4
+     - The slow bin's 38.0 mW binds harder than the grade's 42.9 mW, since
+       the SRAMs' leakage does not scale with the clock
+     - medium
+     - Both goals stand in their configurations; the layout is judged on
+       both
+     - Sign-off's goals group of both configurations, release run
+   * - G5
+     - SLVT is faster at FF; the stage's hold guard and the cells it leaves
+       alone were not in the plan
+     - medium
+     - The plan names the guard (20 ps of hold slack at the cell's output)
+       and every kind left alone, flops and latches included; hold is
+       repaired after the stage
+     - Sign-off's slack group at FF in both modes, and ``make hold-buffers``
+       beside release 1.3, release run
+   * - G6
+     - The budget's count, and what later repair does to SLVT cells, were
+       open
+     - low
+     - The stage counts every cell but taps, fill and SRAMs, as the own Vt
+       check does; repair cannot choose SLVT, so the routed count can only
+       fall below the stage's
+     - ``make vt-mix`` on the routed netlist against
+       ``reports/slvt_cells.txt``, release run
+   * - G7
+     - The equivalence job read only the LVT and RVT libraries
+     - high
+     - The job reads the SLVT libraries too
+     - ``make equivalence-final`` on the routed netlist, release run
+   * - G8
+     - Skew decides 409 of the 898 failing endpoints of the reading, and
+       the plan spends SLVT on them instead of changing the tree
+     - low
+     - Not changed: synthesis at 833 ps and the tree's repair left the SLVT
+       stage a few hundred cells, 1% of the budget's 20%
+     - The SLVT stage's report of each layout (runs table)
+   * - G9
+     - The Gold-generator step only reconnected gates, counted registers it
+       could not move, and had no stop when the spread grew
+     - medium
+     - The plan now says what the step does; moves that leave the spread no
+       narrower are undone, and the spread is reported
+     - The clock-tree stage's report (runs table)
+   * - G10
+     - What the 941 ps sign-off can still fail: power, the record of figures,
+       and a grade whose SDCs CI never reads
+     - medium
+     - Both configurations run whole with the record in the release run; CI
+       runs the grade's bench and its early check as well
+     - ``make ci`` and the release run
+   * - G11
+     - The crossings and the port paths at 833 ps were not read separately,
+       and the synchronizers lose 108 ps of resolution time
+     - low
+     - Not changed: the crossings keep one core period, which sign-off's
+       crossings and slack groups judge at 833 ps; the resolution time is
+       not measured
+     - Sign-off's crossings and slack groups on ``signoff/chest_1g2.toml``
+   * - G12
+     - IR drop with the scaled SRAM power was not worked out
+     - low
+     - Sign-off's drop analysis takes the locked 1.70, 2.83 and 1.13 mW
+     - Sign-off's ir group on ``signoff/chest_1g2.toml``, release run
+   * - G13
+     - Spares were movable after placement, and all are RVT although a fix
+       at 833 ps may need LVT
+     - low
+     - Spares are firm once legalized; their kinds stay release 1.2's
+     - ``make spares-check`` on the routed DEF, release run
+   * - G14
+     - The chains of a new stitch differ from release 1.3's in length and
+       polarity
+     - low
+     - The integration notes give the new chains
+     - ``make scan-sim`` on the routed netlist, release run
+   * - G15
+     - Only the 941 ps SDCs were written and read back, and the clock
+       insertion of the new layout had no comparison with release 1.3's
+     - medium
+     - The views hold an SDC for each mode of each part, each read back; the
+       README compares the insertion delay with release 1.3's
+     - ``make readback`` (four modes and a bad SDC) and ``make clock-report``,
+       release run
