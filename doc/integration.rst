@@ -7,48 +7,65 @@ top needs to place, connect, power, time and test a copy. The ports and
 registers are specified in the interface description (``doc/interface.rst``),
 and the algorithm in the specification.
 
-The physical and timing figures below are those of release 1.3, the
-metal-only ECO of the runs table's run 28 and the read-back of its views, with
-earlier releases' where they differ. Release 1.3 adds ``STATUS`` bit 7
-``SAT_COUNT_NEW`` and reads ``ID`` as 0x43480003 (interface description). It
-was made on release 1.2's routed database in metal only, with spare cells
-that release 1.2 placed: every cell, the fill and the power grid are release
-1.2's, and six masks change, M2, V1, V2, M3, V3 and M4. Its abstract LEF is
-the same file as release 1.2's and release 1.1's, pins and obstructions alike,
-so a top that placed release 1.2 takes release 1.3 with new GDS, netlist, SPEF
-and Liberty only.
+Release 2.0 is a new layout of release 1.3's function, base layers included.
+The RTL is release 1.3's, ``ID`` still reads 0x43480003, and every cycle at a
+port is as before. The layout was built for a 1.2 GHz core clock and is signed
+off twice, once for each bin of the same silicon:
+
+=================  ======  ===========================
+part               clk     sign-off configuration
+=================  ======  ===========================
+1.2 GHz grade      833 ps  ``signoff/chest_1g2.toml``
+1.0625 GHz part    941 ps  ``signoff/chest.toml``
+=================  ======  ===========================
+
+The 1.0625 GHz part is the slow bin of the grade's layout. The outline, the
+keep-out and every pin stay where release 1.3 has them, and the abstract LEF
+comes out identical to release 1.3's file. A top that placed release 1.3
+therefore takes release 2.0 with the same abstract pins and outline, and with
+new GDS, netlist, SPEF, Liberty and SDCs. The figures below are those of the
+new layout and of the read-back of its views, beside release 1.3's where the
+comparison helps. The sign-off of both parts is run 32 of the runs table.
+Release 1.3 itself was a metal-only change of release 1.2's layout, and
+release 2.0 replaces that layout whole.
 
 Views
 -----
 
-``make signoff`` writes the hand-off set of release 1.3 into
-``build/eco13/views/`` from the ECO's routed database, and reads each view once
-more in the tool that uses it (``make views readback VIEW_LAYOUT=build/eco13``).
+``make views readback`` writes the hand-off set of release 2.0 into
+``build/flow/views/`` from the final routed database, and reads each view
+once more in the tool that uses it. ``make signoff`` runs both ahead of the
+two sign-offs.
 
-=======================  ==========================================================
-view                     contents
-=======================  ==========================================================
-``chest.gds``            merged layout, with the kit's cells and the SRAM abstracts
-``chest.lef``            abstract: pins, supply pins on M9, obstructions on M1 to
-                         M8 that leave the keep-out free
-``chest_ss.lib``         timing model at SS, 0.63 V, 100 C
-``chest_tt.lib``         timing model at TT
-``chest_ff.lib``         timing model at FF
-``chest.v``              routed netlist with scan, without fill and tap cells
-``chest.spef``           parasitics of the routed block
-``chest_func.sdc``       constraints of the functional mode
-``chest_shift.sdc``      constraints of the scan shift mode
-=======================  ==========================================================
+=========================  ==========================================================
+view                       contents
+=========================  ==========================================================
+``chest.gds``              merged layout, with the kit's cells and the SRAM abstracts
+``chest.lef``              abstract: pins, supply pins on M9, obstructions on M1 to
+                           M8 that leave the keep-out free
+``chest_ss.lib``           timing model at SS, 0.63 V, 100 C
+``chest_tt.lib``           timing model at TT, 0.70 V, 25 C
+``chest_ff.lib``           timing model at FF, 0.77 V, 0 C
+``chest.v``                routed netlist with scan, without fill and tap cells
+``chest.spef``             parasitics of the routed block
+``chest_func_1g2.sdc``     constraints of the functional mode, 1.2 GHz grade
+``chest_shift_1g2.sdc``    constraints of the scan shift mode, 1.2 GHz grade
+``chest_func.sdc``         constraints of the functional mode, 1.0625 GHz part
+``chest_shift.sdc``        constraints of the scan shift mode, 1.0625 GHz part
+=========================  ==========================================================
 
-Each timing model is written in a session that loads only its own corner, so
-the fast model carries the fast clock-to-output delays. The models are written
-without input drivers, so the top's own drivers count once. The kit's
-extraction rules have a single process corner, so one SPEF serves SS, TT and
-FF.
+One abstract, one netlist with its parasitics and one set of timing models
+serve both parts, and only the SDCs differ. Each timing model is written in a
+session that loads only its own corner, so the fast model carries the fast
+clock-to-output delays. The models are written without input drivers, so the
+top's own drivers count once. The kit's extraction rules have a single process
+corner, so one SPEF serves SS, TT and FF.
 
 The SDCs stand alone. They hold the clocks, uncertainties, derates, the case
 analysis of their mode and every exception with its reason, and they need no
-file outside themselves.
+file outside themselves. The two parts' SDCs of a mode differ only in the
+period of ``clk``, which also bounds the crossings and the reset pins, and in
+the scan ports' functional budget.
 
 Outline and placement
 ---------------------
@@ -91,6 +108,14 @@ run on it.
 Pins
 ~~~~
 
+The pins are release 1.3's. The layout places them from a table generated
+from release 1.3's DEF, and ``make lef-compare`` found the new abstract's
+pins, supply straps included, and its size equal to those of release 1.3's
+abstract::
+
+    compare_lef_pins: 223 pins (221 signal), 441 shapes, size 302.4 x 151.2 um
+    compare_lef_pins: PASS, pins and size as in the reference
+
 Every signal pin is a 24 nm wide shape at the outline, on M4 on the east and
 west edges and on M5 on the south edge. The north edge has no pins.
 
@@ -125,32 +150,51 @@ feed every strap at least every 50 um along its length (see below).
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-The block takes 34.76 mW at TT in the workload (the bench's slot traffic),
-17.5 mW of it in the SRAMs (run 28). Release 1.2's monitor and repair cells
-added 0.07 mW to release 1.1's 34.69 mW, and the spare cells 0.12 uW of
-leakage. Release 1.3's seven spares and 19 rerouted nets add less than
-0.01 mW (logic 17.213 mW against 17.209 mW). Of the SRAMs' share, 15.5 mW are
-the specification's figures per SRAM, and 2.0 mW are the SRAMs' clock pins,
-which run only in the cycles with a request. The SRAMs' power is an estimate, since their model gives none
-of its own. Release 1.0 took 65.7 mW, 29.9 mW of it in ungated SRAM clock
-pins.
+The power below is taken at TT in the workload (the bench's slot traffic), at
+each part's own clock. The logic figure is the block's own cells without the
+SRAMs, that is the clock network, the registers and the other cells.
+
+=========================  ===========================================
+part                       power at TT, total and logic
+=========================  ===========================================
+1.2 GHz grade, 833 ps      @@POWER_1G2@@
+1.0625 GHz part, 941 ps    @@POWER_941@@
+release 1.3, 941 ps        34.76 mW, logic 17.21 mW (run 28)
+=========================  ===========================================
+
+The SRAMs' share is an estimate, since their model gives no power of its own.
+The new layout holds 638 SLVT cells and more LVT cells than release 1.3, so
+its cells leak more at TT:
+
+===========  ================  ================
+Vt           release 1.3       release 2.0
+===========  ================  ================
+SLVT         0, 0.0 uW         638, 5.6 uW
+LVT          26,312, 22.1 uW   35,237, 30.4 uW
+RVT          32,655, 2.9 uW    28,152, 2.5 uW
+all          58,967, 25.0 uW   64,027, 38.5 uW
+===========  ================  ================
 
 The 3% budget per rail covers the block and the top together, since their
-drops add. The block's grid was sized for 1% and the top keeps 2%.
+drops add. The block's grid was sized for 1% and the top keeps 2%. The grid is
+release 1.3's, and the drop analysis of the 1.2 GHz grade adds the SRAMs'
+power scaled by 941/833. The 1.0625 GHz part draws less current from the same
+grid, so the grade's drop bounds both.
 
 =============================================  =========================
 drop                                           per rail
 =============================================  =========================
-inside the block, M9 pins held at the supply   0.45% (3.18 mV, VSS)
+inside the block, M9 pins held at the supply   @@IR_1G2@@
 block's share of the 3%                        1%
 left to the top's grid, at the block's pins    2%
 =============================================  =========================
 
-A strap over the weight SRAM carries about 22 uA per um of its length at
-release 1.0's power, and less now. Fed only at its two ends it would drop
-13 mV, nearly all of the top's share, but fed at least every 50 um it drops
-at most 3.5 mV (0.5%), which leaves the top 1.5% for its own grid. The grid
-and this rule are kept as released.
+Release 1.3 dropped 0.45% (3.18 mV, VSS) inside the block. A strap over the
+weight SRAM carries about 22 uA per um of its length at release 1.0's
+65.7 mW, more than either part takes. Fed only at its two ends it would drop
+13 mV, nearly all of the top's share, but fed at least every 50 um it drops at
+most 3.5 mV (0.5%), which leaves the top 1.5% for its own grid. This rule
+holds for both parts.
 
 Clocks and timing
 -----------------
@@ -159,19 +203,58 @@ Clocks and timing
 crosses into ``clk`` inside the block through two-flop synchronizers, so the
 top needs no synchronizer of its own.
 
-=============  =======  ================  =========  =========  =========
-clock          period   use               SS         TT         FF
-=============  =======  ================  =========  =========  =========
-``clk``        941 ps   core              273.8 ps   201.0 ps   160.5 ps
-``reg_clk``    4 ns     register port     81.8 ps    60.9 ps    48.9 ps
-=============  =======  ================  =========  =========  =========
+=============  ==================================  =============
+clock          period                              use
+=============  ==================================  =============
+``clk``        833 ps in the 1.2 GHz grade,        core
+               941 ps in the 1.0625 GHz part
+``reg_clk``    4 ns in both parts                  register port
+=============  ==================================  =============
 
-The three right-hand columns give the insertion delay, the mean clock arrival
-at the block's registers counted from the clock pin, as the Liberty headers
-state it. They moved by 0.4 ps or less in release 1.2 and by 0.1 ps or less in
-release 1.3. At the port registers
-``clk`` arrives within 15.1 ps of its mean at SS (sign-off's port skew check,
-release 1.1).
+The SDCs bound every path between the two clocks, and every path from the
+reset pins, by one core period of the part (833 or 941 ps). Hold is not
+checked on these paths, because the synchronizers and the handshake order
+keep the data stable.
+
+The clock trees are new, so the insertion delays differ from release 1.3's.
+The insertion delay is the mean clock arrival at the block's registers counted
+from the clock pin, as the Liberty headers state it. The arrival with the
+driver model is the same mean measured with the SDCs' driver (``BUFx2``) on
+the clock pin, and the port budgets count from it (below). It is measured at
+SS and FF only, the corners that the SDCs use.
+
+=============================================  ========  ========  ========
+figure                                         SS        TT        FF
+=============================================  ========  ========  ========
+``clk`` insertion delay, release 2.0           279.3 ps  205.5 ps  164.4 ps
+``clk`` insertion delay, release 1.3           273.8 ps  201.0 ps  160.5 ps
+``clk`` arrival with the driver, 2.0           288.2 ps            168.5 ps
+``clk`` arrival with the driver, 1.3           282.9 ps            164.6 ps
+``reg_clk`` insertion delay, release 2.0       104.3 ps  77.8 ps   62.8 ps
+``reg_clk`` insertion delay, release 1.3       81.8 ps   60.9 ps   48.9 ps
+``reg_clk`` arrival with the driver, 2.0       133.0 ps            74.4 ps
+``reg_clk`` arrival with the driver, 1.3       92.9 ps             53.8 ps
+=============================================  ========  ========  ========
+
+``clk`` moved by 4 to 6 ps. ``reg_clk`` moved by 14 to 23 ps in the models and
+by 21 to 40 ps with the driver model, so a top that balanced its register port
+clock against release 1.3 must look at it again.
+
+The read-back times the hand-off netlist with its SPEF against each SDC in the
+timer. The crossings column holds the paths bounded by one core period.
+
+=====================  =============  ===============  ==========
+mode, part             setup, SS      crossings and    hold, FF
+                                      resets, SS
+=====================  =============  ===============  ==========
+func, 1.2 GHz          +11.4 ps       +154.2 ps        +11.0 ps
+func, 1.0625 GHz       +119.4 ps      +262.2 ps        +11.0 ps
+shift, 1.2 GHz         +7,585.4 ps    +604.1 ps        +11.0 ps
+shift, 1.0625 GHz      +7,585.4 ps    +712.1 ps        +11.0 ps
+=====================  =============  ===============  ==========
+
+The SS model gives ``clk`` a minimum period of 821.9 ps, inside the grade's
+833 ps.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -179,53 +262,66 @@ Port budgets
 Every output comes straight from a flop, and every input goes into a flop or,
 for ``est_ready``, into the output registers' enables. Each port has a budget
 outside the block, counted from the mean clock arrival at the block's
-registers.
+registers. The stream and register port budgets are the same in both parts,
+so the 1.2 GHz grade leaves less of the cycle inside the block. In functional
+mode the scan ports keep a fifth of the period, their share in shift mode.
+A fifth of 833 ps is 166.6 ps, and the grade's SDC gives the larger 167 ps.
+Every budget below holds for inputs and outputs alike, and the phase monitor
+has outputs only.
 
-=====================================  ========  ==========  ===========
-ports                                  clock     input       output
-=====================================  ========  ==========  ===========
-tone stream                            clk       380 ps      380 ps
-estimate stream                        clk       425 ps      425 ps
-phase monitor                          clk                   425 ps
-register port                          reg_clk   2.0 ns      2.0 ns
-scan ports, chains 0 to 6 (func mode)  clk       188 ps      188 ps
-scan port, chain 7 (func mode)         reg_clk   800 ps      800 ps
-scan ports, every chain (shift mode)   both      2.0 ns      2.0 ns
-=====================================  ========  ==========  ===========
+=====================================  ========  ==============  ===============
+ports                                  clock     1.2 GHz grade   1.0625 GHz part
+=====================================  ========  ==============  ===============
+tone stream                            clk       380 ps          380 ps
+estimate stream                        clk       425 ps          425 ps
+phase monitor                          clk       425 ps          425 ps
+register port                          reg_clk   2.0 ns          2.0 ns
+scan ports, chains 0 to 6 (func mode)  clk       167 ps          188 ps
+scan port, chain 7 (func mode)         reg_clk   800 ps          800 ps
+scan ports, every chain (shift mode)   both      2.0 ns          2.0 ns
+=====================================  ========  ==============  ===============
 
 In the hand-off SDCs the budgets are written against the clock pins, shifted
-by the mean register arrival of the routed block. That arrival was measured
-with the SDC's driver model (``BUFx2``) on the clock pin, and it is 282.9 ps
-(SS) and 164.6 ps (FF) for ``clk``, and 92.9 ps (SS) and 53.8 ps (FF) for
-``reg_clk`` (release 1.1: 282.5 and 164.4 ps for ``clk``). The SS figure sets
-every ``-max`` delay and the FF figure every ``-min`` delay. For example, the
-tone inputs get ``-max 662.9`` (380 + 282.9) and ``-min 164.6``, and the
-estimate outputs ``-max 142.1`` (425 - 282.9) and ``-min -164.6``. The budgets in the table
-above hold for a top whose clocks reach the block's registers with these
-latencies after the clock edge at its own driver. A top whose clocks arrive
-later or earlier must shift the SDC's numbers by the difference.
+by the arrival with the driver model (table above). The SS figure sets every
+``-max`` delay and the FF figure every ``-min`` delay. For example, the tone
+inputs get ``-max 668.2`` (380 + 288.2) and ``-min 168.5``, and the estimate
+outputs ``-max 136.8`` (425 - 288.2) and ``-min -168.5``. The scan inputs of
+chains 0 to 6 get ``-max 455.2`` (167 + 288.2) in ``chest_func_1g2.sdc`` and
+``-max 476.2`` (188 + 288.2) in ``chest_func.sdc``, and the register port
+inputs ``-max 2133.0`` in both. The budgets hold for a top whose clocks reach
+the block's registers with these latencies after the clock edge at its own
+driver. A top whose clocks arrive later or earlier must shift the SDC's
+numbers by the difference.
 
 Hold
 ~~~~
 
-Hold is met inside the block with 8 ps of margin at FF on the routed block,
-which covers the 4 to 6 ps that flat timing at a top reads worse than the block
-alone. Inputs meet hold for a minimum input delay of 0 ps at the mean register
-arrival, so the top needs no hold padding on the block's side of a port. The
-SRAM clocks lead their request registers, which removed most hold buffers at
-the SRAM inputs, and the scan chains follow the clock tree. The routed block
-of release 1.2 and 1.3 holds 1,827 hold buffers, against 1,833 in release 1.1
-and 8,790 in release 1.0. Release 1.2's ECO removed eight with the old logic it
-replaced and added two, and release 1.3's added none.
+Hold is timed with 8 ps of uncertainty at FF, which covers the 4 to 6 ps that
+flat timing at a top reads worse than the block alone, and the read-back meets
+it with +11.0 ps to spare in every mode of both parts. Inputs meet hold for a
+minimum input delay of 0 ps at the mean register arrival, so the top needs no
+hold padding on the block's side of a port. The SRAM clocks lead their request
+registers and the scan chains follow the clock tree, which keeps the hold
+buffers far below release 1.0's count.
 
-=====================================  ===========  ===========  ===========
-hold buffers, by the pin a chain ends  release 1.0  release 1.1  release 1.2
-=====================================  ===========  ===========  ===========
-scan inputs                            2,593        28           29
-flop data inputs                       562          1,077        1,070
-SRAM inputs and their inverters        5,585        693          693
-other                                  50           35           35
-=====================================  ===========  ===========  ===========
+Release 2.0's routed block holds 2,657 hold buffers (220 um2). The table
+counts them by the pin that each chain of buffers ends on, beside the earlier
+layouts. Release 1.3 added none to release 1.2's.
+
+=====================================  ===========  ===========  ===========  ===========
+hold buffers, by the pin a chain ends  release 1.0  release 1.1  release 1.2  release 2.0
+                                                                 and 1.3
+=====================================  ===========  ===========  ===========  ===========
+scan inputs                            2,593        28           29           28
+flop data inputs                       562          1,077        1,070        1,310
+SRAM inputs and inverter inputs        5,585        693          693          1,299
+other                                  50           35           35           20
+total                                  8,790        1,833        1,827        2,657
+=====================================  ===========  ===========  ===========  ===========
+
+In release 2.0 that row of the table holds 98 buffers on SRAM inputs and 1,201 ahead
+of inverters, most of them inverters that drive SRAM inputs (release 1.3: 73
+and 620).
 
 Resets
 ------
@@ -269,47 +365,54 @@ wide, one estimate for each layer.
 
 The SRAMs hold one slot. After a slot's last tone the block runs the filter
 pass, both joint passes and the output pass before it takes the next slot's
-first tone, and ``tone_ready`` stays low meanwhile.
+first tone, and ``tone_ready`` stays low meanwhile. The cycles are the same in
+both parts, and the faster clock shortens the wait.
 
-============================================================  =============
-demapper obligation                                           one lane
-============================================================  =============
-cycles from the last tone to the next slot's first tone       92,280
-time                                                          86.9 us
-symbols of the next slot that arrive meanwhile                10
-beats the demapper must buffer                                3,696
-``tone_ready`` low with ``est_ready`` high, at most (cycles)  92,400
-============================================================  =============
+============================================================  ==========  ==========
+demapper obligation, one lane                                 1.2 GHz     1.0625 GHz
+============================================================  ==========  ==========
+cycles from the last tone to the next slot's first tone       92,280      92,280
+time                                                          76.9 us     86.9 us
+symbols of the next slot that arrive meanwhile                9           10
+beats the demapper must buffer                                3,630       3,696
+``tone_ready`` low with ``est_ready`` high, at most (cycles)  92,400      92,400
+============================================================  ==========  ==========
 
-Each cycle that ``est_ready`` is held low lengthens that time by up to one
-cycle.
+A demapper sized for the 1.0625 GHz part serves both. Each cycle that
+``est_ready`` is held low lengthens that time by up to one cycle.
 
 A slot gives 44,352 estimate beats of 48 bits. With ``est_ready`` high
 throughout, a beat leaves every other cycle of ``clk``, and the slot's last
-estimate is accepted 96,240 cycles after its first tone, within the 125 us
-slot of 132,812 cycles. Over the slot the mean rate is 354.8 million beats a
-second. After a stall the buffered beats may leave in consecutive cycles, so
-the receiver must take one beat a cycle at its peak. It may stall at any time.
+estimate is accepted 96,240 cycles after its first tone. The 125 us slot is
+150,060 cycles in the 1.2 GHz grade and 132,812 in the 1.0625 GHz part. Over
+the slot the mean rate is 354.8 million beats a second. After a stall the
+buffered beats may leave in consecutive cycles, so the receiver must take one
+beat a cycle at its peak. It may stall at any time.
 
 Test
 ----
 
 Every flop is a scan flop except the reset synchronizers' asynchronous
-stages. ASAP7's scan flop has only an inverted output, so a chain may invert
-its data, and the test program takes each chain's polarity from the scan
-netlist. The chains are stitched in the clock tree's order after the tree is
-built, so the order of flops in a chain follows the tree and not the RTL, and
-the test program takes it from the scan netlist as well.
+stages, and every scan flop is on a chain except the 76 spare flops. ASAP7's
+scan flop has only an inverted output, so a chain may invert its data, and the
+test program takes each chain's polarity from the scan netlist. The chains are
+stitched in the clock tree's order after the tree is built, so the order of
+flops in a chain follows the tree and not the RTL, and the test program takes
+it from the scan netlist as well. Chain ``n`` enters at ``scan_in[n]`` and
+leaves at ``scan_out[n]``.
 
-=========  ==========  ==========  =====================================
-chain      clock       flops       ports
-=========  ==========  ==========  =====================================
-0 to 6     clk         1,520 or    ``scan_in[6:0]``, ``scan_out[6:0]``
-                       1,521, and
-                       1,560 in
-                       chain 1
-7          reg_clk     89          ``scan_in[7]``, ``scan_out[7]``
-=========  ==========  ==========  =====================================
+=========  ==========  ==========  ================
+chain      clock       flops       data
+=========  ==========  ==========  ================
+0, 1, 2    clk         1,526       not inverted
+3          clk         1,527       inverted
+4, 5       clk         1,526       not inverted
+6          clk         1,527       inverted
+7          reg_clk     89          inverted
+=========  ==========  ==========  ================
+
+The chains hold 10,773 flops. They were stitched anew on the new layout, so
+release 1.3's patterns do not apply.
 
 =============  ===============  ===========
 pin            functional mode  shift mode
@@ -318,38 +421,37 @@ pin            functional mode  shift mode
 ``scan_en``    0                1
 =============  ===============  ===========
 
-In shift mode both clocks run at 10 ns, every clock gate is open through its
-test enable, and the reset synchronizers pass the reset pins through. A load
-of the longest chain takes 1,560 cycles (15.6 us). Release 1.2's 40 new flops
-form one block in chain 1, which release 1.1 had at 1,520 flops. Release 1.3's
-flop, a spare, joins chain 5, which grows from 1,520 to 1,521 flops and now
-inverts its data, so release 1.2's patterns do not apply to it. Outside test mode every
-``scan_out`` is held at 0 by a gate at its chain's end.
+In shift mode both clocks run at 10 ns in both parts, every clock gate is open
+through its test enable, and the reset synchronizers pass the reset pins
+through. A load of the longest chain takes 1,527 cycles (15.3 us). Outside test
+mode every ``scan_out`` is held at 0 by a gate at its chain's end.
 
 Spare cells
 -----------
 
-From release 1.2 the block holds 836 spare cells for metal-only fixes, in 38
-groups spread over the logic area (1.4% of its cells, 113 um2). They are on
-the block's VDD and VSS like every other cell, with their inputs tied low and
-their outputs open, so they draw only leakage (about 0.1 uW at TT) and add
-no path to the timing models. They appear in the hand-off netlist under names
-that begin with ``spare_g``. Release 1.3 uses seven spares of group 14 (two
-AO22, two NOR2, an OAI21, an INVx1 and a flop), so 37 groups stay complete and
-unused, and the 75 unused spare flops are on no scan chain. A metal-only fix
-keeps the outline, the pins and the base layers, and comes with new views.
+The block holds 836 spare cells for metal-only fixes, in 38 groups spread over
+the logic area (1.3% of its standard cells, 113.0 um2). The flow places them
+itself, after the clock tree and before routing, so the router joins their tie
+nets with every other net. They are on the block's VDD and VSS like every
+other cell, with their inputs tied low and their outputs open, so they draw
+only leakage (about 0.1 uW at TT) and add no path to the timing models. They
+appear in the hand-off netlist under names that begin with ``spare_g``.
+
+All 38 groups are complete and unused. Every point of the logic area lies
+within 35.2 um of every cell of one complete group, inside the rule of 40 um,
+and the 76 spare flops are on no scan chain. A metal-only fix keeps the
+outline, the pins and the base layers, and comes with new views.
 
 What was not checked
 --------------------
 
 * SRAM timing beyond the typical view. The SRAMs have a typical timing view
   only, which sign-off derates by 10%, so every slack of a path through an
-  SRAM, and the models' minimum period, is an estimate. No arc of the Liberty
-  models ends or starts at an SRAM.
-* The read-back of the netlist, SPEF and SDCs in the timer gave a worst setup
-  slack of +20.1 ps at SS and a worst hold slack of +11.0 ps at FF in the
-  functional mode (+12.5 ps hold in shift mode). Sign-off, with its own
-  extraction, gave +24.8 ps and +11.7 ps (run 28). The read-back was not run
-  at TT, and crosstalk was not analysed.
+  SRAM, and the models' minimum period, is an estimate at both clocks. No arc
+  of the Liberty models ends or starts at an SRAM.
+* The read-back was not run at TT, crosstalk was not analysed, and the
+  models' arcs were not compared with the netlist.
+* The resolution time of the synchronizers at 833 ps, which is 108 ps shorter
+  than at 941 ps, was not measured.
 * The GDS was not compared with the abstract, and the abstract carries no
   antenna data.

@@ -7,7 +7,9 @@ resource blocks for two receive chains and two layers (four links), tracks the
 common phase error of every symbol and chain, and returns a channel estimate for
 every subcarrier, symbol and link. The modem carries four copies, one per
 component carrier. The block is one flat ASAP7 macro with ten SRAMs, closed at
-1.0625 GHz (941 ps) at SS, 0.63 V, 100 C.
+1.0625 GHz (941 ps) at SS, 0.63 V, 100 C. Release 2.0 is a faster speed grade
+of the same function, outline and pins, closed at 1.2 GHz (833 ps) on a layout
+that also serves as the 1.0625 GHz part (Speed grade).
 
 This document is the specification. It fixes the algorithm bit for bit, so the
 Python reference model in ``model/`` and the RTL give identical estimates. The
@@ -421,7 +423,7 @@ The accumulator loop is the block's critical loop. It holds a carry-save stage,
 a 30-bit carry-propagate adder and the clear multiplexer, which selects
 ``U0 + U1`` in place of ``S + U0 + U1`` at the first cycle of a group (at one
 lane ``U1`` is zero). Each lane's product is registered before the loop. The loop is single-cycle at
-941 ps without SLVT cells.
+941 ps without SLVT cells, and at 833 ps in release 2.0 (Speed grade).
 
 Units
 -----
@@ -476,7 +478,7 @@ banks take fewer gates (run 20).
 Clocks and resets
 -----------------
 
-``clk`` (941 ps) runs everything but the register port's own side, which runs on
+``clk`` (941 ps, or 833 ps in the 1.2 GHz grade) runs everything but the register port's own side, which runs on
 ``reg_clk`` (4 ns, asynchronous). Each domain has its own reset pin, ``rst_n``
 and ``reg_rst_n``. A reset synchronizer asserts asynchronously and releases
 after two clock edges. Its output then passes two plain flops of the domain, and
@@ -939,7 +941,8 @@ gates. Each gave more skew and more hold buffers.
 Timing budget
 ~~~~~~~~~~~~~
 
-The slow corner leaves 941 - 28 = 913 ps for a path, less the 5% derate. The
+The slow corner leaves 941 - 28 = 913 ps for a path, less the 5% derate, and
+833 - 28 = 805 ps in the 1.2 GHz grade. The
 longest paths by design are two CORDIC steps (about 340 ps each), the accumulator
 loop (carry-save stage, 30-bit adder and clear multiplexer) and the Wiener
 filter's sum of tap pairs. Each was given a cycle of its own.
@@ -1346,7 +1349,11 @@ SLVT
 The stage ``flow/slvt.tcl`` runs after the clock tree's repair, on the placed
 design with the tree's propagated clocks and the clock wires estimated as
 in the tree's stage, at SS with the flow SDC's derates and uncertainty. It
-takes the endpoints whose setup slack is below its target of +10 ps, worst
+first takes every flop that the repair left at x2 to x4 back to x1 of its
+flavour where the paths through its pins keep a setup slack of 0 ps or more,
+because strong flops on datapath registers that toggle every cycle put the
+slow bin's logic power over its goal (runs table, run 32). Then it
+takes the endpoints whose setup slack is below its target of +20 ps, worst
 first (SRAM inputs excluded), and on each one's worst path swaps LVT or RVT
 cells for their SLVT twins of the same function and size (the same
 footprint, so no cell moves), the cells with the most delay first, until
@@ -1356,7 +1363,10 @@ endpoints and stops when no endpoint is below the target, when no cell on the
 failing paths may be swapped, or when the budget is spent. The budget is 20%
 of the standard cells (every cell but taps, fill and the SRAMs, the count
 that the own Vt check uses), five points under the specification's 25% cap;
-the stage never passes it. Flops, latches, clock gates, clock-tree buffers,
+the stage never passes it. The target lies 20 ps above zero because global
+routing takes 5 to 10 ps from the placed estimate, and the routing stage's
+repair, which aims above zero, would otherwise win the rest back by sizing
+thousands of cells up, at a cost in power (runs table, run 33). Flops, latches, clock gates, clock-tree buffers,
 hold and port buffers and spares keep their flavour, and so does every cell
 with less than 20 ps of hold slack at its output, which keeps SLVT off the
 short paths into the SRAM inputs. Every layout session after it reads the SLVT libraries

@@ -51,13 +51,17 @@ set route(m6_adjustment) 0.2
 
 # SLVT
 # Cells on paths below the target become SLVT, at most a fifth of the
-# standard cells: the specification allows a quarter. Gains are the share of a
-# cell's delay that its SLVT twin is expected to save, for choosing only; each
-# round is timed again.
-set slvt(target) 10
+# standard cells: the specification allows a quarter. The target leaves room
+# for what global routing takes, so that repair there need not size cells up.
+# Gains are the share of a cell's delay that its SLVT twin is expected to
+# save, for choosing only; each round is timed again.
+set slvt(target) 20
 set slvt(budget_share) 0.20
 set slvt(hold_guard) 20
 set slvt(round_ends) 300
 set slvt(max_rounds) 30
 set slvt(gain_lvt) 0.15
 set slvt(gain_rvt) 0.30
+# Flops at x2 to x4 go back to x1 before the SLVT rounds where their paths
+# keep this setup slack, in ps.
+set slvt(flop_margin) 0

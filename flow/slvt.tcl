@@ -69,6 +69,35 @@ proc ends_below {target} {
     return $ends
 }
 
+# flop sizes
+# Repair at 833 ps leaves many flops at x2 to x4, and a strong flop on a
+# datapath register that toggles every cycle costs the slow bin's logic power.
+# Each goes back to x1 of its flavour where the paths through its pins keep
+# the margin, and stays as it was where they would not. The SLVT rounds below
+# then win back what the smaller flops cost, at far less power.
+proc flop_slack {cell pins} {
+    tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_max}]
+}
+set flops_tried 0
+set flops_resized 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^SDFHx[234]_ASAP7_75t_(L|R|SL)$} $master -> flavour]} continue
+    incr flops_tried
+    set cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]]
+    set pins [get_pins -of_objects $cell -filter "direction==output"]
+    lappend pins [get_pins -of_objects $cell -filter "name==D"]
+    if {[flop_slack $cell $pins] < $slvt(flop_margin)} continue
+    replace_cell $cell SDFHx1_ASAP7_75t_$flavour
+    if {[flop_slack $cell $pins] < $slvt(flop_margin)} {
+        replace_cell $cell $master
+    } else {
+        incr flops_resized
+    }
+}
+set worst [get_property [lindex [find_timing_paths -path_delay max -corner ss -sort_by_slack] 0] slack]
+puts [format "slvt: %d of %d flops at x2 to x4 back to x1, worst setup %.1f ps" $flops_resized $flops_tried $worst]
+
 # rounds
 # Each round takes the worst endpoints below the target, and on each one's
 # path swaps the cells with the most delay first until their estimated gain
@@ -113,7 +142,8 @@ puts [format "slvt: stopped (%s), %d SLVT cells of %d, %.1f%% (budget %d)" $stop
     [expr {100.0 * $total / $standard_cells}] $budget]
 
 # legal placement
-# The twins have the same footprint, so nothing moves; the check proves it.
+# The twins and the smaller flops fit their sites, so nothing moves; the
+# check proves it.
 check_placement
 
 # reports
