@@ -523,8 +523,9 @@ the test or run that covers it. The bench runs are those of ``tb/chest_tb.sv``
        the plan spends SLVT on them instead of changing the tree
      - low
      - Not changed: synthesis at 833 ps and the tree's repair left the SLVT
-       stage a few hundred cells, 1% of the budget's 20%
-     - The SLVT stage's report of each layout (runs table)
+       stage 641 cells on the first layouts (1.0%), and 1,672 (2.7%) once the
+       flops went back to x1 for power, against the budget's 20%
+     - The SLVT stage's report of each layout (runs 31 and 33)
    * - G9
      - The Gold-generator step only reconnected gates, counted registers it
        could not move, and had no stop when the spread grew

@@ -25,7 +25,7 @@ comes out identical to release 1.3's file. A top that placed release 1.3
 therefore takes release 2.0 with the same abstract pins and outline, and with
 new GDS, netlist, SPEF, Liberty and SDCs. The figures below are those of the
 new layout and of the read-back of its views, beside release 1.3's where the
-comparison helps. The sign-off of both parts is run 32 of the runs table.
+comparison helps. The sign-off of both parts is run 34 of the runs table.
 Release 1.3 itself was a metal-only change of release 1.2's layout, and
 release 2.0 replaces that layout whole.
 
@@ -157,22 +157,22 @@ SRAMs, that is the clock network, the registers and the other cells.
 =========================  ===========================================
 part                       power at TT, total and logic
 =========================  ===========================================
-1.2 GHz grade, 833 ps      @@POWER_1G2@@
-1.0625 GHz part, 941 ps    @@POWER_941@@
+1.2 GHz grade, 833 ps      39.86 mW, logic 20.16 mW (goals 42.9 and 20.3 mW)
+1.0625 GHz part, 941 ps    35.45 mW, logic 17.90 mW (goals 38.0 and 18.0 mW)
 release 1.3, 941 ps        34.76 mW, logic 17.21 mW (run 28)
 =========================  ===========================================
 
 The SRAMs' share is an estimate, since their model gives no power of its own.
-The new layout holds 638 SLVT cells and more LVT cells than release 1.3, so
+The new layout holds 1,672 SLVT cells and more LVT cells than release 1.3, so
 its cells leak more at TT:
 
 ===========  ================  ================
 Vt           release 1.3       release 2.0
 ===========  ================  ================
-SLVT         0, 0.0 uW         638, 5.6 uW
-LVT          26,312, 22.1 uW   35,237, 30.4 uW
-RVT          32,655, 2.9 uW    28,152, 2.5 uW
-all          58,967, 25.0 uW   64,027, 38.5 uW
+SLVT         0, 0.0 uW         1,672, 15.2 uW
+LVT          26,312, 22.1 uW   34,246, 28.8 uW
+RVT          32,655, 2.9 uW    27,760, 2.5 uW
+all          58,967, 25.0 uW   63,678, 46.5 uW
 ===========  ================  ================
 
 The 3% budget per rail covers the block and the top together, since their
@@ -184,7 +184,7 @@ grid, so the grade's drop bounds both.
 =============================================  =========================
 drop                                           per rail
 =============================================  =========================
-inside the block, M9 pins held at the supply   @@IR_1G2@@
+inside the block, M9 pins held at the supply   0.53% (3.71 mV); 0.47% at 941 ps
 block's share of the 3%                        1%
 left to the top's grid, at the block's pins    2%
 =============================================  =========================
@@ -226,13 +226,13 @@ SS and FF only, the corners that the SDCs use.
 =============================================  ========  ========  ========
 figure                                         SS        TT        FF
 =============================================  ========  ========  ========
-``clk`` insertion delay, release 2.0           279.3 ps  205.5 ps  164.4 ps
+``clk`` insertion delay, release 2.0           279.3 ps  205.4 ps  164.3 ps
 ``clk`` insertion delay, release 1.3           273.8 ps  201.0 ps  160.5 ps
-``clk`` arrival with the driver, 2.0           288.2 ps            168.5 ps
+``clk`` arrival with the driver, 2.0           288.2 ps            168.4 ps
 ``clk`` arrival with the driver, 1.3           282.9 ps            164.6 ps
-``reg_clk`` insertion delay, release 2.0       104.3 ps  77.8 ps   62.8 ps
+``reg_clk`` insertion delay, release 2.0       104.3 ps  77.9 ps   62.8 ps
 ``reg_clk`` insertion delay, release 1.3       81.8 ps   60.9 ps   48.9 ps
-``reg_clk`` arrival with the driver, 2.0       133.0 ps            74.4 ps
+``reg_clk`` arrival with the driver, 2.0       132.9 ps            74.4 ps
 ``reg_clk`` arrival with the driver, 1.3       92.9 ps             53.8 ps
 =============================================  ========  ========  ========
 
@@ -247,13 +247,13 @@ timer. The crossings column holds the paths bounded by one core period.
 mode, part             setup, SS      crossings and    hold, FF
                                       resets, SS
 =====================  =============  ===============  ==========
-func, 1.2 GHz          +11.4 ps       +154.2 ps        +11.0 ps
-func, 1.0625 GHz       +119.4 ps      +262.2 ps        +11.0 ps
-shift, 1.2 GHz         +7,585.4 ps    +604.1 ps        +11.0 ps
-shift, 1.0625 GHz      +7,585.4 ps    +712.1 ps        +11.0 ps
+func, 1.2 GHz          +21.2 ps       +151.5 ps        +9.3 ps
+func, 1.0625 GHz       +129.2 ps      +259.5 ps        +9.3 ps
+shift, 1.2 GHz         +7,486.1 ps    +606.2 ps        +12.6 ps
+shift, 1.0625 GHz      +7,486.1 ps    +714.2 ps        +12.6 ps
 =====================  =============  ===============  ==========
 
-The SS model gives ``clk`` a minimum period of 821.9 ps, inside the grade's
+The SS model gives ``clk`` a minimum period of 811.8 ps, inside the grade's
 833 ps.
 
 Port budgets
@@ -284,27 +284,27 @@ scan ports, every chain (shift mode)   both      2.0 ns          2.0 ns
 In the hand-off SDCs the budgets are written against the clock pins, shifted
 by the arrival with the driver model (table above). The SS figure sets every
 ``-max`` delay and the FF figure every ``-min`` delay. For example, the tone
-inputs get ``-max 668.2`` (380 + 288.2) and ``-min 168.5``, and the estimate
-outputs ``-max 136.8`` (425 - 288.2) and ``-min -168.5``. The scan inputs of
+inputs get ``-max 668.2`` (380 + 288.2) and ``-min 168.4``, and the estimate
+outputs ``-max 136.8`` (425 - 288.2) and ``-min -168.4``. The scan inputs of
 chains 0 to 6 get ``-max 455.2`` (167 + 288.2) in ``chest_func_1g2.sdc`` and
 ``-max 476.2`` (188 + 288.2) in ``chest_func.sdc``, and the register port
-inputs ``-max 2133.0`` in both. The budgets hold for a top whose clocks reach
-the block's registers with these latencies after the clock edge at its own
-driver. A top whose clocks arrive later or earlier must shift the SDC's
-numbers by the difference.
+inputs ``-max 2132.9`` (2000 + 132.9) in both. The budgets hold for a top
+whose clocks reach the block's registers with these latencies after the clock
+edge at its own driver. A top whose clocks arrive later or earlier must shift
+the SDC's numbers by the difference.
 
 Hold
 ~~~~
 
 Hold is timed with 8 ps of uncertainty at FF, which covers the 4 to 6 ps that
-flat timing at a top reads worse than the block alone, and the read-back meets
-it with +11.0 ps to spare in every mode of both parts. Inputs meet hold for a
-minimum input delay of 0 ps at the mean register arrival, so the top needs no
-hold padding on the block's side of a port. The SRAM clocks lead their request
-registers and the scan chains follow the clock tree, which keeps the hold
-buffers far below release 1.0's count.
+flat timing at a top reads worse than the block alone. The read-back meets it
+with +9.3 ps to spare in functional mode and +12.6 ps in shift mode, in both
+parts. Inputs meet hold for a minimum input delay of 0 ps at the mean register
+arrival, so the top needs no hold padding on the block's side of a port. The
+SRAM clocks lead their request registers and the scan chains follow the clock
+tree, which keeps the hold buffers far below release 1.0's count.
 
-Release 2.0's routed block holds 2,657 hold buffers (220 um2). The table
+Release 2.0's routed block holds 2,308 hold buffers (195 um2). The table
 counts them by the pin that each chain of buffers ends on, beside the earlier
 layouts. Release 1.3 added none to release 1.2's.
 
@@ -312,16 +312,16 @@ layouts. Release 1.3 added none to release 1.2's.
 hold buffers, by the pin a chain ends  release 1.0  release 1.1  release 1.2  release 2.0
                                                                  and 1.3
 =====================================  ===========  ===========  ===========  ===========
-scan inputs                            2,593        28           29           28
-flop data inputs                       562          1,077        1,070        1,310
-SRAM inputs and inverter inputs        5,585        693          693          1,299
-other                                  50           35           35           20
-total                                  8,790        1,833        1,827        2,657
+scan inputs                            2,593        28           29           11
+flop data inputs                       562          1,077        1,070        1,081
+SRAM inputs and inverter inputs        5,585        693          693          1,194
+other                                  50           35           35           22
+total                                  8,790        1,833        1,827        2,308
 =====================================  ===========  ===========  ===========  ===========
 
-In release 2.0 that row of the table holds 98 buffers on SRAM inputs and 1,201 ahead
-of inverters, most of them inverters that drive SRAM inputs (release 1.3: 73
-and 620).
+In release 2.0 that row of the table holds 86 buffers on SRAM inputs and
+1,108 ahead of inverters, most of them inverters that drive SRAM inputs
+(release 1.3: 73 and 620).
 
 Resets
 ------
@@ -434,8 +434,8 @@ the logic area (1.3% of its standard cells, 113.0 um2). The flow places them
 itself, after the clock tree and before routing, so the router joins their tie
 nets with every other net. They are on the block's VDD and VSS like every
 other cell, with their inputs tied low and their outputs open, so they draw
-only leakage (about 0.1 uW at TT) and add no path to the timing models. They
-appear in the hand-off netlist under names that begin with ``spare_g``.
+only leakage and add no path to the timing models. They appear in the
+hand-off netlist under names that begin with ``spare_g``.
 
 All 38 groups are complete and unused. Every point of the logic area lies
 within 35.2 um of every cell of one complete group, inside the rule of 40 um,

@@ -557,10 +557,11 @@ since ``SLOT_COUNT`` counts slots started, not counts loaded. The change adds
 metal only (Release 1.3 metal-only ECO), and its review is in the design
 review (rows K1 and on).
 
-Release 2.0, the 1.2 GHz speed grade (Speed grade), starts from release 1.3's
-RTL unchanged. It may change the RTL only where a timing report gives the
-reason, and only in structure: no cycle that the bench or a port sees. Each
-such change is listed here with its report.
+Release 2.0, the 1.2 GHz speed grade (Speed grade), changed no RTL. It was
+allowed to change the RTL only where a timing report gave the reason, and
+only in structure, but synthesis at 833 ps, the tree's repair and the SLVT
+stage closed every miss of the reading, and the sign-off's equivalence and
+the unchanged bench show the same function at both clocks.
 
 ``rtl/``, ``tb/``, ``model/`` and ``tests/cases/`` hold the current release's
 design as plain files. Release 1.2 kept its RTL change as a patch applied at
@@ -1334,7 +1335,7 @@ Synthesis
 Synthesis times ``chest_func_1g2.sdc`` with the same aim as before: a late
 derate of 1.10 and 48 ps of setup uncertainty, 20 ps and 5% more than
 sign-off, which the scan flops' setup time and placement take back. At 833 ps
-with LVT and RVT it gives 53,154 cells (release 1.3: 52,395 at 941 ps), and by
+with LVT and RVT it gives 53,154 cells with the SRAMs (release 1.3: 52,405 at 941 ps), and by
 its own estimate of the layout it misses that aim by 102 ps, about 40 ps once
 the aim's extra margin is taken off. A trial with SLVT offered as well met
 within 31 ps of the aim but made 12,172 of 48,992 cells SLVT (24.8%), at the
@@ -1445,6 +1446,34 @@ routed database. The attempts are recorded in the runs table with what each
 changed and why. If 833 ps still fails after three different attempts with a
 reason each, it goes on the grade's pending list with its best figure and its
 limit, and the 941 ps sign-off of the same layout must still pass.
+
+Result
+~~~~~~
+
+The first plan closed 833 ps on its first layouts, so no second attempt at
+timing was needed (runs 31 and 32). The logic power was then 0.10 mW over the
+slow bin's goal, which the flop step of the SLVT stage and its +20 ps target
+brought back (run 33). The release run 34 signed the one layout off at both
+clocks:
+
+=============================  ===============  ===============
+figure                         833 ps           941 ps
+=============================  ===============  ===============
+sign-off                       PASS, 29 checks  PASS, 28 checks
+setup at SS                    +27.3 ps         +135.3 ps
+hold at FF                     +7.0 ps          +7.0 ps
+power, logic power at TT       39.86, 20.16 mW  35.45, 17.90 mW
+static IR drop                 0.53%            0.47%
+cell area, spares included     9,834 um2        9,834 um2
+SLVT cells                     1,672 (2.6%)     the same cells
+=============================  ===============  ===============
+
+The worst setup path at both clocks runs in the derotator, from ``factor[58]``
+to ``high_q[23]``; the Gold generator's path of release 1.3 is no longer
+among the worst. The worst hold path is the register port's input
+``reg_wdata[1]`` into ``hold_data[1]``. The frozen check found release 1.3's
+pins, pin order and outline unchanged, and the abstract LEF came out the same
+file as release 1.3's.
 
 Bench and views of the two parts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -8,7 +8,8 @@ the global router reports above its adjusted capacity, that is into the share
 of tracks that the layer adjustment holds back; from run 10 on none is over its
 physical tracks. DRC counts the markers that the sign-off deck judges, or the
 detailed router's violations where no deck ran. Area is the standard-cell area
-without the SRAMs. Runs 1 to 8 are at two lanes, runs 9 on at one.
+without the SRAMs. Runs 1 to 8 are at two lanes, runs 9 on at one. Runs 30
+on are release 2.0, the 1.2 GHz grade, with slacks at 833 ps.
 
 .. list-table::
    :header-rows: 1
@@ -283,3 +284,48 @@ without the SRAMs. Runs 1 to 8 are at two lanes, runs 9 on at one.
      - 0
      - 9,408
      - `release 1.3 <29_release_run.rst>`_
+   * - 30
+     - release 1.3 timed at 833 ps, synthesis at 833 ps
+     - -83.2 (release 1.3 at 833 ps); synthesis estimate -102
+     - -20,933
+     - not judged
+     - not run
+     - not run
+     - 9,408 (release 1.3)
+     - `reading at 833 ps <30_grade_reading.rst>`_
+   * - 31
+     - first layouts at 833 ps, sign-off slack and electrical groups
+     - sign-off slack PASS; flow +11.0 (routed)
+     - 0
+     - flow +11.6
+     - 8 edges into the reserve
+     - not run
+     - 10,095 (flow)
+     - `first layouts <31_grade_layouts.rst>`_
+   * - 32
+     - whole sign-off at 833 ps, FAIL on logic power (20.38 > 20.3 mW)
+     - sign-off +17.9
+     - 0
+     - sign-off +9.4
+     - 8 edges into the reserve
+     - 0
+     - 9,912
+     - `logic power <32_grade_signoff_power.rst>`_
+   * - 33
+     - flop step and SLVT target, power at 941 ps
+     - flow +21.1 (routed)
+     - 0
+     - flow +9.8
+     - 10 edges into the reserve
+     - not run
+     - about 10,017 (flow)
+     - `flop sizes <33_flop_sizes.rst>`_
+   * - 34
+     - release 2.0 from a clean clone, PASS at 833 ps and at 941 ps with ``--record``
+     - sign-off +27.3 (833 ps), +135.3 (941 ps)
+     - 0
+     - sign-off +7.0
+     - 10 edges into the reserve
+     - 0
+     - 9,834
+     - `release 2.0 <34_release_2_0.rst>`_

@@ -1,20 +1,20 @@
 name,figure,value
 chest,bench_slot_cycles,96240
 chest,bench_turnaround_cycles,13
-chest,cell_area_um2,9264.8
+chest,cell_area_um2,9834.12
 chest,core_area_um2,43782
 chest,die_area_um2,45722.9
-chest,excepted_endpoints,948
+chest,excepted_endpoints,956
 chest,exceptions,10
-chest,hold_slack_ns,0.011729
-chest,logic_power_mw,17.1413
+chest,hold_slack_ns,0.007027
+chest,logic_power_mw,17.9026
 chest,max_delays_ns,0.941
 chest,period_ns,0.941
-chest,power_mw,34.6902
-chest,setup_slack_ns,0.024851
-chest,synth_cells,52069
-chest,timed_endpoints,47232
-chest,wire_length_um,548125
+chest,power_mw,35.4514
+chest,setup_slack_ns,0.135302
+chest,synth_cells,53144
+chest,timed_endpoints,47400
+chest,wire_length_um,561962
 chest_13,bench_slot_cycles,96240
 chest_13,bench_turnaround_cycles,13
 chest_13,cell_area_um2,9407.57
@@ -31,6 +31,22 @@ chest_13,setup_slack_ns,0.024806
 chest_13,synth_cells,52395
 chest_13,timed_endpoints,47400
 chest_13,wire_length_um,552977
+chest_1g2,bench_slot_cycles,96240
+chest_1g2,bench_turnaround_cycles,13
+chest_1g2,cell_area_um2,9834.12
+chest_1g2,core_area_um2,43782
+chest_1g2,die_area_um2,45722.9
+chest_1g2,excepted_endpoints,956
+chest_1g2,exceptions,10
+chest_1g2,hold_slack_ns,0.007027
+chest_1g2,logic_power_mw,20.1589
+chest_1g2,max_delays_ns,0.833
+chest_1g2,period_ns,0.833
+chest_1g2,power_mw,39.8636
+chest_1g2,setup_slack_ns,0.027302
+chest_1g2,synth_cells,53144
+chest_1g2,timed_endpoints,47400
+chest_1g2,wire_length_um,561962
 chest_eco,bench_slot_cycles,96240
 chest_eco,bench_turnaround_cycles,13
 chest_eco,cell_area_um2,9407.57

@@ -5,112 +5,125 @@ handset modem. For one 200 MHz component carrier at 120 kHz spacing it takes the
 pilot tones of a slot for two receive chains and two layers, tracks the common
 phase error of every symbol and chain in two joint passes, and returns a
 Wiener-filtered, time-interpolated estimate for every subcarrier, symbol and
-link. It is one flat ASAP7 macro with ten SRAMs, built with one datapath lane
-and closed at 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C. The modem carries four
-copies, one per component carrier. A saturation monitor counts the estimate
-values that the rounding to the stream's 12 bits clips, for the software that
-scales the weights and the receive gain, and since release 1.3 a flag tells
-software whether that count is new. Spare cells stand ready for fixes in metal
-only, and release 1.3 is the first such fix.
+link. It is one flat ASAP7 macro with ten SRAMs, built with one datapath lane.
+Release 2.0 is its 1.2 GHz speed grade: a new layout of release 1.3's
+function, closed at 833 ps at SS, 0.63 V, 100 C, in release 1.3's outline and
+pins, and signed off a second time at 941 ps as the 1.0625 GHz part, the slow
+bin of the same silicon. The modem carries four copies, one per component
+carrier. A saturation monitor counts the estimate values that the rounding to
+the stream's 12 bits clips, and spare cells stand ready for fixes in metal
+only.
 
 | floorplan | layout | global-routing congestion |
 |---|---|---|
 | ![Floorplan of the routed block: SRAM row along the north edge, logic strip below, keep-out at the northeast corner, spare-cell groups, pins by edge](doc/images/layout.png) | ![Routed layout: placed cells and M2 to M7 wiring, SRAM and keep-out outlines](doc/images/layout_real.png) | ![Global-routing usage over capacity per gcell after release 1.2's incremental route](doc/images/congestion.png) |
 
-`make picture` draws the floorplan and the layout from release 1.3's layout
-of run 28 and the congestion map from release 1.2's global route of run 25,
-which the metal-only ECO keeps (`PICTURE_LAYOUT=build/eco13
-PICTURE_ROUTE_DB=build/base12/src/build/eco/5_eco.odb
-PICTURE_CONGESTION=build/base12/src/build/eco/reports/congestion_eco.rpt`).
-The floorplan shows the ten SRAMs in blue, grouped by DM-RS symbol with the
-PT-RS and weight SRAMs between them, the standard-cell area in grey, the 38
+`make picture` draws the floorplan, the layout and the global-routing
+congestion map from release 2.0's layout (run 34 of the runs table). The
+floorplan shows the ten SRAMs in blue, grouped by DM-RS symbol with the PT-RS
+and weight SRAMs between them, the standard-cell area in grey, the 38
 spare-cell groups in green, the keep-out hatched and the signal pins as ticks
 on their edges. The layout shows the cells by their M1 and the signal and
 clock wires on M2 to M7, with the SRAMs outlined in white and the keep-out in
 yellow. The congestion map gives, for each 0.57 um gcell, the global routes
 over the free tracks after the router's reserve, for the busier of the
-horizontal and vertical layers. Its track count reads higher than the
-router's in the cell area, so the router's own overflow gcells are marked as
-white squares.
+horizontal and vertical layers; the router's own gcells over capacity are
+marked as white squares.
 
 ## Targets
 
-This is **release 1.3**, commit 7ed305e. Its layout is release 1.2's routed
-database with `STATUS` bit 7 `SAT_COUNT_NEW` and the new `ID` joined in metal
-on seven of release 1.2's spare cells, and the figures come from the whole
-sign-off run 28 of the runs table (configuration `signoff/chest_13.toml`, with
-a frozen check against release 1.2's DEF that holds the base layers and M5 to
-M9). The release run 29 rebuilt commit 7ed305e from a clean clone with the
-locked files beside it, gave SIGNOFF PASS with 30 checks passed and the record
-compared, and left every figure below unchanged.
+This is **release 2.0**, commit 7cf4660. Its figures come from run 34 of
+the runs table, in which a clean clone of that commit, with the locked files
+beside it and an empty HOME, rebuilt release 1.3's layout from its own commit
+(hash check passed), synthesized and laid out release 2.0, ran the own checks
+and then sign-off twice on the one layout: `signoff/chest_1g2.toml` at 833 ps
+and `signoff/chest.toml` at 941 ps, each with the lock compared and the
+record written.
 
-| target | limit | measured | source |
+| target | limit | 1.2 GHz grade, 833 ps | 1.0625 GHz part, 941 ps | source |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, 29 checks passed | PASS, 28 checks passed | sign-off, run 34 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 28 ps | met | +27.3 ps | +135.3 ps | sign-off, run 34 |
+| hold at FF, 8 ps, both modes | met | +7.0 ps | +7.0 ps | sign-off, run 34 |
+| frozen: release 1.3's pins, pin order, outline | unchanged | pins, pin order and outline as release 1.3's DEF (3 of 3) | (same layout) | sign-off, run 34 |
+| SLVT share | at most 25% of cells | 1,672 of 63,678 (2.6%) | same cells | `vt-mix`, run 34 |
+| static IR drop | under 3% per rail | 0.53% (3.71 mV) (SRAMs at 1.70, 2.83, 1.13 mW) | 0.47% (3.28 mV) | sign-off, run 34 |
+| power at TT, workload (goal) | 42.9 mW at 833 ps, 38.0 mW at 941 ps | 39.86 mW | 35.45 mW | sign-off, run 34 |
+| logic power (goal) | 20.3 mW at 833 ps, 18.0 mW at 941 ps | 20.16 mW | 17.90 mW | sign-off, run 34 |
+| cell area, spares included (goal) | at most 10,387 um2 | 9,834 um2 | same layout | sign-off, run 34 |
+| slot time | 150,060 cycles at 833 ps, 132,812 at 941 ps | 96,240 cycles | 96,240 cycles | bench `workload`, run 34 |
+| phase turn-around | at most 16 cycles | 13 on the RTL and on the routed netlist | 13 | bench and `turnaround-netlist`, run 34 |
+| accumulator loop | single cycle, from the routed database | +75.0 ps (final stage), +37.9 ps (routed repair's for-timing extraction) | 108 ps more on the same paths | `accumulator-slack`, run 34 |
+| outline | locked at most 45,723 um2, keep-out 20 x 20 um northeast | 302.40 x 151.20 um, abstract LEF identical to release 1.3's file | same | sign-off and `lef-compare`, run 34 |
+| routing | signals M1 to M7, power M8 and M9, no overflow | 10 gcell edges into the router's reserve, none over its tracks | same | router, run 34 |
+| DRC, LVS | no class beyond a stock block's | 0 judged markers, LVS clean | the same | sign-off, run 34 |
+| coverage | 90% lines and branches | 99.5%, 99.2% | 99.5%, 99.2% | sign-off, run 34 |
+| mutants | 85% of 30, 70% of 20 in control | 90%, 90% | 90%, 90% | sign-off, run 34 |
+| cells | ceiling 100,000, planned about 50,000 | 53,144 from synthesis at 833 ps | same netlist | sign-off, run 34 |
+
+## Release 1.3 against release 2.0
+
+Release 2.0 is a new base-layer layout of release 1.3's RTL; only the flow
+changed (specification, Speed grade). Release 1.3's column is its whole
+sign-off run 28 at 941 ps; release 2.0's columns are the two sign-offs of
+run 34 on the one layout.
+
+| figure | release 1.3, 941 ps (run 28) | release 2.0, 941 ps | release 2.0, 833 ps |
 |---|---|---|---|
-| core clock | 941 ps at SS, 0.63 V, 100 C | setup slack +24.8 ps | sign-off, run 28 |
-| hold | met at FF | +11.7 ps | sign-off, run 28 |
-| uncertainty | 28 ps setup, 8 ps hold | in the SDC, checked by sign-off | run 28 |
-| frozen start (release 1.3) | cells, fill, power grid, pins, pin order, outline and M5 to M9 of release 1.2 | 0 cells added, removed, resized or moved; 19 nets rerouted | sign-off, run 28 |
-| slot time | at most 132,812 cycles (125 us) | 96,240 cycles | bench `workload`, run 28 |
-| phase turn-around | at most 16 cycles | 13 on the RTL and on the routed netlist | bench and `turnaround-netlist`, run 28 |
-| accumulator loop | single cycle at 941 ps, SLVT capped | +117.8 ps slack, routed, no SLVT | `accumulator-slack`, run 28 |
-| SLVT share | at most 25% of cells | 0% of 58,967 | `vt-mix`, run 28 |
-| static IR drop | under 3% per rail | 0.45% (block's share 1%) | sign-off, run 28 |
-| power (project goal) | at most 38.0 mW at TT in the workload | 34.76 mW (17.55 mW in the SRAMs) | sign-off, run 28 |
-| logic power (project goal) | clock, registers and other cells at most 18.0 mW | 17.21 mW | sign-off, run 28 |
-| cell area (project goal) | at most 10,387 um2, spares included | 9,408 um2 | sign-off, run 28 |
-| starting utilization | 54% | 54.3% | floorplan check of release 1.1, run 20 |
-| outline | 2:1, keep-out 20 x 20 um northeast; locked at most 45,723 um2 | 302.40 x 151.20 um, keep-out empty | sign-off, run 28 |
-| global routing | no overflow | 0 in the 493 gcells that the patch's nets cross; elsewhere release 1.2's route, held | router, run 27 |
-| DRC, LVS | no class beyond a stock block's | 0 judged markers, LVS clean | sign-off, run 28 |
-| coverage | 90% lines and branches | 99.5%, 99.2% | sign-off, run 28 |
-| mutants | 85% of 30, 70% of 20 in control | 90%, 90% | sign-off, run 28 |
-| cells | ceiling 100,000, planned about 50,000 | 52,395 from synthesis of release 1.3's RTL | sign-off, run 28 |
+| setup slack, SS | +24.8 ps | +135.3 ps | +27.3 ps |
+| worst setup path | `u_gold.product[4]` to `u_gold.x2[10]` | `u_derotator.factor[58]` to `high_q[23]` (lane 0, DM-RS symbol 1) | the same path |
+| hold slack, FF | +11.7 ps | +7.0 ps | +7.0 ps |
+| worst hold path | `u_derotator.factor[34]` to `low_i[2]` scan input | input `reg_wdata[1]` to `u_reg_port.hold_data[1]` | the same path |
+| power at TT, workload | 34.76 mW | 35.45 mW | 39.86 mW |
+| SRAMs | 17.55 mW | 17.55 mW | 19.70 mW |
+| clock network | 3.33 mW | 3.33 mW | 3.75 mW |
+| registers | 5.03 mW | 5.26 mW | 5.93 mW |
+| other cells | 8.85 mW | 9.31 mW | 10.48 mW |
+| logic power (clock, registers, other cells) | 17.21 mW | 17.90 mW | 20.16 mW |
+| leakage, SRAMs included | 1.32 mW | 1.35 mW | 1.35 mW |
+| leakage of the cells at TT by Vt (estimate) | 25.0 uW: LVT 22.1, RVT 2.9 | 46.5 uW: SLVT 15.2, LVT 28.8, RVT 2.5 | same cells |
+| cell area without SRAMs | 9,408 um2 | 9,834 um2 | same |
+| cells by Vt (own Vt check) | 0 SLVT, 26,312 LVT, 32,655 RVT | 1,672 SLVT, 34,246 LVT, 27,760 RVT | same |
+| hold buffers | 1,827 | 2,308 | same |
+| hold buffers at SRAM inputs and ahead of inverters | 73 and 620 | 86 and 1,108 | same |
+| accumulator loop, routed | +117.8 ps (for-timing) | 108 ps over the 833 ps figure | +37.9 ps for-timing, +75.0 ps final stage |
+| turn-around | 13 cycles | 13 | 13 |
+| spares | 836 placed, 7 used by release 1.3 | 836 placed by the flow, none used, reach 35.2 um | same |
 
-## Release 1.3 against release 1.2
+Release 2.0 closes at 833 ps with 2.6% SLVT, chosen by slack after the clock
+tree (specification, Speed grade). Its logic power, at the same energy a
+cycle as its goals, is the figure with the least room at both clocks. Release
+1.3's Gold-generator path, which limited its setup, is no longer the worst.
 
-Release 1.3 adds `STATUS` bit 7 `SAT_COUNT_NEW`, which every load of
-`SAT_COUNT` sets and software clears by writing 1, and reads `ID` as
-0x43480003 (interface description). It was made in metal only on release
-1.2's routed database: the change maps onto seven spare cells of group 14,
-and the patch joins them on M2 to M4. Release 1.2's column is sign-off's run
-25, release 1.3's run 28.
+## Synthesis cell counts of releases 1.2 and 1.3
 
-| figure | release 1.2 (run 25) | release 1.3 (run 28) |
-|---|---|---|
-| frozen check | against release 1.1: 1,208 cells added, 154 removed, 0 resized, 0 moved, 974 nets rerouted | against release 1.2: 0 added, removed, resized or moved, 19 nets rerouted, M5 to M9 held |
-| spares used | none | 7 of group 14: 2 NOR2, 2 AO22, 1 OAI21, 1 INV, 1 scan flop |
-| spares left | 836 in 38 groups | 829: 37 complete groups and group 14's other cells |
-| masks changed | all (new cells) | six: M2, V1, V2, M3, V3, M4 |
-| power at TT, workload | 34.76 mW | 34.76 mW |
-| SRAMs | 17.55 mW | 17.55 mW |
-| clock network | 3.33 mW | 3.33 mW |
-| registers | 5.03 mW | 5.03 mW |
-| other cells | 8.85 mW | 8.85 mW |
-| logic power (clock, registers, other cells) | 17.21 mW | 17.21 mW |
-| cell area without SRAMs | 9,408 um2 | 9,408 um2 (no cell added) |
-| hold buffers | 1,827 | 1,827 |
-| setup slack, SS | +24.8 ps | +24.8 ps |
-| hold slack, FF | +11.7 ps | +11.7 ps |
-| worst path through the change | setup +32.8 ps, hold +19.1 ps (the monitor) | setup +189.0 ps (`hold_address[8]` through `spare_g14_oai21_0` to `read_hold[7]`), hold +36.5 ps, router's extraction |
-
-The spare cells used and the cells left in each group are listed by
-`make spares-check`. The 37 complete groups keep the 40 um rule of the
-specification over the logic area (35.2 um), and the unused ones reach every
-point within 49.0 um.
+Release 1.3's synthesis counts 52,395 cells against 51,389 for release 1.2,
+although the change adds one register and a few gates of read path. The
+change itself is a few dozen cells: synthesized unit by unit (the setting of
+`make synth-units`), the register file grows by 16 cells, and the other units
+move by at most 1.6% (the Wiener filter, +151), 243 cells in all. The flat
+synthesis of the whole block decides the structure of every adder by its
+timing estimate, which ends within 15 ps of the clock for both releases, and
+any change to the netlist moves that search. Release 1.3's flat netlist has
+291 fewer full-adder cells (FAx1) and in their place about 1,100 more XOR2,
+XNOR2, majority and inverter cells, which accounts for the rest of the
+difference (122 um2 of area). The same search gives 53,144 cells for release
+2.0's synthesis at 833 ps.
 
 ## Earlier releases
 
-Release 1.2's layout, the start of release 1.3's ECO, is built by `make
-base-release`: it extracts commit ae9288c from the clone's history into
-`build/base12/src` and runs that commit's own `make eco-final`, which builds
-release 1.1's layout, checks it against run 20's DEF and netlist by hash, and
-adds release 1.2's ECO. The result must equal run 25's DEF and netlist by
-hash (`eco13/start.sha256`) before the patch reads it. A clean clone needs the
-full history for this (no `--depth`), and nothing beyond it.
+Release 1.3's layout is the reference of release 2.0's frozen check and
+abstract comparison. `make release13` extracts commit 7ed305e from the
+clone's history into `build/rel13/src` and runs that commit's own `make
+eco-final`, which rebuilds release 1.1 and release 1.2 from their commits in
+turn and makes release 1.3's metal-only ECO; the result must equal run 28's
+DEF and routed netlist by hash (`release13/final.sha256`). A clean clone
+needs its full history for this (no `--depth`).
 
 | release | commit | rebuilt by |
 |---|---|---|
-| 1.3 | 7ed305e | `make signoff` on a clean clone with its full history |
+| 2.0 | 7cf4660 | `make signoff` on a clean clone with its full history |
+| 1.3 | 7ed305e | `git checkout 7ed305e` and `make signoff`, or `make release13` for its layout |
 | 1.2 | ae9288c | `git checkout ae9288c` and `make signoff` |
 | 1.1 | 3b4b40f | `git checkout 3b4b40f` and `make signoff` |
 | 1.0 | 3601369 | `git checkout 3601369` and `make signoff` on a clean checkout |
@@ -121,84 +134,61 @@ locked copy beside the checkout.
 
 ## Status
 
-The RTL is frozen at one lane with the outline 302.40 x 151.20 um
-(45,723 um2), the locked die area. Release 1.1 changed it in the SRAM
-wrappers for the power report of release 1.0, release 1.2 added the
-saturation monitor by an ECO with spare cells, and release 1.3 adds
-`SAT_COUNT_NEW` in metal only (specification, RTL freeze). `rtl/`, `tb/`,
-`model/` and `tests/cases/` hold release 1.3 as plain files. The whole
-sign-off run 28 of release 1.3's layout gave **SIGNOFF PASS** with the lock
-compared, the frozen check against release 1.2 and the three goals met, and
-the project's own checks passed on the same routed netlist. The block has one
-level, so its flat timing is the sign-off timing. No item is pending, so there
-is no `signoff/pending`.
+The RTL is release 1.3's, unchanged; release 2.0 changed no RTL (specification,
+RTL freeze). The whole sign-off run 34 gave **SIGNOFF PASS** at both clocks on
+the one layout, with the lock compared, the frozen check holding release
+1.3's pins, pin order and outline, and the goals of each part met, and the
+project's own checks passed on the same routed netlist. The block has one
+level, so its flat timing is the sign-off timing. No item is pending, so
+there is no `signoff/pending`.
 
 Closed:
-- timing at SS and hold at FF in both modes, with extracted parasitics and 5%
-  OCV, and every other sign-off check: bench, gate-level simulation, coverage,
-  mutants, equivalence, crossings, structure, frozen, placement, routing, grid,
-  power, IR drop, DRC and LVS
-- power, logic power and cell area within the project's goals, spares
-  included
-- the metal-only patch: its mapping checked against the new synthesis on
-  65,536 vectors, the wires of release 1.2 compared net by net (only the 19
-  touched nets differ, on M2 to M4 and V1 to V3), the masks compared layer by
-  layer, the abstract LEF the same file as release 1.2's
-- the saturation monitor and `SAT_COUNT_NEW` at both lane counts, against the
-  model, on the RTL and on the routed netlist (sign-off's gate-level
-  simulation), with a slot that sets `SAT_COUNT` bit 17
-- slot time and phase turn-around at both lane counts (the other count's
-  workload and fullscale runs are part of CI)
-- floorplan and scan targets, Vt mix, reset, scan and SRAM-clock simulations,
-  the accumulator loop on the routed database, hold buffers by kind, spare
-  groups within 40 um of every point of the logic area (35.2 um measured)
-- hand-off views built from release 1.3's layout, each read back once
+- timing at SS and hold at FF in both modes at 833 ps and at 941 ps, with
+  extracted parasitics and 5% OCV, and every other sign-off check of both
+  configurations: bench at each clock, gate-level simulation, coverage,
+  mutants, equivalence, crossings, structure, frozen, placement, routing,
+  grid, power, IR drop, DRC and LVS
+- power, logic power and cell area within each part's goals, spares included
+- the locked bench, unchanged, at 833 ps and at 941 ps
+- release 1.3's pins, pin order and outline (sign-off's frozen check), the
+  pin table against release 1.3's DEF (`pins-compare`) and the abstract LEF
+  against release 1.3's (`lef-compare`, the same file byte for byte)
+- SLVT at 2.6% of the cells, chosen by slack within a 20% budget
+- floorplan and scan targets, reset, scan and SRAM-clock simulations,
+  turn-around on the routed netlist, the other lane count, hold buffers by
+  kind, leakage by Vt, spare groups within 40 um of every point of the logic
+  area (35.2 um measured)
+- hand-off views of the one layout with an SDC for each mode of each part,
+  each read back once
 - equivalence: sign-off proves the outputs, every register's clock and reset
-  and every SRAM input, but its RTL comparison rests the next states of 670 of
-  10,795 registers (in the arithmetic of the derotator, the Wiener filter, the
-  time interpolation, the rotation and the phase estimator, the Gold generator
-  and the scrambling start, none in the change) on 64 random runs of 20,000
-  cycles. Between the synthesis and the routed netlist it proves every
-  register. The project's own equivalence job (`tools/`, through `make
-  equivalence` in CI and `make eco-equivalence` in the release run) proves the
-  placed netlist of the current RTL and release 1.3's routed netlist equal to
-  the RTL at every output and SRAM input from reset with `scan_en` at 0, with
-  a checked certificate and registers not paired one to one. It covers those
-  registers wherever they reach an output or an SRAM, and does not prove them
-  register by register.
+  and every SRAM input, and rests the next states of some arithmetic
+  registers on random runs; the project's own equivalence job (`tools/`)
+  proves the placed netlist (CI) and the routed netlist (release run) equal
+  to the RTL at every output and SRAM input from reset with `scan_en` at 0,
+  with a checked certificate and registers not paired one to one
 
 Open:
-- No slot can make `SAT_COUNT` read 177,408, the count if every value of a
-  slot clipped: symbol d0's phase and the first PT-RS angles leave one part of
-  three symbols' values unclipped. The saturation case's slot 4 reaches
-  158,400, the most the datapath allows, which sets bit 17.
-- Setup slack at SS is +24.8 ps against +42.1 ps in release 1.0, from the
-  skew between gated branches of release 1.1's shallower tree. A metal-only
-  release cannot recover it, and the specification says what a base-layer
-  release would do (Recovering setup).
-- The one-lane count, 52,395 cells in release 1.3's synthesis, is 5% above the
-  planned 50,000. Nothing was padded or cut.
-- SRAM-bound slacks and the SRAMs' power are estimates, since the SRAMs have a
-  typical timing view only and no power model.
-- The DM-RS SRAMs' inputs still take 693 hold buffers, because no tree net
-  within 150 um of them gives more than about 30 ps of clock lead (run 19).
+- The logic power has little room: 17.90 of 18.0 mW at 941 ps and 20.16 of 20.3 mW at 833 ps. More could come from the SLVT
+  budget, of which 87% is unused, and from the gates that repair sized up.
+- The Gold generator's gates were moved towards one arrival after the tree,
+  but that widened the spread of its registers' clocks (56.7 to 63.0 ps at
+  SS), since its ungated registers and the buffers behind two gates set most
+  of it, so the step undoes itself; one gate over the whole generator would
+  need an RTL change.
+- Hold buffers rose from 1,827 to 2,308, most of them on short paths into the
+  DM-RS SRAMs and into flops, as the faster cells shortened them at FF.
+- The synchronizers' resolution time at 833 ps (108 ps less than at 941 ps)
+  is not measured.
+- No slot can make `SAT_COUNT` read 177,408; the saturation case's slot 4
+  reaches 158,400, which sets bit 17.
+- The one-lane count, 53,144 cells in release 2.0's synthesis, is 6% above
+  the planned 50,000. Nothing was padded or cut.
+- SRAM-bound slacks and the SRAMs' power are estimates at both clocks, since
+  the SRAMs have a typical timing view only and no power model.
 - Five mutants survive, each without an effect at the ports (specification,
-  Verification). Each hand-tried mutant of release 1.3's change is caught, but
-  by one run only. The stalls run aims its accesses at the `SAT_COUNT` load
-  with the design's latency (18 edges after the taken beat at one lane, 17 at
-  two), so a change of the pipeline must measure it again.
-- A load of `SAT_COUNT` beating a clear of bit 7, and a saturated value
-  beating a clear of bit 6, rest on assertions in the RTL as well as on the
-  bench's aimed accesses.
-- The monitor counts the positive side only, as the specification defines it:
-  a value that an earlier rounding clipped to -32,768 rounds to exactly -2048.
-- Antennas on the new wires were not checked: the kit has no antenna rules,
-  so sign-off reports the check as not applicable.
-- Commit f68f950 alone does not elaborate, since the register port passes the
-  load flag only from a26cfab on.
-- Eleven gcell edges of release 1.1's global route use a track of the router's
-  reserve (none is over its tracks), mostly at the PT-RS SRAM's east edge (run
-  20).
+  Verification).
+- Antennas were not checked: the kit has no antenna rules, so sign-off
+  reports the check as not applicable.
 - The DRC deck runs on a sample of 100 of the die's 496 windows.
 
 ## Running
@@ -207,29 +197,30 @@ The test command, which CI runs from `.ci/run` on a clean checkout, is
 
     make ci
 
-It runs sign-off's source checks (lock, design, bench, coverage and mutants),
-the model's self-test, the flow through global placement with its checks
-(unconstrained endpoints, unmatched constraints, macro legality, supplies,
-floorplan and scan targets, and the same check on a bad floorplan), the
-equivalence of the placed netlist with the RTL, sign-off's early run on the
-placed DEF, and the project's own checks, among them the workload and
-fullscale runs at the lane count that is not built. It needs nothing beyond
-the checkout.
+It runs sign-off's source checks (lock, design, bench, coverage and mutants at
+941 ps, and lock, design and bench at 833 ps), the model's self-test, the flow
+through global placement with its checks (unconstrained endpoints, unmatched
+constraints, macro legality, supplies, floorplan, pin and scan targets, and
+the same check on a bad floorplan and a moved pin), the equivalence of the
+placed netlist with the RTL, sign-off's early run on the placed DEF for both
+parts, and the project's own checks, among them the workload and fullscale
+runs at the lane count that is not built. It needs nothing beyond the
+checkout.
 
 Other targets:
 
 | target | result |
 |---|---|
-| `make signoff` | release 1.3 from a clean clone: release 1.2's layout by `make base-release`, the metal-only ECO to GDS, its equivalence, mapping, wire and mask comparisons, its views and their read-back, the own checks, the hold-buffer report and the spare-cell check, and `signoff run` on `signoff/chest_13.toml` |
-| `make base-release` | release 1.2's layout in `build/base12/src/build/eco/`, from commit ae9288c, held to run 25 by hash |
-| `make eco-final` | release 1.3's layout in `build/eco13/`: synthesis of the RTL, the mapping onto spares, the patch, the routing of the touched nets and the GDS |
-| `make eco-compare`, `make eco-masks` | release 1.3's wires against release 1.2's DEF, and its masks against release 1.2's GDS |
-| `make final` | the whole flow on the current RTL in `build/flow/` (CI takes it through placement) |
-| `make views` | hand-off views in `build/flow/views/` (with `VIEW_LAYOUT=build/eco13` in `build/eco13/views/`): GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode |
+| `make signoff` | release 2.0 from a clean clone: release 1.3's layout by `make release13`, the flow to GDS, the routed netlist's equivalence, the pin, abstract and leakage comparisons, the views and their read-back, the own checks, the hold-buffer report and the spare-cell check, then `signoff run` on `signoff/chest_1g2.toml` and on `signoff/chest.toml`, each with its own `--out` |
+| `make final` | the whole flow in `build/flow/`: synthesis at 833 ps, floorplan, placement, clock tree, SLVT stage, routing, repair and GDS (CI takes it through placement) |
+| `make release13` | release 1.3's layout in `build/rel13/src/build/eco13/`, from commit 7ed305e, held to run 28 by hash |
+| `make grade-reading` | release 1.3's routed netlist timed at 833 ps, failing endpoints by unit and cause |
+| `make views` | hand-off views in `build/flow/views/`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode of each part |
 | `make readback` | each view read once by the tool that consumes it |
+| `make pins-compare`, `make lef-compare` | the pin table and the abstract against release 1.3's |
 | `make own-checks` | reset simulation in four states, SRAM clock gates, scan shift through every chain, turn-around on the layout netlist, Vt mix, the other lane count |
-| `make spares-check` | spares in use by group and kind, ties, complete groups left and their reach, in a finished layout's DEF |
-| `make hold-buffers` | hold buffers of the routed netlist by the kind of pin they end on |
+| `make spares-check` | spares by group and kind, ties, complete groups and their reach, in a finished layout's DEF |
+| `make hold-buffers`, `make leakage-by-vt` | hold buffers by the kind of pin they end on; cells and leakage at TT by Vt beside release 1.3 |
 | `make synth-units` | cells per unit from a synthesis that keeps each unit whole |
 | `make picture` | the three pictures above, from a finished layout |
 | `make model` | the model's cases in `tests/cases/`, regenerated |
@@ -242,8 +233,9 @@ content. `build` may be a link to a scratch folder.
 The project needs the `signoff` command, which is its sign-off: only SIGNOFF
 PASS counts as signed off. Synthesis, layout, simulation and the equivalence
 check run through `tools/`, whose README gives the tools, their versions and
-the step each one runs. OpenSTA reads the hand-off netlist back, KLayout merges
-the GDS and draws the pictures, and Python 3 with NumPy runs the model.
+the step each one runs. OpenSTA reads the hand-off netlist back and times
+release 1.3 at 833 ps, KLayout merges the GDS and draws the pictures, and
+Python 3 with NumPy runs the model.
 
 ## Contents
 
@@ -254,11 +246,10 @@ the GDS and draws the pictures, and Python 3 with NumPy runs the model.
 | `tb/` | self-checking testbench, reset, scan and SRAM clock benches, simulation models of the macros |
 | `model/` | bit-exact Python model and the case generator |
 | `tests/cases/` | generated cases and bad inputs for the own checks |
-| `constraints/` | SDC of the functional and shift modes, and the flow's own |
-| `flow/` | Tcl flow by stage: setup, floorplan, grid, scan, placement, clock tree, routing, ECO, final, views, read-backs |
-| `scripts/` | own checks, the hold-buffer report, the hand-off SDC writer, the pictures and a clock-gate model for the netlist simulations |
-| `eco/` | release 1.2's spare-cell plan, which the spare check reads |
-| `eco13/` | release 1.3's metal-only ECO: release 1.2's commit and hashes, the mapping onto spares, the patch, routing and final stages, the wire and mask comparisons |
-| `signoff/` | sign-off configurations of the whole flow and of release 1.3, shared settings, locked limits |
+| `constraints/` | SDC of the functional and shift modes of each part, and the flow's own |
+| `flow/` | Tcl flow by stage: setup, floorplan and pin table, grid, scan, placement, clock tree, SLVT, spares, routing, ECO, final, views, read-backs |
+| `scripts/` | own checks and reports, the hand-off SDC writer, the pin table, the pictures and a clock-gate model for the netlist simulations |
+| `release13/` | release 1.3's commit and the hashes of its layout |
+| `signoff/` | sign-off configurations of the 1.2 GHz grade and of the 1.0625 GHz part, shared settings, locked limits |
 | `runs/` | runs table and records |
 | `tools/` | everything that names a tool |
