@@ -27,7 +27,9 @@ scaled SRAM power, the slow bin's power with the SLVT leakage, the SLVT count
 near the cap, pins and abstract, the spares in the new flow and the views of
 two parts, which added G1 to G15. Each row names
 the test or run that covers it. The bench runs are those of ``tb/chest_tb.sv``
-(``+test=NAME``), and the cases are in ``tests/cases/``.
+(``+test=NAME``), and the cases are in ``tests/cases/``. Targets of the ECO
+rows (``make eco-compare`` and the like) live at the commits of releases 1.2
+and 1.3, which rebuild them.
 
 .. list-table::
    :header-rows: 1
@@ -471,7 +473,7 @@ the test or run that covers it. The bench runs are those of ``tb/chest_tb.sv``
      - ``make check-floorplan`` in CI holds the outline and every pin, and
        fails a copy with ``clk`` moved (``check-floorplan-bad``);
        ``make pins-compare`` against the rebuilt release 1.3 DEF and
-       sign-off's frozen check in the release run
+       sign-off's frozen check in run 34
    * - G2
      - The abstract's pins against release 1.3's were planned as a report
        only, and the supply straps were not named
@@ -479,7 +481,7 @@ the test or run that covers it. The bench runs are those of ``tb/chest_tb.sv``
      - ``make lef-compare`` compares every pin, supply straps included, and
        the size, and fails on any difference
      - ``make lef-compare`` and ``lef-compare-bad`` (``clk`` moved 0.144 um),
-       release run
+       run 34
    * - G3
      - The grade's configuration used ``design.json``, so the bench and the
        workload's power ran at 941 ps
@@ -487,14 +489,14 @@ the test or run that covers it. The bench runs are those of ``tb/chest_tb.sv``
      - ``design_1g2.json`` runs every bench test with ``+period_ns=0.833``
        and names the grade's SDC; the bench itself is unchanged
      - Sign-off's bench group on ``signoff/chest_1g2.toml`` (16 of 16, also
-       in CI) and its power check in the release run
+       in CI) and its power check in run 34
    * - G4
      - The slow bin's 38.0 mW binds harder than the grade's 42.9 mW, since
        the SRAMs' leakage does not scale with the clock
      - medium
      - Both goals stand in their configurations; the layout is judged on
        both
-     - Sign-off's goals group of both configurations, release run
+     - Sign-off's goals group of both configurations, run 34
    * - G5
      - SLVT is faster at FF; the stage's hold guard and the cells it leaves
        alone were not in the plan
@@ -503,7 +505,7 @@ the test or run that covers it. The bench runs are those of ``tb/chest_tb.sv``
        and every kind left alone, flops and latches included; hold is
        repaired after the stage
      - Sign-off's slack group at FF in both modes, and ``make hold-buffers``
-       beside release 1.3, release run
+       beside release 1.3, run 34
    * - G6
      - The budget's count, and what later repair does to SLVT cells, were
        open
@@ -511,13 +513,13 @@ the test or run that covers it. The bench runs are those of ``tb/chest_tb.sv``
      - The stage counts every cell but taps, fill and SRAMs, as the own Vt
        check does; repair cannot choose SLVT, so the routed count can only
        fall below the stage's
-     - ``make vt-mix`` on the routed netlist against
-       ``reports/slvt_cells.txt``, release run
+     - ``make vt-mix`` on the routed netlist (1,672 SLVT cells, as many as
+       the stage placed), run 34
    * - G7
      - The equivalence job read only the LVT and RVT libraries
      - high
      - The job reads the SLVT libraries too
-     - ``make equivalence-final`` on the routed netlist, release run
+     - ``make equivalence-final`` on the routed netlist, run 34
    * - G8
      - Skew decides 409 of the 898 failing endpoints of the reading, and
        the plan spends SLVT on them instead of changing the tree
@@ -537,9 +539,9 @@ the test or run that covers it. The bench runs are those of ``tb/chest_tb.sv``
      - What the 941 ps sign-off can still fail: power, the record of figures,
        and a grade whose SDCs CI never reads
      - medium
-     - Both configurations run whole with the record in the release run; CI
+     - Both configurations run whole with the record in run 34; CI
        runs the grade's bench and its early check as well
-     - ``make ci`` and the release run
+     - ``make ci`` and run 34
    * - G11
      - The crossings and the port paths at 833 ps were not read separately,
        and the synchronizers lose 108 ps of resolution time
@@ -552,19 +554,19 @@ the test or run that covers it. The bench runs are those of ``tb/chest_tb.sv``
      - IR drop with the scaled SRAM power was not worked out
      - low
      - Sign-off's drop analysis takes the locked 1.70, 2.83 and 1.13 mW
-     - Sign-off's ir group on ``signoff/chest_1g2.toml``, release run
+     - Sign-off's ir group on ``signoff/chest_1g2.toml``, run 34
    * - G13
      - Spares were movable after placement, and all are RVT although a fix
        at 833 ps may need LVT
      - low
      - Spares are firm once legalized; their kinds stay release 1.2's
-     - ``make spares-check`` on the routed DEF, release run
+     - ``make spares-check`` on the routed DEF, run 34
    * - G14
      - The chains of a new stitch differ from release 1.3's in length and
        polarity
      - low
      - The integration notes give the new chains
-     - ``make scan-sim`` on the routed netlist, release run
+     - ``make scan-sim`` on the routed netlist, run 34
    * - G15
      - Only the 941 ps SDCs were written and read back, and the clock
        insertion of the new layout had no comparison with release 1.3's
@@ -572,4 +574,4 @@ the test or run that covers it. The bench runs are those of ``tb/chest_tb.sv``
      - The views hold an SDC for each mode of each part, each read back; the
        README compares the insertion delay with release 1.3's
      - ``make readback`` (four modes and a bad SDC) and ``make clock-report``,
-       release run
+       run 34

@@ -959,6 +959,11 @@ different bank gates.
 Release 1.2 ECO
 ---------------
 
+The scripts and files that this section and the next one name (``eco/``,
+``eco13/`` and their make targets) belong to the commits of releases 1.2
+(ae9288c) and 1.3 (7ed305e), which rebuild them; release 2.0's flow places
+its spares itself and no longer carries them.
+
 Release 1.2 adds the saturation monitor to release 1.1's routed database as
 an ECO, because the modem top places release 1.1's abstract and its timing is
 closed. Every placed cell, the pins and the outline stay where they are, new
