@@ -329,3 +329,12 @@ on are release 2.0, the 1.2 GHz grade, with slacks at 833 ps.
      - 0
      - 9,834
      - `release 2.0 <34_release_2_0.rst>`_
+   * - 35
+     - commit 914b544 from a clean clone, ``make signoff``, PASS at 833 ps and at 941 ps with the record compared
+     - sign-off +27.3 (833 ps), +135.3 (941 ps)
+     - 0
+     - sign-off +7.0
+     - 10 edges into the reserve
+     - 0
+     - 9,834
+     - `release check <35_release_check.rst>`_

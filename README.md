@@ -16,7 +16,7 @@ only.
 
 | floorplan | layout | global-routing congestion |
 |---|---|---|
-| ![Floorplan of the routed block: SRAM row along the north edge, logic strip below, keep-out at the northeast corner, spare-cell groups, pins by edge](doc/images/layout.png) | ![Routed layout: placed cells and M2 to M7 wiring, SRAM and keep-out outlines](doc/images/layout_real.png) | ![Global-routing usage over capacity per gcell after release 1.2's incremental route](doc/images/congestion.png) |
+| ![Floorplan of the routed block: SRAM row along the north edge, logic strip below, keep-out at the northeast corner, spare-cell groups, pins by edge](doc/images/layout.png) | ![Routed layout: placed cells and M2 to M7 wiring, SRAM and keep-out outlines](doc/images/layout_real.png) | ![Global-routing usage over capacity per gcell of release 2.0's layout](doc/images/congestion.png) |
 
 `make picture` draws the floorplan, the layout and the global-routing
 congestion map from release 2.0's layout (run 34 of the runs table). The
@@ -38,7 +38,10 @@ beside it and an empty HOME, rebuilt release 1.3's layout from its own commit
 (hash check passed), synthesized and laid out release 2.0, ran the own checks
 and then sign-off twice on the one layout: `signoff/chest_1g2.toml` at 833 ps
 and `signoff/chest.toml` at 941 ps, each with the lock compared and the
-record written.
+record written. Run 35 rebuilt the same from a clean clone of commit 914b544,
+whose build inputs are release 2.0's, and compared every figure with that
+record (18 of 18 in each configuration, both SIGNOFF PASS, the same DEF and
+netlist by hash).
 
 | target | limit | 1.2 GHz grade, 833 ps | 1.0625 GHz part, 941 ps | source |
 |---|---|---|---|---|
