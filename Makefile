@@ -2,9 +2,35 @@
 
 include tools/tools.mk
 
+# parts
+# chest is release 2.0, the one-lane block of both speed grades. chest_l2 is
+# the two-lane derivative, whose package is rtl/chest_pkg.sv with the lane
+# count set to two at build time, so that no copy is committed.
+PART ?= chest
+L2_PACKAGE := build/l2/rtl/chest_pkg.sv
+ifeq ($(PART),chest)
 BUILD ?= build/flow
-# The RTL of design.json, which no command line may replace
-override RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON := design.json
+SYNTH_SDC := constraints/chest_func_1g2.sdc
+FLOW_SDC := constraints/chest_flow.sdc
+PART_SETTINGS := flow/settings.tcl flow/pins.tcl
+VIEW_MODES := func_1g2 shift_1g2 func shift
+else ifeq ($(PART),chest_l2)
+BUILD ?= build/l2
+DESIGN_JSON := design_l2.json
+SYNTH_SDC := constraints/chest_func.sdc
+FLOW_SDC := constraints/chest_flow_l2.sdc
+export CHEST_SETTINGS := flow/settings_l2.tcl
+PART_SETTINGS := flow/settings.tcl flow/settings_l2.tcl flow/pins_l2.tcl
+VIEW_MODES := func shift
+PACKAGE := $(L2_PACKAGE)
+OTHER_LANES := 1
+else
+$(error PART is chest or chest_l2, not $(PART))
+endif
+
+# The RTL of the part's design file, which no command line may replace
+override RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 LIBERTY_DIR := $(PLATFORM)/lib/NLDM
 
@@ -12,8 +38,8 @@ export CHEST_BUILD := $(BUILD)
 export CHEST_NETLIST := $(BUILD)/synth/chest.v
 
 STAMPS := $(BUILD)/stamps
-SDC_FLOW := constraints/chest_flow.sdc constraints/chest_timing.sdc constraints/chest_ports.sdc
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/reports.tcl $(SDC_FLOW) $(CHEST_LAYOUT_HOOKS)
+SDC_FLOW := $(FLOW_SDC) constraints/chest_timing.sdc constraints/chest_ports.sdc
+FLOW_COMMON := flow/setup.tcl $(PART_SETTINGS) flow/reports.tcl $(SDC_FLOW) $(CHEST_LAYOUT_HOOKS)
 
 .PHONY: all synth floorplan place cts slvt route eco final views ci-flow ci-checks \
 	check-floorplan check-floorplan-bad equivalence early clean FORCE
@@ -31,15 +57,22 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# two-lane package
+$(L2_PACKAGE): rtl/chest_pkg.sv
+	@mkdir -p $(@D)
+	sed 's/^\( *localparam int DEFAULT_LANES = \)1;/\12;/' $< > $@.new
+	@grep -q "^ *localparam int DEFAULT_LANES = 2;" $@.new || { rm $@.new; echo "$@: no one-lane DEFAULT_LANES in $<"; exit 1; }
+	mv $@.new $@
+
 # synthesis
 synth: $(BUILD)/synth/chest.v
 
-$(STAMPS)/synth.sum: tools/synth.tcl constraints/chest_func_1g2.sdc constraints/chest_timing.sdc constraints/chest_ports.sdc $(RTL_FILES) FORCE
+$(STAMPS)/synth.sum: tools/synth.tcl $(SYNTH_SDC) constraints/chest_timing.sdc constraints/chest_ports.sdc $(RTL_FILES) FORCE
 	$(content_stamp)
 
 $(BUILD)/synth/chest.v: $(STAMPS)/synth.sum
 	@mkdir -p $(@D)
-	$(call run_synthesis,$(BUILD)/synth,constraints/chest_func_1g2.sdc,$(RTL_FILES)) > $(BUILD)/synth/synth.log 2>&1 \
+	$(call run_synthesis,$(BUILD)/synth,$(SYNTH_SDC),$(RTL_FILES)) > $(BUILD)/synth/synth.log 2>&1 \
 		|| { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	@grep -h "cells\|area\|slack" $(BUILD)/synth/results.txt
 

@@ -309,7 +309,7 @@ source flow/scan_restitch.tcl
 # constraints behind the tree
 # Port budgets now count from the registers' mean clock arrival.
 set ::clock_tree_built 1
-read_sdc constraints/chest_flow.sdc
+read_sdc $flow(sdc)
 estimate_parasitics -placement
 report_clock_skew > $build/reports/cts_skew.txt
 report_stage cts_before_repair

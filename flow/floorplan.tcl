@@ -24,8 +24,8 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# Release 1.3's outline, which both speed grades keep: 544 rows of 0.27 um and
-# 5,520 sites of 0.054 um inside a 2.16 um core margin, 302.40 x 151.20 um. The
+# Rows of 0.27 um and sites of 0.054 um inside a 2.16 um core margin, as the
+# settings give them: release 1.3's 302.40 x 151.20 um for release 2.0. The
 # utilization that it gives the cells and SRAMs is reported below.
 set margin $floorplan(core_margin)
 set keepout $floorplan(keepout)
@@ -44,6 +44,10 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 puts [format "floorplan: cells %.1f um2 (flops at scan size), SRAMs %.1f um2, die %.3f x %.3f um" \
     $cell_area $sram_area $die_width $die_height]
+set keepout_inside [expr {pow($floorplan(keepout) - $margin, 2)}]
+set core_free [expr {[$core dx] * double([$core dy]) / $dbu / $dbu - $keepout_inside}]
+puts [format "floorplan: utilization %.1f%% of %.1f um2 of core outside the keep-out" \
+    [expr {100.0 * ($cell_area + $sram_area) / $core_free}] $core_free]
 
 # keep-out
 # Nothing may stand in the northeast corner, so it gets a placement blockage and
@@ -116,11 +120,12 @@ source flow/power_grid.tcl
 # pins
 # Release 1.3's pins, in their places and order: tones on the west edge,
 # estimates on the east, all else on the south edge with the register port in
-# its middle third. The table is generated from release 1.3's final DEF.
-source flow/pins.tcl
+# its middle third. The table is generated from release 1.3's final DEF, or
+# from release 2.0's for a larger die.
+source $floorplan(pins)
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
-    if {![llength [$bterm getBPins]]} { error "floorplan: pin [$bterm getName] has no place in flow/pins.tcl" }
+    if {![llength [$bterm getBPins]]} { error "floorplan: pin [$bterm getName] has no place in $floorplan(pins)" }
 }
 
 write_db $build/1_floorplan.odb

@@ -1,5 +1,8 @@
 # Flow settings for chest, by stage
 
+# constraints
+set flow(sdc) constraints/chest_flow.sdc
+
 # floorplan
 set floorplan(utilization) 0.54
 set floorplan(rows) 544
@@ -13,6 +16,7 @@ set floorplan(sram_order) {
     u_sram_ptrs u_sram_weight
     u_sram_dmrs_l0_c0_d1 u_sram_dmrs_l1_c0_d1 u_sram_dmrs_l0_c1_d1 u_sram_dmrs_l1_c1_d1
 }
+set floorplan(pins) flow/pins.tcl
 set floorplan(pin_sides) {
     left {tone_valid tone_ready tone_data* tone_last}
     right {est_valid est_ready est_data* est_last}

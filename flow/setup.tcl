@@ -4,7 +4,12 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(CHEST_BUILD)
 set lib_dir $platform/lib/NLDM
 set sram_masters {fakeram_256x128 fakeram7_256x256 fakeram_256x64}
-source flow/settings.tcl
+# A part other than release 2.0 names its own settings, which start from these.
+if {[info exists ::env(CHEST_SETTINGS)]} {
+    source $::env(CHEST_SETTINGS)
+} else {
+    source flow/settings.tcl
+}
 set_thread_count 8
 
 # corners
@@ -55,7 +60,7 @@ set_dont_use {
 }
 
 # constraints
-read_sdc constraints/chest_flow.sdc
+read_sdc $flow(sdc)
 
 # tool settings
 # Settings that only one router takes live with the tool's files, and the

@@ -28,6 +28,9 @@ set spare_tie TIELOx1_ASAP7_75t_R
 # area must lie within spare_reach um, counted along x plus along y, of every
 # cell of one complete group.
 set spare_strip_grid {9 2}
+if {[info exists floorplan(spare_grid)]} {
+    set spare_strip_grid $floorplan(spare_grid)
+}
 set spare_reach 40
 set spare_fill {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

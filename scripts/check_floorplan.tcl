@@ -1,13 +1,17 @@
 # Holds the placed chest and the flow's settings to the floorplan and scan targets
 
-source flow/settings.tcl
+if {[info exists ::env(CHEST_SETTINGS)]} {
+    source $::env(CHEST_SETTINGS)
+} else {
+    source flow/settings.tcl
+}
 set build $::env(CHEST_BUILD)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set failures {}
 proc fail {text} { lappend ::failures $text }
 
 # Limits that the check holds: utilization at most two points over the
-# setting, the outline exactly release 1.3's rows and sites, channels within
+# setting, the outline exactly the settings' rows and sites, channels within
 # 1 um of the setting, and every signal pin where the pin table puts it.
 set utilization_tolerance 0.02
 set channel_tolerance 1.0
@@ -45,7 +49,7 @@ if {abs($die_width - $outline_width) > 0.001 || abs($die_height - $outline_heigh
 
 # pins
 # Each signal pin against its line in the pin table, centre and layer.
-set table [open flow/pins.tcl]
+set table [open $floorplan(pins)]
 set placed 0
 foreach line [split [read $table] \n] {
     if {![regexp {^place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\}} $line -> name layer x y]} continue
@@ -64,7 +68,7 @@ foreach line [split [read $table] \n] {
     }
 }
 close $table
-if {$placed == 0} { fail "flow/pins.tcl holds no pin" }
+if {$placed == 0} { fail "$floorplan(pins) holds no pin" }
 
 # utilization at the floorplan
 # Cells of the netlist (flops are scan flops by now) and SRAMs over the core

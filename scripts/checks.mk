@@ -13,6 +13,7 @@ TURNAROUND_LIMIT := 16
 # sources of the checks
 DESIGN_JSON ?= design.json
 RTL_DIR ?= rtl
+PACKAGE ?= $(RTL_DIR)/chest_pkg.sv
 BENCH_SOURCE ?= tb/chest_tb.sv
 CHECK_RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SRAM_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram7_256x256.v tb/models/fakeram_256x64.v
@@ -140,7 +141,7 @@ scan-sim-bad: $(CHECKS)/scan/chains.args $(CHECKS)/cells.f
 # netlist.
 turnaround-netlist: $(TURNAROUND_NETLIST) $(CHECKS)/cells.f
 	@mkdir -p $(CHECKS)/turnaround
-	@{ cat $(CHECKS)/cells.f; printf '%s\n' $(RTL_DIR)/chest_pkg.sv $(TURNAROUND_NETLIST) $(SRAM_MODELS) $(BENCH_SOURCE); } > $(CHECKS)/turnaround/sources.f
+	@{ cat $(CHECKS)/cells.f; printf '%s\n' $(PACKAGE) $(TURNAROUND_NETLIST) $(SRAM_MODELS) $(BENCH_SOURCE); } > $(CHECKS)/turnaround/sources.f
 	$(call bench_passes,$(CHECKS)/turnaround/sources.f,chest_tb,$(CHECKS)/turnaround/workload.log,+test=workload +period_ns=0.941,^BENCH PASS)
 	@figure=$$(awk '$$1 == "FIGURE" && $$2 == "turnaround_cycles" { print $$3 }' $(CHECKS)/turnaround/workload.log); \
 		test -n "$$figure" || { echo "turnaround-netlist: no turn-around figure in the run"; exit 1; }; \
@@ -152,7 +153,7 @@ turnaround-netlist: $(TURNAROUND_NETLIST) $(CHECKS)/cells.f
 # one to it, so the workload run at the count that is not the default builds a
 # copy of the package with that count and gives the bench the same count at
 # its top. The fullscale run there adds the saturation case's slots.
-PACKAGE_LANES = $(shell sed -n 's/^ *localparam int DEFAULT_LANES = \([0-9]\+\);.*/\1/p' $(RTL_DIR)/chest_pkg.sv)
+PACKAGE_LANES = $(shell sed -n 's/^ *localparam int DEFAULT_LANES = \([0-9]\+\);.*/\1/p' $(PACKAGE))
 OTHER_LANES ?= $(if $(filter 2,$(PACKAGE_LANES)),1,2)
 WRONG_LANES = $(if $(filter 1,$(OTHER_LANES)),2,1)
 BENCH_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
@@ -164,12 +165,12 @@ define lanes_override_present
 		|| { echo "$@: tools/tools.mk gives no parameter override for the simulator"; exit 1; }
 endef
 
-$(LANES_RUN)/sources.f: $(RTL_DIR)/chest_pkg.sv $(CHECK_RTL_FILES) $(SRAM_MODELS) $(BENCH_SOURCE) $(CHECKS)/cells.f scripts/checks.mk
-	@test -n "$(PACKAGE_LANES)" || { echo "$@: no DEFAULT_LANES in $(RTL_DIR)/chest_pkg.sv"; exit 1; }
+$(LANES_RUN)/sources.f: $(PACKAGE) $(CHECK_RTL_FILES) $(SRAM_MODELS) $(BENCH_SOURCE) $(CHECKS)/cells.f scripts/checks.mk
+	@test -n "$(PACKAGE_LANES)" || { echo "$@: no DEFAULT_LANES in $(PACKAGE)"; exit 1; }
 	@mkdir -p $(@D)
-	@sed 's/DEFAULT_LANES = [0-9]\+;/DEFAULT_LANES = $(OTHER_LANES);/' $(RTL_DIR)/chest_pkg.sv > $(@D)/chest_pkg.sv
+	@sed 's/DEFAULT_LANES = [0-9]\+;/DEFAULT_LANES = $(OTHER_LANES);/' $(PACKAGE) > $(@D)/chest_pkg.sv
 	@grep -q "DEFAULT_LANES = $(OTHER_LANES);" $(@D)/chest_pkg.sv || { echo "$@: package copy not set to $(OTHER_LANES) lanes"; exit 1; }
-	@{ cat $(CHECKS)/cells.f; printf '%s\n' $(@D)/chest_pkg.sv $(filter-out $(RTL_DIR)/chest_pkg.sv,$(CHECK_RTL_FILES)) \
+	@{ cat $(CHECKS)/cells.f; printf '%s\n' $(@D)/chest_pkg.sv $(filter-out $(PACKAGE),$(CHECK_RTL_FILES)) \
 		$(SRAM_MODELS) $(BENCH_SOURCE); } > $@
 
 bench-other-lanes: $(LANES_RUN)/sources.f

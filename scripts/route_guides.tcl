@@ -1,6 +1,10 @@
 # Global routes, tracks and obstructions of the routed block, for the congestion map
 
-source flow/settings.tcl
+if {[info exists ::env(CHEST_SETTINGS)]} {
+    source $::env(CHEST_SETTINGS)
+} else {
+    source flow/settings.tcl
+}
 set route_db $::env(CHEST_ROUTE_DB)
 read_db $route_db
 set block [ord::get_db_block]

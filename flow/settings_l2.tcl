@@ -1,0 +1,25 @@
+# Flow settings for chest_l2, the two-lane derivative: release 2.0's settings
+# with the outline, SRAM order, pins and constraints of its own
+
+source flow/settings.tcl
+
+# constraints
+set flow(sdc) constraints/chest_flow_l2.sdc
+
+# floorplan
+# 576 rows and 5,840 sites give the 2:1 die of 319.68 x 159.84 um that 54%
+# starting utilization asks for (specification, Two-lane derivative).
+set floorplan(rows) 576
+set floorplan(sites) 5840
+# Lane l serves layer l, so each lane's four DM-RS SRAMs stand together, lane
+# 0 at the west end and lane 1 at the east, with the PT-RS and weight SRAMs
+# between the lanes.
+set floorplan(sram_order) {
+    u_sram_dmrs_l0_c0_d0 u_sram_dmrs_l0_c1_d0 u_sram_dmrs_l0_c0_d1 u_sram_dmrs_l0_c1_d1
+    u_sram_ptrs u_sram_weight
+    u_sram_dmrs_l1_c0_d0 u_sram_dmrs_l1_c1_d0 u_sram_dmrs_l1_c0_d1 u_sram_dmrs_l1_c1_d1
+}
+set floorplan(pins) flow/pins_l2.tcl
+# The logic strip is 8.6 um taller and 17 um wider, so ten columns of spare
+# groups keep every point within reach.
+set floorplan(spare_grid) {10 2}
