@@ -1503,6 +1503,268 @@ outline, and ``make lef-compare`` compares the abstract's pins (supply
 straps included) and size with release 1.3's abstract, which fails on any
 difference (a copy with one pin moved must fail it).
 
+Two-lane derivative
+-------------------
+
+``chest_l2`` is release 1.3's function built with two datapath lanes in an
+outline of its own and signed off at 941 ps. A slot takes 50,128 cycles
+(47.2 us) in place of 96,240 (90.6 us), which leaves the stages after the
+estimator 43 us more of each 125 us slot. The accumulator then adds both
+lanes' products every cycle and the weight bank drives the multipliers of
+both lanes, which is the critical path that the requirements describe. The
+estimates, the register map, ``ID``, the ports and their budgets, the SRAMs
+and the testbench are release 1.3's. Release 2.0 stays the one-lane part in
+its two speed grades, and its layout is not touched (Release 2.0 kept).
+
+Build of the part
+~~~~~~~~~~~~~~~~~
+
+The lane count reaches the RTL only through ``DEFAULT_LANES`` in
+``chest_pkg``. The derivative's package is made at build time from
+``rtl/chest_pkg.sv`` with the count set to two (``build/l2/rtl/chest_pkg.sv``),
+so there is one source and no committed copy. ``design_l2.json`` lists it in
+place of the one-lane package, and the testbench takes its ``LANES`` from the
+same package, so the locked bench runs at two lanes unchanged and no
+parameter is overridden. ``make PART=chest_l2`` builds the part in
+``build/l2/``, with ``flow/settings_l2.tcl`` on top of release 2.0's settings.
+
+=========================  =================================  ===============================
+item                       release 2.0                        ``chest_l2``
+=========================  =================================  ===============================
+sign-off configuration     ``chest_1g2.toml``, ``chest.toml``  ``chest_l2.toml``
+design file                ``design.json``                    ``design_l2.json``
+synthesis SDC              ``chest_func_1g2.sdc`` (833 ps)    ``chest_func.sdc`` (941 ps)
+layout SDC                 ``chest_flow.sdc`` (833 ps)        ``chest_flow_l2.sdc`` (941 ps)
+sign-off SDCs              per grade                          ``chest_func.sdc``, ``chest_shift.sdc``
+layout folder              ``build/flow``                     ``build/l2``
+macro in the views         ``chest``                          ``chest_l2``
+=========================  =================================  ===============================
+
+The layout database, the netlist and the bench keep the module name
+``chest``. Only the hand-off views are renamed to ``chest_l2`` (LEF macro,
+GDS top cell, Liberty cell and library, netlist module, SPEF design), so that
+one modem library can hold both parts. A scripted step reads the renamed
+views back and compares them with the signed-off layout (pins, shapes and
+cells), and it must fail on a copy with one pin moved.
+
+Synthesis and size
+~~~~~~~~~~~~~~~~~~
+
+Synthesis runs the same script as release 2.0 against ``chest_func.sdc``,
+with the same aim of a 1.10 late derate and 48 ps of setup uncertainty. It
+gives 70,335 cells with the SRAMs, 11,907 of them registers, against 53,154
+and 10,777 for release 2.0 at 833 ps. The estimate of about 72,000 (Units)
+holds, and the locked ceiling is 144,000. By its own estimate of the layout
+synthesis misses the aim by 14 ps, which the aim's extra margin covers, so
+the derivative is expected to close at 941 ps with few SLVT cells. The
+second lane adds 1,130 registers and 17,000 cells, nearly all in the Wiener
+filter, derotator and time interpolator.
+
+Outline
+~~~~~~~
+
+The rule is release 1.0's. Standard cells count at their synthesized size
+with every flop at the size of its scan twin, and the SRAMs at their LEF size.
+At 54% starting utilization they need a core of that area over 0.54, and the
+keep-out's part inside the core comes on top. The die is a 2:1 rectangle with
+a 2.16 um core margin, and its height is rounded to a row count that is a
+multiple of eight, so that the SRAM pins sit on the M4 track grid.
+
+========================================  =====================
+step                                      value
+========================================  =====================
+standard cells, flops at scan size        11,258.5 um2
+ten SRAMs                                 14,731.1 um2
+core needed at 54%                        48,128.9 um2
+keep-out inside the core, 17.84^2         318.3 um2
+core to offer                             48,447.2 um2
+exact 2:1 die height                      158.88 um
+core rows, 572.4 rounded to eight         576 rows, 155.52 um
+die                                       319.68 x 159.84 um
+core                                      315.36 x 155.52 um (5,840 sites)
+die area                                  51,097.7 um2
+utilization at the floorplan              53.3%
+========================================  =====================
+
+The nearest multiple of eight is 576 rows, which leaves the start 0.7 points
+under 54%. It is the outline of the two-lane freeze of release 1.0 (RTL
+freeze). The die area is a goal of ``signoff/chest_l2.toml`` at 51,098 um2,
+fixed now and not moved after. The floorplan stage and the CI floorplan check
+report the utilization at the floorplan, and the final stage's report gives
+it for the finished layout.
+
+Floorplan
+~~~~~~~~~
+
+At two lanes lane ``l`` serves layer ``l``, and its Wiener filter reads only
+the four DM-RS SRAMs of that layer. The row is therefore ordered by lane:
+lane 0's SRAMs at the west end, lane 1's at the east end, and the PT-RS and
+weight SRAMs between them. Each pair still holds the two chains of one layer
+and DM-RS symbol, which the lane reads in alternate steps, mirrored about a
+10 um channel for their port registers. The row keeps its width of 233.7 um
+and is centred in the 297.5 um of core west of the keep-out, so it ends
+31.9 um short of the keep-out. The SRAMs leave a logic strip of 71.5 um.
+
+==========================  ===========  ===========================================
+position, west to east      macro        contents
+==========================  ===========  ===========================================
+1, 2                        256 x 128    layer 0 (lane 0), DM-RS symbol 0, chains 0 and 1
+3, 4                        256 x 128    layer 0 (lane 0), DM-RS symbol 1, chains 0 and 1
+5                           256 x 256    raw PT-RS and filtered values
+6                           256 x 64     weights
+7, 8                        256 x 128    layer 1 (lane 1), DM-RS symbol 0, chains 0 and 1
+9, 10                       256 x 128    layer 1 (lane 1), DM-RS symbol 1, chains 0 and 1
+==========================  ===========  ===========================================
+
+Each lane's Wiener filter, derotator and time interpolator are expected under
+its own four SRAMs, with the halves of DM-RS symbol 0 and 1 under their pairs.
+The weight bank's registers broadcast the filter and time weights to every
+multiplier of both lanes, so they belong under the middle SRAMs, between the
+lanes. The placer holds the middle 60 um of the strip at 30% density while it
+spreads the cells, as in release 2.0, so that the broadcast's wires to both
+sides stay short and have room. The phase estimator takes one product sum of
+each lane per cycle into the accumulator, and its registers are expected in
+the middle too, between the two lanes' product registers. It is placed by
+timing-driven placement without a fence. Its worst slack is reported at every
+stage, and a region comes in only if placed timing shows the loop as the
+limit.
+
+Before any detailed routing, the global route's congestion map is read,
+around the weight bank and around the keep-out first. The estimate stream
+leaves on the east edge below lane 1, about 100 um under the keep-out.
+
+Pins
+~~~~
+
+The pins keep release 2.0's edges, layers, sizes and order: tones on the west
+edge, estimates on the east edge, everything else on the south edge with the
+register port in its middle third. ``scripts/pin_spread.py`` generates
+``flow/pins_l2.tcl`` from release 2.0's final DEF by one rule: a pin's place
+along its edge is multiplied by the new edge's length over the old one's
+(319.68/302.40 = 159.84/151.20 = 1.0571) and moved to the nearest track of its
+layer. A pin's depth into the die is unchanged. Since the factor is above one
+and the pins sat on tracks, no two pins meet and none changes its order. The
+release run regenerates the table from the rebuilt release 2.0 DEF and compares
+it with the committed one, and ``scripts/compare_pin_order.py`` compares names,
+edges, layers and order on each edge of the derivative's DEF with release
+2.0's (a copy with two west pins swapped must fail it).
+
+Grid
+~~~~
+
+The grid is release 2.0's (Power). It was sized in release 1.0 for the
+workload's power at two lanes, about 70 mW or 100 mA a net, with the block's
+share of the drop at 1% (7 mV). The derivative is expected at about 62 mW
+(Power goals), under what the grid was sized for, and scaling release 2.0's
+0.47% by the logic current gives about 0.8%, inside the 1% share and well
+under the 3% limit. The SRAM figures of the drop analysis are the locked 1.5,
+2.5 and 1.0 mW. The M9 straps keep the pitch of 2.7 um a net, and the top
+feeds them at least every 50 um, as for release 2.0.
+
+Scan
+~~~~
+
+Eight chains on the existing scan ports: seven on ``clk`` and one on
+``reg_clk``, stitched as in Test. Release 2.0's chains hold 1,526 or 1,527
+flops and 89. The derivative's 1,130 added registers are all on ``clk``, so its
+core chains hold about 1,687 flops each, and the ``reg_clk`` chain stays at
+89. A load takes about 1,690 shift cycles, 16.9 us at the tester's 100 MHz.
+
+Timing
+~~~~~~
+
+The constraints are release 2.0's at 941 ps: ``chest_func.sdc`` and
+``chest_shift.sdc`` at sign-off, with the core period in both modes'
+crossings and reset pins and the scan ports at a fifth of it in functional
+mode, and ``chest_flow_l2.sdc`` for the layout, the same as release 2.0's
+layout SDC with 941 ps and 188 ps. The clock tree, clock gates, SRAM clock
+gates and taps keep release 2.0's settings. The SLVT stage runs as in Speed
+grade, with its +20 ps target and a budget of 20% of the cells, under the 25%
+cap. Hold is repaired at FF with the same 8 ps margin in both modes.
+
+The phase turn-around does not depend on the lane count, and the bench
+measures 13 cycles at two lanes on the RTL, against a limit of 16. Two lanes
+leave the least room, 34 cycles between a chain's groups. The turn-around
+is measured again on the routed netlist.
+
+Hold at the DM-RS SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM wrappers and their request paths are the same at both lane counts,
+and the DM-RS SRAMs keep their clock taps and lead (SRAM clocks). Release 1.3
+took 73 hold buffers on SRAM input pins and 620 ahead of inverters at 941 ps,
+and release 2.0 took 86 and 1,108 at 833 ps with faster cells. Closed at
+941 ps with few SLVT cells, the derivative is expected near release 1.3's
+figures at the SRAMs, about 80 on SRAM pins, and near 2,000 hold buffers in
+all for its 10% more registers. ``make hold-buffers`` reports them by kind.
+
+Power goals
+~~~~~~~~~~~
+
+The goals are derived from release 2.0's figures at 941 ps (run 34), group
+by group. The bench's workload run does two slots back to back, which takes
+187 us at one lane and 100 us at two. The SRAMs do the same reads and writes
+a slot at both counts, and the datapath does the same arithmetic, so their
+energy a run is the same and their power rises by 187/100 = 1.87. Power that
+is spent every cycle whatever the work (the ungated clock tree, the bank
+gates' clock pins, the sequencer and the ports) stays the same a cycle and
+grows only with the hardware, by 1.10 for registers and 1.32 for cells.
+
+====================  ==========  ========================  ==========  ==========
+group                 release     share that scales         expected    goal, same
+                      2.0, 941    with the work             two lanes   energy a
+                      ps                                                slot
+====================  ==========  ========================  ==========  ==========
+SRAMs                 17.55 mW    all but 1.30 mW leakage   31.69 mW    31.69 mW
+clock network         3.33 mW     half                      4.95 mW     6.23 mW
+registers             5.26 mW     70%                       8.62 mW     9.84 mW
+other cells           9.31 mW     90%                       16.90 mW    17.41 mW
+logic power           17.90 mW                              30.47 mW    33.47 mW
+power                 35.45 mW                              62.2 mW     65.2 mW
+====================  ==========  ========================  ==========  ==========
+
+The goals are the last column: the derivative may spend no more energy a
+slot than the one-lane part, in each group. That is 65.2 mW for the power
+and 33.5 mW for the logic power. The expected column assumes the shares shown,
+which are estimates, so the goals leave 5 to 10% above it. The cell area
+follows release 2.0's layout, 9,834 um2 for 7,773 um2 of synthesized cells
+(1.265 for scan flops, tree, hold buffers and spares), which gives 12,786 um2
+for the derivative's 10,107 um2. The goal is 13,400 um2, 5% above. Energy a
+slot is reported for both parts as power times slot time: 3.21 uJ for
+release 2.0 at 941 ps, and at most 3.08 uJ for the derivative at its goal.
+
+Spares
+~~~~~~
+
+The spare groups are release 2.0's (Spare cells), placed by the flow. The
+logic strip is 315 um wide and 71.5 um tall, so nine columns would leave
+points 35 um from a group's site before the group's own spread. Ten columns
+and two rows keep every point within the 40 um rule with room, about 40
+groups with those beside the SRAMs' pins. ``make spares-check`` measures the
+rule on the routed DEF.
+
+Judging and attempts
+~~~~~~~~~~~~~~~~~~~~
+
+Each idea is judged at placement or global route. Placed timing at SS with
+scan flops, clock gates, OCV and uncertainty must be within 5% of 941 ps (no
+worse than -47 ps) before the tree. Then the tree's and the SLVT stage's
+slack, then global route's congestion, around the weight bank and the
+keep-out above all, and timing. Detailed routing follows only without
+overflow and with setup nearly met, and the last misses are repaired on the
+routed database. A target that still misses after three attempts with a
+reason each is listed as pending with its best figure and its limit.
+
+Release 2.0 kept
+~~~~~~~~~~~~~~~~
+
+The flow changes that the derivative needs are settings that a part names
+(its settings file, layout SDC and pin table), and release 2.0 keeps its
+own. ``make final`` still builds release 2.0's layout, and the release run
+holds its DEF and routed netlist to run 34's by SHA-256
+(``release20/final.sha256``), so every release 2.0 figure stands. ``make
+signoff-r20`` signs off release 2.0's two bins from the same commit.
+
 Verification
 ------------
 
