@@ -144,8 +144,7 @@ VIEW_LAYOUT ?= $(BUILD)
 VIEWS := $(VIEW_LAYOUT)/views
 LATENCY := $(VIEW_LAYOUT)/reports/views_clock_latency.txt
 views: $(VIEWS)/chest.gds $(VIEWS)/chest.lef $(VIEWS)/chest_ss.lib $(VIEWS)/chest_tt.lib $(VIEWS)/chest_ff.lib \
-	$(VIEWS)/chest.v $(VIEWS)/chest.spef $(VIEWS)/chest_func_1g2.sdc $(VIEWS)/chest_shift_1g2.sdc \
-	$(VIEWS)/chest_func.sdc $(VIEWS)/chest_shift.sdc
+	$(VIEWS)/chest.v $(VIEWS)/chest.spef $(foreach mode,$(VIEW_MODES),$(VIEWS)/chest_$(mode).sdc)
 
 # The abstract's session also writes the netlist, the parasitics and the
 # clock latency that the hand-off SDCs count their port budgets from. The SDCs
@@ -177,8 +176,7 @@ timing_readback = CHEST_VIEWS=$(VIEWS) CHEST_SDC=$(1) CHEST_MODE=$(2) CHEST_READ
 
 .PHONY: readback readback-layout readback-timing-func readback-timing-shift readback-timing-func_1g2 \
 	readback-timing-shift_1g2 readback-timing-bad
-readback: readback-layout readback-timing-func_1g2 readback-timing-shift_1g2 readback-timing-func readback-timing-shift \
-	readback-timing-bad
+readback: readback-layout $(foreach mode,$(VIEW_MODES),readback-timing-$(mode)) readback-timing-bad
 
 readback-layout: $(VIEWS)/chest.lef $(VIEWS)/chest_ss.lib $(VIEWS)/chest_tt.lib $(VIEWS)/chest_ff.lib flow/readback_layout.tcl
 	@mkdir -p $(READBACK)
@@ -245,9 +243,14 @@ equivalence-final: $(BUILD)/6_final.gds
 		|| { tail -5 $(BUILD)/equivalence_final.log; exit 1; }
 	@grep "Verdict" $(BUILD)/equivalence_final.log
 
+ifeq ($(PART),chest)
 early: $(BUILD)/2_place.odb
 	signoff run signoff/chest.toml -D layout=$(BUILD) --early $(BUILD)/2_place.def --out build/signoff/early
 	signoff run signoff/chest_1g2.toml -D layout=$(BUILD) --early $(BUILD)/2_place.def --out build/signoff/early_1g2
+else
+early: $(BUILD)/2_place.odb
+	signoff run signoff/chest_l2.toml -D layout=$(BUILD) --early $(BUILD)/2_place.def --out build/signoff/early_l2
+endif
 
 clean:
 	rm -rf $(BUILD)
@@ -333,45 +336,104 @@ lef-compare-bad: $(VIEWS)/chest.lef
 	@echo "$@: failed as expected"
 
 # continuous integration
-# Sign-off's source checks, the model's self-test, the flow through global
-# placement with its checks, and the project's own netlist checks, the bench
-# at the other lane count among them.
+# Sign-off's source checks of both parts, the model's self-test, each part's
+# flow through global placement with its checks, and the project's own netlist
+# checks, the bench at the other lane count among them.
 SIGNOFF_CI := build/signoff/ci
 SIGNOFF_1G2_CI := build/signoff/ci_1g2
+SIGNOFF_L2_CI := build/signoff/ci_l2
 
-.PHONY: ci ci-signoff ci-model
+.PHONY: ci ci-signoff ci-model ci-l2
 
-ci: ci-signoff ci-model ci-flow own-checks
+ci: ci-signoff ci-model ci-flow own-checks ci-l2
 
-ci-signoff:
+ci-signoff: $(L2_PACKAGE)
 	signoff run signoff/chest.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)
 	signoff run signoff/chest_1g2.toml --only lock,design,bench --out $(SIGNOFF_1G2_CI)
+	signoff run signoff/chest_l2.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_L2_CI)
 
 ci-model:
 	python3 model/test_model.py
 
+# The derivative through placement, with its pins against release 2.0's
+# placed DEF, which carries release 2.0's pins.
+ci-l2: build/flow/2_place.odb
+	$(MAKE) PART=chest_l2 ci-flow pin-order pin-order-bad PIN_REFERENCE=build/flow/2_place.def PIN_LAYOUT=build/l2/2_place.def
+
 .PHONY: model
 
+# derivative's pins
+# The table of the derivative's pins is release 2.0's, spread over its die;
+# the release run makes it again from the rebuilt release 2.0 DEF. The order
+# check compares names, edges, layers and order on every edge.
+R20_LAYOUT := build/flow
+L2_DIE := 319.68 159.84
+PIN_REFERENCE ?= $(R20_LAYOUT)/6_final.def
+PIN_LAYOUT ?= $(BUILD)/6_final.def
+
+.PHONY: pins-l2 pin-order pin-order-bad
+pins-l2: $(R20_LAYOUT)/6_final.def
+	@mkdir -p build/l2/compare
+	python3 scripts/pin_spread.py $< $(L2_DIE) > build/l2/compare/pins_l2.tcl
+	@cmp -s build/l2/compare/pins_l2.tcl flow/pins_l2.tcl \
+		|| { diff build/l2/compare/pins_l2.tcl flow/pins_l2.tcl | head; echo "$@: flow/pins_l2.tcl is not the table of release 2.0's DEF"; exit 1; }
+	@echo "$@: flow/pins_l2.tcl equals the table spread from release 2.0's DEF"
+
+pin-order:
+	@test -s $(PIN_REFERENCE) && test -s $(PIN_LAYOUT) || { echo "$@: $(PIN_REFERENCE) or $(PIN_LAYOUT) is missing"; exit 1; }
+	python3 scripts/compare_pin_order.py $(PIN_REFERENCE) $(PIN_LAYOUT)
+
+pin-order-bad:
+	@mkdir -p build/l2/compare
+	python3 tests/cases/pins/swap_pins.py $(PIN_LAYOUT) build/l2/compare/swapped.def
+	@if python3 scripts/compare_pin_order.py $(PIN_REFERENCE) build/l2/compare/swapped.def > build/l2/compare/swapped.txt; then \
+		echo "$@: the comparison passed two swapped pins"; exit 1; \
+	fi
+	@grep -q "^compare_pin_order: FAIL" build/l2/compare/swapped.txt \
+		|| { tail -5 build/l2/compare/swapped.txt; echo "$@: the comparison stopped without a verdict"; exit 1; }
+	@grep -A2 "^compare_pin_order: FAIL" build/l2/compare/swapped.txt
+	@echo "$@: failed as expected"
+
 # whole sign-off
-# Every result is rebuilt from the checkout, release 1.3's layout from its own
-# commit, then the own checks and sign-off run on release 2.0's layout, once
-# at each speed grade. This is the release run, outside CI.
-.PHONY: signoff
+# The release run of release 3.0: release 2.0's layout rebuilt and held to
+# run 34's DEF and routed netlist by hash, then the derivative from its
+# synthesis to its sign-off. signoff-r20 signs off release 2.0's two bins from
+# this commit, with release 1.3's layout rebuilt from its own commit as their
+# reference.
+.PHONY: signoff signoff-l2 signoff-r20 release20-check
 SIGNOFF_1G2_OUT ?= build/signoff/chest_1g2
 SIGNOFF_OUT ?= build/signoff/chest
+SIGNOFF_L2_OUT ?= build/signoff/chest_l2
 
-signoff: release13 final equivalence-final pins-compare
+signoff:
+	$(MAKE) PART=chest release20-check
+	$(MAKE) PART=chest_l2 signoff-l2
+
+release20-check: $(R20_LAYOUT)/6_final.gds
+	sha256sum --check --strict release20/final.sha256
+
+ifeq ($(PART),chest_l2)
+signoff-l2: final equivalence-final pins-l2
+	$(MAKE) pin-order pin-order-bad views readback handoff handoff-compare handoff-compare-bad \
+		accumulator-sta sync-resolution clock-report
+	$(MAKE) own-checks hold-buffers hold-buffers-bad spares-check spares-check-bad leakage-by-vt \
+		CHECKS=$(BUILD)/verif LAYOUT_NETLIST=$(BUILD)/6_final.v LEAKAGE_REFERENCE="release 2.0=$(R20_LAYOUT)/6_final.def"
+	signoff run signoff/chest_l2.toml --out $(SIGNOFF_L2_OUT) $(SIGNOFF_FLAGS)
+else
+signoff-r20: release13 final equivalence-final pins-compare
 	$(MAKE) views readback lef-compare lef-compare-bad accumulator-slack accumulator-slack-bad clock-report
 	$(MAKE) own-checks hold-buffers hold-buffers-bad spares-check spares-check-bad leakage-by-vt \
 		CHECKS=$(BUILD)/verif LAYOUT_NETLIST=$(BUILD)/6_final.v
 	signoff run signoff/chest_1g2.toml --out $(SIGNOFF_1G2_OUT) $(SIGNOFF_FLAGS)
 	signoff run signoff/chest.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+endif
 
-# Cells and leakage at TT by Vt, release 1.3's layout beside this one
+# Cells and leakage at TT by Vt, a reference layout beside this one
 .PHONY: leakage-by-vt
-leakage-by-vt: $(REL13_LAYOUT)/6_final.def $(BUILD)/6_final.gds
+LEAKAGE_REFERENCE ?= release 1.3=$(REL13_LAYOUT)/6_final.def
+leakage-by-vt: $(lastword $(subst =, ,$(LEAKAGE_REFERENCE))) $(BUILD)/6_final.gds
 	@mkdir -p $(BUILD)/reports
-	python3 scripts/leakage_by_vt.py $(LIBERTY_DIR) "release 1.3=$(REL13_LAYOUT)/6_final.def" \
+	python3 scripts/leakage_by_vt.py $(LIBERTY_DIR) "$(LEAKAGE_REFERENCE)" \
 		"this layout=$(BUILD)/6_final.def" > $(BUILD)/reports/leakage_by_vt.txt \
 		|| { cat $(BUILD)/reports/leakage_by_vt.txt; exit 1; }
 	@cat $(BUILD)/reports/leakage_by_vt.txt
