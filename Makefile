@@ -10,6 +10,7 @@ PART ?= chest
 L2_PACKAGE := build/l2/rtl/chest_pkg.sv
 ifeq ($(PART),chest)
 BUILD ?= build/flow
+export CHEST_SETTINGS := flow/settings.tcl
 DESIGN_JSON := design.json
 SYNTH_SDC := constraints/chest_func_1g2.sdc
 FLOW_SDC := constraints/chest_flow.sdc
@@ -217,6 +218,12 @@ check-floorplan: $(BUILD)/2_place.odb
 	CHEST_CHECK_DEF=$(BUILD)/2_place.def $(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan_2.log)
 	@grep "check_floorplan" $(BUILD)/check_floorplan_2.log
 
+# The finished layout against the same targets, for its utilization
+.PHONY: check-floorplan-final
+check-floorplan-final: $(BUILD)/6_final.gds
+	CHEST_CHECK_DEF=$(BUILD)/6_final.def $(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan_6.log)
+	@grep "check_floorplan" $(BUILD)/check_floorplan_6.log
+
 # The same check on a copy with one SRAM turned the wrong way, and on one with
 # a pin moved, must fail.
 check-floorplan-bad: $(BUILD)/1_floorplan.odb
@@ -358,7 +365,8 @@ ci-model:
 # The derivative through placement, with its pins against release 2.0's
 # placed DEF, which carries release 2.0's pins.
 ci-l2: build/flow/2_place.odb
-	$(MAKE) PART=chest_l2 ci-flow pin-order pin-order-bad PIN_REFERENCE=build/flow/2_place.def PIN_LAYOUT=build/l2/2_place.def
+	$(MAKE) PART=chest_l2 ci-flow pin-order pin-order-bad unit-placement unit-placement-bad \
+		PIN_REFERENCE=build/flow/2_place.def PIN_LAYOUT=build/l2/2_place.def
 
 .PHONY: model
 
@@ -394,6 +402,51 @@ pin-order-bad:
 	@grep -A2 "^compare_pin_order: FAIL" build/l2/compare/swapped.txt
 	@echo "$@: failed as expected"
 
+# derivative's placement and global routes
+# Where the lanes, the weight bank and the accumulator land, and a look at the
+# global routes on a copy of the routing stage that stops before the detailed
+# router, with the congestion near the weight bank and the keep-out.
+UNITS_DEF ?= $(BUILD)/2_place.def
+
+.PHONY: unit-placement unit-placement-bad groute congestion-check congestion-check-bad
+unit-placement:
+	@test -s $(UNITS_DEF) || { echo "$@: $(UNITS_DEF) is missing"; exit 1; }
+	python3 scripts/unit_placement.py $(UNITS_DEF)
+
+unit-placement-bad:
+	@mkdir -p $(BUILD)/compare
+	python3 tests/cases/placement/swap_lanes.py $(UNITS_DEF) $(BUILD)/compare/swapped_lanes.def
+	@if python3 scripts/unit_placement.py $(BUILD)/compare/swapped_lanes.def > $(BUILD)/compare/swapped_lanes.txt; then \
+		echo "$@: the check passed lanes in the wrong order"; exit 1; \
+	fi
+	@grep -q "^unit_placement: FAIL" $(BUILD)/compare/swapped_lanes.txt \
+		|| { tail -5 $(BUILD)/compare/swapped_lanes.txt; echo "$@: the check stopped without a verdict"; exit 1; }
+	@grep -A2 "^unit_placement: FAIL" $(BUILD)/compare/swapped_lanes.txt
+	@echo "$@: failed as expected"
+
+groute: $(BUILD)/4_groute.odb
+$(STAMPS)/groute.sum: $(BUILD)/3_slvt.odb flow/route.tcl flow/route_layers.tcl flow/spares.tcl $(FLOW_COMMON) FORCE
+	$(content_stamp)
+$(BUILD)/4_groute.odb: $(STAMPS)/groute.sum
+	CHEST_GLOBAL_ROUTE_ONLY=1 $(call run_layout,flow/route.tcl,$(BUILD)/groute.log)
+	@cat $(BUILD)/reports/global_route_repaired_summary.txt | grep -A1 "max, worst\|accumulator"
+
+CONGESTION_REPORT ?= $(BUILD)/reports/congestion_repaired.rpt
+CONGESTION_DEF ?= $(BUILD)/4_groute.def
+congestion-check:
+	@test -s $(CONGESTION_REPORT) && test -s $(CONGESTION_DEF) || { echo "$@: $(CONGESTION_REPORT) or $(CONGESTION_DEF) is missing"; exit 1; }
+	python3 scripts/check_congestion.py $(CONGESTION_REPORT) $(CONGESTION_DEF)
+
+congestion-check-bad:
+	@mkdir -p $(BUILD)/compare
+	@if python3 scripts/check_congestion.py tests/cases/congestion/over_tracks.rpt $(CONGESTION_DEF) > $(BUILD)/compare/congestion_bad.txt; then \
+		echo "$@: the check passed an edge over its tracks"; exit 1; \
+	fi
+	@grep -q "^check_congestion: FAIL" $(BUILD)/compare/congestion_bad.txt \
+		|| { tail -5 $(BUILD)/compare/congestion_bad.txt; echo "$@: the check stopped without a verdict"; exit 1; }
+	@grep "^check_congestion: FAIL" $(BUILD)/compare/congestion_bad.txt
+	@echo "$@: failed as expected"
+
 # whole sign-off
 # The release run of release 3.0: release 2.0's layout rebuilt and held to
 # run 34's DEF and routed netlist by hash, then the derivative from its
@@ -414,7 +467,7 @@ release20-check: $(R20_LAYOUT)/6_final.gds
 
 ifeq ($(PART),chest_l2)
 signoff-l2: final equivalence-final pins-l2
-	$(MAKE) pin-order pin-order-bad views readback handoff handoff-compare handoff-compare-bad \
+	$(MAKE) pin-order pin-order-bad unit-placement check-floorplan-final views readback handoff handoff-compare handoff-compare-bad \
 		accumulator-sta sync-resolution clock-report
 	$(MAKE) own-checks hold-buffers hold-buffers-bad spares-check spares-check-bad leakage-by-vt \
 		CHECKS=$(BUILD)/verif LAYOUT_NETLIST=$(BUILD)/6_final.v LEAKAGE_REFERENCE="release 2.0=$(R20_LAYOUT)/6_final.def"

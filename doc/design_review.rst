@@ -25,7 +25,15 @@ requirements by a reviewer new to the block before the first layout, covering
 hold at FF with SLVT, scan shift, the crossings at 833 ps, IR drop with the
 scaled SRAM power, the slow bin's power with the SLVT leakage, the SLVT count
 near the cap, pins and abstract, the spares in the new flow and the views of
-two parts, which added G1 to G15. Each row names
+two parts, which added G1 to G15. A review of release 2.0 added R1 and R2,
+on the accumulator loop's figure and the synchronizers at 833 ps. The
+two-lane derivative's plan was read against the requirements by a reviewer
+new to the block before its first layout, covering the congestion look
+before detailed routing, the renamed views, the accumulator figure, release
+2.0's hash under the part's settings, the power goals' arithmetic, CI time,
+the area figures, the centre zone, the outline bookkeeping, the grid's
+argument, the scan ports' budget and the comments, which added D1 to D12.
+Each row names
 the test or run that covers it. The bench runs are those of ``tb/chest_tb.sv``
 (``+test=NAME``), and the cases are in ``tests/cases/``. Targets of the ECO
 rows (``make eco-compare`` and the like) live at the commits of releases 1.2
@@ -575,3 +583,108 @@ and 1.3, which rebuild them.
        README compares the insertion delay with release 1.3's
      - ``make readback`` (four modes and a bad SDC) and ``make clock-report``,
        run 34
+   * - R1
+     - The accumulator loop's slack moves from stage to stage by more than
+       the routing explains (+30.75 ps placed, +37.9 ps by the routed
+       repair's extraction, +75.0 ps by the final stage's, release 2.0 at
+       833 ps)
+     - medium
+     - The figure of record is timed by the timer on the routed netlist with
+       the final stage's SPEF and the sign-off SDC, at the accumulator
+       registers' data inputs; the specification says which extraction
+       differs on which nets
+     - ``make accumulator-sta`` on both parts, release run
+   * - R2
+     - The synchronizers' resolution time at 833 ps was never measured (G11)
+     - low
+     - Every two-flop synchronizer's settling time is reported at 833 ps,
+       941 ps and in the derivative; no MTBF is computed without a source
+       for the flop's time constant
+     - ``make sync-resolution`` on both parts, release run
+   * - D1
+     - The routing stage runs global and detailed routing in one session, so
+       the congestion map is seen only after the detailed router
+     - high
+     - ``make groute`` runs the stage on a copy up to global routing and
+       stops; ``make congestion-check`` reads the report near the weight bank
+       and the keep-out and fails on an edge that may be over its tracks (a
+       report with one must fail it)
+     - ``make PART=chest_l2 groute congestion-check congestion-check-bad``
+       on each derivative layout before its detailed routing
+   * - D2
+     - The renamed views had no script, no read-back and no comparison, and
+       the part's sign-off target named targets that did not exist
+     - high
+     - Renaming, read-back by the consuming tools and the comparison with the
+       signed-off layout, with two bad copies; the first whole sign-off
+       writes the record
+     - ``make handoff handoff-compare handoff-compare-bad``, release run
+   * - D3
+     - The accumulator figure came from the layout SDC, whose endpoints
+       include the scan-enable pins, and the router's extraction
+     - medium
+     - The timer times the data inputs with the final SPEF and
+       ``chest_func.sdc``, and fails on a negative slack or on no register
+     - ``make accumulator-sta`` and its bad case, release run
+   * - D4
+     - The part's settings file was exported only for ``chest_l2``, so a
+       release 2.0 sub-make called from it would inherit the derivative's
+       settings
+     - medium
+     - Each part exports its own settings file; the release run rebuilds
+       release 2.0 and holds it to run 34 by hash
+     - ``make signoff`` on a clean clone (``release20-check``)
+   * - D5
+     - The power goals did not follow their stated rule (the SRAM row was the
+       expected value), and the margins were misstated
+     - medium
+     - The SRAM goal is 32.82 mW and the power goal 66.3 mW, the same energy
+       for the workload's two slots in every group; margins restated; energy a
+       slot defined once as power times slot time
+     - Sign-off's goals on ``signoff/chest_l2.toml``, release run
+   * - D6
+     - CI had no time budget with the derivative added
+     - medium
+     - The plan gives the budget, and every CI run is timed and recorded
+     - ``.ci/run`` on a clean clone, timed
+   * - D7
+     - The cell-area figures mixed the SRAMs' Liberty and LEF areas
+     - low
+     - Corrected to 8,057 and 10,391 um2 of synthesized cells, ratio 1.221,
+       12,682 um2 expected against the 13,400 um2 goal
+     - Sign-off's ``cell_area_um2``, release run
+   * - D8
+     - The low-density zone was centred on the core, not on the middle SRAM
+       pair, and nothing showed where the lanes, the weight bank and the
+       accumulator landed
+     - low
+     - For the derivative the zone stands under the PT-RS and weight SRAMs;
+       ``make unit-placement`` requires the weight bank and the accumulator
+       between the lanes (a copy with the lanes swapped must fail it)
+     - ``make unit-placement unit-placement-bad`` in CI
+   * - D9
+     - The die-area goal is not in the locked limits, and the final
+       utilization used another definition than the floorplan's
+     - low
+     - The goal stays in ``signoff/chest_l2.toml``, where the derivative's
+       outline belongs, fixed at the first floorplan; the final utilization
+       is measured by the floorplan check's rule on the final DEF
+     - ``make check-floorplan-final``, release run
+   * - D10
+     - The grid's argument compared the whole power with the sizing case,
+       although the cells take 20 to 32% more than in that case
+     - low
+     - Restated by the cells' current per area, 0.67 to 0.73% expected
+       against the block's 1% share
+     - Sign-off's ir group, release run
+   * - D11
+     - A fifth of 941 ps is 188.2 ps, and the scan ports get 188 ps
+     - low
+     - Not changed: the derivative takes release 2.0's 941 ps constraints,
+       which use 188 ps; the 0.2 ps is stated in the specification
+     - Sign-off's sdc and slack groups in func
+   * - D12
+     - Two comments sent the reader to the specification
+     - low
+     - Rewritten with their reasons
+     - None; style is not checked

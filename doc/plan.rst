@@ -1543,9 +1543,18 @@ macro in the views         ``chest``                          ``chest_l2``
 The layout database, the netlist and the bench keep the module name
 ``chest``. Only the hand-off views are renamed to ``chest_l2`` (LEF macro,
 GDS top cell, Liberty cell and library, netlist module, SPEF design), so that
-one modem library can hold both parts. A scripted step reads the renamed
-views back and compares them with the signed-off layout (pins, shapes and
-cells), and it must fail on a copy with one pin moved.
+one modem library can hold both parts. ``scripts/rename_views.py`` writes the
+renamed set from the views of the layout, and each renamed view is read once
+by the tool that takes it: the LEF and the three Liberty files by the layout
+tool around a small top that instantiates ``chest_l2``, the netlist with its
+SPEF and each mode's SDC by the timer. ``scripts/compare_views.py`` then
+compares them with the signed-off layout: the LEF's size and every pin's
+name, direction, layer and shapes against the final DEF, the GDS top cell's
+shapes and placed cells against the final GDS, the Liberty cell's pins, and
+the netlist's module, ports and instances against the routed netlist. Copies
+with one LEF pin moved and with one GDS shape removed must fail it. The
+first whole sign-off of the part writes its figures into the record, which
+later runs are held to.
 
 Synthesis and size
 ~~~~~~~~~~~~~~~~~~
@@ -1627,7 +1636,9 @@ each lane per cycle into the accumulator, and its registers are expected in
 the middle too, between the two lanes' product registers. It is placed by
 timing-driven placement without a fence. Its worst slack is reported at every
 stage, and a region comes in only if placed timing shows the loop as the
-limit.
+limit. The figure of record comes from the routed database: the timer reads
+the routed netlist, the final stage's SPEF and ``chest_func.sdc``, and times
+the accumulator registers' data inputs at SS with propagated clocks.
 
 Before any detailed routing, the global route's congestion map is read,
 around the weight bank and around the keep-out first. The estimate stream
@@ -1652,12 +1663,17 @@ edges, layers and order on each edge of the derivative's DEF with release
 Grid
 ~~~~
 
-The grid is release 2.0's (Power). It was sized in release 1.0 for the
-workload's power at two lanes, about 70 mW or 100 mA a net, with the block's
-share of the drop at 1% (7 mV). The derivative is expected at about 62 mW
-(Power goals), under what the grid was sized for, and scaling release 2.0's
-0.47% by the logic current gives about 0.8%, inside the 1% share and well
-under the 3% limit. The SRAM figures of the drop analysis are the locked 1.5,
+The grid is release 2.0's (Power), with the block's share of the drop at 1%
+(7 mV). It was sized in release 1.0 for about 70 mW at two lanes, of which the
+SRAMs took 45.5 mW and the cells 25.3 mW on this same die. The derivative's
+cells are expected at 30.5 mW and may take 33.5 mW (Power goals), 20 to 32%
+more than that sizing case, so the argument rests on the cells' current per
+area instead. Release 2.0's worst drop, 0.47% at 941 ps, is at clock-tree
+buffers in the logic strip, with 17.9 mW of cells in about 18,800 um2 of strip.
+The derivative puts 30.5 to 33.5 mW in about 22,500 um2, 1.42 to 1.56 times
+the current per area, which scales the drop to 0.67 to 0.73%. That is inside
+the 1% share and well under the 3% limit, and sign-off's drop analysis on the
+first routed layout is judged against the share. The SRAM figures of the drop analysis are the locked 1.5,
 2.5 and 1.0 mW. The M9 straps keep the pitch of 2.7 um a net, and the top
 feeds them at least every 50 um, as for release 2.0.
 
@@ -1676,7 +1692,7 @@ Timing
 The constraints are release 2.0's at 941 ps: ``chest_func.sdc`` and
 ``chest_shift.sdc`` at sign-off, with the core period in both modes'
 crossings and reset pins and the scan ports at a fifth of it in functional
-mode, and ``chest_flow_l2.sdc`` for the layout, the same as release 2.0's
+mode (188 ps as in release 2.0's 941 ps part, 0.2 ps under the exact fifth), and ``chest_flow_l2.sdc`` for the layout, the same as release 2.0's
 layout SDC with 941 ps and 188 ps. The clock tree, clock gates, SRAM clock
 gates and taps keep release 2.0's settings. The SLVT stage runs as in Speed
 grade, with its +20 ps target and a budget of 20% of the cells, under the 25%
@@ -1713,25 +1729,32 @@ grows only with the hardware, by 1.10 for registers and 1.32 for cells.
 ====================  ==========  ========================  ==========  ==========
 group                 release     share that scales         expected    goal, same
                       2.0, 941    with the work             two lanes   energy a
-                      ps                                                slot
+                      ps                                                run
 ====================  ==========  ========================  ==========  ==========
-SRAMs                 17.55 mW    all but 1.30 mW leakage   31.69 mW    31.69 mW
+SRAMs                 17.55 mW    all but 1.30 mW leakage   31.69 mW    32.82 mW
 clock network         3.33 mW     half                      4.95 mW     6.23 mW
 registers             5.26 mW     70%                       8.62 mW     9.84 mW
 other cells           9.31 mW     90%                       16.90 mW    17.41 mW
 logic power           17.90 mW                              30.47 mW    33.47 mW
-power                 35.45 mW                              62.2 mW     65.2 mW
+power                 35.45 mW                              62.2 mW     66.29 mW
 ====================  ==========  ========================  ==========  ==========
 
-The goals are the last column: the derivative may spend no more energy a
-slot than the one-lane part, in each group. That is 65.2 mW for the power
-and 33.5 mW for the logic power. The expected column assumes the shares shown,
-which are estimates, so the goals leave 5 to 10% above it. The cell area
-follows release 2.0's layout, 9,834 um2 for 7,773 um2 of synthesized cells
-(1.265 for scan flops, tree, hold buffers and spares), which gives 12,786 um2
-for the derivative's 10,107 um2. The goal is 13,400 um2, 5% above. Energy a
-slot is reported for both parts as power times slot time: 3.21 uJ for
-release 2.0 at 941 ps, and at most 3.08 uJ for the derivative at its goal.
+The goals are the last column: the derivative may spend no more energy on the
+workload's two slots than the one-lane part, in each group. That is 66.3 mW
+for the power and 33.5 mW for the logic power. The expected column assumes
+the shares shown, which are estimates. The goals leave 6.6% above it for the
+power and 9.9% for the logic power. The other cells, with most of the logic
+power, have only 3% if all of their power follows the work. The cell area
+follows release 2.0's layout, 9,834 um2 for 8,057 um2 of synthesized standard
+cells (1.221 for scan flops, tree, hold buffers and spares), which gives
+12,682 um2 for the derivative's 10,391 um2. The synthesis areas are counted
+without the SRAMs' Liberty area of 14,447 um2. The goal is 13,400 um2, 5.7%
+above. Energy a slot is reported for both parts as the workload's power times
+the slot time in the table of Schedule and throughput: 3.21 uJ for release 2.0
+at 941 ps (35.45 mW for 90.56 us), and at most 3.13 uJ for the derivative at
+its goal (66.3 mW for 47.17 us). The bench's run also holds the setup before
+and between the slots, so the ratio of run times, 1.87, is a little under the
+ratio of slot times, 1.92.
 
 Spares
 ~~~~~~
@@ -1748,12 +1771,28 @@ Judging and attempts
 
 Each idea is judged at placement or global route. Placed timing at SS with
 scan flops, clock gates, OCV and uncertainty must be within 5% of 941 ps (no
-worse than -47 ps) before the tree. Then the tree's and the SLVT stage's
-slack, then global route's congestion, around the weight bank and the
-keep-out above all, and timing. Detailed routing follows only without
+worse than -47 ps) before the tree, and ``make unit-placement`` must find the
+weight bank and the accumulator between the lanes. Then the tree's and the
+SLVT stage's slack. ``make PART=chest_l2 groute`` then runs the routing stage
+on a copy up to the end of global routing and stops before the detailed
+router, and ``make congestion-check`` reads its congestion report near the
+weight bank's cells and the keep-out. An edge counts as over its tracks when
+its usage exceeds its capacity after the reserve divided by 0.8, since every
+layer keeps at least a fifth of its tracks in reserve, and any such edge
+fails the check. The congestion map is drawn from the same database. Detailed routing follows only without
 overflow and with setup nearly met, and the last misses are repaired on the
 routed database. A target that still misses after three attempts with a
 reason each is listed as pending with its best figure and its limit.
+
+CI
+~~
+
+CI adds the derivative's sign-off source checks (lock, design, bench,
+coverage and mutants at two lanes, 3.8 minutes), its synthesis, floorplan and
+placement with the floorplan checks, the placed netlist's equivalence, the
+early check, the pin order and the unit placement. Release 2.0's CI took 12
+minutes, and the derivative's part is expected at 10 to 12, which keeps CI
+near 25 minutes. Every CI run is timed and recorded.
 
 Release 2.0 kept
 ~~~~~~~~~~~~~~~~

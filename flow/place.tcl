@@ -12,6 +12,14 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set middle [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+if {[info exists place(centre_under)]} {
+    set spans [lmap name $place(centre_under) {
+        set box [[$block findInst $name.u_macro] getBBox]
+        list [$box xMin] [$box xMax]
+    }]
+    set middle [expr {([tcl::mathfunc::min {*}[lmap span $spans {lindex $span 0}]] +
+        [tcl::mathfunc::max {*}[lmap span $spans {lindex $span 1}]]) / 2.0 / $dbu}]
+}
 set strip_top [expr {[$core yMax] / double($dbu) - 84.0}]
 set centre [create_blockage -region [list [expr {$middle - 30}] [expr {[$core yMin] / double($dbu)}] \
     [expr {$middle + 30}] $strip_top] -max_density $place(centre_density)]

@@ -30,6 +30,13 @@ global_route -congestion_report_file $reports/congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_stage global_route_repaired
 
+# A look at the global routes stops here, before the detailed router.
+if {[info exists ::env(CHEST_GLOBAL_ROUTE_ONLY)]} {
+    write_db $build/4_groute.odb
+    write_def $build/4_groute.def
+    exit
+}
+
 # detailed routing
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 0
 

@@ -7,8 +7,8 @@ source flow/settings.tcl
 set flow(sdc) constraints/chest_flow_l2.sdc
 
 # floorplan
-# 576 rows and 5,840 sites give the 2:1 die of 319.68 x 159.84 um that 54%
-# starting utilization asks for (specification, Two-lane derivative).
+# The 2:1 die that 54% starting utilization gives the two-lane netlist,
+# 319.68 x 159.84 um, with the row count a multiple of eight.
 set floorplan(rows) 576
 set floorplan(sites) 5840
 # Lane l serves layer l, so each lane's four DM-RS SRAMs stand together, lane
@@ -23,3 +23,8 @@ set floorplan(pins) flow/pins_l2.tcl
 # The logic strip is 8.6 um taller and 17 um wider, so ten columns of spare
 # groups keep every point within reach.
 set floorplan(spare_grid) {10 2}
+
+# placement
+# The low-density zone stands under the PT-RS and weight SRAMs, between the
+# lanes, rather than at the core's centre.
+set place(centre_under) {u_sram_ptrs u_sram_weight}

@@ -72,7 +72,7 @@ if {$placed == 0} { fail "$floorplan(pins) holds no pin" }
 
 # utilization at the floorplan
 # Cells of the netlist (flops are scan flops by now) and SRAMs over the core
-# less the keep-out; taps and endcaps are not counted.
+# less the keep-out; taps, endcaps and fill are not counted.
 set keepout [list [expr {[$die xMax] - round($floorplan(keepout) * $dbu)}] [expr {[$die yMax] - round($floorplan(keepout) * $dbu)}] [$die xMax] [$die yMax]]
 proc overlap {box other} {
     expr {max(0, min([lindex $box 2], [lindex $other 2]) - max([lindex $box 0], [lindex $other 0])) *
@@ -83,7 +83,7 @@ set free [expr {([$core dx] * double([$core dy]) - [overlap $core_box $keepout])
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[string match TAPCELL* [$master getName]]} continue
+    if {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} continue
     set used [expr {$used + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
 }
 set utilization [expr {$used / $free}]
