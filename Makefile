@@ -133,6 +133,7 @@ LEF_FILES := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5
 CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds \
 	$(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
+$(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.gds ;
 $(BUILD)/6_final.gds: $(STAMPS)/final.sum
 	$(call run_layout,flow/final.tcl,$(BUILD)/final.log)
 	$(call run_gds_merge,$(BUILD)/6_final.def,$@,$(PLATFORM)/KLayout/asap7.lyt,$(LEF_FILES),$(CELL_GDS)) > $(BUILD)/gds.log 2>&1 \
@@ -467,14 +468,17 @@ release20-check: $(R20_LAYOUT)/6_final.gds
 
 ifeq ($(PART),chest_l2)
 signoff-l2: final equivalence-final pins-l2
-	$(MAKE) pin-order pin-order-bad unit-placement check-floorplan-final views readback handoff handoff-compare handoff-compare-bad \
-		accumulator-sta sync-resolution clock-report
+	$(MAKE) pin-order pin-order-bad unit-placement check-floorplan-final views readback \
+		handoff handoff-compare handoff-compare-bad handoff-readback \
+		accumulator-sta accumulator-sta-bad accumulator-slack-bad sync-resolution sync-resolution-bad clock-report
 	$(MAKE) own-checks hold-buffers hold-buffers-bad spares-check spares-check-bad leakage-by-vt \
 		CHECKS=$(BUILD)/verif LAYOUT_NETLIST=$(BUILD)/6_final.v LEAKAGE_REFERENCE="release 2.0=$(R20_LAYOUT)/6_final.def"
 	signoff run signoff/chest_l2.toml --out $(SIGNOFF_L2_OUT) $(SIGNOFF_FLAGS)
 else
 signoff-r20: release13 final equivalence-final pins-compare
-	$(MAKE) views readback lef-compare lef-compare-bad accumulator-slack accumulator-slack-bad clock-report
+	$(MAKE) views readback lef-compare lef-compare-bad accumulator-sta accumulator-sta-bad accumulator-slack-bad \
+		sync-resolution sync-resolution-bad clock-report
+	$(MAKE) accumulator-sta sync-resolution NOTES_SDC=constraints/chest_func_1g2.sdc
 	$(MAKE) own-checks hold-buffers hold-buffers-bad spares-check spares-check-bad leakage-by-vt \
 		CHECKS=$(BUILD)/verif LAYOUT_NETLIST=$(BUILD)/6_final.v
 	signoff run signoff/chest_1g2.toml --out $(SIGNOFF_1G2_OUT) $(SIGNOFF_FLAGS)
@@ -501,12 +505,9 @@ clock-report: $(CHECK_LAYOUT)/6_final.gds
 	CHEST_BUILD=$(CHECK_LAYOUT) $(call run_layout,scripts/clock_report.tcl,$(CHECK_LAYOUT)/clock_report.log)
 	@grep -A10 "^Clock " $(CHECK_LAYOUT)/clock_report.log | grep -E "^Clock|latency$$|skew$$"
 
-# The accumulator loop's worst slack, from the final stage's report of the
-# routed database, and the same check on a report that misses.
-.PHONY: accumulator-slack accumulator-slack-bad
-accumulator-slack: $(CHECK_LAYOUT)/6_final.gds
-	python3 scripts/check_accumulator.py $(CHECK_LAYOUT)/reports/final_summary.txt
-
+# The accumulator loop's check, seen to fail on a report that misses. The
+# loop's figure itself comes from accumulator-sta (scripts/timing_notes.mk).
+.PHONY: accumulator-slack-bad
 accumulator-slack-bad:
 	@if python3 scripts/check_accumulator.py tests/cases/accumulator/negative_slack.txt; then \
 		echo "accumulator-slack-bad: the check passed a negative slack"; exit 1; \
@@ -548,3 +549,5 @@ model:
 	python3 model/gen_cases.py
 
 include scripts/checks.mk
+include scripts/timing_notes.mk
+include scripts/handoff.mk

@@ -22,6 +22,9 @@ write_def $build/6_final.def
 write_verilog -remove_cells {FILLER*} $build/6_final.v
 
 # final timing on extracted wires
+# The extraction goes only into the SPEF, so the timer reads it back for the
+# stage's report.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
+read_spef $build/6_final.spef
 report_stage final

@@ -1,6 +1,8 @@
 # Hand-off netlist, parasitics and one mode's SDC, read back in a fresh timer session
 
 set views $::env(CHEST_VIEWS)
+# A renamed hand-off set names its macro, the layout's own views are chest.
+set macro [expr {[info exists ::env(CHEST_VIEW_NAME)] ? $::env(CHEST_VIEW_NAME) : "chest"}]
 set sdc $::env(CHEST_SDC)
 set mode $::env(CHEST_MODE)
 set log_dir $::env(CHEST_READBACK)
@@ -12,7 +14,7 @@ proc fail {message} {
     exit 1
 }
 
-foreach path [list $views/chest.v $views/chest.spef $sdc] {
+foreach path [list $views/$macro.v $views/$macro.spef $sdc] {
     if {![file readable $path]} { fail "missing $path" }
 }
 
@@ -54,8 +56,8 @@ foreach {corner tag} {ss SS ff FF} {
 }
 
 # netlist
-read_verilog $views/chest.v
-link_design chest
+read_verilog $views/$macro.v
+link_design $macro
 set cells [llength [get_cells *]]
 set ports [llength [get_ports *]]
 
@@ -67,12 +69,12 @@ if {[llength $found]} {
 }
 
 # parasitics
-set found [unmatched [logged spef { read_spef $views/chest.spef }]]
+set found [unmatched [logged spef { read_spef $views/$macro.spef }]]
 if {[llength $found]} {
     foreach line [lrange $found 0 9] { puts "readback timing $mode: $line" }
     fail "[llength $found] SPEF names are not in the netlist"
 }
-set spef_nets [exec grep -c {^\*D_NET} $views/chest.spef]
+set spef_nets [exec grep -c {^\*D_NET} $views/$macro.spef]
 
 # A driver without a SPEF net passes only when its net has no load, as on an
 # adder's unused carry output.
@@ -106,7 +108,7 @@ set setup [worst max ss]
 set hold [worst min ff]
 
 puts [format "readback timing %s: %d cells, %d ports, %d SPEF nets read from %s, %d unloaded outputs without one" \
-    $mode $cells $ports $spef_nets [file tail $views/chest.spef] [dict size $unloaded]]
+    $mode $cells $ports $spef_nets [file tail $views/$macro.spef] [dict size $unloaded]]
 puts [format "readback timing %s: worst setup slack %+.1f ps at SS, worst hold slack %+.1f ps at FF" $mode $setup $hold]
 puts "readback timing $mode: no constraint or SPEF name matched nothing in [file tail $sdc]"
 puts "readback timing $mode: not checked: TT, crosstalk, SRAM timing beyond its typical view, and the Liberty models against this netlist"
