@@ -228,7 +228,7 @@ check-floorplan-final: $(BUILD)/6_final.gds
 # The same check on a copy with one SRAM turned the wrong way, and on one with
 # a pin moved, must fail.
 check-floorplan-bad: $(BUILD)/1_floorplan.odb
-	@for fault in turned_sram moved_pin; do \
+	@for fault in turned_sram moved_pin keepout_wire; do \
 		if CHEST_CHECK_DEF=$(BUILD)/1_floorplan.def CHEST_CHECK_EDIT=tests/cases/floorplan_$$fault.tcl \
 			$(call layout_session,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan_$$fault.log); then \
 			echo "check-floorplan-bad: the check passed a floorplan with $$fault"; exit 1; \
@@ -526,6 +526,8 @@ PICTURE_LAYOUT ?= $(BUILD)
 PICTURE_ROUTE_DB ?= $(PICTURE_LAYOUT)/4_route.odb
 PICTURE_CONGESTION ?= $(PICTURE_LAYOUT)/reports/congestion_repaired.rpt
 PICTURE_WORK ?= $(PICTURE_LAYOUT)/picture
+# file names of the derivative's pictures begin with l2_
+PICTURE_STEM ?= $(if $(filter chest_l2,$(PART)),l2_)
 PICTURE_INPUTS := $(PICTURE_LAYOUT)/6_final.gds $(PICTURE_LAYOUT)/6_final.def $(PICTURE_ROUTE_DB) $(PICTURE_CONGESTION)
 
 .PHONY: picture
@@ -534,14 +536,14 @@ picture:
 		test -s $$input || { echo "picture: $$input is missing"; exit 1; }; \
 	done
 	@mkdir -p $(PICTURE_WORK)
-	CHEST_PICTURE_GDS=$(PICTURE_LAYOUT)/6_final.gds CHEST_PICTURE_DEF=$(PICTURE_LAYOUT)/6_final.def CHEST_PICTURE=doc/images/layout.png \
-		CHEST_PICTURE_REAL=doc/images/layout_real.png CHEST_PICTURE_RUN="$(PICTURE_RUN)" \
+	CHEST_PICTURE_GDS=$(PICTURE_LAYOUT)/6_final.gds CHEST_PICTURE_DEF=$(PICTURE_LAYOUT)/6_final.def CHEST_PICTURE=doc/images/$(PICTURE_STEM)layout.png \
+		CHEST_PICTURE_REAL=doc/images/$(PICTURE_STEM)layout_real.png CHEST_PICTURE_RUN="$(PICTURE_RUN)" \
 		$(PYTHON_EXE) scripts/layout_picture.py
 	CHEST_ROUTE_DB=$(PICTURE_ROUTE_DB) CHEST_GUIDES=$(PICTURE_WORK)/route_guides.txt \
 		$(call run_layout,scripts/route_guides.tcl,$(PICTURE_WORK)/route_guides.log)
 	@grep "^route_guides:" $(PICTURE_WORK)/route_guides.log
 	CHEST_GUIDES=$(PICTURE_WORK)/route_guides.txt CHEST_CONGESTION_REPORT=$(PICTURE_CONGESTION) \
-		CHEST_PICTURE=doc/images/congestion.png CHEST_PICTURE_RUN="$(PICTURE_CONGESTION_RUN)" \
+		CHEST_PICTURE=doc/images/$(PICTURE_STEM)congestion.png CHEST_PICTURE_RUN="$(PICTURE_CONGESTION_RUN)" \
 		$(PYTHON_EXE) scripts/congestion_picture.py
 
 # model cases

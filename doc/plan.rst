@@ -1073,7 +1073,9 @@ worst hold path, FF              tone_last   derotator   derotator
 ===============================  ==========  ==========  ==========
 
 So the ECO's hold figures stand for sign-off's, and its setup figures are
-about 5 ps pessimistic. Release 1.1's own scripts are not changed for this,
+about 5 ps pessimistic. The plain column is in fact timed without wires:
+without ``-for_timing`` the extraction goes only into the SPEF, and the timer
+of the same session sees no parasitics (Accumulator figure). Release 1.1's own scripts are not changed for this,
 since they must rebuild the start as it was.
 
 Recovering setup
@@ -1528,17 +1530,17 @@ same package, so the locked bench runs at two lanes unchanged and no
 parameter is overridden. ``make PART=chest_l2`` builds the part in
 ``build/l2/``, with ``flow/settings_l2.tcl`` on top of release 2.0's settings.
 
-=========================  =================================  ===============================
-item                       release 2.0                        ``chest_l2``
-=========================  =================================  ===============================
-sign-off configuration     ``chest_1g2.toml``, ``chest.toml``  ``chest_l2.toml``
-design file                ``design.json``                    ``design_l2.json``
-synthesis SDC              ``chest_func_1g2.sdc`` (833 ps)    ``chest_func.sdc`` (941 ps)
-layout SDC                 ``chest_flow.sdc`` (833 ps)        ``chest_flow_l2.sdc`` (941 ps)
-sign-off SDCs              per grade                          ``chest_func.sdc``, ``chest_shift.sdc``
-layout folder              ``build/flow``                     ``build/l2``
-macro in the views         ``chest``                          ``chest_l2``
-=========================  =================================  ===============================
+========================  ====================================  =======================================
+item                      release 2.0                           ``chest_l2``
+========================  ====================================  =======================================
+sign-off configuration    ``chest_1g2.toml``, ``chest.toml``    ``chest_l2.toml``
+design file               ``design.json``                       ``design_l2.json``
+synthesis SDC             ``chest_func_1g2.sdc`` (833 ps)       ``chest_func.sdc`` (941 ps)
+layout SDC                ``chest_flow.sdc`` (833 ps)           ``chest_flow_l2.sdc`` (941 ps)
+sign-off SDCs             per grade                             ``chest_func.sdc``, ``chest_shift.sdc``
+layout folder             ``build/flow``                        ``build/l2``
+macro in the views        ``chest``                             ``chest_l2``
+========================  ====================================  =======================================
 
 The layout database, the netlist and the bench keep the module name
 ``chest``. Only the hand-off views are renamed to ``chest_l2`` (LEF macro,
@@ -1783,6 +1785,74 @@ fails the check. The congestion map is drawn from the same database. Detailed ro
 overflow and with setup nearly met, and the last misses are repaired on the
 routed database. A target that still misses after three attempts with a
 reason each is listed as pending with its best figure and its limit.
+
+Accumulator figure
+~~~~~~~~~~~~~~~~~~
+
+The accumulator loop's figure of record is timed by the timer (OpenSTA) on
+the routed netlist with the final stage's SPEF and the part's sign-off SDC in
+functional mode, at SS with propagated clocks, to the 60 accumulator
+registers (``make accumulator-sta``). Functional mode holds ``scan_en`` low,
+so only the data inputs are timed. The script fails when a driver on the
+worst paths has no net in the SPEF, and a SPEF without the loop's nets must
+fail it. On release 2.0's layout the worst path runs from ``acc_i[0]`` to
+``acc_i[29]`` for every extraction:
+
+=========================================  ==========  ==========
+extraction, release 2.0 (run 34 layout)    833 ps      941 ps
+=========================================  ==========  ==========
+final stage's SPEF (figure of record)      +41.8 ps    +149.8 ps
+router's extraction as the repair uses it  +38.6 ps    +146.6 ps
+router's exact extraction                  +41.8 ps    +149.8 ps
+sign-off's SS extraction                   +46.5 ps    +154.5 ps
+final stage's own report                   +75.0 ps    not run
+=========================================  ==========  ==========
+
+The final stage's report of release 2.0 timed the routed netlist with no
+wires at all. Its extraction ran without ``-for_timing``, which writes the
+SPEF but gives the session's timer nothing, so the +75.0 ps of earlier
+records is not an extraction figure, and neither are the other figures of
+that report. The stage now reads its SPEF back before it reports. The SPEF
+itself is sound: all 67,875 nets carry the same total capacitance and
+resistance as the router's exact extraction. The routed repair extracts
+selectively, pricing exactly only the clock nets and those near the worst
+slack (1,867 nets) and counting the rest's coupling as ground. That adds a
+median 5.8% to a net's capacitance, 9% on the loop's worst data path (4.70 to
+5.14 fF), and costs the loop 3.3 ps. Sign-off's own extraction uses the same
+rules with a resistance for each via layer. It reads 9.3% less capacitance
+over the block (12% less on the loop's worst path, 4.70 to 4.13 fF) and 1.7%
+more resistance, and gives the loop 4.7 ps more. The nets that differ most
+between the final SPEF and sign-off's are long signal nets that lose 2.6 to
+3.3 fF each (``net11167``, 20.89 to 17.60 fF, and ``net6477``, 19.62 to
+16.46 fF), and one clock leaf gains 2.7 fF (``clknet_leaf_2_clk``). The
+placed +30.75 ps comes from placement's wire estimate before the tree.
+
+Synchronizer settling time
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the five two-flop synchronizers leaves its first flop the period
+less its clock-to-output delay, the wire to the second flop, the second
+flop's setup time and the 28 ps uncertainty, plus the skew between the two
+clock pins, at SS with the SDC's derates (``make sync-resolution``). The
+figures are the setup slack of the path between the two flops, and the
+script fails when it finds another count of synchronizers than the RTL's
+five. On release 2.0's layout:
+
+===================================  ========  ========  ============  ============
+synchronizer                         clock     period    time left,    time left,
+                                                         833 ps part   941 ps part
+===================================  ========  ========  ============  ============
+``u_reg_port.u_request_sync``        clk       core      634.4 ps      742.4 ps
+``u_reset_sync``                     clk       core      669.6 ps      777.6 ps
+``u_reg_port.u_acknowledge_sync``    reg_clk   4 ns      3,805.3 ps    3,805.3 ps
+``u_reg_port.u_core_reset_sync``     reg_clk   4 ns      3,810.8 ps    3,810.8 ps
+``u_reg_reset_sync``                 reg_clk   4 ns      3,836.9 ps    3,836.9 ps
+===================================  ========  ========  ============  ============
+
+The request synchronizer's two flops sit on different clock leaves, 9.8 ps
+apart, which the figure includes. No MTBF is computed, because there is no
+documented resolution time constant or window for the kit's flops, and a
+figure from a guessed constant would mean nothing.
 
 CI
 ~~

@@ -114,11 +114,18 @@ foreach net [$block getNets] {
             }
         }
     }
+    # A routed net's box may span the keep-out's corner while its shapes go round it.
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        set box [$wire getBBox]
-        if {$box ne "NULL" && [overlap [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $keepout] > 0} {
-            fail "wire of net [$net getName] reaches into the keep-out"
+    if {$wire eq "NULL"} continue
+    set box [$wire getBBox]
+    if {$box eq "NULL" || [overlap [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $keepout] == 0} continue
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[overlap [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $keepout] > 0} {
+            fail "wire of net [$net getName] reaches into the keep-out on [[$shape getTechLayer] getName]"
+            break
         }
     }
 }
