@@ -10,8 +10,10 @@ that cross these ports are given in the specification (``doc/plan.rst``).
 Ports
 -----
 
-The block is built with one datapath lane (``DEFAULT_LANES`` in ``chest_pkg``),
-and ``est_data`` is 48 bits wide at either lane count.
+Release 2.0 (macro ``chest``) is built with one datapath lane
+(``DEFAULT_LANES`` in ``chest_pkg``) and the two-lane derivative (macro
+``chest_l2``) with two. Both have the ports, registers and ``ID`` below, and
+``est_data`` is 48 bits wide at either lane count.
 
 =========================  ====  =====  ========  ===========================================
 port                       dir   bits   clock     use
@@ -92,8 +94,9 @@ beats the demapper must hold                     3,366         3,696
 most (cycles)
 ===============================================  ============  ============
 
-The block is built with one lane, so the right-hand column applies. Each
-stalled cycle of ``est_ready`` lengthens the time by up to one cycle.
+The right-hand column applies to ``chest`` and the left-hand one to
+``chest_l2``. Each stalled cycle of ``est_ready`` lengthens the time by up to
+one cycle.
 
 Estimate stream
 ---------------

@@ -1827,6 +1827,11 @@ between the final SPEF and sign-off's are long signal nets that lose 2.6 to
 16.46 fF), and one clock leaf gains 2.7 fF (``clknet_leaf_2_clk``). The
 placed +30.75 ps comes from placement's wire estimate before the tree.
 
+On the derivative's layout (run 37) the same measure gives +60.5 ps at
+941 ps. Its worst path starts at the sequencer's first-item flag
+(``tag_first[13]``), which selects the clear, and ends at ``acc_i[28]``; the
+loop from the sum back to itself is not the worst at two lanes.
+
 Synchronizer settling time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1836,23 +1841,64 @@ flop's setup time and the 28 ps uncertainty, plus the skew between the two
 clock pins, at SS with the SDC's derates (``make sync-resolution``). The
 figures are the setup slack of the path between the two flops, and the
 script fails when it finds another count of synchronizers than the RTL's
-five. On release 2.0's layout:
+five. On release 2.0's layout and the derivative's (run 37):
 
-===================================  ========  ========  ============  ============
-synchronizer                         clock     period    time left,    time left,
-                                                         833 ps part   941 ps part
-===================================  ========  ========  ============  ============
-``u_reg_port.u_request_sync``        clk       core      634.4 ps      742.4 ps
-``u_reset_sync``                     clk       core      669.6 ps      777.6 ps
-``u_reg_port.u_acknowledge_sync``    reg_clk   4 ns      3,805.3 ps    3,805.3 ps
-``u_reg_port.u_core_reset_sync``     reg_clk   4 ns      3,810.8 ps    3,810.8 ps
-``u_reg_reset_sync``                 reg_clk   4 ns      3,836.9 ps    3,836.9 ps
-===================================  ========  ========  ============  ============
+===================================  ========  =======  ============  ============  =============
+synchronizer                         clock     period   release 2.0,  release 2.0,  ``chest_l2``,
+                                                        833 ps        941 ps        941 ps
+===================================  ========  =======  ============  ============  =============
+``u_reg_port.u_request_sync``        clk       core     634.4 ps      742.4 ps      723.2 ps
+``u_reset_sync``                     clk       core     669.6 ps      777.6 ps      776.4 ps
+``u_reg_port.u_acknowledge_sync``    reg_clk   4 ns     3,805.3 ps    3,805.3 ps    3,814.6 ps
+``u_reg_port.u_core_reset_sync``     reg_clk   4 ns     3,810.8 ps    3,810.8 ps    3,804.1 ps
+``u_reg_reset_sync``                 reg_clk   4 ns     3,836.9 ps    3,836.9 ps    3,836.5 ps
+===================================  ========  =======  ============  ============  =============
 
 The request synchronizer's two flops sit on different clock leaves, 9.8 ps
 apart, which the figure includes. No MTBF is computed, because there is no
 documented resolution time constant or window for the kit's flops, and a
 figure from a guessed constant would mean nothing.
+
+Result
+~~~~~~
+
+The first plan closed at 941 ps on its first layout (run 36), and the first
+whole sign-off passed with the record written (run 37):
+
+=================================  ==================  ==================
+figure                             plan                run 37
+=================================  ==================  ==================
+sign-off                           PASS                PASS, 28 checks
+setup slack, SS                    met                 +36.0 ps
+hold slack, FF                     met                 +8.4 ps
+power at TT, workload              62.2 mW expected    38.45 mW
+logic power                        30.5 mW expected    20.24 mW
+cell area, spares included         12,682 um2          12,015 um2
+static IR drop                     0.67 to 0.73%       0.44%
+utilization, floorplan and final   53.3%               53.3%, 54.9%
+SLVT cells                         few                 684 (0.9%)
+hold buffers, on SRAM inputs       about 2,000, 80     3,003, 16
+accumulator loop, final SPEF       single cycle        +60.5 ps
+turn-around, routed netlist        13 cycles           13 cycles
+=================================  ==================  ==================
+
+The power estimate was wrong in both groups. Sign-off's SRAM power is mostly
+the locked 1.5, 2.5 and 1.0 mW per SRAM, which it adds at any clock, so it
+does not follow the work (18.21 mW against 17.55 mW at one lane), and the
+logic power rose by 13%, not 70%: most of the one-lane part's logic energy is
+spent every cycle, not on the arithmetic. The goals were set before the
+first layout and stand as they were, with a wide margin. The energy a slot
+is 1.81 uJ at two lanes (38.45 mW for 47.17 us) against 3.21 uJ for release
+2.0 at 941 ps and 3.20 uJ at 833 ps.
+
+The placement kept each lane's Wiener filter under its SRAMs, but the
+derotators and time interpolators of the two lanes stand together, the
+derotators west of the middle and the time interpolators east of it. Timing
+at every stage gave no reason to force them apart. The phase estimator
+with the accumulator and both lanes' product registers stands at the east
+end beside the rotation unit and the output buffer. The weight bank stands
+between the lanes' filters. The worst setup path is a tap weight into lane
+0's filter sum.
 
 CI
 ~~
@@ -1861,8 +1907,8 @@ CI adds the derivative's sign-off source checks (lock, design, bench,
 coverage and mutants at two lanes, 3.8 minutes), its synthesis, floorplan and
 placement with the floorplan checks, the placed netlist's equivalence, the
 early check, the pin order and the unit placement. Release 2.0's CI took 12
-minutes, and the derivative's part is expected at 10 to 12, which keeps CI
-near 25 minutes. Every CI run is timed and recorded.
+minutes, and the derivative's part was expected at 10 to 12. A clean clone
+ran the whole CI in 17.0 minutes (run 37).
 
 Release 2.0 kept
 ~~~~~~~~~~~~~~~~
