@@ -593,14 +593,14 @@ and 1.3, which rebuild them.
        the final stage's SPEF and the sign-off SDC, at the accumulator
        registers' data inputs; the specification says which extraction
        differs on which nets
-     - ``make accumulator-sta`` on both parts, release run
+     - ``make accumulator-sta`` on both parts, runs 37 and 38
    * - R2
      - The synchronizers' resolution time at 833 ps was never measured (G11)
      - low
      - Every two-flop synchronizer's settling time is reported at 833 ps,
        941 ps and in the derivative; no MTBF is computed without a source
        for the flop's time constant
-     - ``make sync-resolution`` on both parts, release run
+     - ``make sync-resolution`` on both parts, runs 37 and 38
    * - D1
      - The routing stage runs global and detailed routing in one session, so
        the congestion map is seen only after the detailed router
@@ -610,7 +610,7 @@ and 1.3, which rebuild them.
        and the keep-out and fails on an edge that may be over its tracks (a
        report with one must fail it)
      - ``make PART=chest_l2 groute congestion-check congestion-check-bad``
-       on each derivative layout before its detailed routing
+       on run 36's layout before its detailed routing
    * - D2
      - The renamed views had no script, no read-back and no comparison, and
        the part's sign-off target named targets that did not exist
@@ -618,14 +618,15 @@ and 1.3, which rebuild them.
      - Renaming, read-back by the consuming tools and the comparison with the
        signed-off layout, with two bad copies; the first whole sign-off
        writes the record
-     - ``make handoff handoff-compare handoff-compare-bad``, release run
+     - ``make handoff handoff-compare handoff-compare-bad handoff-readback``,
+       runs 37 and 38
    * - D3
      - The accumulator figure came from the layout SDC, whose endpoints
        include the scan-enable pins, and the router's extraction
      - medium
      - The timer times the data inputs with the final SPEF and
        ``chest_func.sdc``, and fails on a negative slack or on no register
-     - ``make accumulator-sta`` and its bad case, release run
+     - ``make accumulator-sta`` and its bad case, runs 37 and 38
    * - D4
      - The part's settings file was exported only for ``chest_l2``, so a
        release 2.0 sub-make called from it would inherit the derivative's
@@ -633,7 +634,7 @@ and 1.3, which rebuild them.
      - medium
      - Each part exports its own settings file; the release run rebuilds
        release 2.0 and holds it to run 34 by hash
-     - ``make signoff`` on a clean clone (``release20-check``)
+     - ``make signoff`` on a clean clone (``release20-check``), run 38
    * - D5
      - The power goals did not follow their stated rule (the SRAM row was the
        expected value), and the margins were misstated
@@ -641,18 +642,18 @@ and 1.3, which rebuild them.
      - The SRAM goal is 32.82 mW and the power goal 66.3 mW, the same energy
        for the workload's two slots in every group; margins restated; energy a
        slot defined once as power times slot time
-     - Sign-off's goals on ``signoff/chest_l2.toml``, release run
+     - Sign-off's goals on ``signoff/chest_l2.toml``, runs 37 and 38
    * - D6
      - CI had no time budget with the derivative added
      - medium
      - The plan gives the budget, and every CI run is timed and recorded
-     - ``.ci/run`` on a clean clone, timed
+     - ``.ci/run`` on a clean clone, 17.0 minutes (run 37)
    * - D7
      - The cell-area figures mixed the SRAMs' Liberty and LEF areas
      - low
      - Corrected to 8,057 and 10,391 um2 of synthesized cells, ratio 1.221,
        12,682 um2 expected against the 13,400 um2 goal
-     - Sign-off's ``cell_area_um2``, release run
+     - Sign-off's ``cell_area_um2``, 12,015 um2 (run 37)
    * - D8
      - The low-density zone was centred on the core, not on the middle SRAM
        pair, and nothing showed where the lanes, the weight bank and the
@@ -661,7 +662,7 @@ and 1.3, which rebuild them.
      - For the derivative the zone stands under the PT-RS and weight SRAMs;
        ``make unit-placement`` requires the weight bank and the accumulator
        between the lanes (a copy with the lanes swapped must fail it)
-     - ``make unit-placement unit-placement-bad`` in CI
+     - ``make unit-placement unit-placement-bad`` in CI and run 36
    * - D9
      - The die-area goal is not in the locked limits, and the final
        utilization used another definition than the floorplan's
@@ -669,14 +670,14 @@ and 1.3, which rebuild them.
      - The goal stays in ``signoff/chest_l2.toml``, where the derivative's
        outline belongs, fixed at the first floorplan; the final utilization
        is measured by the floorplan check's rule on the final DEF
-     - ``make check-floorplan-final``, release run
+     - ``make check-floorplan-final``, 54.9% (run 37)
    * - D10
      - The grid's argument compared the whole power with the sizing case,
        although the cells take 20 to 32% more than in that case
      - low
      - Restated by the cells' current per area, 0.67 to 0.73% expected
        against the block's 1% share
-     - Sign-off's ir group, release run
+     - Sign-off's ir group, 0.44% (run 37)
    * - D11
      - A fifth of 941 ps is 188.2 ps, and the scan ports get 188 ps
      - low

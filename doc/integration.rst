@@ -2,7 +2,9 @@ Integration notes
 =================
 
 Dioptase-CHEST is handed to the modem top as one hard macro, and the modem
-places four copies, one for each component carrier. This page gives what the
+places four copies, one for each component carrier. It comes in two parts:
+release 2.0's one-lane ``chest`` and the two-lane ``chest_l2`` (Two-lane part
+``chest_l2``). This page gives what the
 top needs to place, connect, power, time and test a copy. The ports and
 registers are specified in the interface description (``doc/interface.rst``),
 and the algorithm in the specification.
@@ -442,6 +444,125 @@ within 35.2 um of every cell of one complete group, inside the rule of 40 um,
 and the 76 spare flops are on no scan chain. A metal-only fix keeps the
 outline, the pins and the base layers, and comes with new views.
 
+Two-lane part ``chest_l2``
+--------------------------
+
+``chest_l2`` is the same function with two datapath lanes, in an outline of
+its own, signed off at 941 ps only (``signoff/chest_l2.toml``, runs 37 and
+38). A slot takes 50,128 cycles (47.2 us) in place of 96,240, so its
+estimates reach the stages after the estimator 43 us earlier in each 125 us
+slot. The ports, registers, ``ID`` (0x43480003), port budgets and resets are
+those of the sections above, and everything in this section that differs is
+given here. One modem library can hold both macros, since every view names
+the derivative ``chest_l2``.
+
+Views
+~~~~~
+
+``make PART=chest_l2 views handoff`` writes the views of the routed block
+into ``build/l2/views/`` under the layout's own name ``chest`` and then the
+hand-off set into ``build/l2/handoff/``, renamed: ``chest_l2.gds`` (top cell
+``chest_l2``), ``chest_l2.lef`` (``MACRO chest_l2``), ``chest_l2_ss.lib``,
+``chest_l2_tt.lib`` and ``chest_l2_ff.lib`` (library ``chest_l2_ss`` and so
+on, cell ``chest_l2``), ``chest_l2.v`` (module ``chest_l2``), ``chest_l2.spef``
+(``*DESIGN "chest_l2"``), ``chest_l2_func.sdc`` and ``chest_l2_shift.sdc``.
+Nothing but these names changes. ``make handoff-compare`` compares the
+renamed set with the signed-off layout, and ``make handoff-readback`` reads
+each view once in its tool::
+
+    lef pins: 223 pins against the DEF's 223 (2 supply, 441 shapes) by direction, use, layer and shape: ok
+    netlist instances: 78800 by name and cell against 6_final.v's 85634 less 6834 fill and tap cells: ok
+    compare_views: PASS, 40 comparisons
+    readback layout: chest_l2 319.68 x 159.84 um, 221 signal pins, 221 on u_chest_l2 in chest_l2_top
+    readback timing func: worst setup slack +28.9 ps at SS, worst hold slack +10.5 ps at FF
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+====================  ====================================================
+item                  value
+====================  ====================================================
+outline               319.68 x 159.84 um (51,097.7 um2)
+keep-out              20 x 20 um, from (299.68, 139.84) to (319.68, 159.84)
+obstructions          M1 to M8 over the whole outline but the keep-out
+orientations          N and FS, as for ``chest`` (``SYMMETRY X``)
+utilization           53.3% at the floorplan, 54.9% finished
+====================  ====================================================
+
+The pins keep release 2.0's edges, layers, sizes and order. Each pin's place
+along its edge is release 2.0's multiplied by 1.0571, the ratio of the two
+outlines, and moved to the nearest track. The tone pins span y = 29.0 to
+130.5 um of the west edge, the estimate pins y = 16.9 to 40.5 um of the east
+edge, and the register port x = 135.4 to 154.2 um of the south edge, inside
+its middle third. A top that routes to ``chest`` therefore reaches the same
+pins in the same order, further apart by 5.7%. The exact places are in
+``chest_l2.lef``.
+
+Power
+~~~~~
+
+The supply pins are M9 straps of 0.8 um every 2.7 um, as for ``chest``: 116
+shapes of ``VDD`` and 117 of ``VSS``. The top feeds every strap at least every
+50 um along its length.
+
+===================================  ====================  ====================
+figure (TT workload, 941 ps)         ``chest``, run 34     ``chest_l2``, run 37
+===================================  ====================  ====================
+power                                35.45 mW              38.45 mW
+logic power (clock, registers,       17.90 mW              20.24 mW
+other cells)
+energy a slot, power times slot      3.21 uJ               1.81 uJ
+static IR drop inside the block      0.47%                 0.44% (3.06 mV)
+===================================  ====================  ====================
+
+The SRAMs' power is an estimate in both parts, most of it the fixed figure of
+the drop analysis.
+
+Clocks, budgets and hold
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets are those of the 1.0625 GHz part in Port budgets, with the
+scan ports at 188 ps in functional mode. The hand-off SDCs count them from the
+derivative's own clock arrival with the driver model, 297.9 ps at SS and
+174.5 ps at FF for ``clk`` and 115.6 and 63.9 ps for ``reg_clk``, so the tone
+inputs get ``-max 677.9`` and ``-min 174.5``, and the estimate outputs
+``-max 127.1``. The Liberty headers give the insertion delay of ``clk`` as
+289.1, 213.1 and 170.4 ps at SS, TT and FF. The read-back meets hold with
++10.5 ps in functional mode and +12.4 ps in shift mode, and the
+synchronizers leave at least 723 ps to settle at 941 ps.
+
+Demapper and estimate receiver
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two-lane column of the interface description applies: 46,168 cycles
+(43.5 us) from a slot's last tone to the next slot's first, in which the
+demapper must hold 5 symbols or 3,366 beats. With ``est_ready`` high a beat
+leaves every cycle, so the estimate receiver must take one beat a cycle for
+the whole output pass, 44,352 cycles, and not only at its peak.
+
+Test
+~~~~
+
+=========  ==========  ==========  ================
+chain      clock       flops       data
+=========  ==========  ==========  ================
+0          clk         1,687       inverted
+1, 2       clk         1,688       not inverted
+3          clk         1,687       inverted
+4, 5, 6    clk         1,688       not inverted
+7          reg_clk     89          inverted
+=========  ==========  ==========  ================
+
+The chains hold 11,903 flops, and 80 spare flops stand off them. A load of the
+longest chain takes 1,688 cycles (16.9 us at 100 MHz). The test pins and
+shift mode are as for ``chest``.
+
+Spare cells
+~~~~~~~~~~~
+
+40 groups of the same 22 cells (880 cells, 119.0 um2), all complete and
+unused, every point of the logic area within 37.9 um of one of them.
+
 What was not checked
 --------------------
 
@@ -451,7 +572,9 @@ What was not checked
   of the Liberty models ends or starts at an SRAM.
 * The read-back was not run at TT, crosstalk was not analysed, and the
   models' arcs were not compared with the netlist.
-* The resolution time of the synchronizers at 833 ps, which is 108 ps shorter
-  than at 941 ps, was not measured.
+* No MTBF of the synchronizers was computed, since the kit documents no
+  resolution time constant for its flops. The time left to settle is in
+  the specification (Synchronizer settling time): at least 634 ps at
+  833 ps and 723 ps in ``chest_l2``.
 * The GDS was not compared with the abstract, and the abstract carries no
   antenna data.
