@@ -9,7 +9,8 @@ of tracks that the layer adjustment holds back; from run 10 on none is over its
 physical tracks. DRC counts the markers that the sign-off deck judges, or the
 detailed router's violations where no deck ran. Area is the standard-cell area
 without the SRAMs. Runs 1 to 8 are at two lanes, runs 9 on at one. Runs 30
-on are release 2.0, the 1.2 GHz grade, with slacks at 833 ps.
+to 35 are release 2.0, the 1.2 GHz grade, with slacks at 833 ps. Runs 36 on
+are release 3.0's two-lane derivative ``chest_l2`` at 941 ps.
 
 .. list-table::
    :header-rows: 1
@@ -338,3 +339,30 @@ on are release 2.0, the 1.2 GHz grade, with slacks at 833 ps.
      - 0
      - 9,834
      - `release check <35_release_check.rst>`_
+   * - 36
+     - ``chest_l2``, first layout to GDS, with a look at global routing
+     - +28.6 (flow, final SPEF)
+     - 0
+     - +8.3
+     - 3 edges into the reserve
+     - 0 (router)
+     - about 12,015
+     - `two-lane layout <36_two_lane_layout.rst>`_
+   * - 37
+     - ``chest_l2`` signed off whole, PASS with ``--record``
+     - sign-off +36.0
+     - 0
+     - sign-off +8.4
+     - 3 edges into the reserve
+     - 0
+     - 12,015
+     - `two-lane sign-off <37_two_lane_signoff.rst>`_
+   * - 38
+     - release 3.0 from a clean clone, ``make signoff``, release 2.0 held by hash, ``chest_l2`` PASS with ``--record``
+     - sign-off +36.0
+     - 0
+     - sign-off +8.4
+     - 3 edges into the reserve
+     - 0
+     - 12,015
+     - `release 3.0 <38_release_3_0.rst>`_
