@@ -366,3 +366,12 @@ are release 3.0's two-lane derivative ``chest_l2`` at 941 ps.
      - 0
      - 12,015
      - `release 3.0 <38_release_3_0.rst>`_
+   * - 39
+     - release 2.0's two bins from release 3.0's sources, ``make signoff-r20``, PASS at 833 ps and 941 ps with the record compared
+     - sign-off +27.3 (833 ps), +135.3 (941 ps)
+     - 0
+     - sign-off +7.0
+     - 10 edges into the reserve
+     - 0
+     - 9,834
+     - `release 2.0 check <39_release_2_0_check.rst>`_

@@ -117,7 +117,9 @@ release 3.0: `make final` rebuilds it, and the release run holds its DEF and
 routed netlist to run 34's by SHA-256 (`release20/final.sha256`), so every
 figure below stands. `make signoff-r20` signs off its two bins from this
 commit, with release 1.3's layout rebuilt from its own commit as the
-reference of its frozen check. Its targets, from run 34 (commit 7cf4660):
+reference of its frozen check; run 39 did so from a clean clone and passed
+both, with run 34's record compared (18 of 18 each). Its targets, from run 34
+(commit 7cf4660):
 
 | target | limit | 1.2 GHz grade, 833 ps | 1.0625 GHz part, 941 ps | source |
 |---|---|---|---|---|
@@ -232,7 +234,8 @@ Closed:
   signed-off layout and read back once each
 - the accumulator loop and the synchronizers timed from the final SPEF with
   the sign-off SDC, for both parts (R1, R2)
-- release 2.0's layout equal to run 34's by hash at this commit
+- release 2.0's layout equal to run 34's by hash at this commit, and both
+  bins signed off again from it with run 34's record compared (run 39)
 - equivalence: sign-off proves the outputs, every register's clock and reset
   and every SRAM input, and rests the next states of some arithmetic
   registers on random runs; the project's own equivalence job (`tools/`)
@@ -294,8 +297,9 @@ the placed netlist with the RTL, sign-off's early run on the placed DEF for
 both bins, the project's own checks, among them the workload and fullscale
 runs at the lane count that is not built, and then the same flow and checks
 for `chest_l2` with its pin order against release 2.0's placed DEF and its
-unit placement. It needs nothing beyond the checkout and took 17.0 minutes
-on a clean clone (run 37).
+unit placement. It needs nothing beyond the checkout and took 17.0 and 20.1
+minutes on clean clones, each with a release run beside it (runs 37 and
+39).
 
 `PART=chest_l2` on any layout target builds the derivative in `build/l2/`;
 without it the target is release 2.0's in `build/flow/`.
