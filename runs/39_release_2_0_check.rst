@@ -37,3 +37,5 @@ itself.
 
 CI (``.ci/run`` on a clean clone of commit 75761a4, empty HOME) passed in
 1,206 s (20.1 minutes), with this run beside it.
+CI on a clean clone of commit 9743f24, with nothing else running, passed in
+886 s (14.8 minutes).

@@ -297,9 +297,9 @@ the placed netlist with the RTL, sign-off's early run on the placed DEF for
 both bins, the project's own checks, among them the workload and fullscale
 runs at the lane count that is not built, and then the same flow and checks
 for `chest_l2` with its pin order against release 2.0's placed DEF and its
-unit placement. It needs nothing beyond the checkout and took 17.0 and 20.1
-minutes on clean clones, each with a release run beside it (runs 37 and
-39).
+unit placement. It needs nothing beyond the checkout and took 14.8 minutes
+on a clean clone of commit 9743f24 with nothing else running, and 17.0 and
+20.1 minutes with a release run beside it (runs 37 and 39).
 
 `PART=chest_l2` on any layout target builds the derivative in `build/l2/`;
 without it the target is release 2.0's in `build/flow/`.
