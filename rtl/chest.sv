@@ -423,6 +423,7 @@ module chest
   ) u_wiener (
     .clk(clk_wiener),
     .filter_pass(filter_pass),
+    .dmrs_enable(dmrs_enable),
     .dmrs_read_data(dmrs_read_data),
     .frequency_weights(frequency_weights),
     .select_offset(select_offset),

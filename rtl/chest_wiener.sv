@@ -12,7 +12,8 @@ module chest_wiener
   input  logic clk,
   input  logic filter_pass,
 
-  // DM-RS SRAM read data, index layer * 4 + chain * 2 + DM-RS symbol
+  // DM-RS SRAM requests and read data, index layer * 4 + chain * 2 + DM-RS symbol
+  input  logic [7:0] dmrs_enable,
   input  logic [7:0][127:0] dmrs_read_data,
   input  logic [359:0] frequency_weights,
 
@@ -36,6 +37,36 @@ module chest_wiener
 
   localparam int WINDOWS = 2 / LANES;
 
+  // read data loaded on the last edge, by layer
+  // A request's data enters the wrapper's read register on the third edge
+  // after it, so a three-stage copy of the requests marks each edge that may
+  // have changed a layer's read data (a write only adds a needless load). The
+  // copy runs on the unit clock, which is open through the filter and output
+  // passes and so for the three edges after every read.
+  logic [1:0][2:0] read_stage;
+  logic [1:0] read_landed;
+
+  always_ff @(posedge clk) begin
+    for (int layer = 0; layer < 2; layer++) begin
+      read_stage[layer] <= {read_stage[layer][1:0], |dmrs_enable[4 * layer +: 4]};
+    end
+  end
+
+  for (genvar layer = 0; layer < 2; layer++) begin : g_landed
+    assign read_landed[layer] = read_stage[layer][2];
+  end
+
+  // selection of the last edge
+  logic last_chain;
+  logic last_window_chain;
+  logic last_layer;
+
+  always_ff @(posedge clk) begin
+    last_chain <= select_chain;
+    last_window_chain <= window_chain;
+    last_layer <= select_layer;
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic signed [9:0] tap_weight [4];
     logic layer;
@@ -50,11 +81,48 @@ module chest_wiener
       end
     end
 
+    // tap load enable
+    // The taps load only on edges where the points they see may have changed,
+    // so they hold the same values in every cycle as when they loaded on each
+    // edge. The low half of the points changes with a window load, a switch
+    // between window and read word, or new read data while it shows the read
+    // word, but not on the switch back after a crossing item, whose window
+    // load took the word it showed. The high half, always the read word, is
+    // seen at offsets 1 to 3.
+    logic [1:0] last_offset;
+    logic last_from_read;
+    logic last_window_load;
+    logic read_changed;
+    logic low_changed;
+    logic tap_load;
+
+    always_ff @(posedge clk) begin
+      last_offset <= select_offset[lane];
+      last_from_read <= select_from_read[lane];
+      last_window_load <= window_load[lane];
+    end
+
+    assign read_changed = select_chain != last_chain || read_landed[layer];
+
+    always_comb begin
+      if (select_from_read[lane]) begin
+        low_changed = !last_from_read || read_changed;
+      end else if (last_from_read) begin
+        low_changed = !last_window_load || last_window_chain != last_chain;
+      end else begin
+        low_changed = last_window_load;
+      end
+    end
+
+    assign tap_load = (LANES == 1 && select_layer != last_layer) || select_offset[lane] != last_offset || low_changed
+                      || (select_offset[lane] != '0 && read_changed);
+
     for (genvar dmrs = 0; dmrs < 2; dmrs++) begin : g_dmrs
       logic [127:0] read_select;
       logic [127:0] read_window;
       logic [127:0] window [WINDOWS];
       logic [255:0] points;
+      logic signed [15:0] tap_next [4][2];
       logic signed [15:0] tap_value [4][2];
       logic signed [26:0] pair_sum [2][2];
 
@@ -71,11 +139,23 @@ module chest_wiener
       assign points = {read_select, select_from_read[lane] ? read_select : window[window_index]};
 
       // taps, [tap][part]
-      always_ff @(posedge clk) begin
+      always_comb begin
         for (int tap = 0; tap < 4; tap++) begin
           for (int part = 0; part < 2; part++) begin
-            tap_value[tap][part] <= points[32 * (int'(select_offset[lane]) + tap) + 16 * part +: 16];
+            tap_next[tap][part] = points[32 * (int'(select_offset[lane]) + tap) + 16 * part +: 16];
           end
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (tap_load) begin
+          tap_value <= tap_next;
+        end
+      end
+
+      for (genvar tap = 0; tap < 4; tap++) begin : g_held
+        for (genvar part = 0; part < 2; part++) begin : g_part
+          taps_held: assert property (@(posedge clk) !tap_load |-> tap_next[tap][part] === tap_value[tap][part]);
         end
       end
 
