@@ -404,3 +404,31 @@ power-stage-bad: $(STAGE_POWER_OUT)/rtl.f $(STAGE_POWER_OUT)/windows.txt $(STAGE
 	$(call stage_power_fails,$(STAGE_POWER_BAD)/missing.odb,$(STAGE_POWER_BAD)/held.vcd,$(STAGE_POWER_BAD)/missing_power.log,FAIL missing)
 	@rm -f $(STAGE_POWER_BAD)/held.vcd
 	@echo "$@: failed as expected"
+
+# two layouts side by side
+# Sign-off's per-instance power of two layouts by unit and kind, with cells,
+# drive, SLVT count, output wire capacitance and output toggles a cycle. Each
+# layout is LABEL, instance table, routed netlist, TT SPEF and sign-off's
+# activity script.
+.PHONY: power-compare power-compare-bad
+POWER_COMPARE ?=
+POWER_COMPARE_OUT ?= $(POWER_OUT)/compare.txt
+
+power-compare: power/compare_power.py power/power_breakdown.py
+	@test -n "$(POWER_COMPARE)" || { echo "$@: POWER_COMPARE names no layouts"; exit 1; }
+	@mkdir -p $(dir $(POWER_COMPARE_OUT))
+	@python3 power/compare_power.py $(foreach layout,$(POWER_COMPARE),--layout $(subst :, ,$(layout))) \
+		$(addprefix --liberty ,$(POWER_LIBERTY)) > $(POWER_COMPARE_OUT) || { cat $(POWER_COMPARE_OUT); exit 1; }
+	@cat $(POWER_COMPARE_OUT)
+
+# A netlist with a cell of no library must fail the comparison.
+power-compare-bad: power/compare_power.py
+	@mkdir -p $(POWER_BAD)
+	@case=tests/cases/power/unknown_cell; \
+	if python3 power/compare_power.py --layout bad $$case.tsv $$case.v none none --layout bad $$case.tsv $$case.v none none \
+			$(addprefix --liberty ,$(POWER_LIBERTY)) > $(POWER_BAD)/compare.txt; then \
+		echo "$@: the comparison passed a bad input"; exit 1; \
+	fi
+	@grep "^power comparison: FAIL" $(POWER_BAD)/compare.txt \
+		|| { cat $(POWER_BAD)/compare.txt; echo "$@: the comparison stopped without a verdict"; exit 1; }
+	@echo "$@: failed as expected"
