@@ -87,3 +87,40 @@ gate-check-bad: $(L2_PACKAGE)
 	@head -4 $(GATE_BAD)/compare.txt
 	@rm $(GATE_BAD)/built.vcd $(GATE_BAD)/open.vcd
 	@echo "$@: failed as expected"
+
+# value of every unit gate over the slot period
+GATE_VALUE_SCRIPT ?= power/gate_value.py
+GATE_VALUE_LISTS := power/unit_gates.txt power/datapath_gates.txt
+GATE_VALUE := $(GATE_BUILD)/value
+GATE_VALUE_BAD_LIST ?= tests/cases/gates/no_registers.txt
+gate_value_report = python3 $(GATE_VALUE_SCRIPT) report --gates $(1) --trace $(2) \
+	--workload $(POWER_SIGNOFF)/power/instances.tsv --idle $(POWER_OUT)/idle_$(POWER_PERIOD).tsv \
+	--idle-clock $(POWER_OUT)/idle_$(POWER_PERIOD)_clock.tsv --netlist $(POWER_NETLIST) $(addprefix --liberty ,$(POWER_LIBERTY))
+
+.PHONY: gate-value gate-value-bad
+
+$(GATE_VALUE)/workload.vcd: $(L2_PACKAGE) $(GATE_VALUE_SCRIPT) $(GATE_VALUE_LISTS)
+	@mkdir -p $(@D)
+	@python3 $(GATE_VALUE_SCRIPT) wrapper $(@D)/chest_gate_value_tb.sv --gates $(GATE_VALUE_LISTS) --scopes $(GATE_LIST)
+	@printf '%s\n' $(GATE_RTL) $(GATE_BENCH) $(@D)/chest_gate_value_tb.sv > $(@D)/sources.f
+	$(call bench_passes,$(@D)/sources.f,chest_gate_value_tb,$(@D)/workload.log,$(call gate_plusargs,workload) \
+		+period_ns=$(GATE_PERIOD_NS) $(simulation_trace_arrays) +gate_trace=$@,^BENCH PASS)
+
+gate-value: $(GATE_VALUE)/workload.vcd
+	@$(call gate_value_report,$(GATE_VALUE_LISTS),$<) > $(GATE_VALUE)/report.txt || { cat $(GATE_VALUE)/report.txt; exit 1; }
+	@cat $(GATE_VALUE)/report.txt
+
+# An SRAM wrapper's macro gate has no registers behind it, and an empty trace
+# holds no clk edge: both must fail.
+gate-value-bad: $(GATE_VALUE)/workload.vcd
+	@: > $(GATE_VALUE)/empty.vcd
+	@for fault in "$(GATE_VALUE_BAD_LIST) $<|no registers found" \
+			"$(GATE_VALUE_LISTS) $(GATE_VALUE)/empty.vcd|is missing or empty"; do \
+		inputs=$${fault%|*}; verdict=$${fault#*|}; \
+		if $(call gate_value_report,$${inputs% *},$${inputs##* }) > $(GATE_VALUE)/bad.txt; then \
+			echo "$@: the gate value passed a bad input"; exit 1; \
+		fi; \
+		grep "^gate value: FAIL .*$$verdict" $(GATE_VALUE)/bad.txt \
+			|| { cat $(GATE_VALUE)/bad.txt; echo "$@: the gate value stopped without a verdict"; exit 1; }; \
+	done
+	@echo "$@: failed as expected"
