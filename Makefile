@@ -384,6 +384,33 @@ $(REL30_LAYOUT)/6_final.def $(REL30_LAYOUT)/6_final.v: $(REL30_LAYOUT)/6_final.g
 $(REL30_LEF): $(REL30_LAYOUT)/6_final.gds
 	$(rel30_make) PART=chest_l2 handoff > ../views.log 2>&1 || { tail -20 $(REL30)/views.log; exit 1; }
 
+# release 3.1, the layout that release 3.2 replaces
+# Taken from the clone's history like release 3.0, built by its own make and
+# held to run 42's DEF and routed netlist by hash.
+REL31 := build/rel31
+REL31_SRC := $(REL31)/src
+REL31_LAYOUT := $(REL31_SRC)/build/l2
+REL31_COMMIT = $(shell cat release31/commit)
+rel31_make = cd $(REL31_SRC) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL GIT_DIR=$(GIT_DIR_ABSOLUTE) make
+
+.PHONY: release31
+release31: $(REL31_LAYOUT)/6_final.gds
+
+$(REL31)/stamps/source.sum: release31/commit FORCE
+	$(content_stamp)
+
+$(REL31_SRC)/Makefile: $(REL31)/stamps/source.sum
+	git cat-file -e $(REL31_COMMIT)^{commit} || { echo "$@: commit $(REL31_COMMIT) is not in this clone's history"; exit 1; }
+	rm -rf $(REL31_SRC)
+	@mkdir -p $(REL31_SRC)
+	git archive $(REL31_COMMIT) | tar -x -C $(REL31_SRC)
+	touch $@
+
+$(REL31_LAYOUT)/6_final.gds: $(REL31_SRC)/Makefile
+	$(rel31_make) PART=chest_l2 final > ../make.log 2>&1 || { tail -20 $(REL31)/make.log; exit 1; }
+	cd $(REL31_SRC) && sha256sum --check --strict $(CURDIR)/release31/final.sha256
+$(REL31_LAYOUT)/6_final.def $(REL31_LAYOUT)/6_final.v: $(REL31_LAYOUT)/6_final.gds ;
+
 # continuous integration
 # Sign-off's source checks of both parts, the model's self-test, each part's
 # flow through global placement with its checks, and the project's own netlist
@@ -524,7 +551,7 @@ congestion-check-bad:
 SIGNOFF_L2_OUT ?= build/signoff/chest_l2
 
 signoff:
-	$(MAKE) release30 release20-rebuild
+	$(MAKE) release30 release20-rebuild release31
 	$(MAKE) PART=chest_l2 signoff-l2
 
 signoff-r20: $(REL30_SRC)/Makefile
@@ -613,4 +640,5 @@ include scripts/timing_notes.mk
 include scripts/handoff.mk
 include scripts/hold_cause.mk
 include power/gates.mk
+include power/loads.mk
 include power/power.mk

@@ -47,3 +47,15 @@ max = 18.0
 [[goal]]
 figure = "cell_area_um2"
 max = 10387
+
+# load-count bench
+# The locked bench's workload and sweep again, with the open edges of every
+# kit clock gate counted slot by slot against the one-lane table. It lets the
+# mutant check see an enable whose only effect is the clock a gate passes.
+[[extra_bench]]
+top = "chest_loads_tb"
+files = ["tb/models/fakeram_256x128.v", "tb/models/fakeram7_256x256.v", "tb/models/fakeram_256x64.v",
+         "tb/chest_tb.sv", "power/chest_loads_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload +loads_table=tests/cases/loads/counts_l1.txt",
+            "+test=sweep_stalls +seed=2 +loads_table=tests/cases/loads/counts_l1.txt"]
