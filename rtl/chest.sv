@@ -136,6 +136,12 @@ module chest
   logic select_chain;
   logic window_chain;
   logic select_layer;
+  logic [1:0] hold_taps;
+  logic [1:0] hold_sums;
+  logic [1:0] hold_filtered;
+  logic [1:0] hold_operands;
+  logic [1:0] hold_products;
+  logic [1:0] hold_derotated;
   logic joint;
   logic tone_odd;
   logic hold_load;
@@ -306,6 +312,7 @@ module chest
     .scan_en(scan_en),
     .intake_done(intake_done),
     .weights_valid(weights_valid),
+    .time_weights(time_weights),
     .dmrs0(active_dmrs0),
     .dmrs1(active_dmrs1),
     .ptrs_offset(active_ptrs_offset),
@@ -335,6 +342,9 @@ module chest
     .select_chain(select_chain),
     .window_chain(window_chain),
     .select_layer(select_layer),
+    .hold_taps(hold_taps),
+    .hold_sums(hold_sums),
+    .hold_filtered(hold_filtered),
     .joint(joint),
     .tone_odd(tone_odd),
     .hold_load(hold_load),
@@ -343,6 +353,9 @@ module chest
     .weight_symbol(weight_symbol),
     .fixed_weights(fixed_weights),
     .phase_load(phase_load),
+    .hold_operands(hold_operands),
+    .hold_products(hold_products),
+    .hold_derotated(hold_derotated),
     .raw_load(raw_load),
     .pilot_tone(pilot_tone),
     .pilot_layer(pilot_layer),
@@ -422,6 +435,8 @@ module chest
     .LANES(LANES)
   ) u_wiener (
     .clk(clk_wiener),
+    .reset(reset),
+    .scan_en(scan_en),
     .filter_pass(filter_pass),
     .dmrs_enable(dmrs_enable),
     .dmrs_read_data(dmrs_read_data),
@@ -433,6 +448,9 @@ module chest
     .select_chain(select_chain),
     .window_chain(window_chain),
     .select_layer(select_layer),
+    .hold_taps(hold_taps),
+    .hold_sums(hold_sums),
+    .hold_filtered(hold_filtered),
     .filtered(filtered),
     .filter_write_data(filter_write_data)
   );
@@ -441,6 +459,7 @@ module chest
     .LANES(LANES)
   ) u_derotator (
     .clk(clk_derotator),
+    .reset(reset),
     .joint(joint),
     .filtered(filtered),
     .ptrs_read_data(ptrs_read_data),
@@ -448,6 +467,10 @@ module chest
     .hold_load(hold_load),
     .chain(derotate_chain),
     .layer(derotate_layer),
+    .hold_filtered(hold_filtered),
+    .hold_operands(hold_operands),
+    .hold_products(hold_products),
+    .hold_derotated(hold_derotated),
     .rotation_load(rotation_load),
     .rotation_value(rotation_value),
     .rotation(rotation),
@@ -463,6 +486,7 @@ module chest
     .time_weights(time_weights),
     .weight_symbol(weight_symbol),
     .fixed_weights(fixed_weights),
+    .hold_derotated(hold_derotated),
     .phase_load(phase_load),
     .cordic_rotation(cordic_rotation),
     .pilot(pilot),

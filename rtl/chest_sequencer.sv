@@ -18,6 +18,7 @@ module chest_sequencer
   // slot settings and intake writes
   input  logic intake_done,
   input  logic weights_valid,
+  input  logic [SYMBOLS*20-1:0] time_weights,
   input  logic [3:0] dmrs0,
   input  logic [3:0] dmrs1,
   input  logic [2:0] ptrs_offset,
@@ -44,7 +45,7 @@ module chest_sequencer
   output logic gate_phase_estimator,
   output logic gate_rotation,
 
-  // Wiener filter, stage 3
+  // Wiener filter, stages 3 to 5
   output logic filter_pass,
   output logic [LANES-1:0][1:0] select_offset,
   output logic [LANES-1:0][3:0] select_row,
@@ -53,8 +54,11 @@ module chest_sequencer
   output logic select_chain,
   output logic window_chain,
   output logic select_layer,
+  output logic [1:0] hold_taps,
+  output logic [1:0] hold_sums,
+  output logic [1:0] hold_filtered,
 
-  // derotator, stage 6, and time interpolator, stages 8 and 10
+  // derotator, stages 6 to 8, and time interpolator, stages 8 and 10
   output logic joint,
   output logic tone_odd,
   output logic hold_load,
@@ -63,6 +67,9 @@ module chest_sequencer
   output logic [3:0] weight_symbol,
   output logic fixed_weights,
   output logic phase_load,
+  output logic [1:0] hold_operands,
+  output logic [1:0] hold_products,
+  output logic [1:0] hold_derotated,
 
   // phase estimator
   output logic raw_load,
@@ -248,6 +255,11 @@ module chest_sequencer
   logic [3:0][LANES-1:0] tag_cross;
   logic [3:0] tag_filter_load;
   logic [3:0] tag_window_chain;
+  logic [8:3][1:0] tag_hold;
+
+  // DM-RS symbols whose time weight is zero, by symbol
+  logic [15:0][1:0] weight_zero;
+  logic [1:0] hold_next;
 
   // filter-pass writes at stage 6
   logic filter_write;
@@ -677,6 +689,7 @@ module chest_sequencer
       tag_valid <= '0;
       tag_cross <= '0;
       tag_filter_load <= '0;
+      tag_hold <= '0;
     end else begin
       dmrs_read <= read_next;
       ptrs_read <= ptrs_read_next;
@@ -684,6 +697,7 @@ module chest_sequencer
       tag_valid <= {tag_valid[12:3], joint ? insert_valid : tag_valid[2], tag_valid[1:0], valid_next};
       tag_cross <= {tag_cross[2:0], cross_next};
       tag_filter_load <= {tag_filter_load[2:0], filter_load_next};
+      tag_hold <= {tag_hold[7:3], hold_next};
     end
   end
 
@@ -700,6 +714,23 @@ module chest_sequencer
     tag_row <= {tag_row[2:0], row_next};
     tag_window_chain <= {tag_window_chain[2:0], window_chain_next};
   end
+
+  // held DM-RS symbols
+  // An output-pass item whose symbol gives a DM-RS symbol zero weight leaves
+  // that symbol's registers, from the Wiener taps to the derotated value, as
+  // they are. The flag is found at stage 2 and travels with the item from
+  // stage 3 on. The drain's items (symbol 14) hold nothing, so that no held
+  // value is in flight when the unit gates close after the pass.
+  always_comb begin
+    weight_zero = '0;
+    for (int symbol = 0; symbol < SYMBOLS; symbol++) begin
+      for (int dmrs = 0; dmrs < 2; dmrs++) begin
+        weight_zero[symbol][dmrs] = time_weights[20 * symbol + 10 * dmrs +: 10] == '0;
+      end
+    end
+  end
+
+  assign hold_next = phase == OUTPUT ? weight_zero[tag_symbol[2]] : 2'b00;
 
   // SRAM ports
   assign filter_write = phase == FILTER && tag_valid[6] && tag_tone[6][0] && (LANES == 2 || tag_layer[6]);
@@ -734,7 +765,7 @@ module chest_sequencer
                           && {dmrs_read, ptrs_read, raw_pipe, tag_valid, tag_cross, tag_filter_load} == '0
                           && {dmrs_read_address, ptrs_read_address} == '0
                           && {tag_chain, tag_first, tag_last, tag_symbol, tag_tone, tag_offset, tag_row, tag_window_chain} == '0
-                          && tag_layer == {14{layer}}
+                          && tag_layer == {14{layer}} && tag_hold == '0
                           && {gate_wiener, gate_derotator, gate_time_interp, gate_phase_estimator, gate_rotation} == '0
                           && !trace_product_last && trace_rotation_load == update_written);
 
@@ -748,6 +779,9 @@ module chest_sequencer
   assign select_chain = tag_chain[3];
   assign window_chain = tag_window_chain[3];
   assign select_layer = tag_layer[3];
+  assign hold_taps = tag_hold[3];
+  assign hold_sums = tag_hold[4];
+  assign hold_filtered = tag_hold[5];
 
   assign tone_odd = tag_tone[6][0];
   assign hold_load = joint && tag_valid[6] && !tag_tone[6][0];
@@ -756,6 +790,9 @@ module chest_sequencer
   assign weight_symbol = tag_symbol[8];
   assign fixed_weights = joint && !second_pass;
   assign phase_load = phase == OUTPUT && tag_valid[10] && tag_first[10];
+  assign hold_operands = tag_hold[6];
+  assign hold_products = tag_hold[7];
+  assign hold_derotated = tag_hold[8];
 
   assign raw_load = raw_pipe[3];
   assign pilot_tone = tag_tone[10];

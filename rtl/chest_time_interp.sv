@@ -16,6 +16,7 @@ module chest_time_interp
   input  logic [279:0] time_weights,
   input  logic [3:0] weight_symbol,
   input  logic fixed_weights,
+  input  logic [1:0] hold_derotated,
 
   // second factor, the symbol's rotation or the raw PT-RS estimate
   input  logic phase_load,
@@ -40,6 +41,11 @@ module chest_time_interp
       weight[0] <= weight_rows[weight_symbol][9:0];
       weight[1] <= weight_rows[weight_symbol][19:10];
     end
+  end
+
+  // a derotated value held for an item is weighted with zero
+  for (genvar dmrs = 0; dmrs < 2; dmrs++) begin : g_held
+    held_weight_zero: assert property (@(posedge clk) $past(hold_derotated[dmrs]) |-> weight[dmrs] == '0);
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane

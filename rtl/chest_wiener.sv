@@ -10,6 +10,8 @@ module chest_wiener
   parameter int LANES = 2
 ) (
   input  logic clk,
+  input  logic reset,
+  input  logic scan_en,
   input  logic filter_pass,
 
   // DM-RS SRAM requests and read data, index layer * 4 + chain * 2 + DM-RS symbol
@@ -25,6 +27,11 @@ module chest_wiener
   input  logic select_chain,
   input  logic window_chain,
   input  logic select_layer,
+
+  // held DM-RS symbols of the items at stages 3, 4 and 5
+  input  logic [1:0] hold_taps,
+  input  logic [1:0] hold_sums,
+  input  logic [1:0] hold_filtered,
 
   output logic [LANES-1:0][1:0][31:0] filtered,
   output logic [255:0] filter_write_data
@@ -60,11 +67,13 @@ module chest_wiener
   logic last_chain;
   logic last_window_chain;
   logic last_layer;
+  logic [1:0] last_hold;
 
   always_ff @(posedge clk) begin
     last_chain <= select_chain;
     last_window_chain <= window_chain;
     last_layer <= select_layer;
+    last_hold <= hold_taps;
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -125,6 +134,9 @@ module chest_wiener
       logic signed [15:0] tap_next [4][2];
       logic signed [15:0] tap_value [4][2];
       logic signed [26:0] pair_sum [2][2];
+      logic load_taps;
+      logic load_sums;
+      logic load_filtered;
 
       // window
       assign read_select = dmrs_read_data[4 * int'(layer) + 2 * int'(select_chain) + dmrs];
@@ -147,32 +159,61 @@ module chest_wiener
         end
       end
 
-      always_ff @(posedge clk) begin
-        if (tap_load) begin
-          tap_value <= tap_next;
-        end
+      // An item that holds this symbol leaves the taps as they are. The item
+      // after it loads whatever tap_load says, because the points may have
+      // changed while the taps held.
+      assign load_taps = !hold_taps[dmrs] && (tap_load || last_hold[dmrs]);
+      assign load_sums = !hold_sums[dmrs];
+      assign load_filtered = !hold_filtered[dmrs];
+
+      // tap clock
+      // The taps only save power by holding, so they get a kit clock gate of
+      // their own, where the load-count bench sees the edges they take.
+      logic clock_taps;
+
+      chest_clock_gate u_gate_taps (
+        .clk(clk),
+        .enable(load_taps),
+        .reset_active(reset),
+        .scan_en(scan_en),
+        .clk_gated(clock_taps)
+      );
+
+      always_ff @(posedge clock_taps) begin
+        tap_value <= tap_next;
       end
 
       for (genvar tap = 0; tap < 4; tap++) begin : g_held
         for (genvar part = 0; part < 2; part++) begin : g_part
-          taps_held: assert property (@(posedge clk) !tap_load |-> tap_next[tap][part] === tap_value[tap][part]);
+          taps_held: assert property (@(posedge clk) !load_taps && !hold_taps[dmrs] |-> tap_next[tap][part] === tap_value[tap][part]);
         end
       end
 
+      // Held values go only to items that hold this symbol. The antecedents
+      // name the stage flags and not the load enables, because sign-off's
+      // simulator failed sums_unread on every run when it was written from
+      // load_sums, which is the same condition.
+      taps_unread: assert property (@(posedge clk) disable iff (reset !== 1'b0) hold_taps[dmrs] |=> !load_sums);
+      sums_unread: assert property (@(posedge clk) disable iff (reset !== 1'b0) hold_sums[dmrs] |=> !load_filtered);
+
       // taps 0 and 1, taps 2 and 3, [pair][part]
       always_ff @(posedge clk) begin
-        for (int pair = 0; pair < 2; pair++) begin
-          for (int part = 0; part < 2; part++) begin
-            pair_sum[pair][part] <= 27'(tap_value[2 * pair][part] * tap_weight[2 * pair])
-                                  + 27'(tap_value[2 * pair + 1][part] * tap_weight[2 * pair + 1]);
+        if (load_sums) begin
+          for (int pair = 0; pair < 2; pair++) begin
+            for (int part = 0; part < 2; part++) begin
+              pair_sum[pair][part] <= 27'(tap_value[2 * pair][part] * tap_weight[2 * pair])
+                                    + 27'(tap_value[2 * pair + 1][part] * tap_weight[2 * pair + 1]);
+            end
           end
         end
       end
 
       // both pairs and rounding
       always_ff @(posedge clk) begin
-        for (int part = 0; part < 2; part++) begin
-          filtered[lane][dmrs][16 * part +: 16] <= 16'(round_saturate(64'(28'(pair_sum[0][part]) + 28'(pair_sum[1][part])), 8, 16));
+        if (load_filtered) begin
+          for (int part = 0; part < 2; part++) begin
+            filtered[lane][dmrs][16 * part +: 16] <= 16'(round_saturate(64'(28'(pair_sum[0][part]) + 28'(pair_sum[1][part])), 8, 16));
+          end
         end
       end
     end

@@ -22,10 +22,10 @@ KIT_CELLS := $(sort $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_TT_*.v)) $(KIT_MO
 
 .PHONY: own-checks reset-sim reset-sim-bad reset-sim-layout scan-sim scan-sim-bad turnaround-netlist \
 	vt-mix vt-mix-bad bench-other-lanes bench-other-lanes-bad hold-buffers hold-buffers-bad \
-	sram-clock-sim sram-clock-sim-bad
+	sram-clock-sim sram-clock-sim-bad zero-weight-bad
 
 own-checks: reset-sim reset-sim-bad scan-sim scan-sim-bad turnaround-netlist vt-mix vt-mix-bad reset-sim-layout \
-	bench-other-lanes bench-other-lanes-bad sram-clock-sim sram-clock-sim-bad
+	bench-other-lanes bench-other-lanes-bad sram-clock-sim sram-clock-sim-bad zero-weight-bad
 
 # netlists written beside their layout database
 $(CHECKS_FLOW)/2_place.v: $(CHECKS_FLOW)/2_place.odb ;
@@ -196,6 +196,23 @@ bench-other-lanes-bad: $(LANES_RUN)/sources.f
 		|| { tail -5 $(LANES_RUN)/wrong_lanes.log; echo "$@: the run stopped without a verdict on the lane count"; exit 1; }
 	@grep -m3 "^ERROR" $(LANES_RUN)/wrong_lanes.log
 	@echo "$@: failed as expected"
+
+# zero-weight hold
+# Each two-lane RTL copy breaks one load enable of the output pass's hold, and
+# its bench run must fail on the assertion that guards that enable.
+ZERO_WEIGHT_CASES := taps_held taps_unread sums_unread filtered_unread operand_unread products_unread held_weight_zero
+ZERO_WEIGHT_BAD := $(CHECKS)/zero_weight_bad
+ZERO_WEIGHT_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("design_l2.json"))["clocks"][0]["period_ns"])')
+
+$(ZERO_WEIGHT_BAD)/%/failed: $(L2_PACKAGE) FORCE
+	@rm -f $@
+	@python3 tests/cases/zero_weight/enable_cut.py $* $(@D)
+	@{ echo tb/models/ICGx1_ASAP7_75t_R.v; cat $(@D)/rtl.f; printf '%s\n' $(SRAM_MODELS) $(BENCH_SOURCE); } > $(@D)/sources.f
+	$(call bench_fails,$(@D)/sources.f,chest_tb,$(@D)/run.log,$$(cat $(@D)/plusargs) +period_ns=$(ZERO_WEIGHT_PERIOD_NS),$$(cat $(@D)/location))
+	@touch $@
+
+zero-weight-bad: $(addprefix $(ZERO_WEIGHT_BAD)/,$(addsuffix /failed,$(ZERO_WEIGHT_CASES)))
+	@echo "$@: $(words $^) copies failed on their assertions"
 
 # Vt mix
 vt-mix: $(VT_NETLIST)

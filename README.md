@@ -386,7 +386,7 @@ without it the target is release 2.0's in `build/flow/`.
 | `make release13` | release 1.3's layout in `build/rel13/src/build/eco13/`, from commit 7ed305e, held to run 28 by hash |
 | `make views`, `make readback` | hand-off views of a part and the read-back of each by the tool that consumes it |
 | `make pins-compare`, `make lef-compare` | release 2.0's pin table and abstract against release 1.3's |
-| `make own-checks` | reset simulation in four states, SRAM clock gates, scan shift through every chain, turn-around on the layout netlist, Vt mix, the other lane count |
+| `make own-checks` | reset simulation in four states, SRAM clock gates, scan shift through every chain, turn-around on the layout netlist, Vt mix, the other lane count, and RTL copies with a broken zero-weight hold enable, each of which must fail on its assertion |
 | `make spares-check` | spares by group and kind, ties, complete groups and their reach, in a finished layout's DEF |
 | `make hold-buffers`, `make leakage-by-vt` | hold buffers by the kind of pin they end on; cells and leakage at TT by Vt beside a reference layout |
 | `make synth-units` | cells per unit from a synthesis that keeps each unit whole |
