@@ -15,29 +15,49 @@ class CheckError(Exception):
     pass
 
 
-def read_gate_list(path):
+def read_gate_list(path, with_lanes=False):
+    """Gates and scopes; a third field 'lanes=N' names the only lane count whose design has the gate."""
     gates = []
     for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
         fields = line.split("#", 1)[0].split()
         if not fields:
             continue
+        lanes = None
+        if len(fields) == 3 and re.fullmatch(r"lanes=[12]", fields[2]):
+            lanes = int(fields[2][-1])
+            fields = fields[:2]
         if len(fields) != 2 or not all(PATH_PATTERN.match(field) for field in fields):
-            raise CheckError(f"{path}:{number}: expected a gate instance and a scope, found '{line.strip()}'")
-        gates.append((fields[0], fields[1]))
+            raise CheckError(f"{path}:{number}: expected a gate instance, a scope and maybe lanes=N, "
+                             f"found '{line.strip()}'")
+        gates.append((fields[0], fields[1], lanes) if with_lanes else (fields[0], fields[1]))
     if not gates:
         raise CheckError(f"{path} lists no gates")
     return gates
 
 
 def scopes_of(gates):
-    return sorted({scope for _, scope in gates})
+    return sorted({gate[1] for gate in gates})
 
 
 # wrapper
 
 def write_wrapper(gates, list_path, output):
-    forces = "\n".join(f"      force bench.dut.{gate}.enable_or_reset = 1'b1;" for gate, _ in gates)
+    force = "      force bench.dut.{}.enable_or_reset = 1'b1;"
+    forces = "\n".join(force.format(gate) for gate, _, lanes in gates if lanes is None)
     dumps = "\n".join(f"    $dumpvars(0, bench.dut.{scope});" for scope in scopes_of(gates))
+    only = ""
+    for count in sorted({lanes for _, _, lanes in gates if lanes is not None}):
+        listed = "\n".join("  " + force.format(gate) for gate, _, lanes in gates if lanes == count)
+        only += f"""
+  // gates that only the {count}-lane design has
+  if (LANES == {count}) begin : g_lanes_{count}
+    initial begin
+      if ($test$plusargs("open_gates")) begin
+{listed}
+      end
+    end
+  end
+"""
     text = f"""// Bench with the clock gates of {list_path} held open on +open_gates
 `timescale 1ns/1ps
 
@@ -62,7 +82,7 @@ module {WRAPPER_TOP} #(
     $dumpvars(0, bench.dut.clk);
 {dumps}
   end
-
+{only}
 endmodule
 """
     output = pathlib.Path(output)
@@ -213,7 +233,7 @@ def shown(value):
 def compared_signals(trace, gates):
     """Names of the listed scopes' signals, less the clocks and the gates' own, by code."""
     scopes = scopes_of(gates)
-    gate_paths = [gate for gate, _ in gates]
+    gate_paths = [gate[0] for gate in gates]
     clock = None
     signals = {}
     for code, names in trace.names.items():
@@ -346,7 +366,7 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        gates = read_gate_list(arguments.gate_list)
+        gates = read_gate_list(arguments.gate_list, with_lanes=True)
         if arguments.command == "wrapper":
             write_wrapper(gates, arguments.gate_list, arguments.output)
             print(f"gate check: {len(gates)} gates of {arguments.gate_list} in {arguments.output}")

@@ -1,12 +1,13 @@
 # Unit clock gates, included by the Makefile after scripts/checks.mk
 
 # Each bench run is made twice on the two-lane RTL, once as built and once with
-# the gates of GATE_LIST forced open, and the listed scopes must trace the same
+# the gates of GATE_LISTS forced open, and the listed scopes must trace the same
 # in both. A register that the open run loads while its gate is closed shows up
 # as a difference. Traces are large, so they are removed after a pass and kept
 # after a failure.
-GATE_LIST ?= power/unit_gates.txt
+GATE_LISTS ?= power/unit_gates.txt power/held_gates.txt
 GATE_BUILD ?= $(CHECKS)/gates
+GATE_LIST := $(GATE_BUILD)/gate_list.txt
 GATE_DESIGN := design_l2.json
 GATE_RUNS ?= workload stalls paced settings reset_intake reset_output reset_reg fullscale framing pilots \
 	phase_ramps sweep_stalls
@@ -36,6 +37,12 @@ define gate_runs
 endef
 
 .PHONY: gate-check gate-check-bad
+
+# The lists are joined into one, rewritten only when it changes.
+$(GATE_LIST): $(GATE_LISTS) FORCE
+	@mkdir -p $(@D)
+	@cat $(GATE_LISTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(GATE_WRAPPER): $(GATE_LIST) power/gate_check.py FORCE
 	@mkdir -p $(@D)
@@ -101,7 +108,7 @@ gate_value_report = python3 $(GATE_VALUE_SCRIPT) report --gates $(1) --trace $(2
 
 $(GATE_VALUE)/workload.vcd: $(L2_PACKAGE) $(GATE_VALUE_SCRIPT) $(GATE_VALUE_LISTS)
 	@mkdir -p $(@D)
-	@python3 $(GATE_VALUE_SCRIPT) wrapper $(@D)/chest_gate_value_tb.sv --gates $(GATE_VALUE_LISTS) --scopes $(GATE_LIST)
+	@python3 $(GATE_VALUE_SCRIPT) wrapper $(@D)/chest_gate_value_tb.sv --gates $(GATE_VALUE_LISTS) --scopes power/unit_gates.txt
 	@printf '%s\n' $(GATE_RTL) $(GATE_BENCH) $(@D)/chest_gate_value_tb.sv > $(@D)/sources.f
 	$(call bench_passes,$(@D)/sources.f,chest_gate_value_tb,$(@D)/workload.log,$(call gate_plusargs,workload) \
 		+period_ns=$(GATE_PERIOD_NS) $(simulation_trace_arrays) +gate_trace=$@,^BENCH PASS)
