@@ -2195,6 +2195,133 @@ copies, against 11.9 mW and 47.5 mW for release 3.0.
 The placement report of the nets between units gives no reason to move one:
 their switching power is a few hundredths of a milliwatt a pair.
 
+Release 3.2
+~~~~~~~~~~~
+
+Release 3.2 is a third layout behind release 3.0's abstract, made to close
+the two workload goals that release 3.1 left open (18.78 against 18.2 mW of
+logic power). A review of release 3.1 found four things to settle first
+(design review, W1 to W4): the Wiener filters' tap-register enable had been
+taken out for its mutants, the datapath drew 0.41 mW more than in release
+3.0 with its RTL unchanged, some unit gates might cost more than they save,
+and the count of attempts was wrong.
+
+*Why the datapath rose.* ``make power-compare`` sets sign-off's
+per-instance power of release 3.0 (run 38's layout) beside release 3.1's
+(run 42's), by unit and kind, with the output wire capacitance and the
+toggles a cycle at each cell's output from sign-off's own activity.
+
+=========================  =================  =================  =======================
+release 3.0 / 3.1          cells              combinational mW   output toggles a cycle
+=========================  =================  =================  =======================
+Wiener filters             17,814 / 17,829    5.30 / 5.47        4,688 / 4,717
+derotators                 11,448 / 11,960    2.28 / 2.39        2,062 / 2,140
+time interpolators         8,861 / 9,063      1.80 / 1.91        1,713 / 1,768
+=========================  =================  =================  =======================
+
+The registers of the three units are the same 3,418 in both, with the same
+toggles and within 0.02 mW of each other. The rise is all in the logic
+between them, and it comes from synthesis, not from the layout. The
+synthesized netlists already differ in how the same RTL is mapped: release
+3.1's has 906 more AO222 cells, 870 fewer OA222, 690 more AO32 and 360 more
+XOR2 than release 3.0's, for a few hundred more cells in the derotators and
+time interpolators. Synthesis orders its work by the whole design's text,
+so the unit-gate enables added elsewhere drew the datapath's cells anew, and
+that draw carries more zero-delay toggles at the same function. Mean drive
+strength, SLVT count and wire capacitance per cell changed little. The
+spread of the draw was measured on release 3.2's first RTL (the tap-register
+enable back) at placement, where ``make power-stage`` gives the output
+window's logic power: three seeds of the same synthesis gave 21.13, 21.30
+and 21.82 mW, 3% apart, and release 3.0 and 3.1's placements 22.06 and 21.84
+mW (release 3.0's clock trunk still ran then). The fix is in synthesis: the
+seed is chosen, among three, by the output window's logic power at
+placement, and the choice is kept in the synthesis script with its figures.
+A datapath kept whole in synthesis was also tried and drew 0.4 mW more in
+the same window, for 236 um2 more area at placement.
+
+*Unit gates.* ``make gate-value`` sets each unit gate's open share of the
+workload against what its branch draws open and shut, and gives the change
+of the workload logic power and of the average over the slot period if the
+gate were dropped, or split where its registers change on very different
+shares of edges. Release 3.1's rise of the branches from 1.65 to 2.01 mW is
+mostly a change of label: buffers that were on the trunk in release 3.0 now
+sit below a unit gate, and the trunk and branches together fell from 3.23
+to 2.47 mW. No gate is worth dropping: dropping any raises both figures, by
+0.01 to 0.39 mW of workload power and 0.04 to 1.6 mW of the average. The
+sequencer's gate is open 86.7% of the workload because its flush count holds
+it open through every pass, while 36 of its 42 register groups change on
+4.6% of edges. The six that change through the output pass (``tag_row``,
+``tag_offset``, ``tag_cross``, ``beat_index``, ``dmrs_read``,
+``dmrs_read_address``) move to a gate of their own and the rest keep the
+unit gate with a narrower enable, which is expected to save 0.36 mW of
+workload logic power and 0.14 mW of the average. A split of the output
+unit's gate would save 0.02 mW of the average, within the estimate's
+margin, and is not made.
+
+*Levers.*
+
+==========================================  ===============  ==============
+lever                                       expected,        added area
+                                            workload logic
+==========================================  ===============  ==============
+tap-register enable (measured in 3.1)       -0.40 mW         a few um2
+held DM-RS chain at a zero time weight      -0.8 mW          about 20 um2
+sequencer gate split                        -0.36 mW         a few um2
+synthesis seed by placement power           0 to -0.3 mW     none
+==========================================  ===============  ==============
+
+*Held chain at a zero time weight.* The time interpolator forms
+``w0 D0 + w1 D1``, and one of the two weights is zero on the DM-RS symbols
+themselves and, for a weight set without extrapolation reach, on every
+symbol outside the DM-RS pair: the workload's second slot (``d0 = 3``,
+``d1 = 10``, no reach) has ``w1 = 0`` on symbols 0 to 3 and ``w0 = 0`` on 10
+to 13. For such an item the whole chain of that DM-RS symbol, from the Wiener
+taps to the derotated value, computes what nothing reads. The sequencer
+decodes a zero weight for each symbol and DM-RS symbol from the weight
+bank's time rows, and a flag travels with each item of the output pass
+through its tag pipeline (stages 3 to 8). Each stage of the held symbol keeps
+its registers for a held item: the taps, pair sums and filtered value in the
+Wiener filter, the operand, products and derotated value in the derotator.
+The taps then load on the first used item after a held run, whatever the
+change detection says, because the points may have moved meanwhile. The
+filter and joint passes never hold. In the workload each DM-RS symbol is
+held on 17.9% of the output pass's items (10 of its 56 sweeps). At placement
+the output window of ``make power-stage``, which holds one held sweep in
+three, fell from 21.13 to 19.66 mW with it, so about 0.8 mW is expected over
+the workload. The taps' multipliers still see the tap weights, which change
+every item; a held symbol's taps could be zeroed to quiet them too, but that
+costs a gate on each of 512 tap bits, about 45 um2, which the area goal
+does not leave.
+
+*Observing the enables.* A mutant of one of these enables changes no output,
+only the edges on which registers load, and sign-off's mutant check
+simulates a netlist written from the RTL in which only kit cells keep their
+names. The taps of each lane and DM-RS symbol therefore sit behind a clock
+gate of the kit's cell, and the load-count bench (``power/chest_loads_tb.sv``,
+an extra bench of sign-off's configurations) counts, slot by slot, the
+edges on which each of the design's 36 kit clock gates opens, against the
+tables that ``make loads-table`` generates from the RTL
+(``tests/cases/loads/``). A load enable that opens on more or fewer edges
+than the specification's count fails the run. For the workload at two lanes
+the taps' gates open on 20,587 of 44,446 edges in the first slot and 15,850
+in the second, and each other gate's figures are in the tables.
+
+*Budgets.* The RTL adds 14 registers, the zero-weight decode, 78 bank gates
+that synthesis infers for the held registers and the four tap gates, 44.6
+um2 of synthesized area; the seed-0 placement came out at 26,683 um2 of
+design area, under release 3.1's 26,756. The slot stays at 50,128 cycles and
+the turn-around at 13 cycles.
+
+*Adding up.* From release 3.1's 18.78 mW, the tap enable (-0.40 mW), the
+held chain (about -0.8 mW) and the sequencer split (-0.36 mW) put the
+workload logic power near 17.2 mW, 1.0 mW under the 18.2 mW goal, and the
+power goal near 35.4 mW against 36.4 mW. The room covers the draw's spread
+(about 0.3 mW of sign-off power) and the estimates. The idle goal is not
+touched by these levers, and the average over the slot period falls with
+the workload. An attempt counts as a new one only if it changes something
+that the one before did not: release 3.1's third layout repeated its first
+with the review's fixes, so it made two attempts at the datapath, not three.
+
 Verification
 ------------
 
