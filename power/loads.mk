@@ -4,7 +4,7 @@
 # counts. A probe bound to every kit clock gate counts the edges that the gate
 # passes in each slot, and the counts must match the lane count's table.
 # Sign-off's mutant check runs the same bench on its flat netlist.
-LOADS_RUNS := workload sweep_stalls
+LOADS_RUNS := workload sweep_stalls pilots
 LOADS_BUILD ?= $(CHECKS)/loads
 LOADS_DESIGN := design.json
 LOADS_BENCH = tb/models/ICGx1_ASAP7_75t_R.v \

@@ -58,4 +58,5 @@ files = ["tb/models/fakeram_256x128.v", "tb/models/fakeram7_256x256.v", "tb/mode
          "tb/chest_tb.sv", "power/chest_loads_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=workload +loads_table=tests/cases/loads/counts_l1.txt",
-            "+test=sweep_stalls +seed=2 +loads_table=tests/cases/loads/counts_l1.txt"]
+            "+test=sweep_stalls +seed=2 +loads_table=tests/cases/loads/counts_l1.txt",
+            "+test=pilots +loads_table=tests/cases/loads/counts_l1.txt"]
