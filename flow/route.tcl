@@ -37,7 +37,11 @@ if {![info exists route(setup_repair_met)] || $route(setup_repair_met)} {
 } else {
     puts "route: setup met on global routes, [sta::worst_slack -max]; no setup repair"
 }
-repair_timing -hold -hold_margin $cts(hold_margin)
+if {![info exists route(hold_repair)] || $route(hold_repair)} {
+    repair_timing -hold -hold_margin $cts(hold_margin)
+} else {
+    puts "route: hold left to the ECO stage on the detailed routes"
+}
 detailed_placement
 check_placement
 global_connect

@@ -38,3 +38,8 @@ set cts(sram_tap_buffer) BUFx12_ASAP7_75t_L
 # The SLVT stage leaves a margin for global routing, so the repair there
 # touches setup only if it fails (flow/route.tcl).
 set route(setup_repair_met) 0
+# Hold is repaired on the detailed routes only, in the ECO stage. On global
+# routes the repair put 1,428 buffers into release 3.2's first layout, and 900
+# of those 1,053 chains met hold by 12 ps or more on the extracted routes
+# without their buffers (make hold-cause).
+set route(hold_repair) 0
