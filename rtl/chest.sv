@@ -138,9 +138,6 @@ module chest
   logic select_layer;
   logic [1:0] hold_taps;
   logic [1:0] hold_sums;
-  logic [1:0] hold_filtered;
-  logic [1:0] hold_operands;
-  logic [1:0] hold_products;
   logic [1:0] hold_derotated;
   logic joint;
   logic tone_odd;
@@ -344,7 +341,6 @@ module chest
     .select_layer(select_layer),
     .hold_taps(hold_taps),
     .hold_sums(hold_sums),
-    .hold_filtered(hold_filtered),
     .joint(joint),
     .tone_odd(tone_odd),
     .hold_load(hold_load),
@@ -353,8 +349,6 @@ module chest
     .weight_symbol(weight_symbol),
     .fixed_weights(fixed_weights),
     .phase_load(phase_load),
-    .hold_operands(hold_operands),
-    .hold_products(hold_products),
     .hold_derotated(hold_derotated),
     .raw_load(raw_load),
     .pilot_tone(pilot_tone),
@@ -450,7 +444,6 @@ module chest
     .select_layer(select_layer),
     .hold_taps(hold_taps),
     .hold_sums(hold_sums),
-    .hold_filtered(hold_filtered),
     .filtered(filtered),
     .filter_write_data(filter_write_data)
   );
@@ -459,7 +452,6 @@ module chest
     .LANES(LANES)
   ) u_derotator (
     .clk(clk_derotator),
-    .reset(reset),
     .joint(joint),
     .filtered(filtered),
     .ptrs_read_data(ptrs_read_data),
@@ -467,10 +459,6 @@ module chest
     .hold_load(hold_load),
     .chain(derotate_chain),
     .layer(derotate_layer),
-    .hold_filtered(hold_filtered),
-    .hold_operands(hold_operands),
-    .hold_products(hold_products),
-    .hold_derotated(hold_derotated),
     .rotation_load(rotation_load),
     .rotation_value(rotation_value),
     .rotation(rotation),

@@ -10,7 +10,6 @@ module chest_derotator
   parameter int LANES = 2
 ) (
   input  logic clk,
-  input  logic reset,
   input  logic joint,
 
   // values to derotate
@@ -20,12 +19,6 @@ module chest_derotator
   input  logic hold_load,
   input  logic chain,
   input  logic layer,
-
-  // held DM-RS symbols of the items at stages 5 to 8
-  input  logic [1:0] hold_filtered,
-  input  logic [1:0] hold_operands,
-  input  logic [1:0] hold_products,
-  input  logic [1:0] hold_derotated,
 
   // rotation registers, index chain * 2 + DM-RS symbol
   input  logic [3:0] rotation_load,
@@ -74,23 +67,13 @@ module chest_derotator
       logic signed [24:0] low_q;
       logic signed [32:0] joined_i;
       logic signed [32:0] joined_q;
-      logic load_operand;
-      logic load_products;
-      logic load_derotated;
-
-      // load enables of the items that use this symbol
-      assign load_operand = !hold_operands[dmrs];
-      assign load_products = !hold_products[dmrs];
-      assign load_derotated = !hold_derotated[dmrs];
 
       // value to derotate
       assign slot = LANES == 2 ? 2'(2 * lane + dmrs) : {layer, 1'(dmrs)};
       assign stored = tone_odd ? held_half[32 * int'(slot) +: 32] : ptrs_read_data[32 * int'(slot) +: 32];
 
       always_ff @(posedge clk) begin
-        if (load_operand) begin
-          operand <= joint ? stored : filtered[lane][dmrs];
-        end
+        operand <= joint ? stored : filtered[lane][dmrs];
       end
 
       // complex product
@@ -102,12 +85,10 @@ module chest_derotator
       // Each part is summed by rotation byte here, and the bytes are joined in
       // the rounding stage, to keep the multiplier stage short.
       always_ff @(posedge clk) begin
-        if (load_products) begin
-          high_i <= 25'(operand_i * signed'(factor_i[15:8])) - 25'(operand_q * signed'(factor_q[15:8]));
-          low_i <= 25'(operand_i * signed'({1'b0, factor_i[7:0]})) - 25'(operand_q * signed'({1'b0, factor_q[7:0]}));
-          high_q <= 25'(operand_i * signed'(factor_q[15:8])) + 25'(operand_q * signed'(factor_i[15:8]));
-          low_q <= 25'(operand_i * signed'({1'b0, factor_q[7:0]})) + 25'(operand_q * signed'({1'b0, factor_i[7:0]}));
-        end
+        high_i <= 25'(operand_i * signed'(factor_i[15:8])) - 25'(operand_q * signed'(factor_q[15:8]));
+        low_i <= 25'(operand_i * signed'({1'b0, factor_i[7:0]})) - 25'(operand_q * signed'({1'b0, factor_q[7:0]}));
+        high_q <= 25'(operand_i * signed'(factor_q[15:8])) + 25'(operand_q * signed'(factor_i[15:8]));
+        low_q <= 25'(operand_i * signed'({1'b0, factor_q[7:0]})) + 25'(operand_q * signed'({1'b0, factor_i[7:0]}));
       end
 
       // bytes joined, rounding
@@ -115,15 +96,8 @@ module chest_derotator
       assign joined_q = (33'(high_q) <<< 8) + 33'(low_q);
 
       always_ff @(posedge clk) begin
-        if (load_derotated) begin
-          derotated[lane][dmrs] <= {16'(round_saturate(64'(joined_q), 14, 16)), 16'(round_saturate(64'(joined_i), 14, 16))};
-        end
+        derotated[lane][dmrs] <= {16'(round_saturate(64'(joined_q), 14, 16)), 16'(round_saturate(64'(joined_i), 14, 16))};
       end
-
-      // held values go only to items that hold this symbol, as in the Wiener filter
-      filtered_unread: assert property (@(posedge clk) disable iff (reset !== 1'b0) hold_filtered[dmrs] |=> !load_operand);
-      operand_unread: assert property (@(posedge clk) disable iff (reset !== 1'b0) hold_operands[dmrs] |=> !load_products);
-      products_unread: assert property (@(posedge clk) disable iff (reset !== 1'b0) hold_products[dmrs] |=> !load_derotated);
     end
   end
 

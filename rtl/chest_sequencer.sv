@@ -56,7 +56,6 @@ module chest_sequencer
   output logic select_layer,
   output logic [1:0] hold_taps,
   output logic [1:0] hold_sums,
-  output logic [1:0] hold_filtered,
 
   // derotator, stages 6 to 8, and time interpolator, stages 8 and 10
   output logic joint,
@@ -67,8 +66,6 @@ module chest_sequencer
   output logic [3:0] weight_symbol,
   output logic fixed_weights,
   output logic phase_load,
-  output logic [1:0] hold_operands,
-  output logic [1:0] hold_products,
   output logic [1:0] hold_derotated,
 
   // phase estimator
@@ -781,7 +778,6 @@ module chest_sequencer
   assign select_layer = tag_layer[3];
   assign hold_taps = tag_hold[3];
   assign hold_sums = tag_hold[4];
-  assign hold_filtered = tag_hold[5];
 
   assign tone_odd = tag_tone[6][0];
   assign hold_load = joint && tag_valid[6] && !tag_tone[6][0];
@@ -790,8 +786,6 @@ module chest_sequencer
   assign weight_symbol = tag_symbol[8];
   assign fixed_weights = joint && !second_pass;
   assign phase_load = phase == OUTPUT && tag_valid[10] && tag_first[10];
-  assign hold_operands = tag_hold[6];
-  assign hold_products = tag_hold[7];
   assign hold_derotated = tag_hold[8];
 
   assign raw_load = raw_pipe[3];

@@ -28,10 +28,9 @@ module chest_wiener
   input  logic window_chain,
   input  logic select_layer,
 
-  // held DM-RS symbols of the items at stages 3, 4 and 5
+  // held DM-RS symbols of the items at stages 3 and 4
   input  logic [1:0] hold_taps,
   input  logic [1:0] hold_sums,
-  input  logic [1:0] hold_filtered,
 
   output logic [LANES-1:0][1:0][31:0] filtered,
   output logic [255:0] filter_write_data
@@ -136,7 +135,6 @@ module chest_wiener
       logic signed [26:0] pair_sum [2][2];
       logic load_taps;
       logic load_sums;
-      logic load_filtered;
 
       // window
       assign read_select = dmrs_read_data[4 * int'(layer) + 2 * int'(select_chain) + dmrs];
@@ -164,7 +162,6 @@ module chest_wiener
       // changed while the taps held.
       assign load_taps = !hold_taps[dmrs] && (tap_load || last_hold[dmrs]);
       assign load_sums = !hold_sums[dmrs];
-      assign load_filtered = !hold_filtered[dmrs];
 
       // tap clock
       // The taps only save power by holding, so they get a kit clock gate of
@@ -189,12 +186,12 @@ module chest_wiener
         end
       end
 
-      // Held values go only to items that hold this symbol. The antecedents
-      // name the stage flags and not the load enables, because sign-off's
-      // simulator failed sums_unread on every run when it was written from
-      // load_sums, which is the same condition.
+      // Held taps go only into a held pair sum. A held sum then moves down
+      // the chain with its item, whose time weight is zero (held_weight_zero
+      // in the time interpolator). The antecedent names the stage flag, as
+      // sign-off's simulator misread the same condition written from the
+      // load enable.
       taps_unread: assert property (@(posedge clk) disable iff (reset !== 1'b0) hold_taps[dmrs] |=> !load_sums);
-      sums_unread: assert property (@(posedge clk) disable iff (reset !== 1'b0) hold_sums[dmrs] |=> !load_filtered);
 
       // taps 0 and 1, taps 2 and 3, [pair][part]
       always_ff @(posedge clk) begin
@@ -210,10 +207,8 @@ module chest_wiener
 
       // both pairs and rounding
       always_ff @(posedge clk) begin
-        if (load_filtered) begin
-          for (int part = 0; part < 2; part++) begin
-            filtered[lane][dmrs][16 * part +: 16] <= 16'(round_saturate(64'(28'(pair_sum[0][part]) + 28'(pair_sum[1][part])), 8, 16));
-          end
+        for (int part = 0; part < 2; part++) begin
+          filtered[lane][dmrs][16 * part +: 16] <= 16'(round_saturate(64'(28'(pair_sum[0][part]) + 28'(pair_sum[1][part])), 8, 16));
         end
       end
     end

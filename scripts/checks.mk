@@ -200,7 +200,7 @@ bench-other-lanes-bad: $(LANES_RUN)/sources.f
 # zero-weight hold
 # Each two-lane RTL copy breaks one load enable of the output pass's hold, and
 # its bench run must fail on the assertion that guards that enable.
-ZERO_WEIGHT_CASES := taps_held taps_unread sums_unread filtered_unread operand_unread products_unread held_weight_zero
+ZERO_WEIGHT_CASES := taps_held taps_unread held_weight_zero
 ZERO_WEIGHT_BAD := $(CHECKS)/zero_weight_bad
 ZERO_WEIGHT_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("design_l2.json"))["clocks"][0]["period_ns"])')
 
