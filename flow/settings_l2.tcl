@@ -43,3 +43,10 @@ set route(setup_repair_met) 0
 # of those 1,053 chains met hold by 12 ps or more on the extracted routes
 # without their buffers (make hold-cause).
 set route(hold_repair) 0
+
+# repair's price of area
+# The cell area is a goal of chest_l2. At the general price the placement's
+# setup repair of release 3.2's third layout went on from +18.9 ps to +50.6 ps
+# with 1,283 buffers (0.7% of the area); at the tool's near-target price it
+# stopped at +14.6 ps with 574, 164 um2 less design area at placement.
+set opt(area_per_period) 3
