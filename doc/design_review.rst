@@ -37,7 +37,12 @@ Release 3.1's power plan was read against the requirements by a reviewer
 new to the block before its first layout, covering the new clock gates in
 ordinary operation, resets in each domain, scan shift, register writes
 while idle, a slot arriving while a gate wakes and the budgets, which
-added V1 to V11 beside the review findings Q1 to Q4. Each row names
+added V1 to V11 beside the review findings Q1 to Q4. A review of release
+3.1 added W1 to W4, and release 3.2's plan and RTL were read by a reviewer
+new to the block, covering the enables in ordinary operation, resets in each
+domain, scan shift, register writes while idle, a slot arriving while a gate
+wakes, back-pressure in mid-sweep, the one-lane design and the budgets, which
+added the X rows. Each row names
 the test or run that covers it. The bench runs are those of ``tb/chest_tb.sv``
 (``+test=NAME``), and the cases are in ``tests/cases/``. Targets of the ECO
 rows (``make eco-compare`` and the like) live at the commits of releases 1.2
@@ -819,3 +824,102 @@ and 1.3, which rebuild them.
      - Not changed; the cost is in idle only while the intake discards, and
        the register counts are in the idle floor
      - Idle window of run 41
+   * - W1
+     - The Wiener filters' tap-register enable (-0.40 mW) was taken out of
+       release 3.1 because two of its mutants, which only change the edges on
+       which the taps load, survived sign-off's one-lane mutant check
+     - medium
+     - The enable is back. The taps of each lane and DM-RS symbol sit behind a
+       kit clock gate, the only place where sign-off's mutant netlist keeps a
+       name, and the load-count bench counts, slot by slot, the edges on
+       which each of the 36 kit clock gates opens against generated tables
+       (``make loads-table``); it is an extra bench of both sign-off
+       configurations
+     - ``make loads-check loads-check-bad``; sign-off's mutant check at both
+       lane counts (run 44)
+   * - W2
+     - With their RTL unchanged, the Wiener filters, derotators and time
+       interpolators drew 0.41 mW more in release 3.1 than in release 3.0,
+       with no cause named
+     - medium
+     - Synthesis drew the same RTL anew after edits elsewhere, with more
+       zero-delay toggles at the same function; the registers and their
+       toggles are unchanged. The draw spreads 3% in the output window at
+       placement, and release 3.2 takes the lowest of three seeds
+     - ``make power-compare`` on runs 38 and 42; ``make power-stage`` at
+       placement on three seeds (run 43)
+   * - W3
+     - The branches behind the unit gates rose from 1.65 to 2.01 mW, and no
+       figure said whether each gate pays for itself
+     - low
+     - ``make gate-value`` weighs each gate's open share against its idle
+       saving over the slot period; no gate pays to drop, the sequencer's
+       pays to split
+     - ``make gate-value`` on release 3.1 (run 43)
+   * - W4
+     - Release 3.1 counted three attempts at the datapath's power where its
+       third layout repeated the first with the review's fixes
+     - low
+     - An attempt counts only if it changes what the one before did not; the
+       pending rows and the README say which attempts were made
+     - Run 44
+   * - X1
+     - By the locked bench alone, which is what binds at a ``--release`` run,
+       release 3.2 catches 24 of 30 mutants at both lane counts, under the
+       bar of 26; the mutants that only the load-count bench catches change
+       nothing the locked bench can see, and the bench is locked
+     - high
+     - Not changed. Release 3.2 is judged by ``signoff run`` with the extra
+       bench, as release 3.1 was; the README gives both figures, and W1's
+       answer holds only outside a release run
+     - Sign-off's mutant check at both lane counts (runs 44 and 45)
+   * - X2
+     - At one lane, sign-off's survivor 8 (layer 1's request term of the tap
+       enable stuck at 1) changes no edge in any run, because every layer-1
+       item follows a layer-0 item whose layer switch already loads the taps;
+       ``loads-check-bad`` sticks both layers at once, which overstates what
+       the counts catch
+     - medium
+     - The argument is in the specification (Result of release 3.2) and the
+       survivor counts within the one-lane bar. The assertion the review
+       proposed for the layer order and a per-layer bad copy were not added,
+       since the RTL of the routed layout was settled
+     - Sign-off's one-lane mutant check (26 of 30, run 44)
+   * - X3
+     - The specification's release 3.2 part described the held chain, budgets,
+       the sequencer split and a seed kept in the synthesis script that the
+       RTL and scripts no longer had
+     - medium
+     - Rewritten for the taps and pair sums, the default seed and the split
+       left out, with the measured figures in Result of release 3.2
+     - Runs 44 and 45 against the specification
+   * - X4
+     - The cell area had 13 um2 of room, and the tap gates' hold cost was not
+       checked
+     - medium
+     - Four layouts, each changing what the one before showed to cost area;
+       the release layout has 12.4 um2 of room, and ``make hold-cause`` and
+       the clock report run on it in the release run
+     - Runs 44 and 45
+   * - X5
+     - No case gives a zero weight on symbol 0 for DM-RS symbol 0 or on symbol
+       13 for DM-RS symbol 1, nor weights of exactly 2^b there, so 16 of the
+       zero-weight decode's 280 input bits are never tested either way
+     - low
+     - Not changed in release 3.2; listed in the README as open
+     - None yet
+   * - X6
+     - The gate check's rows for the taps' gates were never seen to fail
+     - low
+     - A copy without the forced reload after a held run passes the locked
+       bench and fails the gate check of ``power/held_gates.txt`` on the
+       stalls run (20 of 83 derotator signals differ); it is not yet a case of
+       ``make gate-check-bad``
+     - Seen once beside the review; listed in the README as open
+   * - X7
+     - The specification said a load enable that opens on more or fewer edges
+       than the specification's count fails; the tables come from the RTL,
+       and the pair sums' enable, a synthesis bank gate, is not counted
+     - low
+     - Rephrased; the pair sums' enable is held by ``taps_unread``
+     - ``make zero-weight-bad``

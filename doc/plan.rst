@@ -2234,8 +2234,10 @@ enable back) at placement, where ``make power-stage`` gives the output
 window's logic power: three seeds of the same synthesis gave 21.13, 21.30
 and 21.82 mW, 3% apart, and release 3.0 and 3.1's placements 22.06 and 21.84
 mW (release 3.0's clock trunk still ran then). The fix is in synthesis: the
-seed is chosen, among three, by the output window's logic power at
-placement, and the choice is kept in the synthesis script with its figures.
+draw is chosen by the output window's logic power at placement. On the
+first layout's RTL the default seed drew 19.66 mW against 20.21 and 20.26 mW
+for seeds 1 and 2, so the synthesis script keeps its default, and a later
+RTL edit is judged the same way.
 A datapath kept whole in synthesis was also tried and drew 0.4 mW more in
 the same window, for 236 um2 more area at placement.
 
@@ -2252,23 +2254,24 @@ sequencer's gate is open 86.7% of the workload because its flush count holds
 it open through every pass, while 36 of its 42 register groups change on
 4.6% of edges. The six that change through the output pass (``tag_row``,
 ``tag_offset``, ``tag_cross``, ``beat_index``, ``dmrs_read``,
-``dmrs_read_address``) move to a gate of their own and the rest keep the
-unit gate with a narrower enable, which is expected to save 0.36 mW of
+``dmrs_read_address``) would move to a gate of their own and the rest keep
+the unit gate with a narrower enable, which is expected to save 0.36 mW of
 workload logic power and 0.14 mW of the average. A split of the output
 unit's gate would save 0.02 mW of the average, within the estimate's
 margin, and is not made.
 
-*Levers.*
+*Levers.* The plan before the first layout counted four levers. The table
+gives what each was expected to save and what release 3.2 carries.
 
-==========================================  ===============  ==============
-lever                                       expected,        added area
+==========================================  ===============  =================================
+lever                                       expected,        in release 3.2
                                             workload logic
-==========================================  ===============  ==============
-tap-register enable (measured in 3.1)       -0.40 mW         a few um2
-held DM-RS chain at a zero time weight      -0.8 mW          about 20 um2
-sequencer gate split                        -0.36 mW         a few um2
-synthesis seed by placement power           0 to -0.3 mW     none
-==========================================  ===============  ==============
+==========================================  ===============  =================================
+tap-register enable (measured in 3.1)       -0.40 mW         yes, taps on kit clock gates
+held DM-RS chain at a zero time weight      -0.8 mW          yes, taps and pair sums only
+sequencer gate split                        -0.36 mW         no (Result of release 3.2)
+synthesis seed by placement power           0 to -0.3 mW     default seed, which drew least
+==========================================  ===============  =================================
 
 *Held chain at a zero time weight.* The time interpolator forms
 ``w0 D0 + w1 D1``, and one of the two weights is zero on the DM-RS symbols
@@ -2279,19 +2282,24 @@ to 13. For such an item the whole chain of that DM-RS symbol, from the Wiener
 taps to the derotated value, computes what nothing reads. The sequencer
 decodes a zero weight for each symbol and DM-RS symbol from the weight
 bank's time rows, and a flag travels with each item of the output pass
-through its tag pipeline (stages 3 to 8). Each stage of the held symbol keeps
-its registers for a held item: the taps, pair sums and filtered value in the
-Wiener filter, the operand, products and derotated value in the derotator.
-The taps then load on the first used item after a held run, whatever the
-change detection says, because the points may have moved meanwhile. The
-filter and joint passes never hold. In the workload each DM-RS symbol is
-held on 17.9% of the output pass's items (10 of its 56 sweeps). At placement
-the output window of ``make power-stage``, which holds one held sweep in
-three, fell from 21.13 to 19.66 mW with it, so about 0.8 mW is expected over
-the workload. The taps' multipliers still see the tap weights, which change
-every item; a held symbol's taps could be zeroed to quiet them too, but that
-costs a gate on each of 512 tap bits, about 45 um2, which the area goal
-does not leave.
+through its tag pipeline. For a held item the Wiener filter keeps that
+symbol's taps and pair sums. The taps then load on the first used item after
+a held run, whatever the change detection says, because the points may have
+moved meanwhile. With the sums held, the filtered value, the derotator's
+operand, products and derotated value reload the same values, so their
+inputs stay still without enables of their own. A held item's stale value
+reaches the time interpolator, where its weight is zero (assertion
+``held_weight_zero``). The filter and joint passes never hold. In the
+workload each DM-RS symbol is held on 17.9% of the output pass's items (10
+of its 56 sweeps). The first layout also held the later stages, whose
+enables saved only clock pins (about 0.15 mW) for 52 bank gates that the
+cell-area goal could not carry, and the third layout took them out. The
+expected saving came from the placement's output window, which holds three
+sweeps with one DM-RS symbol held in one of them: the window fell from 21.13
+to 19.66 mW, and scaled from that window's 33% to the workload's 17.9% this
+gave about 0.8 mW. The taps' multipliers still see the tap weights, which
+change every item. Zeroing a held symbol's taps would quiet them too, but
+costs a gate on each of 512 tap bits, about 45 um2.
 
 *Observing the enables.* A mutant of one of these enables changes no output,
 only the edges on which registers load, and sign-off's mutant check
@@ -2299,28 +2307,95 @@ simulates a netlist written from the RTL in which only kit cells keep their
 names. The taps of each lane and DM-RS symbol therefore sit behind a clock
 gate of the kit's cell, and the load-count bench (``power/chest_loads_tb.sv``,
 an extra bench of sign-off's configurations) counts, slot by slot, the
-edges on which each of the design's 36 kit clock gates opens, against the
-tables that ``make loads-table`` generates from the RTL
-(``tests/cases/loads/``). A load enable that opens on more or fewer edges
-than the specification's count fails the run. For the workload at two lanes
-the taps' gates open on 20,587 of 44,446 edges in the first slot and 15,850
-in the second, and each other gate's figures are in the tables.
+edges on which each of the design's 36 kit clock gates opens. The counts are
+compared with tables that ``make loads-table`` generates from the RTL
+(``tests/cases/loads/``), so the bench holds the design to the edges it takes
+now: a kit gate that opens on other edges fails the run. The pair sums'
+enable becomes bank gates of synthesis, which the counts do not see; it is
+held by the assertion ``taps_unread`` in every RTL run. For the workload at
+two lanes the taps' gates open on 20,587 of 44,446 edges in the first slot
+and 15,850 in the second. Sign-off counts an extra bench for the mutant
+check, but not at a release (``--release``): by the locked bench alone
+release 3.2 catches 24 of 30 mutants at both lane counts, under the bar of
+26, because the mutants that only the counts catch change nothing the locked
+bench can see.
 
-*Budgets.* The RTL adds 14 registers, the zero-weight decode, 78 bank gates
-that synthesis infers for the held registers and the four tap gates, 44.6
-um2 of synthesized area; the seed-0 placement came out at 26,683 um2 of
-design area, under release 3.1's 26,756. The slot stays at 50,128 cycles and
-the turn-around at 13 cycles.
+*Budgets.* The tap enable adds a three-stage copy of the requests and the
+last selection registers, the held chain the zero-weight decode, a hold flag
+per stage of the tag pipeline and the taps' four gates, and the pair sums
+gain bank gates. Release 3.1 had 13 um2 of room under the cell-area goal,
+and the layouts spent most of the effort there (Result of release 3.2). The
+slot stays at 50,128 cycles and the turn-around at 13 cycles.
 
-*Adding up.* From release 3.1's 18.78 mW, the tap enable (-0.40 mW), the
-held chain (about -0.8 mW) and the sequencer split (-0.36 mW) put the
-workload logic power near 17.2 mW, 1.0 mW under the 18.2 mW goal, and the
-power goal near 35.4 mW against 36.4 mW. The room covers the draw's spread
-(about 0.3 mW of sign-off power) and the estimates. The idle goal is not
-touched by these levers, and the average over the slot period falls with
-the workload. An attempt counts as a new one only if it changes something
-that the one before did not: release 3.1's third layout repeated its first
-with the review's fixes, so it made two attempts at the datapath, not three.
+*Adding up.* From release 3.1's 18.78 mW, the tap enable (-0.40 mW) and the
+held chain (about -0.8 mW) put the workload logic power near 17.6 mW, 0.6 mW
+under the 18.2 mW goal, with the sequencer split another 0.36 mW in reserve.
+The room covers the draw's spread (about 0.3 mW of sign-off power). The idle
+goal is not touched by these levers, and the average over the slot period
+falls with the workload. An attempt counts as a new one only if it changes
+something that the one before did not: release 3.1's third layout repeated
+its first with the review's fixes, so it made two attempts at the
+datapath, not three.
+
+Result of release 3.2
+~~~~~~~~~~~~~~~~~~~~~
+
+Four layouts were made, each judged by sign-off's power and slack groups or,
+where the cell area already failed, by the area of its DEF. The first met
+both power goals at once and missed the area goal by 74 um2. Each later
+layout changed one thing that the one before had shown to cost area.
+
+===================================  ===========  ===========  ==========  =========  ============  ============
+layout                               logic        power        setup, SS   hold, FF   cell area     hold buffers
+===================================  ===========  ===========  ==========  =========  ============  ============
+release 3.1 (run 42)                 18.78 mW     36.99 mW     +33.0 ps    +11.8 ps   12,001.7 um2  1,251
+1: tap enable, held chain from the   17.29 mW     35.50 mW     +27.4 ps    +11.7 ps   12,088.9 um2  1,897
+taps to the derotated value, tap
+gates
+2: hold repaired on the detailed                                                      12,043.4 um2  1,385
+routes only
+3: held chain cut to the taps and    17.54 mW     35.74 mW     +29.7 ps    +12.8 ps   12,051.4 um2  1,197
+pair sums
+4: repair's area price near the      17.32 mW     35.53 mW     +25.9 ps    +11.9 ps   12,002.6 um2  1,641
+target (release 3.2)
+===================================  ===========  ===========  ==========  =========  ============  ============
+
+In the first layout the repair on global routes had put in 1,428 hold
+buffers, and 900 of its 1,053 chains met hold by 12 ps or more on the
+extracted routes without them, so the second layout left hold to the ECO
+stage, which repairs on the detailed routes with its 8 ps margin. The
+clock-only enables of the held chain (filtered value, operand, products,
+derotated value) cost 52 bank gates for about 0.15 mW and were taken out in
+the third. Its new synthesis draw then let the placement's repair go on from
++18.9 ps to +50.6 ps with 1,283 buffers, because the layout's repair priced
+a percent of period at 20 percent of area, a price meant for a block whose
+area does not count. At the tool's near-target price the fourth layout's
+placement stopped at +14.6 ps and the cell area came out at 12,002.6 um2.
+The logic power of 17.32 mW is 1.46 mW under release 3.1's and 0.88 mW under
+the goal.
+
+The sequencer's gate split was written and checked beside the layouts but
+is not in release 3.2. The cell area has 12 um2 of room, and a new draw of
+synthesis moved the area by up to 50 um2 between the layouts above, while
+the workload goals close without the split's 0.36 mW. It is kept on the
+branch ``sequencer-split`` (commit d156f36): the sequencer's gate opens on
+4.6% of the two-lane workload's edges in place of 86.7%, the new gate on
+83.5%, with the locked bench unchanged at both lane counts, both gates'
+assertions, the gate check over all runs and the load tables generated
+again.
+
+*Surviving mutants.* Sign-off's mutant check on release 3.2's RTL keeps
+three survivors at two lanes and four at one (run 44). Release 3.1's two tap
+survivors took these routes. ``read_changed`` inverted at one lane, and the
+request term stuck at 1 at two lanes, change the edges on which the taps'
+gates open and are caught by the load-count bench. At one lane the request
+term that sign-off draws is layer 1's, and it changes no edge: at one lane
+every layer-1 item follows a layer-0 item, so the layer-switch term already
+loads the taps whenever layer 1's read data could have landed. No test can
+catch it and no own proof was made; it is counted as a survivor within the
+bar (26 of 30). The others (a rotation step's tie term, the acknowledge
+synchronizer's reset, ``product_valid`` in the job-chain register) are
+release 3.0's, listed below.
 
 Verification
 ------------
