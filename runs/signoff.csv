@@ -65,17 +65,17 @@ chest_eco,timed_endpoints,47396
 chest_eco,wire_length_um,552750
 chest_l2,bench_slot_cycles,50128
 chest_l2,bench_turnaround_cycles,13
-chest_l2,cell_area_um2,12001.7
+chest_l2,cell_area_um2,12002.6
 chest_l2,core_area_um2,49044.8
 chest_l2,die_area_um2,51097.7
 chest_l2,excepted_endpoints,956
 chest_l2,exceptions,10
-chest_l2,hold_slack_ns,0.011796
-chest_l2,logic_power_mw,18.7825
+chest_l2,hold_slack_ns,0.011921
+chest_l2,logic_power_mw,17.3248
 chest_l2,max_delays_ns,0.941
 chest_l2,period_ns,0.941
-chest_l2,power_mw,36.9895
-chest_l2,setup_slack_ns,0.033047
-chest_l2,synth_cells,70890
-chest_l2,timed_endpoints,52022
-chest_l2,wire_length_um,714526
+chest_l2,power_mw,35.5281
+chest_l2,setup_slack_ns,0.025924
+chest_l2,synth_cells,70083
+chest_l2,timed_endpoints,52174
+chest_l2,wire_length_um,681832
