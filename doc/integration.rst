@@ -448,11 +448,12 @@ Two-lane part ``chest_l2``
 --------------------------
 
 ``chest_l2`` is the same function with two datapath lanes, in an outline of
-its own, signed off at 941 ps only (``signoff/chest_l2.toml``). Release 3.1
-(runs 41 and 42) is a new layout behind release 3.0's abstract: the LEF is
-byte-identical to release 3.0's, and a modem built around release 3.0 takes
-it unchanged. Its RTL adds unit clock gates, so it draws far less while it
-waits between slots. A slot takes 50,128 cycles (47.2 us) in place of 96,240, so its
+its own, signed off at 941 ps only (``signoff/chest_l2.toml``). Release 3.2
+(runs 44 and 45) is a new layout behind release 3.0's abstract, as release
+3.1 was: the LEF is byte-identical to release 3.0's, and a modem built
+around release 3.0 takes it unchanged. Its RTL has release 3.1's unit clock
+gates, so it draws far less while it waits between slots, and holds the
+datapath where a time weight is zero, so it draws less in a slot too. A slot takes 50,128 cycles (47.2 us) in place of 96,240, so its
 estimates reach the stages after the estimator 43 us earlier in each 125 us
 slot. The ports, registers, ``ID`` (0x43480003), port budgets and resets are
 those of the sections above, and everything in this section that differs is
@@ -475,7 +476,7 @@ each view once in its tool::
 
     compare_views: PASS, 40 comparisons
     readback layout: chest_l2 319.68 x 159.84 um, 221 signal pins, 221 on u_chest_l2 in chest_l2_top
-    readback timing func: worst setup slack +25.3 ps at SS, worst hold slack +12.2 ps at FF
+    readback timing func: worst setup slack +21.5 ps at SS, worst hold slack +13.2 ps at FF
     lef-compare-l2: build/l2/handoff/chest_l2.lef is byte-identical to release 3.0's abstract
 
 Outline and pins
@@ -508,16 +509,16 @@ shapes of ``VDD`` and 117 of ``VSS``. The top feeds every strap at least every
 50 um along its length.
 
 ===================================  ====================  ====================
-figure (TT, 941 ps)                  ``chest``, run 34     ``chest_l2`` 3.1, run 42
+figure (TT, 941 ps)                  ``chest``, run 34     ``chest_l2`` 3.2, run 45
 ===================================  ====================  ====================
-power, workload                      35.45 mW              36.99 mW
-logic power, workload                17.90 mW              18.78 mW
-idle, ``clk`` running, logic         3.16 mW               0.79 mW
-idle, ``clk`` running, with SRAMs    4.45 mW               2.08 mW
+power, workload                      35.45 mW              35.53 mW
+logic power, workload                17.90 mW              17.32 mW
+idle, ``clk`` running, logic         3.16 mW               0.78 mW
+idle, ``clk`` running, with SRAMs    4.45 mW               2.07 mW
 ``clk`` held, with SRAMs             1.40 mW               1.38 mW
-average over 125 us, one copy        16.0 mW               9.9 mW
-average over 125 us, four copies     64.2 mW               39.4 mW
-static IR drop inside the block      0.47%                 0.23% (1.63 mV)
+average over 125 us, one copy        16.0 mW               9.27 mW
+average over 125 us, four copies     64.2 mW               37.1 mW
+static IR drop inside the block      0.47%                 0.43% (3.03 mV)
 ===================================  ====================  ====================
 
 The SRAMs' power is an estimate in both parts. Sign-off adds a fixed power
@@ -548,15 +549,15 @@ Clocks, budgets and hold
 
 The port budgets are those of the 1.0625 GHz part in Port budgets, with the
 scan ports at 188 ps in functional mode. The hand-off SDCs count them from
-release 3.1's own clock arrival with the driver model, 305.6 ps at SS and
-180.7 ps at FF for ``clk`` and 119.7 and 65.8 ps for ``reg_clk``, so the tone
-inputs get ``-max 685.6`` and ``-min 180.7``, and the estimate outputs
-``-max 119.4``. The Liberty headers give the insertion delay of ``clk`` as
-296.5, 219.3 and 176.5 ps at SS, TT and FF. The clock arrival moved by about
-8 ps from release 3.0's, because the unit gates add a level ahead of most
-registers; a top balanced to release 3.0's views should take the new ones.
-The read-back meets hold with +12.2 ps in functional mode and +17.0 ps in
-shift mode.
+release 3.2's own clock arrival with the driver model, 309.6 ps at SS and
+185.6 ps at FF for ``clk`` and 104.8 and 59.8 ps for ``reg_clk``, so the tone
+inputs get ``-max 689.6`` and ``-min 185.6``, and the estimate outputs
+``-max 115.4``. The Liberty headers give the
+insertion delay of ``clk`` as 300.7, 224.1 and 181.5 ps at SS, TT and FF,
+about 4 ps later than release 3.1's, which moved by about 8 ps from release
+3.0's because the unit gates add a level ahead of most registers; a top
+balanced to release 3.0's views should take the new ones. The read-back
+meets hold with +13.2 ps in functional mode and +13.7 ps in shift mode.
 
 Demapper and estimate receiver
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -573,13 +574,15 @@ Test
 =========  ==========  ==========  ================
 chain      clock       flops       data
 =========  ==========  ==========  ================
-0 to 5     clk         1,689       inverted
-6          clk         1,690       not inverted
+0 to 2     clk         1,692       not inverted
+3          clk         1,693       inverted
+4, 5       clk         1,692       not inverted
+6          clk         1,693       inverted
 7          reg_clk     89          inverted
 =========  ==========  ==========  ================
 
-The chains hold 11,913 flops, and 80 spare flops stand off them. A load of the
-longest chain takes 1,690 cycles (16.9 us at 100 MHz). The test pins and
+The chains hold 11,935 flops in release 3.2, and 80 spare flops stand off
+them. A load of the longest chain takes 1,693 cycles (16.9 us at 100 MHz). The test pins and
 shift mode are as for ``chest``; ``scan_en`` opens every unit gate, so the
 chains shift whatever state the block was in.
 
@@ -587,7 +590,7 @@ Spare cells
 ~~~~~~~~~~~
 
 40 groups of the same 22 cells (880 cells, 119.0 um2), all complete and
-unused, every point of the logic area within 38.1 um of one of them.
+unused, every point of the logic area within 37.8 um of one of them.
 
 What was not checked
 --------------------

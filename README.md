@@ -15,24 +15,26 @@ closed at 833 ps (the 1.2 GHz speed grade) and signed off a second time at
 941 ps as the 1.0625 GHz part. `chest_l2` is the two-lane derivative at
 941 ps in an outline of its own: the same function, ports, registers and
 SRAMs, with a slot in 50,128 cycles (47.2 us) instead of 96,240 (90.6 us).
-Release 3.1 is `chest_l2`'s current layout: release 3.0's abstract, pins,
-outline and function, with unit clock gates that cut its idle power to a
-quarter and its workload power by 1.5 mW.
+Release 3.2 is `chest_l2`'s current layout: release 3.0's abstract, pins,
+outline and function, with release 3.1's unit clock gates, the Wiener
+filters' tap-register enable and a DM-RS symbol's chain held wherever its
+time weight is zero, which brings the workload's logic power under its goal.
 
 | part | lanes | `clk` | release, commit | figures from | sign-off configuration |
 |---|---|---|---|---|---|
 | `chest`, 1.2 GHz grade | 1 | 833 ps | 2.0, 7cf4660 | run 34 | `signoff/chest_1g2.toml` at 7cf4660 |
 | `chest`, 1.0625 GHz part | 1 | 941 ps | 2.0, 7cf4660 (the same layout) | run 34 | `signoff/chest.toml` at 7cf4660 |
 | `chest_l2` | 2 | 941 ps | 3.0, c009890 | runs 37 and 38 | `signoff/chest_l2.toml` at c009890 |
-| `chest_l2` | 2 | 941 ps | 3.1, 89e35cc | runs 41 and 42 | `signoff/chest_l2.toml` |
+| `chest_l2` | 2 | 941 ps | 3.1, 89e35cc | runs 41 and 42 | `signoff/chest_l2.toml` at 89e35cc |
+| `chest_l2` | 2 | 941 ps | 3.2, RELCOMMIT | runs 44 and 45 | `signoff/chest_l2.toml` |
 
 | floorplan | layout | global-routing congestion |
 |---|---|---|
-| ![Floorplan of chest_l2, release 3.1: SRAM row along the north edge with lane 0's SRAMs west and lane 1's east, logic strip below, keep-out at the northeast corner, spare-cell groups, pins by edge](doc/images/l2_layout.png) | ![Routed layout of chest_l2, release 3.1: placed cells and M2 to M7 wiring, SRAM and keep-out outlines](doc/images/l2_layout_real.png) | ![Global-routing usage over capacity per gcell of chest_l2's release 3.1 layout](doc/images/l2_congestion.png) |
+| ![Floorplan of chest_l2, release 3.2: SRAM row along the north edge with lane 0's SRAMs west and lane 1's east, logic strip below, keep-out at the northeast corner, spare-cell groups, pins by edge](doc/images/l2_layout.png) | ![Routed layout of chest_l2, release 3.2: placed cells and M2 to M7 wiring, SRAM and keep-out outlines](doc/images/l2_layout_real.png) | ![Global-routing usage over capacity per gcell of chest_l2's release 3.2 layout](doc/images/l2_congestion.png) |
 | ![Floorplan of release 2.0](doc/images/layout.png) | ![Routed layout of release 2.0](doc/images/layout_real.png) | ![Global-routing congestion of release 2.0](doc/images/congestion.png) |
 
-The top row is `chest_l2` release 3.1 (`make PART=chest_l2 picture`, run
-41's layout, which run 42 rebuilt with the same DEF), the bottom row release
+The top row is `chest_l2` release 3.2 (`make PART=chest_l2 picture`, run
+44's layout, which run 45 rebuilt with the same DEF), the bottom row release
 2.0 (`make picture`, run 34). Each floorplan shows the ten SRAMs in blue, the
 standard-cell area in grey, the spare-cell groups in green, the keep-out
 hatched and the signal pins as ticks on their edges. Each layout shows the
@@ -40,6 +42,95 @@ cells by their M1 and the signal and clock wires on M2 to M7. Each congestion
 map gives, for each 0.57 um gcell, the global routes over the free tracks
 after the router's reserve, for the busier of the horizontal and vertical
 layers; the router's own gcells over capacity are white squares.
+
+## Release 3.2 of `chest_l2`
+
+Release 3.2 is commit RELCOMMIT. Its figures come from run 45, in which a
+clean clone of the release's build inputs, with the locked files beside it and an empty
+HOME, rebuilt releases 3.0, 2.0 and 3.1 from their commits (each held to its
+run by hash) and then ran `make signoff`: synthesis and layout of release
+3.2, the own checks, and sign-off whole with the lock and run 44's record
+compared. Run 44 signed off the same layout in a worktree first and wrote
+the record; run 45's DEF and routed netlist equal run 44's by hash
+(a4c3f7146e05873b..., acb5613d4fbe0416...).
+
+| target | limit | release 3.2 | source |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS, func and shift | RELVERDICT | sign-off, run 45 |
+| frozen against release 3.0 | pins, pin order, outline as release 3.0's DEF | 3 of 3 | sign-off, runs 44 and 45 |
+| abstract | identical to release 3.0's `chest_l2.lef` | byte-identical | `lef-compare-l2`, run 45 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 28 ps | met | +25.9 ps | sign-off, run 45 |
+| hold at FF, 8 ps, both modes | met | +11.9 ps | sign-off, run 45 |
+| power at TT, workload (goal) | at most 36.4 mW | 35.53 mW | sign-off, run 45 |
+| logic power (goal) | at most 18.2 mW | 17.32 mW | sign-off, run 45 |
+| cell area, spares included (goal) | at most 12,015 um2 | 12,002.6 um2 | sign-off, run 45 |
+| die area (locked goal) | at most 51,098 um2 | 51,097.7 um2 | sign-off, run 45 |
+| idle logic power, `clk` running | at most 1.58 mW | 0.78 mW, every unit gate shut | `power-idle`, run 45 |
+| average power, one copy, SRAMs at Liberty power | not above release 3.1's 9.9 mW | 9.27 mW | `power-average`, run 45 |
+| hold buffers | at most 2,000 | 1,641 | `hold-buffers`, run 45 |
+| accumulator loop | single cycle, from the final SPEF | +62.0 ps (`chest_func.sdc`) | `accumulator-sta`, run 45 |
+| synchronizers | time left to settle | at least 729.9 ps | `sync-resolution`, run 45 |
+| phase turn-around | at most 16 cycles | 13 on the RTL and on the routed netlist | bench and `turnaround-netlist`, run 45 |
+| slot time | at most 51,009 cycles (locked) | 50,128 cycles | bench `workload`, run 45 |
+| static IR drop | under 3% per rail | 0.43% (3.03 mV) | sign-off, run 45 |
+| SLVT share | at most 25% of cells | 473 of 77,660 (0.6%) | `leakage-by-vt`, run 45 |
+| coverage | 90% lines and branches | 99.5%, 99.2% (the same by the locked bench alone) | sign-off, run 45 |
+| mutants, two lanes | 85% of 30, 70% of 20 | 90% (27 of 30), 95% (19 of 20); by the locked bench alone 80% (24 of 30), which would not pass a `--release` run | sign-off, run 45 |
+| mutants, one lane | 85% of 30, 70% of 20 | 87% (26 of 30), 95% (19 of 20); by the locked bench alone 80% | sign-off `--only mutants`, run 44 |
+| equivalence of the routed netlist | proved | EQUIVALENT | `equivalence-final`, run 45 |
+| unit gates and held chain | no register behind a gate written while it is closed; held values reach only zero weights | 24 gates in the gate check over all twelve two-lane runs and the one-lane workload; assertions with copies that must fail them | `gate-check`, `zero-weight-bad`, run 45 |
+| load counts | every kit clock gate opens on the edges of the tables | 36 gates, workload, sweep and pilots at both lane counts | `loads-check`, `loads-check-bad`, CI |
+| spares | every point within 40 um of a complete group | 37.8 um | `spares-check`, run 45 |
+| hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, named `chest_l2`, each read back | 40 comparisons with the layout passed, every view read back | `handoff-compare`, `handoff-readback`, run 45 |
+| unit placement | lanes in order, accumulator within 25 um of both lanes' products | accumulator 27.7 um from lane 0's products, a listed miss | `unit-placement-listed`, run 45 |
+
+## Release 3.2 against releases 3.1 and 3.0
+
+All at TT and 941 ps on their routed netlists and final parasitics, as in
+the table of release 3.1 below. Release 3.0's and 3.1's figures are runs 38,
+40 and 42; release 3.2's are run 45.
+
+| figure | release 3.0 | release 3.1 | release 3.2 |
+|---|---|---|---|
+| power, workload | 38.45 mW | 36.99 mW | 35.53 mW |
+| logic power: clock, registers, other cells | 20.24 mW: 3.80, 6.31, 10.13 | 18.78 mW: 2.87, 5.49, 10.43 | 17.32 mW: 2.86, 4.88, 9.58 |
+| Wiener filters, derotators, time interpolators | 8.12, 4.01, 2.94 mW | 8.33, 4.13, 3.02 mW | 7.39, 3.70, 3.00 mW |
+| output unit, sequencer | 0.97, 0.63 mW | 1.01, 0.74 mW | 1.00, 0.71 mW |
+| idle, `clk` running: logic, with SRAMs | 3.18, 4.47 mW | 0.79, 2.08 mW | 0.78, 2.07 mW |
+| `clk` held: logic, with SRAMs | 0.09, 1.38 mW | 0.09, 1.38 mW | 0.09, 1.38 mW |
+| energy a slot | 1.14 uJ (1.87 uJ) | 1.07 uJ (1.80 uJ) | 1.00 uJ (1.73 uJ) |
+| average, one copy | 11.9 mW (27.4 mW) | 9.9 mW (25.4 mW) | 9.27 mW (24.8 mW) |
+| average, four copies | 47.5 mW (109.5 mW) | 39.4 mW (101.4 mW) | 37.1 mW (99.1 mW) |
+| hold buffers | 3,003 | 1,251 | 1,641 |
+| cell area | 12,015 um2 | 12,002 um2 | 12,002.6 um2 |
+| cells by Vt | 684 SLVT, 39,008 LVT, 39,098 RVT | 680 SLVT, 39,325 LVT, 37,950 RVT | 473 SLVT, 40,716 LVT, 36,471 RVT |
+| setup at SS, hold at FF | +36.0, +8.4 ps | +33.0, +11.8 ps | +25.9, +11.9 ps |
+| accumulator loop, final SPEF | +60.5 ps | +52.2 ps | +62.0 ps |
+| turn-around, slot | 13, 50,128 cycles | 13, 50,128 cycles | 13, 50,128 cycles |
+
+Averages take one slot every 125 us, in brackets with sign-off's fixed SRAM
+power in the slot and idle (`make power-average`). The Wiener filters draw
+0.94 mW less than in release 3.1: their taps load on 41% of the unit clock's
+edges, and a DM-RS symbol's taps and pair sums hold for an item whose time
+weight is zero, 17.9% of the output pass's items in the workload
+(specification, Power recovery of the two-lane part, Release 3.2).
+
+Release 3.1's rise in the datapath (0.41 mW with the RTL unchanged) came from
+synthesis: the same RTL was drawn anew after edits elsewhere, with more
+zero-delay toggles in the logic between unchanged registers
+(`make power-compare`, run 43). Release 3.2 takes the draw with the lowest
+output-window power at placement of three seeds, which is synthesis's
+default. The unit gates pay for themselves over the slot period
+(`make gate-value`, run 43); the sequencer's split, worth 0.36 mW, is kept on
+the branch `sequencer-split` and is not in release 3.2, since the cell area
+has 12 um2 of room.
+
+Release 3.1's two tap-enable survivors: `read_changed` inverted at one lane,
+and the request term stuck at 1 at two lanes, are caught by the load-count
+bench, since the taps now sit behind kit clock gates whose open edges it
+counts. At one lane the request term sign-off draws (layer 1's) changes no
+edge in any run and stays a survivor within the bar; no own proof was made
+(specification, Result of release 3.2).
 
 ## Release 3.1 of `chest_l2`
 
@@ -275,7 +366,8 @@ needs its full history for this (no `--depth`).
 
 | release | commit | rebuilt by |
 |---|---|---|
-| 3.1 (`chest_l2`) | 89e35cc | `make signoff` on a clean clone with its full history, or `make PART=chest_l2 final` for its layout |
+| 3.2 (`chest_l2`) | RELCOMMIT | `make signoff` on a clean clone with its full history, or `make PART=chest_l2 final` for its layout |
+| 3.1 (`chest_l2`) | 89e35cc | `make release31` for its layout, held to run 42 by hash; `git checkout 89e35cc` and `make signoff` as released |
 | 3.0 (`chest_l2`) | c009890 | `make release30` for its layout and views, held to run 38 by hash; `git checkout c009890` and `make signoff` as released |
 | 2.0 | 7cf4660 | `make release20-rebuild` for its layout, held to run 34 by hash; `make signoff-r20` signs off both bins; `git checkout 7cf4660` and `make signoff` as released |
 | 1.3 | 7ed305e | `git checkout 7ed305e` and `make signoff`, or `make release13` for its layout |
@@ -289,56 +381,52 @@ locked copy beside the checkout.
 
 ## Status
 
-Release 3.1 changes the RTL: nineteen unit clock gates in front of the
-intake, the sequencer, the output unit, the weight bank, the saturation
-monitor, the register file's settings, the register port's read word and
-each SRAM wrapper's request registers, and the phase estimator and rotation
-unit shut between rotation jobs in the output pass (specification, Power
-recovery of the two-lane part). The function is unchanged in every cycle:
-the locked bench passes unchanged at both lane counts with the same slot and
-turn-around, and every gate has an RTL assertion and the gate check. The
-block has one level, so its flat timing is the sign-off timing.
+Release 3.2 changes the RTL of the datapath's output pass: the Wiener
+filters' taps load only where the points they see may change, and sit behind
+a kit clock gate for each lane and DM-RS symbol; for an item whose time
+weight for a DM-RS symbol is zero, that symbol's taps and pair sums hold
+(specification, Power recovery of the two-lane part, Release 3.2). The
+function is unchanged in every cycle: the locked bench passes unchanged at
+both lane counts with the same slot and turn-around. The layout flow of
+`chest_l2` repairs hold on the detailed routes only and prices area near the
+target in its repairs. The block has one level, so its flat timing is the
+sign-off timing.
 
 Closed:
-- release 3.1: timing at SS and hold at FF in both modes at 941 ps, with
-  extracted parasitics and 5% OCV, and every other sign-off check: bench at
-  two lanes, gate-level simulation, coverage, mutants, equivalence,
-  crossings, structure, placement, routing, grid, power, IR drop, DRC, LVS
-  and the frozen check of pins, pin order and outline against release 3.0
-- release 3.1's abstract byte-identical to release 3.0's; its views renamed,
-  compared with the layout and read back
-- idle logic power 0.79 mW against the goal of 1.58 mW (release 3.0: 3.18
-  mW), with every unit gate shut through the window; held and average power
-  measured for both parts (Q1)
-- hold buffers 1,251 against 2,000, with release 3.0's cause named by paths
-  and removed in the clock tree (Q2)
-- cell area 12,002 um2 against 12,015 um2; slot 50,128 cycles, turn-around
-  13 cycles
-- unit placement judged by the switching power of the nets between units,
-  and design-review row D8 saying what the check does (Q3)
-- the record written by run 41 and compared by the release run 42 (Q4)
-- release 3.0 and release 2.0 rebuilt from commit c009890 and equal to runs
+- release 3.2: SIGNOFF PASS on `signoff/chest_l2.toml` with the lock and
+  run 44's record compared, every check passed, frozen against release 3.0
+- both workload power goals: 35.53 mW against 36.4 mW, logic 17.32 mW
+  against 18.2 mW, after four layouts that each changed something different
+  (W4); cell area 12,002.6 um2 against 12,015 um2
+- idle logic 0.78 mW against 1.58 mW; average one copy 9.27 mW against
+  release 3.1's 9.9 mW; hold buffers 1,641 against 2,000
+- abstract byte-identical to release 3.0's; views renamed, compared and
+  read back
+- releases 3.1, 3.0 and 2.0 rebuilt from their commits and equal to runs 42,
   38 and 34 by hash
+- the tap enable's mutants answered by the load-count bench (W1); release
+  3.1's datapath rise named (W2); every unit gate weighed over the slot
+  period (W3)
 - the locked bench, unchanged, at two lanes and at one lane
 
 Open:
-- Workload power 36.99 mW and logic power 18.78 mW miss their goals of 36.4
-  and 18.2 mW after three layouts (`signoff/pending`). The Wiener filters,
-  derotators and time interpolators draw 15.5 mW of it in the output pass,
-  in registers that load on every edge; the one lever found there, the tap
-  registers' load enable (18.32 mW on layout 2), was left out because its
-  mutants change no output and took the one-lane mutant check under its bar.
-- The unit gates' branch trees draw 2.01 mW at the workload against 1.65 mW
-  before, since the output unit's and sequencer's registers hang on trees of
-  their own that are open through the output pass.
-- Stopping `clk` between slots would save about 0.7 mW more a copy, but no
-  bench has run a stopped `clk` with register accesses or tones pending
-  (integration notes, Between slots).
-- Some registers stay on the free clock only so that the gate check can
-  compare every signal (design review V11), about 0.1 mW of the idle floor.
-- The SRAMs' power is an estimate: sign-off adds a fixed figure per macro at
-  any activity, and the idle figures take their Liberty leakage; the averages
-  are given on both bases.
+- Mutants by the locked bench alone: 24 of 30 at both lane counts, under the
+  bar that binds at a `--release` run. The mutants that only the load-count
+  bench catches change nothing the locked bench can see (X1).
+- At one lane sign-off's survivor 8 (layer 1's request term of the tap
+  enable) changes no edge; it counts as a survivor within the bar, without a
+  proof of our own (X2).
+- Unit placement: the accumulator sits 27.7 um from lane 0's product
+  registers against the check's 25 um, a listed miss
+  (`scripts/unit_placement_misses.txt`); the loop has +62.0 ps.
+- The cell area has 12.4 um2 of room; a new synthesis draw moved it by up to
+  50 um2 between layouts, which is why the sequencer's gate split (-0.36 mW,
+  branch `sequencer-split`) is not in release 3.2.
+- 16 bits of the zero-weight decode are not tested either way (X5); the
+  forced tap reload after a held run has no case in `gate-check-bad` (X6).
+- Release 3.1's open items stand: stopping `clk` between slots is not
+  simulated with accesses pending, some registers stay on the free clock for
+  the gate check (V11), and the SRAMs' power is an estimate.
 - Release 2.0's open items stand: logic power with little room, the Gold
   generator's spread, synchronizers without an MTBF (the kit gives no time
   constant), the scan ports' 188 ps against 188.2 ps, `SAT_COUNT` unable to
@@ -361,19 +449,21 @@ the placed netlist with the RTL, sign-off's early run on the placed DEF for
 both bins, the project's own checks, among them the workload and fullscale
 runs at the lane count that is not built, and then the same flow and checks
 for `chest_l2` with its pin order against release 2.0's placed DEF and its
-unit placement, and the gate check on three of the bench's runs. It needs
-nothing beyond the checkout, and took 17.8 minutes on a clean clone of commit
-89e35cc with the release run 42 beside it, and 16.0 minutes alone on commit
-3934141.
+unit placement, the gate check on three of the bench's runs, and the
+load-count bench at both lane counts with its bad copies. It needs nothing
+beyond the checkout, and took CITIME.
 
 `PART=chest_l2` on any layout target builds the derivative in `build/l2/`;
 without it the target is release 2.0's in `build/flow/`.
 
 | target | result |
 |---|---|
-| `make signoff` | release 3.1's release run from a clean clone: release 3.0's and release 2.0's layouts rebuilt from commit c009890 and held to runs 38 and 34 by hash, then `chest_l2` from synthesis to GDS, the routed netlist's equivalence, the pin table and order, unit placement, final utilization, views, renamed views, their comparison and read-back and the abstract against release 3.0's, accumulator and synchronizer timing, own checks, hold buffers and their causes, spares and leakage, the gate check, idle and held power with their bad inputs, `signoff run signoff/chest_l2.toml`, and the workload breakdown, average power and unit nets |
+| `make signoff` | release 3.2's release run from a clean clone: release 3.0's and release 2.0's layouts rebuilt from commit c009890 and release 3.1's from 89e35cc, held to runs 38, 34 and 42 by hash, then `chest_l2` from synthesis to GDS, the routed netlist's equivalence, the pin table and order, unit placement, final utilization, views, renamed views, their comparison and read-back and the abstract against release 3.0's, accumulator and synchronizer timing, own checks, hold buffers and their causes, spares and leakage, the gate check, idle and held power with their bad inputs, `signoff run signoff/chest_l2.toml`, and the workload breakdown, average power and unit nets |
 | `make signoff-r20` | release 2.0's two bins, signed off by release 3.0's own make in `build/rel30/src` |
-| `make release30`, `make release20-rebuild` | release 3.0's layout and views, and release 2.0's layout, from commit c009890, each held to its run by hash |
+| `make release30`, `make release20-rebuild`, `make release31` | release 3.0's layout and views and release 2.0's layout from commit c009890, and release 3.1's layout from 89e35cc, each held to its run by hash |
+| `make loads-check`, `make loads-table` | the load-count bench at both lane counts against its tables, and the tables generated again from the RTL |
+| `make PART=chest_l2 power-compare POWER_COMPARE="A:TABLE:NETLIST:SPEF:ACTIVITY B:..."` | sign-off's per-instance power of two layouts side by side by unit and kind |
+| `make PART=chest_l2 gate-value` | each unit gate's value over the slot period, from a finished layout's sign-off and idle tables |
 | `make PART=chest_l2 power-idle power-held power-workload power-average` | power of a finished layout idle, with `clk` held and at the workload, by unit and kind, and the average over the slot period |
 | `make PART=chest_l2 power-stage` | workload power of a layout stage's database (`STAGE_POWER_STAGE=2_place`, `3_slvt`, `4_groute` or `6_final`) from windows of the output pass and the intake |
 | `make gate-check` | the bench twice, with the unit gates forced open, compared signal by signal |
@@ -422,7 +512,8 @@ pictures, and Python 3 with NumPy runs the model.
 | `release13/` | release 1.3's commit and the hashes of its layout |
 | `release20/` | the hashes of release 2.0's layout (run 34) |
 | `release30/` | release 3.0's commit and the hashes of its layout (run 38) |
-| `power/` | the idle and held power bench, the workload window bench, the timer and layout sessions of power, the breakdown by unit and kind, the average, the unit nets and the gate check with its gate list |
-| `signoff/` | sign-off configurations of the 1.2 GHz grade, the 1.0625 GHz part and `chest_l2`, shared settings, locked limits, the pending list |
+| `release31/` | release 3.1's commit and the hashes of its layout (run 42) |
+| `power/` | the idle and held power bench, the workload window bench, the timer and layout sessions of power, the breakdown by unit and kind, the average, the unit nets, the gate check with its gate lists, the gates' value over the slot period, the power comparison of two layouts, and the load-count bench |
+| `signoff/` | sign-off configurations of the 1.2 GHz grade, the 1.0625 GHz part and `chest_l2`, shared settings, locked limits |
 | `runs/` | runs table and records |
 | `tools/` | everything that names a tool |
