@@ -403,3 +403,30 @@ are release 3.0's two-lane derivative ``chest_l2`` at 941 ps, runs 40 on release
      - 0
      - 12,002
      - `release 3.1 <42_release_3_1.rst>`_
+   * - 43
+     - releases 3.0 and 3.1 rebuilt and held by hash; power of 3.0 against 3.1 by unit and kind; unit gates' value; synthesis draws at placement
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 12,002 (release 3.1)
+     - `release 3.1 analysis <43_release_3_1_analysis.rst>`_
+   * - 44
+     - release 3.2, four layouts to GDS, the fourth signed off whole with ``--record``: SIGNOFF PASS
+     - sign-off +25.9
+     - 0
+     - sign-off +11.9
+     - 8 gcells over capacity in the congestion map
+     - 0
+     - 12,003
+     - `release 3.2 layouts <44_release_3_2_layouts.rst>`_
+   * - 45
+     - release 3.2 from a clean clone, ``make signoff``, releases 3.0, 2.0 and 3.1 held by hash, ``chest_l2`` PASS with the record compared
+     - sign-off +25.9
+     - 0
+     - sign-off +11.9
+     - 8 gcells over capacity in the congestion map
+     - 0
+     - 12,003
+     - `release 3.2 <45_release_3_2.rst>`_

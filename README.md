@@ -26,7 +26,7 @@ time weight is zero, which brings the workload's logic power under its goal.
 | `chest`, 1.0625 GHz part | 1 | 941 ps | 2.0, 7cf4660 (the same layout) | run 34 | `signoff/chest.toml` at 7cf4660 |
 | `chest_l2` | 2 | 941 ps | 3.0, c009890 | runs 37 and 38 | `signoff/chest_l2.toml` at c009890 |
 | `chest_l2` | 2 | 941 ps | 3.1, 89e35cc | runs 41 and 42 | `signoff/chest_l2.toml` at 89e35cc |
-| `chest_l2` | 2 | 941 ps | 3.2, RELCOMMIT | runs 44 and 45 | `signoff/chest_l2.toml` |
+| `chest_l2` | 2 | 941 ps | 3.2, 93e103e | runs 44 and 45 | `signoff/chest_l2.toml` |
 
 | floorplan | layout | global-routing congestion |
 |---|---|---|
@@ -45,10 +45,10 @@ layers; the router's own gcells over capacity are white squares.
 
 ## Release 3.2 of `chest_l2`
 
-Release 3.2 is commit RELCOMMIT. Its figures come from run 45, in which a
-clean clone of the release's build inputs, with the locked files beside it and an empty
-HOME, rebuilt releases 3.0, 2.0 and 3.1 from their commits (each held to its
-run by hash) and then ran `make signoff`: synthesis and layout of release
+Release 3.2 is commit 93e103e. Its figures come from run 45, in which a
+clean clone, with the locked files beside it and an empty HOME, rebuilt
+releases 3.0, 2.0 and 3.1 from their commits (each held to its run by hash)
+and release 3.2's layout, and then ran `make signoff`: synthesis and layout of release
 3.2, the own checks, and sign-off whole with the lock and run 44's record
 compared. Run 44 signed off the same layout in a worktree first and wrote
 the record; run 45's DEF and routed netlist equal run 44's by hash
@@ -56,7 +56,7 @@ the record; run 45's DEF and routed netlist equal run 44's by hash
 
 | target | limit | release 3.2 | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS, func and shift | RELVERDICT | sign-off, run 45 |
+| sign-off | SIGNOFF PASS, func and shift | PASS, 30 checks passed with the record compared (18 of 18) | sign-off, run 45 |
 | frozen against release 3.0 | pins, pin order, outline as release 3.0's DEF | 3 of 3 | sign-off, runs 44 and 45 |
 | abstract | identical to release 3.0's `chest_l2.lef` | byte-identical | `lef-compare-l2`, run 45 |
 | setup at SS, 0.63 V, 100 C, 5% OCV, 28 ps | met | +25.9 ps | sign-off, run 45 |
@@ -366,7 +366,7 @@ needs its full history for this (no `--depth`).
 
 | release | commit | rebuilt by |
 |---|---|---|
-| 3.2 (`chest_l2`) | RELCOMMIT | `make signoff` on a clean clone with its full history, or `make PART=chest_l2 final` for its layout |
+| 3.2 (`chest_l2`) | 93e103e | `make signoff` on a clean clone with its full history, or `make PART=chest_l2 final` for its layout |
 | 3.1 (`chest_l2`) | 89e35cc | `make release31` for its layout, held to run 42 by hash; `git checkout 89e35cc` and `make signoff` as released |
 | 3.0 (`chest_l2`) | c009890 | `make release30` for its layout and views, held to run 38 by hash; `git checkout c009890` and `make signoff` as released |
 | 2.0 | 7cf4660 | `make release20-rebuild` for its layout, held to run 34 by hash; `make signoff-r20` signs off both bins; `git checkout 7cf4660` and `make signoff` as released |
@@ -451,7 +451,8 @@ runs at the lane count that is not built, and then the same flow and checks
 for `chest_l2` with its pin order against release 2.0's placed DEF and its
 unit placement, the gate check on three of the bench's runs, and the
 load-count bench at both lane counts with its bad copies. It needs nothing
-beyond the checkout, and took CITIME.
+beyond the checkout, and took 20.1 minutes on a clean clone of commit
+93e103e, with an empty HOME and the release run 45 beside it.
 
 `PART=chest_l2` on any layout target builds the derivative in `build/l2/`;
 without it the target is release 2.0's in `build/flow/`.
