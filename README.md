@@ -142,9 +142,9 @@ HOME, ran `make signoff`: it rebuilt release 3.0's layout from commit c009890
 release 3.1, ran the own checks and signed it off whole with the lock and the
 record compared, in 61 minutes. Run 41 signed off the same layout in a
 worktree first and wrote the record; run 42's DEF and routed netlist equal
-run 41's by hash. The two workload power goals are missed after
-three layouts and stand in `signoff/pending`, so sign-off's verdict is
-SIGNOFF OPEN, with every other check passed.
+run 41's by hash. The two workload power goals were missed after two
+attempts that differed (W4) and stood in `signoff/pending` at 89e35cc, so
+sign-off's verdict is SIGNOFF OPEN, with every other check passed.
 
 | target | limit | release 3.1 | source |
 |---|---|---|---|
