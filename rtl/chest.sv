@@ -41,13 +41,18 @@ module chest
 );
 
   // resets
+  // Each domain's port handshake flops take its port reset, which asserts one
+  // edge before the logic's reset and releases with it.
+  logic port_reset;
   logic reset;
+  logic reg_port_reset;
   logic reg_reset;
 
   chest_reset_sync u_reset_sync (
     .clk(clk),
     .reset_pin_n(rst_n),
     .test_mode(test_mode),
+    .port_reset(port_reset),
     .reset(reset)
   );
 
@@ -55,6 +60,7 @@ module chest
     .clk(reg_clk),
     .reset_pin_n(reg_rst_n),
     .test_mode(test_mode),
+    .port_reset(reg_port_reset),
     .reset(reg_reset)
   );
 
@@ -198,6 +204,7 @@ module chest
 
   chest_reg_port u_reg_port (
     .reg_clk(reg_clk),
+    .reg_port_reset(reg_port_reset),
     .reg_reset(reg_reset),
     .clk(clk),
     .reset(reset),
@@ -231,6 +238,7 @@ module chest
 
   chest_descrambler u_descrambler (
     .clk(clk),
+    .port_reset(port_reset),
     .reset(reset),
     .scan_en(scan_en),
     .tone_valid(tone_valid),
@@ -305,6 +313,7 @@ module chest
     .LANES(LANES)
   ) u_sequencer (
     .clk(clk),
+    .port_reset(port_reset),
     .reset(reset),
     .scan_en(scan_en),
     .intake_done(intake_done),
@@ -543,6 +552,7 @@ module chest
     .LANES(LANES)
   ) u_output (
     .clk(clk),
+    .port_reset(port_reset),
     .reset(reset),
     .scan_en(scan_en),
     .estimate_valid(estimate_valid),

@@ -8,6 +8,7 @@ module chest_descrambler
   import chest_pkg::*;
 (
   input  logic clk,
+  input  logic port_reset,
   input  logic reset,
   input  logic scan_en,
 
@@ -268,12 +269,20 @@ module chest_descrambler
     endcase
   end
 
+  // tone_ready takes the port reset, which is up one edge before the logic's,
+  // so no beat is taken on an edge at which the pin registers are reset.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (port_reset) begin
       tone_ready <= 1'b0;
-      ready_for_discard <= 1'b1;
     end else begin
       tone_ready <= window & ~closing;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready_for_discard <= 1'b1;
+    end else begin
       ready_for_discard <= mode_next == MODE_DISCARD;
     end
   end

@@ -11,6 +11,7 @@ module chest_output
   parameter int LANES = 2
 ) (
   input  logic clk,
+  input  logic port_reset,
   input  logic reset,
   input  logic scan_en,
 
@@ -158,8 +159,10 @@ module chest_output
   // The handshake flops stay on the free clock, and est_data is gated.
   assign output_enable = est_ready | ~est_valid;
 
+  // est_valid takes the port reset, which is up one edge before the logic's,
+  // so no beat is handed over on an edge at which the unit is reset.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (port_reset) begin
       est_valid <= 1'b0;
     end else if (output_enable) begin
       est_valid <= head_valid;

@@ -4,6 +4,9 @@
 // and a WEIGHT_HIGH write then waits for the weight bank's answer. A commit
 // checks the next-slot settings and copies them, with the first symbol's
 // scrambling product, into the committed set.
+// A clk reset clears WEIGHT_ADDR and WEIGHT_LOW. Until software has written
+// both since that reset, a WEIGHT_HIGH write stores nothing and sets
+// WEIGHT_ERROR at once, so no store is built from a reset value.
 module chest_reg_file
   import chest_pkg::*;
 (
@@ -63,6 +66,11 @@ module chest_reg_file
   logic [7:0] weight_address;
   logic [31:0] weight_low;
   logic [31:0] weight_high;
+  logic weight_address_written;
+  logic weight_low_written;
+  logic weight_high_write;
+  logic weight_store;
+  logic weight_unwritten;
   logic [15:0] slot_count;
   logic locked;
   logic framing_flag;
@@ -88,7 +96,10 @@ module chest_reg_file
   assign write = access & access_write;
   assign status_write = write & access_address == ADDRESS_STATUS;
   assign commit_write = write & access_address == ADDRESS_COMMIT;
-  assign access_waits = access_write & access_address == ADDRESS_WEIGHT_HIGH;
+  assign weight_high_write = write & access_address == ADDRESS_WEIGHT_HIGH;
+  assign weight_store = weight_high_write & weight_address_written & weight_low_written;
+  assign weight_unwritten = weight_high_write & ~(weight_address_written & weight_low_written);
+  assign access_waits = access_write & access_address == ADDRESS_WEIGHT_HIGH & weight_address_written & weight_low_written;
 
   // settings clock
   // Every register behind this gate loads only under write, which needs access,
@@ -125,6 +136,8 @@ module chest_reg_file
       weight_address <= 8'd0;
       weight_low <= 32'd0;
       weight_high <= 32'd0;
+      weight_address_written <= 1'b0;
+      weight_low_written <= 1'b0;
     end else if (write) begin
       case (access_address)
         ADDRESS_CONTROL: begin
@@ -146,9 +159,11 @@ module chest_reg_file
         end
         ADDRESS_WEIGHT_ADDR: begin
           weight_address <= access_write_data[7:0];
+          weight_address_written <= 1'b1;
         end
         ADDRESS_WEIGHT_LOW: begin
           weight_low <= access_write_data;
+          weight_low_written <= 1'b1;
         end
         ADDRESS_WEIGHT_HIGH: begin
           weight_high <= access_write_data;
@@ -225,7 +240,7 @@ module chest_reg_file
       slot_count <= 16'd0;
     end else begin
       framing_flag <= framing_error | (framing_flag & ~(status_write & access_write_data[0]));
-      weight_flag <= weight_write_refused | (weight_flag & ~(status_write & access_write_data[1]));
+      weight_flag <= weight_write_refused | weight_unwritten | (weight_flag & ~(status_write & access_write_data[1]));
       commit_flag <= commit_refused | (commit_flag & ~(status_write & access_write_data[2]));
       saturated_flag <= estimate_saturated | (saturated_flag & ~(status_write & access_write_data[6]));
       count_new_flag <= saturated_count_loaded | (count_new_flag & ~(status_write & access_write_data[7]));
@@ -248,7 +263,7 @@ module chest_reg_file
   always_ff @(posedge clk) begin
     if (reset) begin
       weight_write_request <= 1'b0;
-    end else if (write & access_address == ADDRESS_WEIGHT_HIGH) begin
+    end else if (weight_store) begin
       weight_write_request <= 1'b1;
     end else if (weight_write_done | weight_write_refused) begin
       weight_write_request <= 1'b0;

@@ -6,6 +6,7 @@
 // and reissues the request, and a reg_clk reset reaches clk as a falling level.
 module chest_reg_port (
   input  logic reg_clk,
+  input  logic reg_port_reset,
   input  logic reg_reset,
   input  logic clk,
   input  logic reset,
@@ -153,13 +154,11 @@ module chest_reg_port (
     if (reg_reset) begin
       port_state <= PORT_IDLE;
       request_level <= 1'b0;
-      reg_ack <= 1'b0;
     end else begin
       case (port_state)
         PORT_IDLE: begin
           if (take) begin
             if (!core_address) begin
-              reg_ack <= 1'b1;
               port_state <= PORT_DONE;
             end else if (!core_in_reset) begin
               request_level <= 1'b1;
@@ -169,7 +168,6 @@ module chest_reg_port (
         end
         PORT_REQUEST: begin
           if (acknowledge_seen) begin
-            reg_ack <= 1'b1;
             port_state <= PORT_DONE;
           end else if (core_in_reset) begin
             request_level <= 1'b0;
@@ -184,7 +182,6 @@ module chest_reg_port (
         PORT_DONE: begin
           if (!request) begin
             request_level <= 1'b0;
-            reg_ack <= 1'b0;
             port_state <= PORT_IDLE;
           end
         end
@@ -192,6 +189,23 @@ module chest_reg_port (
           port_state <= PORT_IDLE;
         end
       endcase
+    end
+  end
+
+  // reg_ack rises with the move to PORT_DONE and falls with the move out of it.
+  // It takes the port reset, which is up one edge before the logic's, so it is
+  // already low on the first edge at which the port's logic is reset.
+  always_ff @(posedge reg_clk) begin
+    if (reg_port_reset) begin
+      reg_ack <= 1'b0;
+    end else if (port_state == PORT_IDLE) begin
+      reg_ack <= take & ~core_address;
+    end else if (port_state == PORT_REQUEST) begin
+      reg_ack <= acknowledge_seen;
+    end else if (port_state == PORT_DONE) begin
+      reg_ack <= request;
+    end else begin
+      reg_ack <= 1'b0;
     end
   end
 

@@ -1,17 +1,22 @@
-// Reset synchronizer with a registered, cycle-aligned output.
-// The two asynchronous stages assert at once and release after two edges. Two
-// plain flops follow, so the reset that the logic sees changes only on a clock
+// Reset synchronizer with registered, cycle-aligned outputs.
+// The two asynchronous stages assert at once and release after two edges.
+// Plain flops follow, so the resets that the logic sees change only on a clock
 // edge and never inside a data input's or clock-gate enable's setup window.
+// The logic's reset comes from the third plain flop. The port handshake flops
+// take port_reset, which asserts one edge earlier, from the second, and
+// releases with the logic's reset, so a port's ready or valid is already low on
+// the first edge at which the logic behind it is reset.
 module chest_reset_sync (
   input  logic clk,
   input  logic reset_pin_n,
   input  logic test_mode,
+  output logic port_reset,
   output logic reset
 );
 
   logic [1:0] async_stage_n;
   logic synchronized_n;
-  logic [1:0] aligned;
+  logic [2:0] aligned;
 
   // asynchronous assertion, synchronous release
   always_ff @(posedge clk or negedge reset_pin_n) begin
@@ -27,9 +32,10 @@ module chest_reset_sync (
 
   // cycle-aligned copies
   always_ff @(posedge clk) begin
-    aligned <= {aligned[0], ~synchronized_n};
+    aligned <= {aligned[1:0], ~synchronized_n};
   end
 
-  assign reset = aligned[1];
+  assign port_reset = aligned[1] | aligned[2];
+  assign reset = aligned[2];
 
 endmodule

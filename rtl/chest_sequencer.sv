@@ -12,6 +12,7 @@ module chest_sequencer
   parameter int LANES = 2
 ) (
   input  logic clk,
+  input  logic port_reset,
   input  logic reset,
   input  logic scan_en,
 
@@ -894,9 +895,11 @@ module chest_sequencer
   rotation_gate_closed: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !gate_rotation |-> stage_load == '0 && !result_load && !update_busy);
 
-  // phase monitor, one register each
-  always_ff @(posedge sequencer_clock) begin
-    if (reset) begin
+  // phase monitor, one register each, on the free clock with the port reset
+  // like every output's flop, so both are known from the edge at which the
+  // ports' handshake flops are cleared
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
       trace_product_last <= 1'b0;
       trace_rotation_load <= 1'b0;
     end else begin

@@ -127,7 +127,7 @@ reason = "held from the acknowledge on; reg_clk loads it into reg_rdata only aft
 # resets
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reset_sync.aligned[1]"]
+from = ["u_reset_sync.aligned[2]"]
 to = ["u_reg_port.u_core_reset_sync.first_stage"]
 reason = "reg_clk sees the core's reset state through u_core_reset_sync"
 
