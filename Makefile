@@ -317,33 +317,6 @@ grade-reading: $(REL13_LAYOUT)/6_final.gds
 		> $(REL13)/reading/timing.log 2>&1 || { tail -5 $(REL13)/reading/timing.log; exit 1; }
 	python3 scripts/grade_reading.py $(REL13)/reading/paths.txt | tee $(REL13)/reading/classes.txt
 
-# The pin table of the floorplan against release 1.3's DEF, and the abstract's
-# pins and outline against release 1.3's abstract
-.PHONY: pins-compare lef-compare lef-compare-bad
-pins-compare: $(REL13_LAYOUT)/6_final.def
-	@mkdir -p $(REL13)/compare
-	python3 scripts/pin_table.py $(REL13_LAYOUT)/6_final.def > $(REL13)/compare/pins.tcl
-	@cmp -s $(REL13)/compare/pins.tcl flow/pins.tcl \
-		|| { diff $(REL13)/compare/pins.tcl flow/pins.tcl | head; echo "$@: flow/pins.tcl is not release 1.3's"; exit 1; }
-	@echo "$@: flow/pins.tcl equals the table of release 1.3's DEF"
-
-lef-compare: $(REL13_LEF) $(VIEWS)/chest.lef
-	@mkdir -p $(REL13)/compare
-	python3 scripts/compare_lef_pins.py $(REL13_LEF) $(VIEWS)/chest.lef > $(REL13)/compare/lef.txt \
-		|| { cat $(REL13)/compare/lef.txt; exit 1; }
-	@cat $(REL13)/compare/lef.txt
-
-lef-compare-bad: $(VIEWS)/chest.lef
-	@mkdir -p $(REL13)/compare
-	python3 tests/cases/handoff/move_pin.py $(VIEWS)/chest.lef > $(REL13)/compare/moved_pin.lef
-	@if python3 scripts/compare_lef_pins.py $(VIEWS)/chest.lef $(REL13)/compare/moved_pin.lef > $(REL13)/compare/lef_bad.txt; then \
-		echo "$@: the comparison passed an abstract with a moved pin"; exit 1; \
-	fi
-	@grep -q "^compare_lef_pins: FAIL" $(REL13)/compare/lef_bad.txt \
-		|| { tail -5 $(REL13)/compare/lef_bad.txt; echo "$@: the comparison stopped without a verdict"; exit 1; }
-	@grep "^compare_lef_pins: FAIL" $(REL13)/compare/lef_bad.txt
-	@echo "$@: failed as expected"
-
 # release 3.0, the reference of release 3.1
 # Release 3.0's sources are taken from the clone's history. Its own make
 # rebuilds release 2.0's layout, held to run 34 by hash, and the two-lane
@@ -375,6 +348,40 @@ $(REL30_R20_LAYOUT)/6_final.gds: $(REL30_SRC)/Makefile
 	$(rel30_make) PART=chest release20-check > ../release20.log 2>&1 || { tail -20 $(REL30)/release20.log; exit 1; }
 	@tail -2 $(REL30)/release20.log
 $(REL30_R20_LAYOUT)/6_final.def $(REL30_R20_LAYOUT)/6_final.v: $(REL30_R20_LAYOUT)/6_final.gds ;
+
+# Release 2.0's abstract, which release 3.0's make writes
+REL30_R20_LEF := $(REL30_R20_LAYOUT)/views/chest.lef
+$(REL30_R20_LEF): $(REL30_R20_LAYOUT)/6_final.gds
+	$(rel30_make) PART=chest build/flow/views/chest.lef > ../release20_views.log 2>&1 || { tail -20 $(REL30)/release20_views.log; exit 1; }
+
+# The pin table of the floorplan against release 2.0's DEF, and the abstract's
+# pins and outline against release 2.0's abstract. Both are release 1.3's, as
+# release 2.0's sign-off held them.
+ONE_LANE_COMPARE := build/flow_compare
+.PHONY: pins-compare lef-compare lef-compare-bad
+pins-compare: $(REL30_R20_LAYOUT)/6_final.def
+	@mkdir -p $(ONE_LANE_COMPARE)
+	python3 scripts/pin_table.py $(REL30_R20_LAYOUT)/6_final.def > $(ONE_LANE_COMPARE)/pins.tcl
+	@cmp -s $(ONE_LANE_COMPARE)/pins.tcl flow/pins.tcl \
+		|| { diff $(ONE_LANE_COMPARE)/pins.tcl flow/pins.tcl | head; echo "$@: flow/pins.tcl is not release 2.0's"; exit 1; }
+	@echo "$@: flow/pins.tcl equals the table of release 2.0's DEF"
+
+lef-compare: $(REL30_R20_LEF) $(VIEWS)/chest.lef
+	@mkdir -p $(ONE_LANE_COMPARE)
+	python3 scripts/compare_lef_pins.py $(REL30_R20_LEF) $(VIEWS)/chest.lef > $(ONE_LANE_COMPARE)/lef.txt \
+		|| { cat $(ONE_LANE_COMPARE)/lef.txt; exit 1; }
+	@cat $(ONE_LANE_COMPARE)/lef.txt
+
+lef-compare-bad: $(VIEWS)/chest.lef
+	@mkdir -p $(ONE_LANE_COMPARE)
+	python3 tests/cases/handoff/move_pin.py $(VIEWS)/chest.lef > $(ONE_LANE_COMPARE)/moved_pin.lef
+	@if python3 scripts/compare_lef_pins.py $(VIEWS)/chest.lef $(ONE_LANE_COMPARE)/moved_pin.lef > $(ONE_LANE_COMPARE)/lef_bad.txt; then \
+		echo "$@: the comparison passed an abstract with a moved pin"; exit 1; \
+	fi
+	@grep -q "^compare_lef_pins: FAIL" $(ONE_LANE_COMPARE)/lef_bad.txt \
+		|| { tail -5 $(ONE_LANE_COMPARE)/lef_bad.txt; echo "$@: the comparison stopped without a verdict"; exit 1; }
+	@grep "^compare_lef_pins: FAIL" $(ONE_LANE_COMPARE)/lef_bad.txt
+	@echo "$@: failed as expected"
 
 $(REL30_LAYOUT)/6_final.gds: $(REL30_SRC)/Makefile
 	$(rel30_make) PART=chest_l2 final > ../make.log 2>&1 || { tail -20 $(REL30)/make.log; exit 1; }
@@ -421,7 +428,7 @@ SIGNOFF_L2_CI := build/signoff/ci_l2
 
 .PHONY: ci ci-signoff ci-model ci-l2 ci-gates
 
-ci: ci-signoff ci-model ci-flow own-checks ci-l2 ci-gates
+ci: ci-signoff ci-model ci-flow own-checks ci-l2 ci-gates reset-edges reset-edges-bad
 
 ci-signoff: $(L2_PACKAGE)
 	signoff run signoff/chest.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)
@@ -561,21 +568,36 @@ congestion-check-bad:
 	@echo "$@: failed as expected"
 
 # whole sign-off
-# The release run of release 3.1: release 3.0's sources from its commit
-# rebuild release 2.0's layout, held to run 34 by hash, and release 3.0's,
-# held to run 38 by hash, with its views; then release 3.1 from its synthesis
-# to its sign-off. The one-lane build of this commit is not release 2.0:
-# signoff-r20 signs off release 2.0's two bins with release 3.0's own make.
-.PHONY: signoff signoff-l2 signoff-r20
+# The release run: release 3.0's sources from its commit rebuild release 2.0's
+# layout, held to run 34 by hash, with its abstract, and release 3.0's, held to
+# run 38 by hash, with its views. They are the frozen references of the two
+# parts. Then each part goes from its synthesis to its sign-off, the one-lane
+# part in both grades. signoff-r20 signs off release 2.0's two bins with
+# release 3.0's own make.
+.PHONY: signoff signoff-chest signoff-l2 signoff-r20
+SIGNOFF_OUT ?= build/signoff/chest
+SIGNOFF_1G2_OUT ?= build/signoff/chest_1g2
 SIGNOFF_L2_OUT ?= build/signoff/chest_l2
 
 signoff:
-	$(MAKE) release30 release20-rebuild release31
+	$(MAKE) release30 release20-rebuild $(REL30_R20_LEF)
+	$(MAKE) PART=chest signoff-chest
 	$(MAKE) PART=chest_l2 signoff-l2
 
 signoff-r20: $(REL30_SRC)/Makefile
 	$(rel30_make) signoff-r20 > ../signoff_r20.log 2>&1 || { tail -20 $(REL30)/signoff_r20.log; exit 1; }
 	@grep "^SIGNOFF" $(REL30)/signoff_r20.log
+
+ifeq ($(PART),chest)
+signoff-chest: final equivalence-final pins-compare
+	$(MAKE) check-floorplan-final views readback lef-compare lef-compare-bad \
+		accumulator-sta accumulator-sta-bad accumulator-slack-bad sync-resolution sync-resolution-bad clock-report
+	$(MAKE) accumulator-sta sync-resolution NOTES_SDC=constraints/chest_func_1g2.sdc
+	$(MAKE) own-checks hold-buffers hold-buffers-bad spares-check spares-check-bad leakage-by-vt \
+		CHECKS=$(BUILD)/verif LAYOUT_NETLIST=$(BUILD)/6_final.v LEAKAGE_REFERENCE="release 2.0=$(REL30_R20_LAYOUT)/6_final.def"
+	signoff run signoff/chest_1g2.toml --out $(SIGNOFF_1G2_OUT) $(SIGNOFF_FLAGS)
+	signoff run signoff/chest.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+endif
 
 ifeq ($(PART),chest_l2)
 signoff-l2: final equivalence-final pins-l2
@@ -661,3 +683,4 @@ include scripts/hold_cause.mk
 include power/gates.mk
 include power/loads.mk
 include power/power.mk
+include verif/reset_edges.mk

@@ -1,4 +1,4 @@
-# Dioptase-CHEST sign-off at 1.0625 GHz: release 2.0's layout as the slow bin
+# Dioptase-CHEST sign-off at 1.0625 GHz: the one-lane layout as the slow bin
 
 include = ["signoff/chest.limits.toml", "signoff/chest.common.toml"]
 design = "design.json"

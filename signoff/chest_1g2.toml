@@ -1,11 +1,11 @@
-# Dioptase-CHEST sign-off of the 1.2 GHz speed grade, release 2.0's layout
+# Dioptase-CHEST sign-off of the one-lane part's 1.2 GHz speed grade
 
 include = ["signoff/chest_1g2.limits.toml", "signoff/chest.common.toml"]
 design = "design_1g2.json"
 
 [vars]
 layout = "build/flow"
-reference = "build/rel13/src/build/eco13"
+reference = "build/rel30/src/build/flow"
 
 [files]
 synth = "$layout/synth/chest.v"
@@ -30,8 +30,9 @@ output_ns = [0.0, 0.167]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# The grade fits the floorplan slot of release 1.3: same outline, same pins in
-# the same places and order. Everything inside is new.
+# The part keeps release 2.0's outline and pins in the same places and order,
+# which are release 1.3's. Release 2.0 is rebuilt from release 3.0's commit
+# (make release20-rebuild) and held to run 34 by hash.
 [frozen]
 start = "$reference/6_final.def"
 keep = ["pins", "pin_order", "outline"]
