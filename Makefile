@@ -428,7 +428,7 @@ SIGNOFF_L2_CI := build/signoff/ci_l2
 
 .PHONY: ci ci-signoff ci-model ci-l2 ci-gates
 
-ci: ci-signoff ci-model ci-flow own-checks ci-l2 ci-gates reset-edges reset-edges-bad
+ci: ci-signoff ci-model ci-flow own-checks ci-l2 ci-gates weight-reset-case
 
 ci-signoff: $(L2_PACKAGE)
 	signoff run signoff/chest.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)
@@ -684,3 +684,4 @@ include power/gates.mk
 include power/loads.mk
 include power/power.mk
 include verif/reset_edges.mk
+include verif/weight_reset.mk

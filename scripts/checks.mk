@@ -25,7 +25,8 @@ KIT_CELLS := $(sort $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_TT_*.v)) $(KIT_MO
 	sram-clock-sim sram-clock-sim-bad zero-weight-bad
 
 own-checks: reset-sim reset-sim-bad scan-sim scan-sim-bad turnaround-netlist vt-mix vt-mix-bad reset-sim-layout \
-	bench-other-lanes bench-other-lanes-bad sram-clock-sim sram-clock-sim-bad zero-weight-bad
+	bench-other-lanes bench-other-lanes-bad sram-clock-sim sram-clock-sim-bad zero-weight-bad \
+	reset-edges reset-edges-bad weight-reset weight-reset-bad
 
 # netlists written beside their layout database
 $(CHECKS_FLOW)/2_place.v: $(CHECKS_FLOW)/2_place.odb ;
