@@ -329,9 +329,12 @@ Resets
 ------
 
 Each domain has its own active-low reset pin, synchronized inside the block.
-The logic enters reset two edges of its clock after the pin falls and leaves
-it four edges after the pin rises. No port accepts a transfer while the logic
-behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset. Counting the
+domain's rising edges after the pin falls, edge 3 is the last on which a
+transfer can happen and the logic is reset from edge 4. Counting them after
+the pin rises, the logic runs again from edge 6, and edge 7 is the first on
+which a beat can pass (interface description, Resets). Register accesses
+begin only after both domains have been reset with their clocks running.
 
 ===============  ========  ==================  ================================
 pin              domain    minimum low time    during reset
@@ -350,13 +353,25 @@ out after it, and ``PORT_STATUS.CORE_RESET`` shows the state on the
 ``reg_clk`` side.
 
 Every ``clk`` reset sets ``STATUS.LOCKED`` and clears the settings and any
-commit. Until software writes ``UNLOCK`` and then reloads every ``NEXT_``
-register, each ``COMMIT`` is refused with ``COMMIT_ERROR``. That way a commit
-from before the reset can never start a slot with reset values.
+commit. Until software writes ``UNLOCK``, each ``COMMIT`` is refused with
+``COMMIT_ERROR``, and software reloads every ``NEXT_`` register before its next
+commit. That way a commit from before the reset can never start a slot with
+reset values.
+
+A ``clk`` reset leaves the stored weights as they are and clears
+``WEIGHT_ADDR`` and ``WEIGHT_LOW``. Until both have been written again, a
+``WEIGHT_HIGH`` write, also one that was in flight across the reset, stores
+nothing and sets ``WEIGHT_ERROR``. After the reset software reads ``STATUS``,
+and if ``WEIGHT_ERROR`` is set it clears the bit and writes the word of its
+last ``WEIGHT_HIGH`` write again, with all three registers.
 
 A ``reg_clk`` reset alone leaves the ``clk`` domain and the slot running. A
 write that was in flight is carried out in full or not at all, so the master
-issues it again after the reset.
+issues it again after the reset, with two exceptions. A write of 1 to a sticky
+``STATUS`` bit also clears a flag set between the two writes. A cut
+``COMMIT`` is issued again only if ``STATUS.COMMIT_PENDING`` reads 0 and
+``SLOT_COUNT`` still has the value read before it, since a slot may already
+have taken the first.
 
 Demapper and estimate receiver
 ------------------------------
@@ -367,14 +382,17 @@ wide, one estimate for each layer.
 
 The SRAMs hold one slot. After a slot's last tone the block runs the filter
 pass, both joint passes and the output pass before it takes the next slot's
-first tone, and ``tone_ready`` stays low meanwhile. The cycles are the same in
-both parts, and the faster clock shortens the wait.
+first tone, and ``tone_ready`` stays low meanwhile. The edges are counted from
+the one that takes the last tone to the one that takes the next first tone,
+with ``est_ready`` high and the next commit pending. They are the same in both
+grades, and the faster clock shortens the wait.
 
 ============================================================  ==========  ==========
 demapper obligation, one lane                                 1.2 GHz     1.0625 GHz
 ============================================================  ==========  ==========
-cycles from the last tone to the next slot's first tone       92,280      92,280
-time                                                          76.9 us     86.9 us
+edges from the last tone to the next slot's first tone        92,283      92,283
+``tone_ready`` low between them (cycles)                      92,282      92,282
+time                                                          76.9 us     86.8 us
 symbols of the next slot that arrive meanwhile                9           10
 beats the demapper must buffer                                3,630       3,696
 ``tone_ready`` low with ``est_ready`` high, at most (cycles)  92,400      92,400
@@ -562,8 +580,10 @@ meets hold with +13.2 ps in functional mode and +13.7 ps in shift mode.
 Demapper and estimate receiver
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The two-lane column of the interface description applies: 46,168 cycles
-(43.5 us) from a slot's last tone to the next slot's first, in which the
+The two-lane column of the interface description applies: 46,171 edges
+(43.4 us) from the one that takes a slot's last tone to the one that takes
+the next slot's first, with ``tone_ready`` low for the 46,170 cycles between,
+in which the
 demapper must hold 5 symbols or 3,366 beats. With ``est_ready`` high a beat
 leaves every cycle, so the estimate receiver must take one beat a cycle for
 the whole output pass, 44,352 cycles, and not only at its peak.

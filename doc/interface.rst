@@ -65,12 +65,16 @@ The block raises ``tone_ready`` when it can take the next beat.
 * After the slot's last beat, ``tone_ready`` is low until the slot's last
   estimate has been accepted on the estimate stream.
 
+The source may lower ``tone_valid`` before its beat is taken.
+
 ``tone_last`` must be set on the 3,960th beat and only there. A ``tone_last`` on
 an earlier beat ends the slot at that beat, and a 3,960th beat without
 ``tone_last`` ends it there too. Either way ``FRAMING_ERROR`` is set, the slot
 is dropped without any estimate, and in the second case the intake discards the
-following beats up to and including the next ``tone_last``. The next slot then
-needs a new commit.
+following beats up to and including the next ``tone_last``. During that discard
+``tone_ready`` is high, whether or not a commit is pending. The next slot then
+needs a new commit. A commit served after the dropped slot's first beat stays
+pending for the next slot.
 
 Demapper hold obligation
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -86,14 +90,19 @@ symbols (1,584 beats each) among them and the rest PT-RS symbols (66 beats).
 ===============================================  ============  ============
 figure                                           two lanes     one lane
 ===============================================  ============  ============
-cycles from the last tone to the next first one  46,168        92,280
-time                                             43.5 us       86.9 us
+edges from the last tone to the next first one   46,171        92,283
+``tone_ready`` low between them (cycles)         46,170        92,282
+time                                             43.4 us       86.8 us
 symbols of the next slot held                    5             10
 beats the demapper must hold                     3,366         3,696
 ``tone_ready`` low with ``est_ready`` high, at   46,200        92,400
 most (cycles)
 ===============================================  ============  ============
 
+The edges are counted from the ``clk`` edge that takes a slot's last tone to
+the one that takes the next slot's first tone, with ``est_ready`` high and the
+next commit pending. The slot's last estimate is accepted 46,168 edges (92,280
+at one lane) after its last tone, and ``tone_ready`` rises two edges later.
 The right-hand column applies to ``chest`` and the left-hand one to
 ``chest_l2``. Each stalled cycle of ``est_ready`` lengthens the time by up to
 one cycle.
@@ -176,6 +185,8 @@ address  name               access  domain    contents
 
 All ``clk`` domain registers reset to zero, except that ``LOCKED`` is set by
 every ``clk`` reset. Register fields that are not listed read as zero.
+``SLOT_BUSY`` is set from the cycle after a slot's first beat is taken until
+the cycle after its last estimate is accepted, or until the slot is dropped.
 
 Saturation monitor
 ~~~~~~~~~~~~~~~~~~
@@ -192,7 +203,9 @@ monitor).
 
 ``STATUS.EST_SATURATED`` is set by every saturated value, I or Q, of either
 layer. It stays set until software writes 1 to bit 6 of ``STATUS``. When a
-saturated value and such a write meet in one cycle, the bit stays set.
+saturated value and such a write meet in one cycle, the bit stays set. The
+monitor sits ahead of the output unit's 32-beat buffer, so the bit can be set
+up to 31 beats before the beat that saturated is offered at the port.
 
 ``SAT_COUNT`` holds the number of saturated values of the last completed
 slot, from 0 to 177,408 (four values for each of the slot's 44,352 beats), so
@@ -277,15 +290,32 @@ acknowledged, sets ``WEIGHT_ERROR`` and stores nothing. At a slot's start the
 weight bank reads the slot's set during about 32 cycles. A weight write that
 meets the load waits for it to end, and is then checked against the new slot's
 set. ``WEIGHT_HIGH`` itself takes the written value even when the store is
-refused. Weights cannot be read back.
+refused. A store leaves ``WEIGHT_ADDR`` and ``WEIGHT_LOW`` as they are. Weights
+cannot be read back.
+
+A ``clk`` reset leaves the weight SRAM's words as they are and clears
+``WEIGHT_ADDR`` and ``WEIGHT_LOW``. Until software has written both since the
+last ``clk`` reset, a ``WEIGHT_HIGH`` write is acknowledged, sets
+``WEIGHT_ERROR`` and stores nothing. That includes a ``WEIGHT_HIGH`` write that
+was in flight across the reset and is carried out after it. After a ``clk``
+reset software therefore reads ``STATUS``, and if ``WEIGHT_ERROR`` is set it
+clears the bit and writes the word of its last ``WEIGHT_HIGH`` write again,
+with all three registers. Every other word stored before the reset stands.
 
 Resets
 ------
 
-Each domain has its own reset. The logic enters reset two edges of its clock
-after the pin falls and leaves it four edges after the pin rises. Each pin must
-stay low for at least 8 cycles of its clock. No port accepts a transfer while
-the logic behind it is in reset.
+Each domain has its own reset, and no port accepts a transfer while the logic
+behind it is in reset. Number the rising edges of the domain's clock after the
+pin falls 1, 2, 3 and so on. ``tone_ready`` and ``est_valid`` (or ``reg_ack``)
+are cleared on edge 3, which is the last edge on which a transfer can happen,
+and the logic is reset from edge 4 on, the first edge on which none happens.
+After the pin rises the logic runs again from edge 6, counted the same way.
+``tone_ready`` can rise on edge 6, so edge 7 is the first on which a beat can
+pass, and ``reg_ack`` can rise on edge 7 at the earliest. A pin edge less than
+a setup time before edge 1 may move all of these one edge later. Each pin must
+stay low for at least 8 cycles of its clock. Register accesses begin only after
+both domains have been reset with their clocks running.
 
 ``clk`` reset alone
   ``tone_ready`` and ``est_valid`` go low and stay low during reset. A slot in
@@ -294,28 +324,37 @@ the logic behind it is in reset.
   including the next ``tone_last``. Writing ``CONTROL.ALIGNED`` to 1 ends that,
   and the next beat is then taken as a slot's first beat once a commit is
   pending. ``ALIGNED`` ends only this discard after reset. The discard after a
-  3,960th beat without ``tone_last`` always runs to the next ``tone_last``. A register transfer that was in flight is not acknowledged. It is
-  carried out once the domain is out of reset, and requests wait while it is in
-  reset (``PORT_STATUS.CORE_RESET`` shows it). A transfer that was acknowledged
-  before the reset stays done, and the reset then clears its effect. One that
-  was not yet acknowledged may therefore be carried out twice, which is
-  harmless because register writes are idempotent, except that a second
-  write of 1 to a sticky ``STATUS`` bit also clears a flag set between the two
-  (Saturation monitor). ``ID``, ``PORT_STATUS`` and
-  unlisted addresses are answered on the ``reg_clk`` side, also during a
-  ``clk`` reset.
+  3,960th beat without ``tone_last`` always runs to the next ``tone_last``.
+
+  A register transfer that the ``clk`` side has not served when its logic is
+  reset is not acknowledged. It is carried out once the domain is out of
+  reset, and requests wait while it is in reset (``PORT_STATUS.CORE_RESET``
+  shows it). The reset cuts the acknowledge level short, so a transfer served
+  on one of the last three edges before the logic's reset may be acknowledged
+  or not. A transfer that was acknowledged stays done, and the reset then
+  clears its effect. One that was not acknowledged may therefore be carried
+  out both before and after the reset. The second time a ``COMMIT`` is refused, because ``LOCKED`` is
+  set, and a ``WEIGHT_HIGH`` write is refused with ``WEIGHT_ERROR`` (Weights).
+  A second write of 1 to a sticky ``STATUS`` bit also clears a flag set
+  between the two (Saturation monitor). Every other write gives the same
+  result as once. ``ID``, ``PORT_STATUS`` and unlisted addresses are answered
+  on the ``reg_clk`` side, also during a ``clk`` reset.
 
 ``reg_clk`` reset alone
   ``reg_ack`` goes low and stays low during reset. The ``clk`` domain keeps
   running and the slot continues. The ``clk`` side sees the reset as the
-  request level falling. A write that was in flight is either carried out in
-  full or not at all, and the master must issue it again after reset.
-  The address and data hold registers change only while both handshake levels
-  are low, and the read-data register loads only while the acknowledge level is
-  low. None of them has a reset, so a reset never turns a pending write into
-  one with other data. Every register write is idempotent, so issuing one
-  twice is harmless, except for a write of 1 to a sticky ``STATUS`` bit, which
-  also clears a flag set between the two writes (Saturation monitor).
+  request level falling. A request still high when the reset ends is served
+  then. A write that was in flight is either carried out in full or not at
+  all, and the master must issue it again after reset. The address and data
+  hold registers change only while both handshake levels are low, and the
+  read-data register loads only while the acknowledge level is low. None of
+  them has a reset, so a reset never turns a pending write into one with other
+  data. Issuing a write twice gives the same result as once, with two
+  exceptions. A second write of 1 to a sticky ``STATUS`` bit also clears a
+  flag set between the two writes (Saturation monitor). A second ``COMMIT``
+  makes a new pending commit after a slot has taken the first, so a cut
+  ``COMMIT`` is issued again only if ``STATUS.COMMIT_PENDING`` reads 0 and
+  ``SLOT_COUNT`` still has the value read before it.
 
 Ordering
 --------
@@ -331,7 +370,8 @@ commit and slot start in one cycle         the slot takes the earlier commit
 weight write and weight-bank load          the load goes first, the write waits
 weight write into the running slot's set   dropped, ``WEIGHT_ERROR``
 register request during ``clk`` reset      waits, carried out after reset
-register request during ``reg_clk`` reset  not seen (``reg_ack`` stays low)
+register request during ``reg_clk`` reset  not seen (``reg_ack`` stays low), served
+                                           when the reset ends if still high
 two writes to one register                 the later one wins (the port carries
                                            one transfer at a time)
 saturation and bit 6 clear in one cycle    ``EST_SATURATED`` stays set

@@ -481,20 +481,35 @@ Clocks and resets
 ``clk`` (941 ps, or 833 ps in the 1.2 GHz grade) runs everything but the register port's own side, which runs on
 ``reg_clk`` (4 ns, asynchronous). Each domain has its own reset pin, ``rst_n``
 and ``reg_rst_n``. A reset synchronizer asserts asynchronously and releases
-after two clock edges. Its output then passes two plain flops of the domain, and
-only the second drives the synchronous resets and the clock-gate overrides, so
-the assertion reaches no data input or gate enable at an arbitrary point of the
-cycle. ASAP7 scan flops have no asynchronous reset, so every other flop resets
-synchronously. Every unit and bank clock gate is forced open while its
-domain's reset is asserted, and port handshake flops are on the ungated clock.
+after two clock edges. Its output then passes three plain flops of the
+domain, so the assertion reaches no data input or gate enable at an arbitrary
+point of the cycle. The third drives the synchronous resets and the
+clock-gate overrides. The port handshake flops (``tone_ready``, ``est_valid``,
+``reg_ack``) and the phase monitor's two output flops take a port reset, the
+OR of the second and third, which asserts one edge before the logic's reset
+and releases with it. A port's ready or valid is therefore already low on the
+first edge at which the logic behind it is reset, and no beat is taken into a
+register that the same edge clears. ASAP7 scan flops have no asynchronous
+reset, so every other flop resets synchronously. Every unit and bank clock
+gate is forced open while its domain's reset is asserted, and port handshake
+flops and the phase monitor's outputs are on the ungated clock.
 The SRAM clock gates take no reset override. Their enable, the registered
 request, is cleared by the reset, so an SRAM is not clocked while its wrapper
 is in reset. In test mode the
 synchronizer's output follows the reset pin.
 
-Reset must be held for at least 8 cycles of its domain's clock. The logic enters
-reset two edges after the pin falls and leaves it four edges after the pin
-rises.
+Reset must be held for at least 8 cycles of its domain's clock. Counting the
+domain's rising edges after the pin falls, the ports are cleared on edge 3 and
+the logic is reset from edge 4. Counting them after the pin rises, both
+releases act on edge 5 and the logic runs from edge 6.
+
+The register file keeps a written flag for ``WEIGHT_ADDR`` and one for
+``WEIGHT_LOW``, both cleared by the ``clk`` reset. A ``WEIGHT_HIGH`` write
+issues a store only with both set. Otherwise it is answered at once and sets
+``WEIGHT_ERROR``, so no store is ever built from the reset values of those two
+registers, also when the ``WEIGHT_HIGH`` transfer was in flight across the
+reset. The commit is the other write that reads registers the reset clears,
+and ``LOCKED`` guards it.
 
 Test
 ----
