@@ -330,7 +330,7 @@ both domains have been reset with their clocks running.
   reset is not acknowledged. It is carried out once the domain is out of
   reset, and requests wait while it is in reset (``PORT_STATUS.CORE_RESET``
   shows it). The reset cuts the acknowledge level short, so a transfer served
-  on one of the last three edges before the logic's reset may be acknowledged
+  less than a ``reg_clk`` cycle before the logic's reset may be acknowledged
   or not. A transfer that was acknowledged stays done, and the reset then
   clears its effect. One that was not acknowledged may therefore be carried
   out both before and after the reset. The second time a ``COMMIT`` is refused, because ``LOCKED`` is
