@@ -68,8 +68,13 @@ set_clock_uncertainty -setup 48 [all_clocks]
 
 # build
 # High effort builds the datapath for the clock instead of relaxing every
-# path to the worst one, which medium effort did here.
-synthesize -effort high -stages $out_dir/stages
+# path to the worst one, which medium effort did here. The seed picks the
+# draw: the tools' make include gives each part its own (synthesis_seed).
+set seed 0
+if {[info exists ::env(CHEST_SYNTH_SEED)]} {
+    set seed $::env(CHEST_SYNTH_SEED)
+}
+synthesize -effort high -seed $seed -stages $out_dir/stages
 
 # results
 report_results > $out_dir/results.txt
