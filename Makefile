@@ -70,7 +70,9 @@ $(L2_PACKAGE): rtl/chest_pkg.sv
 synth: $(BUILD)/synth/chest.v
 
 $(STAMPS)/synth.sum: tools/synth.tcl $(SYNTH_SDC) constraints/chest_timing.sdc constraints/chest_ports.sdc $(RTL_FILES) FORCE
-	$(content_stamp)
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "draw $(synthesis_seed)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/synth/chest.v: $(STAMPS)/synth.sum
 	@mkdir -p $(@D)
