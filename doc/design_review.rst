@@ -42,7 +42,10 @@ added V1 to V11 beside the review findings Q1 to Q4. A review of release
 new to the block, covering the enables in ordinary operation, resets in each
 domain, scan shift, register writes while idle, a slot arriving while a gate
 wakes, back-pressure in mid-sweep, the one-lane design and the budgets, which
-added the X rows. Each row names
+added the X rows. The reset behaviour of both parts was then read again
+against the requirements' rule that no port accepts a transfer while the
+logic behind it is in reset, in each domain and for register writes whose
+effect uses state a reset clears, which added Z1 to Z4. Each row names
 the test or run that covers it. The bench runs are those of ``tb/chest_tb.sv``
 (``+test=NAME``), and the cases are in ``tests/cases/``. Targets of the ECO
 rows (``make eco-compare`` and the like) live at the commits of releases 1.2
@@ -923,3 +926,53 @@ and 1.3, which rebuild them.
      - low
      - Rephrased; the pair sums' enable is held by ``taps_unread``
      - ``make zero-weight-bad``
+   * - Z1
+     - A source offers a tone beat every cycle (or the estimate stream runs
+       with ``est_ready`` high) and ``rst_n`` falls anywhere in a cycle. The
+       port flops were cleared by the same synchronous reset as the logic, so
+       on the third edge ``tone_ready`` and ``est_valid`` were still high: the
+       beat was taken while the intake's pin register cleared, and an
+       estimate was handed over as the output unit reset. ``reg_ack`` had the
+       same pattern
+     - high
+     - A third plain synchronizer stage: the logic's reset comes from it, and
+       the port handshake flops and the phase monitor's outputs take the OR of
+       the second and third, one edge earlier, so the plain stages still
+       sample no asynchronous edge
+     - ``make reset-edges`` at both lane counts; ``make reset-edges-bad`` on a
+       copy whose port flops clear with the logic
+   * - Z2
+     - ``WEIGHT_ADDR`` = 32A + q and ``WEIGHT_LOW`` = L written, then a
+       ``clk`` reset while the ``WEIGHT_HIGH`` transfer is in flight, or
+       before it: the store wrote {H, 0} to word 0 of set 0 from the reset
+       values and left word 32A + q old, with no flag
+     - high
+     - A ``WEIGHT_HIGH`` write stores only once ``WEIGHT_ADDR`` and
+       ``WEIGHT_LOW`` have both been written since the ``clk`` reset, and is
+       otherwise refused with ``WEIGHT_ERROR``. The commit, the other write
+       that reads registers the reset clears, is guarded by ``LOCKED``
+     - ``make weight-reset`` at both lane counts, slots on set 0 and set 5
+       against the model; ``make weight-reset-bad`` on a copy without the
+       guard
+   * - Z3
+     - The interface description said a register transfer in flight across a
+       ``clk`` reset is not acknowledged. A transfer served on the last edges
+       before the logic's reset raises an acknowledge level that the reset
+       cuts to less than a ``reg_clk`` cycle, which the register side may or
+       may not see (seen with the reset 12 to 16 ``clk`` cycles after the
+       request)
+     - low
+     - The interface description says such a transfer may be acknowledged
+       or not, and one not acknowledged may be carried out twice
+     - A sweep of the weight-store bench's reset delay, beside it; no
+       committed case
+   * - Z4
+     - After a ``reg_clk`` reset cut a ``COMMIT``, software issued it again
+       as the documents said; a slot had already taken the first, so the
+       second became a new pending commit and the next slot ran with the old
+       settings
+     - medium
+     - The interface description and integration notes issue a cut
+       ``COMMIT`` again only if ``COMMIT_PENDING`` reads 0 and ``SLOT_COUNT``
+       is unchanged
+     - None, a rule for software in the documents
