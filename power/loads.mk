@@ -12,8 +12,12 @@ LOADS_BENCH = tb/models/ICGx1_ASAP7_75t_R.v \
 	power/chest_loads_tb.sv
 LOADS_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("$(LOADS_DESIGN)"))["clocks"][0]["period_ns"])')
 
-# table of a lane count: lanes
+# table of a lane count: lanes. The 1.2 GHz grade has a one-lane table of its
+# own (l1_1g2), since register accesses on the 4 ns reg_clk take more clk
+# edges at 833 ps and move the intake gate's counts.
 loads_table = tests/cases/loads/counts_l$(1).txt
+LOADS_1G2_TABLE := tests/cases/loads/counts_l1_1g2.txt
+LOADS_1G2_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("design_1g2.json"))["clocks"][0]["period_ns"])')
 
 # plusargs of a run of the design file's bench: run name
 loads_plusargs = $(shell python3 -c 'import json, sys; \
@@ -34,18 +38,18 @@ $(LOADS_BUILD)/l2/sources.f: $(L2_PACKAGE) FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' $(call loads_rtl,2) $(LOADS_BENCH) > $@
 
-# one run of the bench: lanes, run name, more plusargs, log
+# one run of the bench: lanes, run name, more plusargs, log, period (the design file's if empty)
 define loads_run
 	@test -n '$(call loads_plusargs,$(2))' || { echo "$@: no run $(2) in $(LOADS_DESIGN)"; exit 1; }
-	$(call bench_passes,$(LOADS_BUILD)/l$(1)/sources.f,chest_loads_tb,$(4),$(call loads_plusargs,$(2)) +period_ns=$(LOADS_PERIOD_NS) $(3),^BENCH PASS)
+	$(call bench_passes,$(LOADS_BUILD)/l$(1)/sources.f,chest_loads_tb,$(4),$(call loads_plusargs,$(2)) +period_ns=$(or $(5),$(LOADS_PERIOD_NS)) $(3),^BENCH PASS)
 	@if grep -H "BENCH FAIL" $(4); then echo "$(4): the run failed"; exit 1; fi
 	@grep -q "^run .*, LANES = $(1)$$" $(4) || { echo "$(4): the run was not at $(1) lanes"; exit 1; }
 	@grep -q "^loads: run $(2)\(,seed=[0-9]*\)\?, slot " $(4) || { echo "$(4): no slot was counted"; exit 1; }
 endef
 
 # check against the tables
-loads-check: $(foreach lanes,1 2,$(foreach run,$(LOADS_RUNS),$(LOADS_BUILD)/l$(lanes)/$(run).passed))
-	@echo "$@: $(words $^) runs matched $(call loads_table,1) and $(call loads_table,2)"
+loads-check: $(foreach lanes,1 2 1_1g2,$(foreach run,$(LOADS_RUNS),$(LOADS_BUILD)/l$(lanes)/$(run).passed))
+	@echo "$@: $(words $^) runs matched $(call loads_table,1), $(call loads_table,2) and $(LOADS_1G2_TABLE)"
 
 $(LOADS_BUILD)/l1/%.passed: $(LOADS_BUILD)/l1/sources.f FORCE
 	@rm -f $@
@@ -57,12 +61,19 @@ $(LOADS_BUILD)/l2/%.passed: $(LOADS_BUILD)/l2/sources.f FORCE
 	$(call loads_run,2,$*,+loads_table=$(call loads_table,2),$(@:.passed=.log))
 	@touch $@
 
+$(LOADS_BUILD)/l1_1g2/%.passed: $(LOADS_BUILD)/l1/sources.f FORCE
+	@rm -f $@
+	@mkdir -p $(@D)
+	$(call loads_run,1,$*,+loads_table=$(LOADS_1G2_TABLE),$(@:.passed=.log),$(LOADS_1G2_PERIOD_NS))
+	@touch $@
+
 # tables from record runs
 # The tables are committed and never made by a check. Only this target
 # rewrites them, after a change to the RTL that moves the counts.
-loads-table: $(foreach lanes,1 2,$(foreach run,$(LOADS_RUNS),$(LOADS_BUILD)/l$(lanes)/record/$(run).log))
+loads-table: $(foreach lanes,1 2 1_1g2,$(foreach run,$(LOADS_RUNS),$(LOADS_BUILD)/l$(lanes)/record/$(run).log))
 	python3 power/loads.py 1 $(call loads_table,1) $(filter $(LOADS_BUILD)/l1/%,$^) --command "make loads-table"
 	python3 power/loads.py 2 $(call loads_table,2) $(filter $(LOADS_BUILD)/l2/%,$^) --command "make loads-table"
+	python3 power/loads.py 1 $(LOADS_1G2_TABLE) $(filter $(LOADS_BUILD)/l1_1g2/%,$^) --command "make loads-table"
 
 $(LOADS_BUILD)/l1/record/%.log: $(LOADS_BUILD)/l1/sources.f FORCE
 	@mkdir -p $(@D)
@@ -71,6 +82,10 @@ $(LOADS_BUILD)/l1/record/%.log: $(LOADS_BUILD)/l1/sources.f FORCE
 $(LOADS_BUILD)/l2/record/%.log: $(LOADS_BUILD)/l2/sources.f FORCE
 	@mkdir -p $(@D)
 	$(call loads_run,2,$*,+loads_record,$@)
+
+$(LOADS_BUILD)/l1_1g2/record/%.log: $(LOADS_BUILD)/l1/sources.f FORCE
+	@mkdir -p $(@D)
+	$(call loads_run,1,$*,+loads_record,$@,$(LOADS_1G2_PERIOD_NS))
 
 # bad tables and bad copies of the RTL
 # A table that leaves a gate out, and one that names a gate the design lacks,

@@ -52,3 +52,15 @@ max = 20.3
 [[goal]]
 figure = "cell_area_um2"
 max = 10387
+
+# load-count bench
+# As in the 1.0625 GHz part's configuration, with the one-lane table of this
+# grade: register accesses on the 4 ns reg_clk take more clk edges at 833 ps.
+[[extra_bench]]
+top = "chest_loads_tb"
+files = ["tb/models/fakeram_256x128.v", "tb/models/fakeram7_256x256.v", "tb/models/fakeram_256x64.v",
+         "tb/chest_tb.sv", "power/chest_loads_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload +loads_table=tests/cases/loads/counts_l1_1g2.txt +period_ns=0.833",
+            "+test=sweep_stalls +seed=2 +loads_table=tests/cases/loads/counts_l1_1g2.txt +period_ns=0.833",
+            "+test=pilots +loads_table=tests/cases/loads/counts_l1_1g2.txt +period_ns=0.833"]
