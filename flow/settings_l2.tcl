@@ -47,6 +47,8 @@ set route(hold_repair) 0
 # repair's price of area
 # The cell area is a goal of chest_l2. At the general price the placement's
 # setup repair of release 3.2's third layout went on from +18.9 ps to +50.6 ps
-# with 1,283 buffers (0.7% of the area); at the tool's near-target price it
-# stopped at +14.6 ps with 574, 164 um2 less design area at placement.
-set opt(area_per_period) 3
+# with 1,283 buffers (0.7% of the area). At the near-target price of 3 release
+# 3.3's draw came to 12,021 um2 against the goal of 12,015 with +16.4 ps of
+# setup; at the tool's default of 1.2, which prices near misses no higher, it
+# came to 11,952 um2 with +23.1 ps.
+set opt(area_per_period) 1.2
