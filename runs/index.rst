@@ -11,7 +11,8 @@ detailed router's violations where no deck ran. Area is the standard-cell area
 without the SRAMs. Runs 1 to 8 are at two lanes, runs 9 on at one. Runs 30
 to 35 are release 2.0, the 1.2 GHz grade, with slacks at 833 ps. Runs 36 on
 are release 3.0's two-lane derivative ``chest_l2`` at 941 ps, runs 40 on release
-3.1's power recovery of it.
+3.1's power recovery of it. Runs 46 to 48 are the reset repairs of both parts:
+``chest`` release 2.1 with slacks at 833 ps, and ``chest_l2`` release 3.3.
 
 .. list-table::
    :header-rows: 1
@@ -430,3 +431,30 @@ are release 3.0's two-lane derivative ``chest_l2`` at 941 ps, runs 40 on release
      - 0
      - 12,003
      - `release 3.2 <45_release_3_2.rst>`_
+   * - 46
+     - reset repairs: ``chest`` laid out to GDS once, ``chest_l2`` three times (default draw, seed 1, seed 1 with area priced at 1.2); sign-off's power and slack on the first ``chest_l2``
+     - ``chest`` +21.8 at 833 ps; ``chest_l2`` +20.9, +16.4, +23.1
+     - 0
+     - +10.8; +13.2, +13.9, +13.4
+     - not read; 16 gcells over capacity in the third ``chest_l2``'s congestion map
+     - 0 (router)
+     - 9,747; 12,107, 12,021, 11,952
+     - `reset repair layouts <46_reset_repair_layouts.rst>`_
+   * - 47
+     - release 2.1 (``chest``) signed off whole with ``--record``: 1.2 GHz grade FAIL on mutants without the load-count bench, then PASS with it; 1.0625 GHz part PASS
+     - sign-off +25.6 (833 ps), +133.6 (941 ps)
+     - 0
+     - sign-off +10.9
+     - 8 gcells over capacity in the congestion map
+     - 0
+     - 9,747
+     - `release 2.1 <47_release_2_1.rst>`_
+   * - 48
+     - release 3.3 (``chest_l2``) signed off whole with ``--record``: SIGNOFF PASS
+     - sign-off +30.7
+     - 0
+     - sign-off +13.1
+     - 16 gcells over capacity in the congestion map
+     - 0
+     - 11,952
+     - `release 3.3 <48_release_3_3.rst>`_
