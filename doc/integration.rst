@@ -3,15 +3,16 @@ Integration notes
 
 Dioptase-CHEST is handed to the modem top as one hard macro, and the modem
 places four copies, one for each component carrier. It comes in two parts:
-release 2.0's one-lane ``chest`` and the two-lane ``chest_l2`` (Two-lane part
-``chest_l2``). This page gives what the
+release 2.1's one-lane ``chest`` and release 3.3's two-lane ``chest_l2``
+(Two-lane part ``chest_l2``). This page gives what the
 top needs to place, connect, power, time and test a copy. The ports and
 registers are specified in the interface description (``doc/interface.rst``),
 and the algorithm in the specification.
 
-Release 2.0 is a new layout of release 1.3's function, base layers included.
-The RTL is release 1.3's, ``ID`` still reads 0x43480003, and every cycle at a
-port is as before. The layout was built for a 1.2 GHz core clock and is signed
+Release 2.1 is a new layout, base layers included, of the RTL that both parts
+share. Its function is release 1.3's, with release 3.1's unit clock gates,
+release 3.2's held Wiener chain and the reset repairs (Resets). ``ID`` still
+reads 0x43480003. The layout was built for a 1.2 GHz core clock and is signed
 off twice, once for each bin of the same silicon:
 
 =================  ======  ===========================
@@ -22,19 +23,17 @@ part               clk     sign-off configuration
 =================  ======  ===========================
 
 The 1.0625 GHz part is the slow bin of the grade's layout. The outline, the
-keep-out and every pin stay where release 1.3 has them, and the abstract LEF
-comes out identical to release 1.3's file. A top that placed release 1.3
-therefore takes release 2.0 with the same abstract pins and outline, and with
+keep-out and every pin stay where releases 1.3 and 2.0 have them, and the
+abstract's pins and size equal release 2.0's. A top that placed release 2.0
+therefore takes release 2.1 with the same abstract pins and outline, and with
 new GDS, netlist, SPEF, Liberty and SDCs. The figures below are those of the
-new layout and of the read-back of its views, beside release 1.3's where the
-comparison helps. The sign-off of both parts is run 34 of the runs table.
-Release 1.3 itself was a metal-only change of release 1.2's layout, and
-release 2.0 replaces that layout whole.
+new layout and of the read-back of its views, beside release 2.0's where the
+comparison helps. The sign-off of both parts is run 47 of the runs table.
 
 Views
 -----
 
-``make views readback`` writes the hand-off set of release 2.0 into
+``make views readback`` writes the hand-off set of release 2.1 into
 ``build/flow/views/`` from the final routed database, and reads each view
 once more in the tool that uses it. ``make signoff`` runs both ahead of the
 two sign-offs.
@@ -110,10 +109,10 @@ run on it.
 Pins
 ~~~~
 
-The pins are release 1.3's. The layout places them from a table generated
-from release 1.3's DEF, and ``make lef-compare`` found the new abstract's
-pins, supply straps included, and its size equal to those of release 1.3's
-abstract::
+The pins are release 1.3's, which release 2.0 kept. The layout places them
+from a table generated from release 2.0's DEF, and ``make lef-compare`` found
+the new abstract's pins, supply straps included, and its size equal to those
+of release 2.0's abstract::
 
     compare_lef_pins: 223 pins (221 signal), 441 shapes, size 302.4 x 151.2 um
     compare_lef_pins: PASS, pins and size as in the reference
@@ -159,22 +158,23 @@ SRAMs, that is the clock network, the registers and the other cells.
 =========================  ===========================================
 part                       power at TT, total and logic
 =========================  ===========================================
-1.2 GHz grade, 833 ps      39.86 mW, logic 20.16 mW (goals 42.9 and 20.3 mW)
-1.0625 GHz part, 941 ps    35.45 mW, logic 17.90 mW (goals 38.0 and 18.0 mW)
-release 1.3, 941 ps        34.76 mW, logic 17.21 mW (run 28)
+1.2 GHz grade, 833 ps      37.05 mW, logic 17.35 mW (goals 42.9 and 20.3 mW)
+1.0625 GHz part, 941 ps    32.96 mW, logic 15.41 mW (goals 38.0 and 18.0 mW)
+release 2.0, 833 ps        39.86 mW, logic 20.16 mW (run 34)
+release 2.0, 941 ps        35.45 mW, logic 17.90 mW (run 34)
 =========================  ===========================================
 
 The SRAMs' share is an estimate, since their model gives no power of its own.
-The new layout holds 1,672 SLVT cells and more LVT cells than release 1.3, so
-its cells leak more at TT:
+The new layout holds 3,039 SLVT cells, so its cells leak more at TT than
+release 2.0's:
 
 ===========  ================  ================
-Vt           release 1.3       release 2.0
+Vt           release 2.0       release 2.1
 ===========  ================  ================
-SLVT         0, 0.0 uW         1,672, 15.2 uW
-LVT          26,312, 22.1 uW   34,246, 28.8 uW
-RVT          32,655, 2.9 uW    27,760, 2.5 uW
-all          58,967, 25.0 uW   63,678, 46.5 uW
+SLVT         1,672, 15.2 uW    3,039, 27.0 uW
+LVT          34,246, 28.8 uW   31,161, 27.7 uW
+RVT          27,760, 2.5 uW    27,550, 2.4 uW
+all          63,678, 46.5 uW   61,750, 57.1 uW
 ===========  ================  ================
 
 The 3% budget per rail covers the block and the top together, since their
@@ -186,12 +186,12 @@ grid, so the grade's drop bounds both.
 =============================================  =========================
 drop                                           per rail
 =============================================  =========================
-inside the block, M9 pins held at the supply   0.53% (3.71 mV); 0.47% at 941 ps
+inside the block, M9 pins held at the supply   0.41% (2.85 mV); 0.36% at 941 ps
 block's share of the 3%                        1%
 left to the top's grid, at the block's pins    2%
 =============================================  =========================
 
-Release 1.3 dropped 0.45% (3.18 mV, VSS) inside the block. A strap over the
+Release 2.0 dropped 0.53% (3.71 mV) inside the block at 833 ps. A strap over the
 weight SRAM carries about 22 uA per um of its length at release 1.0's
 65.7 mW, more than either part takes. Fed only at its two ends it would drop
 13 mV, nearly all of the top's share, but fed at least every 50 um it drops at
@@ -218,7 +218,7 @@ reset pins, by one core period of the part (833 or 941 ps). Hold is not
 checked on these paths, because the synchronizers and the handshake order
 keep the data stable.
 
-The clock trees are new, so the insertion delays differ from release 1.3's.
+The clock trees are new, so the insertion delays differ from release 2.0's.
 The insertion delay is the mean clock arrival at the block's registers counted
 from the clock pin, as the Liberty headers state it. The arrival with the
 driver model is the same mean measured with the SDCs' driver (``BUFx2``) on
@@ -228,19 +228,19 @@ SS and FF only, the corners that the SDCs use.
 =============================================  ========  ========  ========
 figure                                         SS        TT        FF
 =============================================  ========  ========  ========
+``clk`` insertion delay, release 2.1           308.5 ps  226.6 ps  180.2 ps
 ``clk`` insertion delay, release 2.0           279.3 ps  205.4 ps  164.3 ps
-``clk`` insertion delay, release 1.3           273.8 ps  201.0 ps  160.5 ps
+``clk`` arrival with the driver, 2.1           317.6 ps            184.3 ps
 ``clk`` arrival with the driver, 2.0           288.2 ps            168.4 ps
-``clk`` arrival with the driver, 1.3           282.9 ps            164.6 ps
+``reg_clk`` insertion delay, release 2.1       95.7 ps   71.3 ps   57.4 ps
 ``reg_clk`` insertion delay, release 2.0       104.3 ps  77.9 ps   62.8 ps
-``reg_clk`` insertion delay, release 1.3       81.8 ps   60.9 ps   48.9 ps
+``reg_clk`` arrival with the driver, 2.1       122.0 ps            68.1 ps
 ``reg_clk`` arrival with the driver, 2.0       132.9 ps            74.4 ps
-``reg_clk`` arrival with the driver, 1.3       92.9 ps             53.8 ps
 =============================================  ========  ========  ========
 
-``clk`` moved by 4 to 6 ps. ``reg_clk`` moved by 14 to 23 ps in the models and
-by 21 to 40 ps with the driver model, so a top that balanced its register port
-clock against release 1.3 must look at it again.
+``clk`` moved later by 16 to 29 ps, since the unit clock gates add a level
+ahead of most registers, and ``reg_clk`` earlier by 5 to 11 ps. A top that
+balanced its clocks against release 2.0 must look at both again.
 
 The read-back times the hand-off netlist with its SPEF against each SDC in the
 timer. The crossings column holds the paths bounded by one core period.
@@ -249,13 +249,13 @@ timer. The crossings column holds the paths bounded by one core period.
 mode, part             setup, SS      crossings and    hold, FF
                                       resets, SS
 =====================  =============  ===============  ==========
-func, 1.2 GHz          +21.2 ps       +151.5 ps        +9.3 ps
-func, 1.0625 GHz       +129.2 ps      +259.5 ps        +9.3 ps
-shift, 1.2 GHz         +7,486.1 ps    +606.2 ps        +12.6 ps
-shift, 1.0625 GHz      +7,486.1 ps    +714.2 ps        +12.6 ps
+func, 1.2 GHz          +22.0 ps       +174.7 ps        +10.4 ps
+func, 1.0625 GHz       +130.0 ps      +282.7 ps        +10.4 ps
+shift, 1.2 GHz         +9,278.1 ps    +517.3 ps        +13.0 ps
+shift, 1.0625 GHz      +9,278.1 ps    +625.3 ps        +13.0 ps
 =====================  =============  ===============  ==========
 
-The SS model gives ``clk`` a minimum period of 811.8 ps, inside the grade's
+The SS model gives ``clk`` a minimum period of 811.2 ps, inside the grade's
 833 ps.
 
 Port budgets
@@ -286,11 +286,11 @@ scan ports, every chain (shift mode)   both      2.0 ns          2.0 ns
 In the hand-off SDCs the budgets are written against the clock pins, shifted
 by the arrival with the driver model (table above). The SS figure sets every
 ``-max`` delay and the FF figure every ``-min`` delay. For example, the tone
-inputs get ``-max 668.2`` (380 + 288.2) and ``-min 168.4``, and the estimate
-outputs ``-max 136.8`` (425 - 288.2) and ``-min -168.4``. The scan inputs of
-chains 0 to 6 get ``-max 455.2`` (167 + 288.2) in ``chest_func_1g2.sdc`` and
-``-max 476.2`` (188 + 288.2) in ``chest_func.sdc``, and the register port
-inputs ``-max 2132.9`` (2000 + 132.9) in both. The budgets hold for a top
+inputs get ``-max 697.6`` (380 + 317.6) and ``-min 184.3``, and the estimate
+outputs ``-max 107.4`` (425 - 317.6) and ``-min -184.3``. The scan inputs of
+chains 0 to 6 get ``-max 484.6`` (167 + 317.6) in ``chest_func_1g2.sdc`` and
+``-max 505.6`` (188 + 317.6) in ``chest_func.sdc``, and the register port
+inputs ``-max 2122.0`` (2000 + 122.0) in both. The budgets hold for a top
 whose clocks reach the block's registers with these latencies after the clock
 edge at its own driver. A top whose clocks arrive later or earlier must shift
 the SDC's numbers by the difference.
@@ -300,30 +300,29 @@ Hold
 
 Hold is timed with 8 ps of uncertainty at FF, which covers the 4 to 6 ps that
 flat timing at a top reads worse than the block alone. The read-back meets it
-with +9.3 ps to spare in functional mode and +12.6 ps in shift mode, in both
+with +10.4 ps to spare in functional mode and +13.0 ps in shift mode, in both
 parts. Inputs meet hold for a minimum input delay of 0 ps at the mean register
 arrival, so the top needs no hold padding on the block's side of a port. The
 SRAM clocks lead their request registers and the scan chains follow the clock
 tree, which keeps the hold buffers far below release 1.0's count.
 
-Release 2.0's routed block holds 2,308 hold buffers (195 um2). The table
+Release 2.1's routed block holds 1,413 hold buffers (116 um2). The table
 counts them by the pin that each chain of buffers ends on, beside the earlier
 layouts. Release 1.3 added none to release 1.2's.
 
 =====================================  ===========  ===========  ===========  ===========
-hold buffers, by the pin a chain ends  release 1.0  release 1.1  release 1.2  release 2.0
-                                                                 and 1.3
+hold buffers, by the pin a chain ends  release 1.1  release 1.2  release 2.0  release 2.1
+                                                    and 1.3
 =====================================  ===========  ===========  ===========  ===========
-scan inputs                            2,593        28           29           11
-flop data inputs                       562          1,077        1,070        1,081
-SRAM inputs and inverter inputs        5,585        693          693          1,194
-other                                  50           35           35           22
-total                                  8,790        1,833        1,827        2,308
+scan inputs                            28           29           11           29
+flop data inputs                       1,077        1,070        1,081        1,058
+SRAM inputs and inverter inputs        693          693          1,194        311
+other                                  35           35           22           15
+total                                  1,833        1,827        2,308        1,413
 =====================================  ===========  ===========  ===========  ===========
 
-In release 2.0 that row of the table holds 86 buffers on SRAM inputs and
-1,108 ahead of inverters, most of them inverters that drive SRAM inputs
-(release 1.3: 73 and 620).
+In release 2.1 that row holds no buffer on an SRAM input and 311 ahead of
+inverters (release 2.0: 86 and 1,108).
 
 Resets
 ------
@@ -424,15 +423,13 @@ leaves at ``scan_out[n]``.
 =========  ==========  ==========  ================
 chain      clock       flops       data
 =========  ==========  ==========  ================
-0, 1, 2    clk         1,526       not inverted
-3          clk         1,527       inverted
-4, 5       clk         1,526       not inverted
-6          clk         1,527       inverted
-7          reg_clk     89          inverted
+0          clk         1,530       not inverted
+1 to 6     clk         1,531       inverted
+7          reg_clk     90          not inverted
 =========  ==========  ==========  ================
 
-The chains hold 10,773 flops. They were stitched anew on the new layout, so
-release 1.3's patterns do not apply.
+The chains hold 10,806 flops. They were stitched anew on the new layout, so
+release 2.0's patterns do not apply.
 
 =============  ===============  ===========
 pin            functional mode  shift mode
@@ -443,7 +440,7 @@ pin            functional mode  shift mode
 
 In shift mode both clocks run at 10 ns in both parts, every clock gate is open
 through its test enable, and the reset synchronizers pass the reset pins
-through. A load of the longest chain takes 1,527 cycles (15.3 us). Outside test
+through. A load of the longest chain takes 1,531 cycles (15.3 us). Outside test
 mode every ``scan_out`` is held at 0 by a gate at its chain's end.
 
 Spare cells
@@ -458,7 +455,7 @@ only leakage and add no path to the timing models. They appear in the
 hand-off netlist under names that begin with ``spare_g``.
 
 All 38 groups are complete and unused. Every point of the logic area lies
-within 35.2 um of every cell of one complete group, inside the rule of 40 um,
+within 35.5 um of every cell of one complete group, inside the rule of 40 um,
 and the 76 spare flops are on no scan chain. A metal-only fix keeps the
 outline, the pins and the base layers, and comes with new views.
 
@@ -466,12 +463,13 @@ Two-lane part ``chest_l2``
 --------------------------
 
 ``chest_l2`` is the same function with two datapath lanes, in an outline of
-its own, signed off at 941 ps only (``signoff/chest_l2.toml``). Release 3.2
-(runs 44 and 45) is a new layout behind release 3.0's abstract, as release
-3.1 was: the LEF is byte-identical to release 3.0's, and a modem built
-around release 3.0 takes it unchanged. Its RTL has release 3.1's unit clock
-gates, so it draws far less while it waits between slots, and holds the
-datapath where a time weight is zero, so it draws less in a slot too. A slot takes 50,128 cycles (47.2 us) in place of 96,240, so its
+its own, signed off at 941 ps only (``signoff/chest_l2.toml``). Release 3.3
+(run 48) is a new layout behind release 3.0's abstract, as releases 3.1 and
+3.2 were: the LEF is byte-identical to release 3.0's, and a modem built
+around release 3.0 takes it unchanged. Its RTL is ``chest``'s, with release
+3.1's unit clock gates, so it draws far less while it waits between slots,
+release 3.2's held datapath where a time weight is zero, and the reset
+repairs. A slot takes 50,128 cycles (47.2 us) in place of 96,240, so its
 estimates reach the stages after the estimator 43 us earlier in each 125 us
 slot. The ports, registers, ``ID`` (0x43480003), port budgets and resets are
 those of the sections above, and everything in this section that differs is
@@ -494,7 +492,7 @@ each view once in its tool::
 
     compare_views: PASS, 40 comparisons
     readback layout: chest_l2 319.68 x 159.84 um, 221 signal pins, 221 on u_chest_l2 in chest_l2_top
-    readback timing func: worst setup slack +21.5 ps at SS, worst hold slack +13.2 ps at FF
+    readback timing func: worst setup slack +23.3 ps at SS, worst hold slack +12.4 ps at FF
     lef-compare-l2: build/l2/handoff/chest_l2.lef is byte-identical to release 3.0's abstract
 
 Outline and pins
@@ -507,7 +505,7 @@ outline               319.68 x 159.84 um (51,097.7 um2)
 keep-out              20 x 20 um, from (299.68, 139.84) to (319.68, 159.84)
 obstructions          M1 to M8 over the whole outline but the keep-out
 orientations          N and FS, as for ``chest`` (``SYMMETRY X``)
-utilization           53.3% at the floorplan, 54.9% finished
+utilization           53.3% at the floorplan, 54.8% finished
 ====================  ====================================================
 
 The pins keep release 2.0's edges, layers, sizes and order. Each pin's place
@@ -526,18 +524,18 @@ The supply pins are M9 straps of 0.8 um every 2.7 um, as for ``chest``: 116
 shapes of ``VDD`` and 117 of ``VSS``. The top feeds every strap at least every
 50 um along its length.
 
-===================================  ====================  ====================
-figure (TT, 941 ps)                  ``chest``, run 34     ``chest_l2`` 3.2, run 45
-===================================  ====================  ====================
-power, workload                      35.45 mW              35.53 mW
-logic power, workload                17.90 mW              17.32 mW
-idle, ``clk`` running, logic         3.16 mW               0.78 mW
-idle, ``clk`` running, with SRAMs    4.45 mW               2.07 mW
-``clk`` held, with SRAMs             1.40 mW               1.38 mW
-average over 125 us, one copy        16.0 mW               9.27 mW
-average over 125 us, four copies     64.2 mW               37.1 mW
-static IR drop inside the block      0.47%                 0.43% (3.03 mV)
-===================================  ====================  ====================
+===================================  ========================  ========================
+figure (TT, 941 ps)                  ``chest`` 2.1, run 47     ``chest_l2`` 3.3, run 48
+===================================  ========================  ========================
+power, workload                      32.96 mW                  35.45 mW
+logic power, workload                15.41 mW                  17.24 mW
+idle, ``clk`` running, logic         not measured              0.79 mW
+idle, ``clk`` running, with SRAMs    not measured              2.08 mW
+``clk`` held, with SRAMs             not measured              1.38 mW
+average over 125 us, one copy        not measured              9.24 mW
+average over 125 us, four copies     not measured              36.97 mW
+static IR drop inside the block      0.36%                     0.76% (5.31 mV)
+===================================  ========================  ========================
 
 The SRAMs' power is an estimate in both parts. Sign-off adds a fixed power
 for each macro (15.5 mW at two lanes) to its workload figure whatever the
@@ -567,15 +565,15 @@ Clocks, budgets and hold
 
 The port budgets are those of the 1.0625 GHz part in Port budgets, with the
 scan ports at 188 ps in functional mode. The hand-off SDCs count them from
-release 3.2's own clock arrival with the driver model, 309.6 ps at SS and
-185.6 ps at FF for ``clk`` and 104.8 and 59.8 ps for ``reg_clk``, so the tone
-inputs get ``-max 689.6`` and ``-min 185.6``, and the estimate outputs
-``-max 115.4``. The Liberty headers give the
-insertion delay of ``clk`` as 300.7, 224.1 and 181.5 ps at SS, TT and FF,
-about 4 ps later than release 3.1's, which moved by about 8 ps from release
-3.0's because the unit gates add a level ahead of most registers; a top
-balanced to release 3.0's views should take the new ones. The read-back
-meets hold with +13.2 ps in functional mode and +13.7 ps in shift mode.
+release 3.3's own clock arrival with the driver model, 320.9 ps at SS and
+189.5 ps at FF for ``clk`` and 115.7 and 66.1 ps for ``reg_clk``, so the tone
+inputs get ``-max 700.9`` and ``-min 189.5``, and the estimate outputs
+``-max 104.1``. The Liberty headers give the insertion delay of ``clk`` as
+304.2, 225.8 and 182.4 ps at SS, TT and FF, about 3 ps later than release
+3.2's, which moved by about 12 ps from release 3.0's because the unit gates
+add a level ahead of most registers; a top balanced to release 3.0's views
+should take the new ones. The read-back meets hold with +12.4 ps in
+functional mode and +14.2 ps in shift mode.
 
 Demapper and estimate receiver
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -594,14 +592,14 @@ Test
 =========  ==========  ==========  ================
 chain      clock       flops       data
 =========  ==========  ==========  ================
-0 to 2     clk         1,692       not inverted
-3          clk         1,693       inverted
-4, 5       clk         1,692       not inverted
-6          clk         1,693       inverted
-7          reg_clk     89          inverted
+0          clk         1,692       not inverted
+1, 2       clk         1,693       inverted
+3          clk         1,692       not inverted
+4 to 6     clk         1,693       inverted
+7          reg_clk     90          not inverted
 =========  ==========  ==========  ================
 
-The chains hold 11,935 flops in release 3.2, and 80 spare flops stand off
+The chains hold 11,939 flops in release 3.3, and 80 spare flops stand off
 them. A load of the longest chain takes 1,693 cycles (16.9 us at 100 MHz). The test pins and
 shift mode are as for ``chest``; ``scan_en`` opens every unit gate, so the
 chains shift whatever state the block was in.
@@ -610,7 +608,7 @@ Spare cells
 ~~~~~~~~~~~
 
 40 groups of the same 22 cells (880 cells, 119.0 um2), all complete and
-unused, every point of the logic area within 37.8 um of one of them.
+unused, every point of the logic area within 38.2 um of one of them.
 
 What was not checked
 --------------------

@@ -2412,6 +2412,37 @@ bar (26 of 30). The others (a rotation step's tie term, the acknowledge
 synchronizer's reset, ``product_valid`` in the job-chain register) are
 release 3.0's, listed below.
 
+Releases 2.1 and 3.3
+~~~~~~~~~~~~~~~~~~~~
+
+Releases 2.1 (``chest``) and 3.3 (``chest_l2``) carry the reset repairs of
+Clocks and resets into both parts and change nothing else. Each part is laid
+out anew from synthesis behind its frozen abstract: ``chest`` in release
+2.0's outline and pins at 833 ps, with the 1.0625 GHz part as its slow bin,
+and ``chest_l2`` behind release 3.0's. The one-lane part thereby takes
+release 3.1's unit gates and release 3.2's held chain, which the shared RTL
+already had, and its load-count bench now runs at 833 ps as well, with a
+table of its own.
+
+Synthesis draws the unchanged logic anew after any edit. On the repaired RTL
+the default draw put ``chest_l2`` 92 um2 over its cell-area goal of 12,015
+um2 (run 46). ``chest_l2`` therefore takes the draw with the least area of
+five seeds (seed 1, 95 um2 less at synthesis), and its repairs price area
+at the tool's default of 1.2 in place of 3, which prices near misses no
+higher. That layout finished with 11,951.9 um2 of cells and +30.7 ps of setup at
+sign-off (run 48). ``chest`` keeps the default draw, and its layout closed
+at 833 ps after the SLVT stage, with 9,747.2 um2 of cells (run 46).
+
+Checks of the repairs: ``make reset-edges`` runs a bench that offers a tone
+beat every cycle, runs the estimate stream and polls the register port while
+each reset pin falls at five points of the cycle. It fails on any edge at
+which the domain's logic reset is set and a beat, an estimate or an
+acknowledge passes, and measures the edge counts of the interface
+description. ``make weight-reset`` resets the ``clk`` domain across a
+``WEIGHT_HIGH`` write and before it, and compares slots on the two weight
+sets with the model. Each has a copy of the RTL without its repair that must
+fail (``-bad``).
+
 Verification
 ------------
 

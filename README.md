@@ -10,38 +10,156 @@ carries four copies, one per component carrier. A saturation monitor counts
 the estimate values that the rounding to the stream's 12 bits clips, and
 spare cells stand ready for fixes in metal only.
 
-It comes in two parts. Release 2.0 is the one-lane block `chest`, a layout
-closed at 833 ps (the 1.2 GHz speed grade) and signed off a second time at
-941 ps as the 1.0625 GHz part. `chest_l2` is the two-lane derivative at
-941 ps in an outline of its own: the same function, ports, registers and
-SRAMs, with a slot in 50,128 cycles (47.2 us) instead of 96,240 (90.6 us).
-Release 3.2 is `chest_l2`'s current layout: release 3.0's abstract, pins,
-outline and function, with release 3.1's unit clock gates, the Wiener
-filters' tap-register enable and a DM-RS symbol's chain held wherever its
-time weight is zero, which brings the workload's logic power under its goal.
+It comes in two parts, which release 2.1 and release 3.3 bring to the same
+RTL with the reset repairs: no port handshakes on a clock edge at which the
+logic behind it is reset, and no weight store is built from values that a
+`clk` reset put into `WEIGHT_ADDR` or `WEIGHT_LOW` (interface description,
+Resets and Weights). Release 2.1 is the one-lane block `chest`, a new layout
+in release 2.0's outline and pins, closed at 833 ps (the 1.2 GHz speed grade)
+and signed off a second time at 941 ps as the 1.0625 GHz part. Release 3.3 is
+`chest_l2`, the two-lane derivative at 941 ps, a new layout behind release
+3.0's abstract. Both carry release 3.1's unit clock gates and release 3.2's
+held Wiener chain. A slot takes 96,240 cycles at one lane and 50,128 (47.2 us)
+at two.
 
 | part | lanes | `clk` | release, commit | figures from | sign-off configuration |
 |---|---|---|---|---|---|
-| `chest`, 1.2 GHz grade | 1 | 833 ps | 2.0, 7cf4660 | run 34 | `signoff/chest_1g2.toml` at 7cf4660 |
-| `chest`, 1.0625 GHz part | 1 | 941 ps | 2.0, 7cf4660 (the same layout) | run 34 | `signoff/chest.toml` at 7cf4660 |
-| `chest_l2` | 2 | 941 ps | 3.0, c009890 | runs 37 and 38 | `signoff/chest_l2.toml` at c009890 |
+| `chest`, 1.2 GHz grade | 1 | 833 ps | 2.1, 8a0adfa | run 47 | `signoff/chest_1g2.toml` |
+| `chest`, 1.0625 GHz part | 1 | 941 ps | 2.1, 8a0adfa (the same layout) | run 47 | `signoff/chest.toml` |
+| `chest_l2` | 2 | 941 ps | 3.3, 8a0adfa | run 48 | `signoff/chest_l2.toml` |
+| `chest`, both grades | 1 | 833 and 941 ps | 2.0, 7cf4660 | run 34 | `signoff/chest_1g2.toml` and `chest.toml` at 7cf4660 |
+| `chest_l2` | 2 | 941 ps | 3.2, 93e103e | runs 44 and 45 | `signoff/chest_l2.toml` at 93e103e |
 | `chest_l2` | 2 | 941 ps | 3.1, 89e35cc | runs 41 and 42 | `signoff/chest_l2.toml` at 89e35cc |
-| `chest_l2` | 2 | 941 ps | 3.2, 93e103e | runs 44 and 45 | `signoff/chest_l2.toml` |
+| `chest_l2` | 2 | 941 ps | 3.0, c009890 | runs 37 and 38 | `signoff/chest_l2.toml` at c009890 |
 
 | floorplan | layout | global-routing congestion |
 |---|---|---|
-| ![Floorplan of chest_l2, release 3.2: SRAM row along the north edge with lane 0's SRAMs west and lane 1's east, logic strip below, keep-out at the northeast corner, spare-cell groups, pins by edge](doc/images/l2_layout.png) | ![Routed layout of chest_l2, release 3.2: placed cells and M2 to M7 wiring, SRAM and keep-out outlines](doc/images/l2_layout_real.png) | ![Global-routing usage over capacity per gcell of chest_l2's release 3.2 layout](doc/images/l2_congestion.png) |
-| ![Floorplan of release 2.0](doc/images/layout.png) | ![Routed layout of release 2.0](doc/images/layout_real.png) | ![Global-routing congestion of release 2.0](doc/images/congestion.png) |
+| ![Floorplan of chest_l2, release 3.3: SRAM row along the north edge with lane 0's SRAMs west and lane 1's east, logic strip below, keep-out at the northeast corner, spare-cell groups, pins by edge](doc/images/l2_layout.png) | ![Routed layout of chest_l2, release 3.3: placed cells and M2 to M7 wiring, SRAM and keep-out outlines](doc/images/l2_layout_real.png) | ![Global-routing usage over capacity per gcell of chest_l2's release 3.3 layout](doc/images/l2_congestion.png) |
+| ![Floorplan of chest, release 2.1](doc/images/layout.png) | ![Routed layout of chest, release 2.1](doc/images/layout_real.png) | ![Global-routing congestion of chest, release 2.1](doc/images/congestion.png) |
 
-The top row is `chest_l2` release 3.2 (`make PART=chest_l2 picture`, run
-44's layout, which run 45 rebuilt with the same DEF), the bottom row release
-2.0 (`make picture`, run 34). Each floorplan shows the ten SRAMs in blue, the
-standard-cell area in grey, the spare-cell groups in green, the keep-out
-hatched and the signal pins as ticks on their edges. Each layout shows the
-cells by their M1 and the signal and clock wires on M2 to M7. Each congestion
-map gives, for each 0.57 um gcell, the global routes over the free tracks
-after the router's reserve, for the busier of the horizontal and vertical
-layers; the router's own gcells over capacity are white squares.
+The top row is `chest_l2` release 3.3 (`make PART=chest_l2 picture`, run
+48's layout), the bottom row `chest` release 2.1 (`make picture`, run 47's
+layout). Each floorplan shows the ten SRAMs in blue, the standard-cell area
+in grey, the spare-cell groups in green, the keep-out hatched and the signal
+pins as ticks on their edges. Each layout shows the cells by their M1 and the
+signal and clock wires on M2 to M7. Each congestion map gives, for each 0.57
+um gcell, the global routes over the free tracks after the router's reserve,
+for the busier of the horizontal and vertical layers; the router's own gcells
+over capacity are white squares.
+
+## Releases 2.1 and 3.3: the reset repairs
+
+Releases 2.1 and 3.3 are commit 8a0adfa (later commits are documents only).
+Each part was laid out anew from synthesis (run 46) and signed off whole in
+a worktree with `--record` (runs 47 and 48), at commits 2a2f95a and c4f2376,
+whose build inputs of the part are those of 8a0adfa. No release run from a
+clean clone was made for these releases; the run records give the DEF and
+routed netlist hashes that one must reproduce.
+
+Release 2.1, `chest`, one layout signed off in both grades (run 47):
+
+| target | limit | 1.2 GHz grade, 833 ps | 1.0625 GHz part, 941 ps | source |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, 29 checks passed | PASS, 28 checks passed | sign-off, run 47 |
+| frozen against release 2.0 | pins, pin order, outline | 3 of 3 | (same layout) | sign-off, run 47 |
+| abstract | pins and size as release 2.0's | equal, 223 pins, 302.4 x 151.2 um | (same) | `lef-compare`, run 47 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 28 ps | met | +25.6 ps | +133.6 ps | sign-off, run 47 |
+| hold at FF, 8 ps, both modes | met | +10.9 ps | +10.9 ps | sign-off, run 47 |
+| power at TT, workload (goal) | 42.9 mW at 833 ps, 38.0 mW at 941 ps | 37.05 mW | 32.96 mW | sign-off, run 47 |
+| logic power (goal) | 20.3 mW at 833 ps, 18.0 mW at 941 ps | 17.35 mW | 15.41 mW | sign-off, run 47 |
+| cell area, spares included (goal) | at most 10,387 um2 | 9,747.2 um2 | same layout | sign-off, run 47 |
+| static IR drop | under 3% per rail | 0.41% (2.85 mV) | 0.36% (2.53 mV) | sign-off, run 47 |
+| SLVT share | at most 25% of cells | 3,039 of 61,750 (4.9%) | same cells | `vt-mix`, run 47 |
+| accumulator loop | single cycle, from the final SPEF | +48.3 ps (`chest_func_1g2.sdc`) | +156.3 ps (`chest_func.sdc`) | `accumulator-sta`, run 47 |
+| synchronizers | time left to settle | at least 632.4 ps | at least 740.4 ps | `sync-resolution`, run 47 |
+| phase turn-around | at most 16 cycles | 13 on the RTL and on the routed netlist | 13 | bench and `turnaround-netlist`, run 47 |
+| slot time | 150,060 cycles at 833 ps, 132,812 at 941 ps | 96,240 cycles | 96,240 cycles | bench `workload`, run 47 |
+| coverage | 90% lines and branches | 99.5%, 99.2% | 99.5%, 99.2% | sign-off, run 47 |
+| mutants | 85% of 30, 70% of 20 | 87% (26 of 30), 95% (19 of 20); by the locked bench alone 80% | 87% (26 of 30), 95% (19 of 20); by the locked bench alone 80% | sign-off, run 47 |
+| equivalence of the routed netlist | proved | EQUIVALENT | (same netlist) | `equivalence-final`, run 47 |
+| hold buffers | | 1,413 (116 um2) | (same) | `hold-buffers`, run 47 |
+| spares | every point within 40 um of a complete group | 836 in 38 groups, 35.5 um | (same) | `spares-check`, run 47 |
+| reset edges, weight store | no transfer on an edge with the logic in reset; no store from reset values | both benches pass at one and two lanes, their bad copies fail | | `reset-edges`, `weight-reset`, CI |
+
+Release 3.3, `chest_l2` (run 48):
+
+| target | limit | release 3.3 | source |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS, func and shift | PASS, 29 checks passed | sign-off, run 48 |
+| frozen against release 3.0 | pins, pin order, outline as release 3.0's DEF | 3 of 3 | sign-off, run 48 |
+| abstract | identical to release 3.0's `chest_l2.lef` | byte-identical | `lef-compare-l2`, run 48 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 28 ps | met | +30.7 ps | sign-off, run 48 |
+| hold at FF, 8 ps, both modes | met | +13.1 ps | sign-off, run 48 |
+| power at TT, workload (goal) | at most 36.4 mW | 35.45 mW | sign-off, run 48 |
+| logic power (goal) | at most 18.2 mW | 17.24 mW | sign-off, run 48 |
+| cell area, spares included (goal) | at most 12,015 um2 | 11,951.9 um2 | sign-off, run 48 |
+| die area (locked goal) | at most 51,098 um2 | 51,097.7 um2 | sign-off, run 48 |
+| idle logic power, `clk` running | at most 1.58 mW | 0.79 mW, every unit gate shut | `power-idle`, run 48 |
+| average power, one copy, SRAMs at Liberty power | not above release 3.2's 9.27 mW | 9.24 mW | `power-average`, run 48 |
+| hold buffers | at most 2,000 | 1,382 | `hold-buffers`, run 48 |
+| accumulator loop | single cycle, from the final SPEF | +42.2 ps (`chest_func.sdc`) | `accumulator-sta`, run 48 |
+| synchronizers | time left to settle | at least 757.7 ps | `sync-resolution`, run 48 |
+| phase turn-around | at most 16 cycles | 13 on the RTL and on the routed netlist | bench and `turnaround-netlist`, run 48 |
+| slot time | at most 51,009 cycles (locked) | 50,128 cycles | bench `workload`, run 48 |
+| static IR drop | under 3% per rail | 0.76% (5.31 mV) | sign-off, run 48 |
+| SLVT share | at most 25% of cells | 728 of 77,630 (0.9%) | `vt-mix`, run 48 |
+| coverage | 90% lines and branches | 99.5%, 99.2% | sign-off, run 48 |
+| mutants, two lanes | 85% of 30, 70% of 20 | 90% (27 of 30), 95% (19 of 20); by the locked bench alone 80% | sign-off, run 48 |
+| equivalence of the routed netlist | proved | EQUIVALENT | `equivalence-final`, run 48 |
+| unit gates and held chain | no register behind a gate written while it is closed | gate check over all twelve two-lane runs and the one-lane workload | `gate-check`, run 48 |
+| load counts | every kit clock gate opens on the edges of the tables | 36 gates at two lanes, 34 at one lane in both grades | `loads-check`, CI |
+| spares | every point within 40 um of a complete group | 38.2 um | `spares-check`, run 48 |
+| hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, named `chest_l2`, each read back | 40 comparisons with the layout passed, every view read back | `handoff-compare`, `handoff-readback`, run 48 |
+| unit placement | lanes in order, accumulator within 25 um of both lanes' products | 15.0 and 20.9 um | `unit-placement-listed`, run 48 |
+
+
+The repairs in the RTL, the same at both lane counts:
+
+- Each reset synchronizer has a third plain flop, which drives the logic's
+  reset. The port handshake flops (`tone_ready`, `est_valid`, `reg_ack`) and
+  the phase monitor's outputs take a port reset, the OR of the second and
+  third plain flops, one edge earlier, so counted after the pin falls the
+  last transfer can happen on edge 3 and the logic is reset from edge 4.
+  After the pin rises the logic runs from edge 6, one edge later than
+  before. `make reset-edges` checks it at both lane counts with the pin
+  falling at five points of the cycle; `make reset-edges-bad` shows a copy
+  whose port flops clear with the logic taking a tone beat and handing over
+  an estimate on the logic's first reset edge.
+- A `WEIGHT_HIGH` write stores a word only once `WEIGHT_ADDR` and
+  `WEIGHT_LOW` have both been written since the last `clk` reset, and is
+  otherwise refused with `WEIGHT_ERROR`, also when it was in flight across
+  the reset. `make weight-reset` runs both variants of the fault at both lane
+  counts and checks the slots on set 0 and on set 5 against the model, before
+  and after software writes the refused word again; `make weight-reset-bad`
+  shows a copy without the guard storing {H, 0} at word 0 of set 0, which
+  makes all 28 of layer 1's estimates at subcarrier 0 wrong in a slot on set
+  0.
+
+The logic's reset lasts one edge longer, so every clock gate that the reset
+forces open opens on one more edge in the first slot after power-on, and the
+load-count tables were generated again (`make loads-table`). The 1.2 GHz
+grade's sign-off now runs the load-count bench too, with a table of its own:
+without it its mutant check reached 24 of 30 (run 47).
+
+Against the releases they replace, at TT on their routed netlists and final
+parasitics:
+
+| figure | `chest` 2.0 (run 34) | `chest` 2.1 (run 47) | `chest_l2` 3.2 (run 45) | `chest_l2` 3.3 (run 48) |
+|---|---|---|---|---|
+| power, workload, 941 ps | 35.45 mW | 32.96 mW | 35.53 mW | 35.45 mW |
+| logic power, 941 ps: clock, registers, other cells | 17.90 mW: 3.33, 5.26, 9.31 | 15.41 mW: 2.33, 4.29, 8.79 | 17.32 mW: 2.86, 4.88, 9.58 | 17.24 mW: 2.86, 4.86, 9.52 |
+| power and logic power, 833 ps | 39.86, 20.16 mW | 37.05, 17.35 mW | | |
+| setup at SS, hold at FF | +27.3 ps (833 ps), +7.0 ps | +25.6 ps (833 ps), +10.9 ps | +25.9, +11.9 ps | +30.7, +13.1 ps |
+| cell area | 9,834.1 um2 | 9,747.2 um2 | 12,002.6 um2 | 11,951.9 um2 |
+| cells by Vt | 1,672 SLVT, 34,246 LVT, 27,760 RVT | 3,039 SLVT, 31,161 LVT, 27,550 RVT | 473 SLVT, 40,716 LVT, 36,471 RVT | 728 SLVT, 38,783 LVT, 38,119 RVT |
+| hold buffers | 2,308 | 1,413 | 1,641 | 1,382 |
+| synthesis cells | 53,144 | 51,988 | 70,083 | 70,342 |
+| accumulator loop, final SPEF | +41.8 ps (833 ps) | +48.3 ps (833 ps) | +62.0 ps | +42.2 ps |
+
+`chest` 2.1 draws 2.5 mW less than release 2.0 at 941 ps because it now has
+the unit clock gates and the held Wiener chain of releases 3.1 and 3.2, which
+release 2.0's RTL did not have.
+
 
 ## Release 3.2 of `chest_l2`
 
@@ -284,15 +402,14 @@ grade takes 39.86 mW for 80.17 us, 3.20 uJ a slot.
 
 ## Release 2.0
 
-Release 2.0 stays the one-lane part. Its layout is rebuilt from commit
-c009890 by `make release20-rebuild` and held to run 34's DEF and routed
-netlist by SHA-256, so every figure below stands; `make signoff-r20` signs
-off its two bins with that commit's own make, with release 1.3's layout as
-the reference of its frozen check (run 39 did so from a clean clone of
-release 3.0 and passed both, with run 34's record compared). The one-lane
-build of this commit (`make final`) carries release 3.1's clock gates and is
-not a released layout; CI takes it through placement. Its targets, from run 34
-(commit 7cf4660):
+Release 2.0 was the one-lane part until release 2.1, and is the frozen
+reference of release 2.1's pins and outline. Its layout is rebuilt from
+commit c009890 by `make release20-rebuild` and held to run 34's DEF and
+routed netlist by SHA-256, so every figure below stands; `make signoff-r20`
+signs off its two bins with that commit's own make, with release 1.3's layout
+as the reference of its frozen check (run 39 did so from a clean clone of
+release 3.0 and passed both, with run 34's record compared). Its targets,
+from run 34 (commit 7cf4660):
 
 | target | limit | 1.2 GHz grade, 833 ps | 1.0625 GHz part, 941 ps | source |
 |---|---|---|---|---|
@@ -362,11 +479,15 @@ clone's history into `build/rel13/src` and runs that commit's own `make
 eco-final`, which rebuilds release 1.1 and release 1.2 from their commits in
 turn and makes release 1.3's metal-only ECO; the result must equal run 28's
 DEF and routed netlist by hash (`release13/final.sha256`). A clean clone
-needs its full history for this (no `--depth`).
+needs its full history for this (no `--depth`). No layout of releases 2.1
+and 3.3 needs an ECO script or a metal patch; the metal-only ECOs of releases
+1.2 and 1.3 stay at their commits (ae9288c and 7ed305e), whose own make runs
+them.
 
 | release | commit | rebuilt by |
 |---|---|---|
-| 3.2 (`chest_l2`) | 93e103e | `make signoff` on a clean clone with its full history, or `make PART=chest_l2 final` for its layout |
+| 3.3 (`chest_l2`) and 2.1 (`chest`) | 8a0adfa | `make signoff` on a clean clone with its full history; `make PART=chest_l2 final` and `make final` for their layouts |
+| 3.2 (`chest_l2`) | 93e103e | `git checkout 93e103e` and `make signoff` as released |
 | 3.1 (`chest_l2`) | 89e35cc | `make release31` for its layout, held to run 42 by hash; `git checkout 89e35cc` and `make signoff` as released |
 | 3.0 (`chest_l2`) | c009890 | `make release30` for its layout and views, held to run 38 by hash; `git checkout c009890` and `make signoff` as released |
 | 2.0 | 7cf4660 | `make release20-rebuild` for its layout, held to run 34 by hash; `make signoff-r20` signs off both bins; `git checkout 7cf4660` and `make signoff` as released |
@@ -381,57 +502,55 @@ locked copy beside the checkout.
 
 ## Status
 
-Release 3.2 changes the RTL of the datapath's output pass: the Wiener
-filters' taps load only where the points they see may change, and sit behind
-a kit clock gate for each lane and DM-RS symbol; for an item whose time
-weight for a DM-RS symbol is zero, that symbol's taps and pair sums hold
-(specification, Power recovery of the two-lane part, Release 3.2). The
-function is unchanged in every cycle: the locked bench passes unchanged at
-both lane counts with the same slot and turn-around. The layout flow of
-`chest_l2` repairs hold on the detailed routes only and prices area near the
-target in its repairs. The block has one level, so its flat timing is the
-sign-off timing.
+Releases 2.1 and 3.3 change the RTL of both parts for the reset repairs and
+nothing else: the locked bench passes unchanged at both lane counts with the
+same slot and turn-around. `chest_l2`'s synthesis takes seed 1, the least
+area of five draws, and its repairs price area at the tool's default (run
+46). The block has one level, so its flat timing is the sign-off timing.
 
 Closed:
-- release 3.2: SIGNOFF PASS on `signoff/chest_l2.toml` with the lock and
-  run 44's record compared, every check passed, frozen against release 3.0
-- both workload power goals: 35.53 mW against 36.4 mW, logic 17.32 mW
-  against 18.2 mW, after four layouts that each changed something different
-  (W4); cell area 12,002.6 um2 against 12,015 um2
-- idle logic 0.78 mW against 1.58 mW; average one copy 9.27 mW against
-  release 3.1's 9.9 mW; hold buffers 1,641 against 2,000
-- abstract byte-identical to release 3.0's; views renamed, compared and
-  read back
-- releases 3.1, 3.0 and 2.0 rebuilt from their commits and equal to runs 42,
-  38 and 34 by hash
-- the tap enable's mutants answered by the load-count bench (W1); release
-  3.1's datapath rise named (W2); every unit gate weighed over the slot
-  period (W3)
+- both reset faults mended in the RTL of both parts, each with a bench of
+  its own that fails on a copy without the mend (design review Z1, Z2)
+- release 2.1: SIGNOFF PASS on `signoff/chest_1g2.toml` (29 checks, frozen
+  against release 2.0) and on `signoff/chest.toml` (28 checks), with every
+  goal met: 37.05 and 17.35 mW at 833 ps, 32.96 and 15.41 mW at 941 ps,
+  9,747.2 um2
+- release 3.3: SIGNOFF PASS on `signoff/chest_l2.toml` (29 checks, frozen against
+  release 3.0, abstract byte-identical), with every goal met: 35.45 mW,
+  logic 17.24 mW, 11,951.9 um2; idle logic 0.79 mW, one copy's average
+  9.24 mW, 1,382 hold buffers, and the unit placement that release 3.2
+  listed as a miss now passes
+- the 1.2 GHz grade's sign-off now runs the load-count bench, which takes its
+  mutant check from 24 to 26 of 30
+- the documents' recovery rules for a cut `COMMIT` and a `COMMIT` after a
+  `clk` reset, the demapper hold figures and nine gaps (Z4)
+- releases 3.0 and 2.0 rebuilt from their commit and equal to runs 38 and 34
+  by hash, as the frozen references
 - the locked bench, unchanged, at two lanes and at one lane
 
 Open:
+- The clean-clone release run of releases 2.1 and 3.3 was not made; the
+  worktree runs 47 and 48 signed them off, and their DEF and netlist hashes
+  are in the run records.
+- A transfer that the `clk` side serves less than a `reg_clk` cycle before
+  its logic resets may be acknowledged or not (Z3). The interface
+  description states it; no committed case covers it.
 - Mutants by the locked bench alone: 24 of 30 at both lane counts, under the
-  bar that binds at a `--release` run. The mutants that only the load-count
-  bench catches change nothing the locked bench can see (X1).
+  bar that binds at a `--release` run. The survivors it leaves change only
+  the edges that kit clock gates pass, which the load-count bench counts (X1).
 - At one lane sign-off's survivor 8 (layer 1's request term of the tap
   enable) changes no edge; it counts as a survivor within the bar, without a
   proof of our own (X2).
-- Unit placement: the accumulator sits 27.7 um from lane 0's product
-  registers against the check's 25 um, a listed miss
-  (`scripts/unit_placement_misses.txt`); the loop has +62.0 ps.
-- The cell area has 12.4 um2 of room; a new synthesis draw moved it by up to
-  50 um2 between layouts, which is why the sequencer's gate split (-0.36 mW,
-  branch `sequencer-split`) is not in release 3.2.
 - 16 bits of the zero-weight decode are not tested either way (X5); the
   forced tap reload after a held run has no case in `gate-check-bad` (X6).
 - Release 3.1's open items stand: stopping `clk` between slots is not
   simulated with accesses pending, some registers stay on the free clock for
   the gate check (V11), and the SRAMs' power is an estimate.
-- Release 2.0's open items stand: logic power with little room, the Gold
-  generator's spread, synchronizers without an MTBF (the kit gives no time
-  constant), the scan ports' 188 ps against 188.2 ps, `SAT_COUNT` unable to
-  read 177,408, the survivor mutants without an effect at the ports, no
-  antenna rules in the kit, and the DRC deck run on a sample of windows.
+- Release 2.0's open items stand: the Gold generator's spread, synchronizers
+  without an MTBF (the kit gives no time constant), the scan ports' 188 ps
+  against 188.2 ps, `SAT_COUNT` unable to read 177,408, the survivor mutants
+  without an effect at the ports, no antenna rules in the kit, and the DRC
+  deck run on a sample of windows.
 
 ## Running
 
@@ -441,28 +560,33 @@ The test command, which CI runs from `.ci/run` on a clean checkout, is
 
 It runs sign-off's source checks (lock, design, bench, coverage and mutants at
 941 ps for `chest` and `chest_l2`, and lock, design and bench at 833 ps), the
-model's self-test, release 2.0's flow through global placement with its
+model's self-test, `chest`'s flow through global placement with its
 checks (unconstrained endpoints, unmatched constraints, macro legality,
 supplies, floorplan, pin and scan targets, and the same check on a bad
 floorplan, a moved pin and a wire through the keep-out), the equivalence of
 the placed netlist with the RTL, sign-off's early run on the placed DEF for
 both bins, the project's own checks, among them the workload and fullscale
-runs at the lane count that is not built, and then the same flow and checks
+runs at the lane count that is not built and the reset-edge and weight-store
+benches at both lane counts with their bad copies, and then the same flow and checks
 for `chest_l2` with its pin order against release 2.0's placed DEF and its
 unit placement, the gate check on three of the bench's runs, and the
-load-count bench at both lane counts with its bad copies. It needs nothing
-beyond the checkout, and took 20.1 minutes on a clean clone of commit
-93e103e, with an empty HOME and the release run 45 beside it.
+load-count bench at both lane counts and at 833 ps with its bad copies. It
+needs nothing beyond the checkout, and took 54.4 minutes on a clean clone
+of commit 2a2f95a with an empty HOME, while runs 47 and 48 signed off both
+parts whole on the same machine.
 
 `PART=chest_l2` on any layout target builds the derivative in `build/l2/`;
-without it the target is release 2.0's in `build/flow/`.
+without it the target is `chest`'s in `build/flow/`.
 
 | target | result |
 |---|---|
-| `make signoff` | release 3.2's release run from a clean clone: release 3.0's and release 2.0's layouts rebuilt from commit c009890 and release 3.1's from 89e35cc, held to runs 38, 34 and 42 by hash, then `chest_l2` from synthesis to GDS, the routed netlist's equivalence, the pin table and order, unit placement, final utilization, views, renamed views, their comparison and read-back and the abstract against release 3.0's, accumulator and synchronizer timing, own checks, hold buffers and their causes, spares and leakage, the gate check, idle and held power with their bad inputs, `signoff run signoff/chest_l2.toml`, and the workload breakdown, average power and unit nets |
+| `make signoff` | the release run of releases 2.1 and 3.3 from a clean clone: release 3.0's and release 2.0's layouts rebuilt from commit c009890, held to runs 38 and 34 by hash, with release 2.0's abstract; then `make signoff-chest` and `make PART=chest_l2 signoff-l2` |
+| `make signoff-chest` | `chest` from synthesis to GDS, the routed netlist's equivalence, the pin table, final utilization, views and their read-back, the abstract against release 2.0's, accumulator and synchronizer timing at both periods, own checks, hold buffers, spares and leakage, then `signoff run` of `signoff/chest_1g2.toml` and `signoff/chest.toml` |
+| `make PART=chest_l2 signoff-l2` | `chest_l2` from synthesis to GDS, the routed netlist's equivalence, the pin table and order, unit placement, final utilization, views, renamed views, their comparison and read-back and the abstract against release 3.0's, accumulator and synchronizer timing, own checks, hold buffers and their causes, spares and leakage, the gate check, idle and held power with their bad inputs, `signoff run signoff/chest_l2.toml`, and the workload breakdown, average power and unit nets |
 | `make signoff-r20` | release 2.0's two bins, signed off by release 3.0's own make in `build/rel30/src` |
+| `make reset-edges`, `make weight-reset` | the reset-edge and weight-store benches at both lane counts; `-bad` runs each on a copy of the RTL without its repair, which must fail; `make weight-reset-case` holds the weight-store case to its generator |
 | `make release30`, `make release20-rebuild`, `make release31` | release 3.0's layout and views and release 2.0's layout from commit c009890, and release 3.1's layout from 89e35cc, each held to its run by hash |
-| `make loads-check`, `make loads-table` | the load-count bench at both lane counts against its tables, and the tables generated again from the RTL |
+| `make loads-check`, `make loads-table` | the load-count bench at both lane counts and at one lane and 833 ps against its tables, and the tables generated again from the RTL |
 | `make PART=chest_l2 power-compare POWER_COMPARE="A:TABLE:NETLIST:SPEF:ACTIVITY B:..."` | sign-off's per-instance power of two layouts side by side by unit and kind |
 | `make PART=chest_l2 gate-value` | each unit gate's value over the slot period, from a finished layout's sign-off and idle tables |
 | `make PART=chest_l2 power-idle power-held power-workload power-average` | power of a finished layout idle, with `clk` held and at the workload, by unit and kind, and the average over the slot period |
@@ -476,7 +600,7 @@ without it the target is release 2.0's in `build/flow/`.
 | `make accumulator-sta`, `make sync-resolution` | the accumulator loop and the synchronizers from the final SPEF with `NOTES_SDC` (941 ps by default) |
 | `make release13` | release 1.3's layout in `build/rel13/src/build/eco13/`, from commit 7ed305e, held to run 28 by hash |
 | `make views`, `make readback` | hand-off views of a part and the read-back of each by the tool that consumes it |
-| `make pins-compare`, `make lef-compare` | release 2.0's pin table and abstract against release 1.3's |
+| `make pins-compare`, `make lef-compare` | `chest`'s pin table and abstract against release 2.0's |
 | `make own-checks` | reset simulation in four states, SRAM clock gates, scan shift through every chain, turn-around on the layout netlist, Vt mix, the other lane count, and RTL copies with a broken zero-weight hold enable, each of which must fail on its assertion |
 | `make spares-check` | spares by group and kind, ties, complete groups and their reach, in a finished layout's DEF |
 | `make hold-buffers`, `make leakage-by-vt` | hold buffers by the kind of pin they end on; cells and leakage at TT by Vt beside a reference layout |
@@ -505,6 +629,7 @@ pictures, and Python 3 with NumPy runs the model.
 | `doc/` | specification (`plan.rst`), interface description, integration notes, design review |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking testbench, reset, scan and SRAM clock benches, simulation models of the macros |
+| `verif/` | the reset-edge and weight-store benches, their make include and the weight-store case's generator |
 | `model/` | bit-exact Python model and the case generator |
 | `tests/cases/` | generated cases and bad inputs for the own checks |
 | `constraints/` | SDC of the functional and shift modes of each part, and the flow's own |
@@ -515,6 +640,6 @@ pictures, and Python 3 with NumPy runs the model.
 | `release30/` | release 3.0's commit and the hashes of its layout (run 38) |
 | `release31/` | release 3.1's commit and the hashes of its layout (run 42) |
 | `power/` | the idle and held power bench, the workload window bench, the timer and layout sessions of power, the breakdown by unit and kind, the average, the unit nets, the gate check with its gate lists, the gates' value over the slot period, the power comparison of two layouts, and the load-count bench |
-| `signoff/` | sign-off configurations of the 1.2 GHz grade, the 1.0625 GHz part and `chest_l2`, shared settings, locked limits |
+| `signoff/` | sign-off configurations of `chest`'s 1.2 GHz grade and 1.0625 GHz part and of `chest_l2`, shared settings, locked limits |
 | `runs/` | runs table and records |
 | `tools/` | everything that names a tool |
