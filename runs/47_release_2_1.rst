@@ -75,7 +75,9 @@ The own checks of the release layout::
     check_spares: worst distance 35.5 um ..., limit 40 um
 
 The layout's DEF and routed netlist hash to f803623b1778a96f... and
-9da087d5f04b0bb7...; a release run from a clean clone must give the same.
+9da087d5f04b0bb7...; a release run from a clean clone must give the same. CI's clean clone of
+commit 4e6777e gave the same synthesized netlist (75aa4fdb29f57e75...) and placed
+DEF (70c0428b0823e754...) as this worktree; it stops at placement.
 
 Not run: a clean-clone release run, and ``--release``, under which the
 mutant check would count the locked bench alone (80%, under its bar). The

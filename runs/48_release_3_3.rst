@@ -73,7 +73,9 @@ gcells over capacity in the router's report, against 8 in release 3.2's,
 beside the PT-RS and weight SRAMs; detailed routing left none.
 
 The layout's DEF and routed netlist hash to 26262ad2c5d397e3... and
-185f4de6c2c9cf4a...; a release run from a clean clone must give the same.
+185f4de6c2c9cf4a...; a release run from a clean clone must give the same. CI's clean clone of
+commit 4e6777e gave the same synthesized netlist (23c80a814866ad64...) and placed
+DEF (6253a049411bbad7...) as this worktree; it stops at placement.
 
 Not run: a clean-clone release run, and ``--release``, under which the
 mutant check would count the locked bench alone (80%, under its bar).

@@ -54,7 +54,9 @@ Each part was laid out anew from synthesis (run 46) and signed off whole in
 a worktree with `--record` (runs 47 and 48), at commits 2a2f95a and c4f2376,
 whose build inputs of the part are those of 8a0adfa. No release run from a
 clean clone was made for these releases; the run records give the DEF and
-routed netlist hashes that one must reproduce.
+routed netlist hashes that one must reproduce. CI's clean clone of 4e6777e
+synthesized and placed both parts to the same netlists and placed DEFs, by
+hash, as the runs' worktrees.
 
 Release 2.1, `chest`, one layout signed off in both grades (run 47):
 
@@ -531,7 +533,8 @@ Closed:
 Open:
 - The clean-clone release run of releases 2.1 and 3.3 was not made; the
   worktree runs 47 and 48 signed them off, and their DEF and netlist hashes
-  are in the run records.
+  are in the run records. A clean clone reproduced both parts' synthesis and
+  placement by hash; the stages after placement were not rebuilt there.
 - A transfer that the `clk` side serves less than a `reg_clk` cycle before
   its logic resets may be acknowledged or not (Z3). The interface
   description states it; no committed case covers it.
