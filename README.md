@@ -574,9 +574,8 @@ benches at both lane counts with their bad copies, and then the same flow and ch
 for `chest_l2` with its pin order against release 2.0's placed DEF and its
 unit placement, the gate check on three of the bench's runs, and the
 load-count bench at both lane counts and at 833 ps with its bad copies. It
-needs nothing beyond the checkout, and took 54.4 minutes on a clean clone
-of commit 2a2f95a with an empty HOME, while runs 47 and 48 signed off both
-parts whole on the same machine.
+needs nothing beyond the checkout, and took 34.9 minutes on a clean clone
+of commit 4e6777e with an empty HOME.
 
 `PART=chest_l2` on any layout target builds the derivative in `build/l2/`;
 without it the target is `chest`'s in `build/flow/`.
