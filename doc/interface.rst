@@ -71,10 +71,11 @@ The source may lower ``tone_valid`` before its beat is taken.
 an earlier beat ends the slot at that beat, and a 3,960th beat without
 ``tone_last`` ends it there too. Either way ``FRAMING_ERROR`` is set, the slot
 is dropped without any estimate, and in the second case the intake discards the
-following beats up to and including the next ``tone_last``. During that discard
-``tone_ready`` is high, whether or not a commit is pending. The next slot then
-needs a new commit. A commit served after the dropped slot's first beat stays
-pending for the next slot.
+following beats up to and including the next ``tone_last``. ``tone_ready`` is
+low on the edge after the 3,960th beat and high from the next one until the
+discard ends, whether or not a commit is pending. The next slot then needs a new
+commit. A commit served after the dropped slot's first beat stays pending for
+the next slot.
 
 Demapper hold obligation
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -101,8 +102,8 @@ most (cycles)
 
 The edges are counted from the ``clk`` edge that takes a slot's last tone to
 the one that takes the next slot's first tone, with ``est_ready`` high and the
-next commit pending. The slot's last estimate is accepted 46,168 edges (92,280
-at one lane) after its last tone, and ``tone_ready`` rises two edges later.
+next commit pending. The slot's last estimate is accepted 46,169 edges (92,281
+at one lane) after its last tone, and ``tone_ready`` rises on the next edge.
 The right-hand column applies to ``chest`` and the left-hand one to
 ``chest_l2``. Each stalled cycle of ``est_ready`` lengthens the time by up to
 one cycle.
